@@ -1,0 +1,432 @@
+..
+   ==========================================================================
+   specification.rst                Carillon-ULP block specification
+   ==========================================================================
+
+##########################################
+Carillon-ULP Uplink Precoder Specification
+##########################################
+
+1 Design
+========
+
+Carillon-ULP is the four-chain uplink MIMO precoder of an NR handset modem, built as one flat ASAP7 hard macro named
+``carillon``. It sits between the per-layer interpolators and the RF converter interface. Four layer streams of 16-bit I/Q
+(Q1.15) arrive at 368.64 Msps each. A 4x4 complex precoder forms four antenna chains. Each chain is delayed by an integer
+number of samples and then by a cubic Lagrange Farrow interpolator with a 10-bit fractional delay. A two-tone probe and a
+loopback correlator let firmware measure each chain's delay and phase, and firmware folds the corrections into the
+weights and the calibration table.
+
+The compute clock ``clk`` runs at 1,474.56 MHz (678 ps), so one sample period is exactly four compute cycles, called a
+frame. The fabric clock ``hclk`` runs at 400 MHz and is asynchronous to ``clk``. There is one level and no hardened
+partition, so the block's own timing is its flat timing.
+
+The ports, registers and the outcome of every collision are given in the interface description (Carillon-ULP Interface,
+all sections). This document gives the function, the number formats, the pipeline, the memories and the physical plan.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous. Their SDC names equal their port names in every mode. The following table gives the
+periods.
+
+=========  =========================  ================  =================
+Clock      Function                   Period in func    Period in shift
+=========  =========================  ================  =================
+``clk``    compute, 1,474.56 MHz      678 ps            10 ns
+``hclk``   fabric, 400 MHz            2.5 ns            10 ns
+=========  =========================  ================  =================
+
+In mode ``func`` the pin ``scan_en`` is held at 0, and in mode ``shift`` it is held at 1. Setup uncertainty is 20 ps and
+hold uncertainty 8 ps on both clocks in both modes. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
+5% OCV derates on cells and nets and 10% on the SRAM macros, whose only timing view is typical.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Both are active low and asynchronous at the pins.
+Each enters a reset synchronizer of its own domain made of two synchronizing flip-flops, so that both assertion and
+release reach the domain's logic synchronously. This avoids an unsynchronized edge reaching the data inputs of
+synchronously reset registers, SRAM controls, or the ``layer_ready`` pins of a running neighbour. A reset pulse must last
+at least four cycles of its clock, and the clock must run during it.
+
+The compute domain's internal reset is one register stage behind the synchronizer output. The ``layer_ready`` port
+register takes the synchronizer output directly, so ``layer_ready`` falls one edge before the internal reset acts. A
+transfer completed at that edge is discarded by the reset, together with every buffered sample.
+
+All flip-flops other than synchronizer stages reset synchronously, because ASAP7 scan flip-flops have no asynchronous
+reset. SRAM contents are not reset.
+
+The following table gives what a reset of one domain alone does.
+
+=====================  ===================================================================================================
+Reset                  Effect
+=====================  ===================================================================================================
+Compute (``rst_n``)    Every compute register returns to its reset value: configuration, pointers, pending commands, flags,
+                       lag accumulators, weights and the calibration state. ``layer_ready`` is low, ``dac_valid`` and
+                       ``dac_data`` are zero. The hold registers are held clear, so every clock gate is open and every
+                       gated register receives its reset even with ``tx_hold`` high. An AHB access to any address is
+                       answered with ERROR without crossing while the fabric domain sees the compute reset. An access
+                       already waiting on the bridge when the compute reset is seen ends with ERROR.
+Fabric (``hresetn``)   The AHB slave and the fabric half of the bridge return to idle. The compute domain keeps its
+                       configuration and goes on transmitting. The compute half of the bridge is held idle while the
+                       fabric reset is seen in the compute domain.
+=====================  ===================================================================================================
+
+The bridge's request and acknowledge return to zero, and its held address and data have no reset. The compute half
+performs an access only on a request that it has seen low since its own reset ended, and performs it once. An access
+cut by either reset therefore completes once or not at all, never twice.
+
+3 Transmit hold and frame alignment
+===================================
+
+3.1 Frames
+----------
+
+Every sample period is a frame of four ``clk`` cycles. The compute domain keeps two frame-phase counters, both cleared by
+the compute reset. The reference phase counts every edge. The frame phase counts only unheld edges (section 3.2). A
+frame boundary is an unheld edge at which the frame phase steps from 3 to 0. Every per-sample action of the data path
+(a word read, a matrix or state switch, a timing-advance step, a probe sample, a new converter set) happens at a fixed
+frame phase.
+
+3.2 Hold
+--------
+
+``tx_hold`` goes straight into a register beside its pin. That register is replicated in place into four copies, kept by
+synthesis, each driving the clock-gate enables of one quadrant of the block. An edge is held when, just before it, a hold
+register is high or realignment (below) is pending. Every data-path and correlator register is behind a clock gate whose
+enable is low in a held edge, so it keeps its value at every held edge. A hold registered at edge h therefore stops every
+such register at edge h+1, and the SRAM enables of the data path drop in the same cycle.
+
+The converter and loopback keep their fixed cadence during a hold, so a hold whose length is not a multiple of four
+would move the frame phase against the converter's sample clock and shift the calibrated delay by whole samples.
+Realignment prevents this. When the hold register falls while the frame phase differs from the reference phase, the
+freeze is extended until the two are equal again, which takes at most three edges. Entry into a hold stays at one edge.
+The extension edges are held edges and count as such in every figure.
+
+During a held edge ``layer_ready`` is low, ``dac_data`` keeps its value, ``dac_valid`` is low and a loopback sample is not
+taken. ``layer_ready`` is the AND of its port register and the inverses of a hold-register copy and the realignment
+register, so it falls in the cycle after the edge that registers the hold and no transfer completes into a frozen input.
+This gate is the only logic between a register and a port. The AHB slave, the bridge and the register block keep running.
+On release the data path continues from the frozen state, so a hold delays the output stream and changes no sample
+value.
+
+3.3 One-shot commands
+---------------------
+
+A command that firmware writes while the data path is held (a matrix switch, a state change, a timing-advance step, a
+capture or pass start, an accumulator write) is kept pending in the register block. The unit that carries it out
+accepts it at an unheld edge, and the register block clears the pending flag at that same edge. Every command therefore
+takes effect exactly once, after the release when written during a hold. Status bits show each pending command.
+
+4 Data path
+===========
+
+The units are listed in data-flow order. Each is one module in one file, and repeated units are instances of one module.
+All values are two's complement unless called unsigned. In every formula below, ``>>>`` is an arithmetic shift right and
+``round(v, s)`` is rounding to nearest with ties away from zero, defined as ``(v + 2^(s-1) - (v < 0 ? 1 : 0)) >>> s``.
+``sat(v, n)`` limits v to the range of an n-bit signed number.
+
+4.1 Layer buffers
+-----------------
+
+Each layer has a 256x64 SRAM used as a FIFO of 512 samples, two samples a word (the even-indexed sample in bits 31:0).
+A sample is 32 bits with Q in bits 31:16 and I in bits 15:0.
+
+Write side. ``layer_data`` and ``layer_valid`` are registered at the pins. A transfer completes at an edge at which
+``layer_valid`` and ``layer_ready`` are both high. Samples are packed in pairs, and a pair is written one edge after it is
+complete, or two edges after it when the read side holds the SRAM in that cycle. ``layer_ready`` is low while transmission
+is disabled. While it is enabled, the port register of ``layer_ready`` is high after an edge when fewer than 444 samples
+have been accepted and not yet read. This keeps the 64 most recently read samples in memory for a backward
+timing-advance step.
+
+Fill. The fill of a buffer at a frame boundary B is the number of samples of complete pairs whose second sample was
+accepted at least three unheld edges before B, less the samples read. Samples of an incomplete pair are not counted.
+
+Read side. The read side is common to all four layers and has three states.
+
+=========  ===========================================================================================================
+State      Behaviour
+=========  ===========================================================================================================
+Idle       Transmission is disabled (``CTRL.TX_ENABLE`` = 0). The buffers are empty, the pointers and history are
+           cleared, and every layer gives zeros.
+Fill       Every layer gives zeros. At each frame boundary at which the fill of every buffer is at least
+           ``START_LEVEL``, the state becomes Run and that boundary reads the first sample.
+Run        At each frame boundary B, every buffer gives the sample at the common read pointer, which then advances by
+           one. If any buffer has a fill of zero at B, all four are treated as underrun: the pointer stands still, every
+           layer gives zeros in that frame, ``STATUS.UNDERRUN`` is set and the state returns to Fill.
+=========  ===========================================================================================================
+
+The word that holds the read pointer's sample is read in the cycle after B, in the same cycle for all four buffers, unless
+the wrapper already holds that word. In steady state a buffer is therefore read once every eight cycles. The sample
+leaves its buffer at the edge three unheld edges after B, which loads it, for all four layers together, into the
+precoder's input register. That edge is the start of the latency count of section 4.9.
+
+Timing advance. A step of S samples (``TA_STEP``, signed, -128 to 127) is applied at the first frame boundary in the
+Run state after it is written, which may be the boundary at which Fill turns to Run. At that boundary the frame still
+reads the sample at the old pointer, and the pointer then moves to old + 1 + S', where S' is S clamped to the range from
+-H to F - 1. F is the smallest fill of the four buffers at that boundary. H is the kept history, the number of distinct
+samples at or behind the one read at that boundary that were read or stepped over since transmission was enabled, at
+most 64. When S' differs from S, ``STATUS.TA_CLAMPED`` is set. After a backward step the samples stepped back over count
+as fill again. A step written while transmission is disabled is discarded.
+
+4.2 Precoder
+------------
+
+The precoder forms the four antenna samples of each frame from the four layer samples.
+
+    ``y[a] = sat(round(sum over l of W[a][l] * x[l], 9), 16)`` for antennas a = 0 to 3,
+
+where ``x[l]`` is layer l's complex sample (Q1.15) and ``W[a][l]`` is a complex weight of 10-bit signed parts (Q1.9). The
+complex product is ``(Wr*xr - Wi*xi) + j(Wr*xi + Wi*xr)``, and the sums are exact (29 bits) before rounding. Real and
+imaginary parts are rounded and saturated separately. Q1.9 cannot hold +1.0, so unity is written as 511/512, a gain error
+of 0.017 dB, and a chain of weight +1 differs from one of -1 by 1/512 in gain.
+
+Layer l is taken in cycle l of the precoder's frame and broadcast to the four antenna complex MACs, whose products are
+accumulated in carry-save form, resolved, rounded and saturated. The active matrix is held in 320 weight registers. A
+matrix switch (section 7) loads the four table words of the new matrix into a shadow copy and switches the active
+matrix at one frame boundary, so a frame never mixes two matrices. The active weights are zero after reset until the
+first switch.
+
+4.3 Probe
+---------
+
+The probe has two 24-bit phase accumulators. While a calibration sequence runs, both are cleared at its start and each
+advances by its frequency word once per frame, so tone k's phase in the t-th probe frame is
+``p[k](t) = (t * PROBE_FREQ[k]) mod 2^24``, with t = 0 in the first probe frame.
+
+One sine table serves both tones. For a phase p, let ``i = p[23:14]``, the quadrant ``q = i[9:8]`` and ``k = i[7:0]``. The
+quarter-wave table holds ``T[k] = round(32767 * sin(2 * pi * (2k + 1) / 2048))`` to the nearest integer, for k = 0 to 255.
+Then ``sin(p)`` is ``T[k]``, ``T[255-k]``, ``-T[k]`` or ``-T[255-k]`` for q = 0, 1, 2 or 3, and ``cos(p) = sin(p + 2^22)``.
+Tone k is ``cos(p[k]) + j sin(p[k])``, and the probe sample is ``((I0 + I1) >>> 1) + j((Q0 + Q1) >>> 1)``, where I and Q
+are the tones' parts.
+
+During a calibration sequence (section 7) the probe sample replaces the precoder output of the selected chain
+(``CAL_CHAIN``) at the delay-line write, from the first frame after the start is accepted until the capture is done. The
+other chains keep their precoder outputs.
+
+4.4 Delay lines
+---------------
+
+Each chain has a 256x32 SRAM ring with one write and one read per frame, which gives an integer delay D of 0 to 255
+samples. Let n count the frames written since transmission was enabled, from zero, saturating at 255. In frame n the
+line writes sample ``x[n]`` and gives ``x[n - D]`` if n is at least D, else zero. A change of D does not clear the count,
+so the line continues at once from the history that it holds, and no unwritten word reaches the port. The count is held at
+zero while transmission is disabled.
+
+4.5 Farrow interpolators
+------------------------
+
+Each chain interpolates over its four most recent delay-line outputs, ``x0`` (newest) to ``x3``, with the fractional
+delay ``mu = m / 1024`` (m unsigned, 10 bits). The output lies ``1 + mu`` samples behind ``x0``. Real and imaginary parts
+are interpolated alike. The sub-filters use shift-add constants scaled by 6.
+
+    ``C1 = -2*x0 - 3*x1 + 6*x2 - x3``
+
+    ``C2 = 3*x0 - 6*x1 + 3*x2``
+
+    ``C3 = -x0 + 3*x1 - 3*x2 + x3``
+
+The powers of mu, divided by 6, are computed once when a calibration state is applied (section 7), as unsigned Q0.16
+numbers with ``K = 10923``:
+
+    ``P1 = (m * K) >> 10``,  ``P2 = (m^2 * K) >> 20``,  ``P3 = (m^3 * K) >> 30``
+
+The three products then run in parallel, and the output is
+
+    ``y = sat(round(x1 * 2^16 + P1*C1 + P2*C2 + P3*C3, 16), 16)``.
+
+With m = 0 the output is ``x1`` exactly. The products and their sum are exact (at most 38 bits).
+
+4.6 Converter output
+--------------------
+
+``dac_data`` bits 32n+31 to 32n carry chain n, with Q in the upper half. A new set of four chain samples is loaded at a
+frame boundary and held for the whole frame. ``dac_valid`` is high in the cycle after each unheld edge that loads a new
+set, and low otherwise, including every held cycle. A set is loaded at every frame boundary once the compute reset has
+ended, whether or not transmission is enabled.
+
+4.7 Capture
+-----------
+
+A calibration sequence captures 512 pairs. The n-th loopback sample taken after the settling count (a sample is taken when
+``fb_valid`` is high at an unheld edge) forms pair n together with the selected chain's ``dac_data`` value as the port
+shows it at that same edge. Both are rounded to 8 bits with saturation, so +128 becomes +127:
+``fb8 = sat(round(fb12, 4), 8)`` and ``tx8 = sat(round(tx16, 8), 8)``. ``fb_data`` holds I in bits 11:0 and Q in bits
+23:12. Pair n is stored as ``{fbI, fbQ, txI, txQ}`` (fbI in bits 31:24) in half ``n[0]`` of word ``n >> 1`` of the 256x64
+capture memory. A hold that occurs while pairs are being captured sets ``STATUS.CAPTURE_HELD``, because the analog loop
+keeps running and the pairs after the release no longer match those before.
+
+4.8 Correlator
+--------------
+
+A pass computes, for each lag unit j = 0 to LAGS-1 and the lag ``L + j`` (L from ``PASS_CFG``, even, 0 to 510),
+
+    ``R(l) = sum over n = l to 511 of fb[n] * conj(tx[n - l])``,
+
+that is ``Re = sum(fbI*txI + fbQ*txQ)`` and ``Im = sum(fbQ*txI - fbI*txQ)`` over the captured 8-bit pairs, and zero for
+a lag above 511. The per-pass partial sums are exact in 27 bits. At the end of the pass each partial is merged into its
+40-bit lag accumulator by one shared saturating adder, ``acc = sat(acc + partial, 40)``, or loaded into it
+(``acc = partial``) when ``PASS_CFG.CLEAR`` is set. The pass then sets ``STATUS.PASS_DONE``.
+
+A pass replays the capture memory at one sample per cycle. Transmit words (index m) and loopback words (index m + L) are
+read in alternate cycles, two samples a word. Each loopback sample is broadcast through a two-level register tree to every
+lag unit, and the transmit samples shift through a local delay line from unit to unit, so no wire spans the array. A wider
+search is a series of passes over the same capture, each with its own base lag, and firmware reads the accumulators
+between passes. Accumulating without clearing serves only repeated captures at the same lags.
+
+The lag accumulators belong to the correlator and are frozen by a hold like every other correlator register. A firmware
+write to an accumulator is a one-shot command (section 3.3).
+
+4.9 Latency
+-----------
+
+The chains are four instances of the same hardware, and every calibration state and the probe act on all four at one
+frame boundary, so latency is identical on all chains. Latency counts unheld edges from the edge at which a sample leaves
+its buffer (section 4.1) to the edge at which ``dac_data`` first shows the Farrow output whose ``x1`` is that sample
+(m = 0), less 4D. It is at most 32 cycles. The planned pipeline is given below.
+
+=========================================================  ========
+Step                                                       Cycles
+=========================================================  ========
+Layer serialization (layer 3 waits three cycles)           3
+Complex multiply, two stages                               2
+Carry-save accumulate, resolve, round and saturate         3
+Probe select and delay-line write                          1
+Delay-line read and register                               2
+Farrow window, one sample period                           4
+Farrow sub-filters, products, sum and rounding             6
+Output register                                            1
+Total, planned                                             22
+=========================================================  ========
+
+The measured figure is given in the project's README with the run that produced it.
+
+5 Memories
+==========
+
+The eleven SRAMs are the kit's macros, each behind a wrapper module that registers read data and holds it across a
+freeze. The following table lists them.
+
+=====================  ================  ==========================================  ==================================
+Instance               Macro             Content                                     Access
+=====================  ================  ==========================================  ==================================
+``u_layer_buf`` x4     fakeram_256x64    512 samples, two a word                     a write at most every two cycles,
+                                                                                     a read every eight in steady state
+``u_matrix``           fakeram_256x128   64 matrices of four words                   four reads per switch, AHB
+``u_delay`` x4         fakeram7_256x32   one sample a word                           one write and one read per frame
+``u_cal``              fakeram_256x64    64 states of four words, one a chain        four reads per state change, AHB
+``u_capture``          fakeram_256x64    512 pairs, two a word                       one write every eight cycles in a
+                                                                                     capture, one read every cycle in a
+                                                                                     pass, AHB reads when idle
+=====================  ================  ==========================================  ==================================
+
+Every macro is single-port with a registered read of 218 ps and only a typical timing view, so its figures are estimates
+and it is timed with a 10% derate. Its output is unknown after any cycle in which its enable was low, so no logic reads it
+then. Each wrapper has a read register on the ungated clock that loads only in the cycle after a data-path read. A read
+issued at the edge that registers a hold is therefore captured and presented again after the release, and the macro and
+its wrapper behave as a memory whose output holds while it is idle. AHB reads have a read register of their own. The data
+path has priority on a shared port, and a hold blocks only the data path's requests, so AHB accesses go on during a hold.
+The kit's behavioural models OR each write into the old word, so the project's simulations use its own models with plain
+writes (tb/models).
+
+6 Control
+=========
+
+The AHB-Lite slave (``ahb_slave``, on ``hclk``) accepts 32-bit word accesses. The bridge (``reg_bridge``) carries one
+access at a time to the compute domain by a four-phase request and acknowledge through two-stage synchronizers
+(``sync_2ff``), with held address, data and read data. All registers and tables live in the compute domain, so the
+bridge and the two resets are the only crossings. The register block (``regs``) holds the registers of the interface
+description and its pending commands. The sequencer (``cal_seq``) applies calibration states and runs the calibration
+sequence.
+
+6.1 Calibration state
+---------------------
+
+Writing ``STATE_SEL`` with state s reads table entries 4s to 4s+3 (one a chain: D in bits 7:0, m in bits 17:8), computes
+P1 to P3 of each chain by a small sequential multiplier, and applies D and the powers to all four chains at one frame
+boundary. Until the first state change after reset, D and m are zero.
+
+6.2 Calibration sequence
+------------------------
+
+Writing ``CAL_CMD.START_CAPTURE`` starts a sequence. At the first frame boundary after it is accepted, the probe is
+cleared and enabled on chain ``CAL_CHAIN``. The sequencer then waits ``CAL_SETTLE`` frames, takes 512 loopback samples as
+pairs (section 4.7), disables the probe and sets ``STATUS.CAPTURE_DONE``. Each correlation pass is then started by
+``CAL_CMD.START_PASS`` with its base lag and its clear setting in ``PASS_CFG``, and sets ``STATUS.PASS_DONE``.
+
+7 Size
+======
+
+LAGS is the sizing parameter, with a range of 8 to 40 (even). It is set to the value whose placed standard-cell count
+comes nearest 88,000. The counts of the first full synthesis and the choice are recorded in the project's README and in
+runs/.
+
+8 Floorplan
+===========
+
+The die is a 3:2 rectangle at 66% starting utilization, counting the standard cells of the scan netlist and the macros
+over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and four
+256x32 at 8.36 x 42 um. The zones follow the data flow from west to east.
+
+=====================  =======================================================================================
+Zone                   Contents
+=====================  =======================================================================================
+West                   the four layer buffers in two columns of two, input registers at the layer pins
+Centre-west            the precoder and the matrix table, the probe
+North, centre and east the four delay lines, the Farrow units, output registers at the ``dac_`` pins, the register
+                       block near the AHB pins, the ``tx_hold`` register at its pin
+South, centre and east the correlator around its broadcast root, the calibration table on the south edge, the
+                       capture memory at the east edge beside the ``fb_`` pins
+=====================  =======================================================================================
+
+Every macro faces its pins (left edge, M4) toward the logic that uses them. It lies flush with a core edge, or at least
+14 um from the core edge and from its neighbours so that every row gets taps, or abuts a neighbour back to back with both
+pin edges facing out. Each pin edge has a halo for the hold buffers that an input may need.
+
+The power grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply stripes, M6 straps and M7 straps,
+which are the block's supply pins. M8 and M9 are left to the chip's power grid. Static IR drop is held to 3% per rail,
+with each SRAM taken as 3 mW, with feed points where the chip's M8 straps cross the M7 pins (integration notes).
+
+The ``clk`` pin is at the centre of the south edge, and its tree is balanced across the whole die with clock wires
+estimated on M5. The SRAM clock pins hang on the register tree about 50 ps earlier than their neighbouring registers,
+which meets the macros' 50 ps input hold without delay chains. Registers at the ports are kept near the mean clock
+arrival. The ``hclk`` tree serves only the north strip.
+
+9 Timing budgets
+================
+
+The period leaves about 500 ps of logic and wire per stage at SS, and 490 ps for a path that crosses the die, after about
+90 ps of scan flip-flop clock-to-output with derate, 24 ps of setup, 20 ps of uncertainty, clock OCV and the 5% derate.
+Every port except ``layer_ready`` (section 3.2) and the AHB control inputs (interface description, section 2) is
+registered at the pin with no logic between, because the 270 to 370 ps port budgets leave only about 300 ps for the pin
+wire. A read from an SRAM (240 ps with derate) lands in a register at the macro's pins. The hold tree has one full cycle
+from its registers to the farthest clock-gate enable, less the gate's earlier clock.
+
+The bridge's held data and its synchronizer inputs are bounded by set_max_delay -ignore_clock_latency of one compute
+period, with set_false_path -hold, and no clock group is declared. The held data is stable for at least two cycles of
+the receiving clock before the synchronized request or acknowledge that qualifies it, which the bench asserts.
+
+10 Test
+=======
+
+Sixteen scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) hold every flip-flop except the synchronizer and
+reset-synchronizer stages, and no chain mixes the two clock domains. Flip-flops are swapped to scan flip-flops after the
+floorplan and stitched by location after global placement. The ASAP7 scan flip-flop has only an inverted output, so
+chains invert. Clock gates take ``scan_en`` as their test enable.
+
+The sustained-workload run of the bench (``+test=workload``) prints the figures below, which the specification bounds.
+
+==============================================  ===========================================================  ========
+Figure line                                     Meaning                                                      Bound
+==============================================  ===========================================================  ========
+``FIGURE sample_interval_cycles N``             longest interval between consecutive sets on any chain over  at most 4
+                                                the sustained window, in unheld edges
+``FIGURE latency_cycles N``                     latency of section 4.9 on the slowest chain                  at most 32
+``FIGURE latency_spread_cycles N``              slowest chain's latency less the fastest's                   exactly 0
+``FIGURE hold_response_cycles N``               edges from the one that registers ``tx_hold`` to the first   exactly 1
+                                                at which the outputs stand still, worst case
+==============================================  ===========================================================  ========
