@@ -1,0 +1,555 @@
+// ============================================================================
+// regs.sv                          Register block and pending commands
+// ============================================================================
+
+module regs #(
+  parameter int LAGS = 32
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         run,
+
+  input  logic         access_req,
+  input  logic [15:0]  access_addr,
+  input  logic         access_write,
+  input  logic [31:0]  access_wdata,
+  output logic         access_done,
+  output logic         access_error,
+  output logic [31:0]  access_rdata,
+
+  output logic         tx_enable,
+  output logic [8:0]   start_level,
+  output logic [23:0]  probe_freq0,
+  output logic [23:0]  probe_freq1,
+  output logic [1:0]   cal_chain,
+  output logic [15:0]  cal_settle,
+
+  output logic         switch_req,
+  output logic [5:0]   switch_sel,
+  input  logic         switch_accept,
+  input  logic [5:0]   active_matrix,
+
+  output logic         state_req,
+  output logic [5:0]   state_sel,
+  input  logic         state_accept,
+  input  logic [5:0]   active_state,
+
+  output logic         ta_pending,
+  output logic [7:0]   ta_step,
+  input  logic         ta_accept,
+
+  output logic         capture_req,
+  input  logic         capture_accept,
+  input  logic         capture_busy,
+  input  logic         capture_done_set,
+  input  logic         capture_held_set,
+
+  output logic         pass_start,
+  output logic [8:0]   base_lag,
+  output logic         pass_clear,
+  input  logic         pass_accept,
+  input  logic         pass_busy,
+  input  logic         pass_done,
+
+  output logic [5:0]   acc_rd_lag,
+  input  logic [39:0]  acc_rd_re,
+  input  logic [39:0]  acc_rd_im,
+  output logic         acc_wr_req,
+  output logic [5:0]   acc_wr_lag,
+  output logic         acc_wr_imag,
+  output logic [39:0]  acc_wr_data,
+  input  logic         acc_wr_accept,
+
+  input  logic         running,
+  input  logic         underrun_set,
+  input  logic         ta_clamped_set,
+
+  output logic         mtx_bus_req,
+  output logic         mtx_bus_we,
+  output logic [7:0]   mtx_bus_addr,
+  output logic [127:0] mtx_bus_wdata,
+  input  logic         mtx_bus_done,
+  input  logic [127:0] mtx_bus_rdata,
+
+  output logic         cal_bus_req,
+  output logic         cal_bus_we,
+  output logic [7:0]   cal_bus_addr,
+  output logic [63:0]  cal_bus_wdata,
+  input  logic         cal_bus_done,
+  input  logic [63:0]  cal_bus_rdata,
+
+  output logic         cap_bus_req,
+  output logic [7:0]   cap_bus_addr,
+  input  logic         cap_bus_done,
+  input  logic [63:0]  cap_bus_rdata
+);
+
+  // ----------------------------------------------------------------------------
+  // Register map
+  // ----------------------------------------------------------------------------
+  localparam logic [15:0] ADDR_CTRL        = 16'h0000;
+  localparam logic [15:0] ADDR_START_LEVEL = 16'h0004;
+  localparam logic [15:0] ADDR_MATRIX_SEL  = 16'h0008;
+  localparam logic [15:0] ADDR_STATE_SEL   = 16'h000C;
+  localparam logic [15:0] ADDR_TA_STEP     = 16'h0010;
+  localparam logic [15:0] ADDR_PROBE_FREQ0 = 16'h0014;
+  localparam logic [15:0] ADDR_PROBE_FREQ1 = 16'h0018;
+  localparam logic [15:0] ADDR_CAL_CHAIN   = 16'h001C;
+  localparam logic [15:0] ADDR_CAL_SETTLE  = 16'h0020;
+  localparam logic [15:0] ADDR_PASS_CFG    = 16'h0024;
+  localparam logic [15:0] ADDR_CAL_CMD     = 16'h0028;
+  localparam logic [15:0] ADDR_STATUS      = 16'h002C;
+  localparam logic [15:0] ADDR_INFO        = 16'h0030;
+  localparam logic [15:0] ADDR_ACTIVE      = 16'h0034;
+
+  localparam logic [7:0]  REVISION         = 8'd1;
+  localparam logic [8:0]  START_LEVEL_INIT = 9'd32;
+
+  typedef enum logic [2:0] {
+    R_IDLE     = 3'd0,
+    R_ACC_READ = 3'd1,
+    R_ACC_DONE = 3'd2,
+    R_MATRIX   = 3'd3,
+    R_CAL      = 3'd4,
+    R_CAPTURE  = 3'd5
+  } state_t;
+
+  state_t       state_q;
+  logic         done_q;
+  logic         error_q;
+  logic [31:0]  rdata_q;
+
+  logic         tx_enable_q;
+  logic [8:0]   start_level_q;
+  logic [5:0]   matrix_sel_q;
+  logic         matrix_pending_q;
+  logic [5:0]   state_sel_q;
+  logic         state_pending_q;
+  logic [7:0]   ta_step_q;
+  logic         ta_pending_q;
+  logic [23:0]  probe_freq0_q;
+  logic [23:0]  probe_freq1_q;
+  logic [1:0]   cal_chain_q;
+  logic [15:0]  cal_settle_q;
+  logic [7:0]   lag_half_q;
+  logic         pass_clear_q;
+  logic         capture_pending_q;
+  logic         pass_pending_q;
+  logic [4:0]   sticky_q;
+
+  logic [7:0]   acc_staged_q;
+  logic [39:0]  acc_value_q;
+  logic [7:0]   acc_upper_q;
+  logic [6:0]   acc_upper_tag_q;
+  logic         acc_upper_valid_q;
+  logic         acc_pending_q;
+  logic [5:0]   acc_wr_lag_q;
+  logic         acc_wr_imag_q;
+  logic [39:0]  acc_wr_data_q;
+
+  logic [31:0]  matrix_word0_q;
+  logic [31:0]  matrix_word1_q;
+
+  // ----------------------------------------------------------------------------
+  // Address decode
+  // ----------------------------------------------------------------------------
+  logic         start;
+  logic         in_regs;
+  logic         in_acc;
+  logic         in_cal;
+  logic         in_capture;
+  logic         in_matrix;
+  logic [5:0]   acc_lag;
+  logic         acc_imag;
+  logic         acc_high;
+  logic [6:0]   acc_tag;
+  logic [1:0]   matrix_word;
+  logic         sequencer_busy;
+  logic         capture_locked;
+  logic         acc_write_low;
+  logic         acc_write_waits;
+  logic         write_strobe;
+  logic [31:0]  status_word;
+  logic [31:0]  register_rdata;
+  logic         register_error;
+  logic [4:0]   sticky_set;
+  logic [4:0]   sticky_clear;
+
+  assign start = access_req & ~done_q & (state_q == R_IDLE);
+
+  assign in_regs    = access_addr[15:6] == 10'd0 && access_addr[5:2] <= ADDR_ACTIVE[5:2];
+  assign in_acc     = access_addr[15:10] == 6'b000001 && {1'b0, access_addr[9:4]} < 7'(LAGS);
+  assign in_cal     = access_addr[15:10] == 6'b000010;
+  assign in_capture = access_addr[15:11] == 5'b00010;
+  assign in_matrix  = access_addr[15:12] == 4'b0010;
+
+  assign acc_lag     = access_addr[9:4];
+  assign acc_imag    = access_addr[3];
+  assign acc_high    = access_addr[2];
+  assign acc_tag     = {acc_lag, acc_imag};
+  assign matrix_word = access_addr[3:2];
+
+  assign sequencer_busy  = capture_busy | pass_busy | capture_pending_q | pass_pending_q;
+  assign capture_locked  = capture_busy | pass_busy;
+  assign acc_write_low   = in_acc & access_write & ~acc_high;
+  assign acc_write_waits = acc_write_low & acc_pending_q & ~pass_busy;
+  assign write_strobe    = start & in_regs & access_write & ~register_error;
+
+  // ----------------------------------------------------------------------------
+  // Register reads and refusals
+  // ----------------------------------------------------------------------------
+  assign status_word = {16'd0,
+                        capture_pending_q | pass_pending_q,
+                        acc_pending_q,
+                        ta_pending_q,
+                        state_pending_q,
+                        matrix_pending_q,
+                        pass_busy,
+                        capture_busy,
+                        running,
+                        3'd0,
+                        sticky_q};
+
+  always_comb begin
+    register_rdata = 32'd0;
+    register_error = 1'b0;
+    case ({access_addr[5:2], 2'b00})
+      ADDR_CTRL[5:0]:        register_rdata = {31'd0, tx_enable_q};
+      ADDR_START_LEVEL[5:0]: register_rdata = {23'd0, start_level_q};
+      ADDR_MATRIX_SEL[5:0]:  register_rdata = {26'd0, matrix_sel_q};
+      ADDR_STATE_SEL[5:0]:   register_rdata = {26'd0, state_sel_q};
+      ADDR_TA_STEP[5:0]: begin
+        register_rdata = {24'd0, ta_step_q};
+        register_error = access_write & ta_pending_q;
+      end
+      ADDR_PROBE_FREQ0[5:0]: register_rdata = {8'd0, probe_freq0_q};
+      ADDR_PROBE_FREQ1[5:0]: register_rdata = {8'd0, probe_freq1_q};
+      ADDR_CAL_CHAIN[5:0]:   register_rdata = {30'd0, cal_chain_q};
+      ADDR_CAL_SETTLE[5:0]:  register_rdata = {16'd0, cal_settle_q};
+      ADDR_PASS_CFG[5:0]:    register_rdata = {15'd0, pass_clear_q, 7'd0, lag_half_q, 1'b0};
+      ADDR_CAL_CMD[5:0]:     register_error = access_write & (sequencer_busy | (&access_wdata[1:0]));
+      ADDR_STATUS[5:0]:      register_rdata = status_word;
+      ADDR_INFO[5:0]: begin
+        register_rdata = {16'd0, REVISION, 8'(LAGS)};
+        register_error = access_write;
+      end
+      ADDR_ACTIVE[5:0]: begin
+        register_rdata = {18'd0, active_state, 2'd0, active_matrix};
+        register_error = access_write;
+      end
+      default: register_rdata = 32'd0;
+    endcase
+  end
+
+  // ----------------------------------------------------------------------------
+  // Access sequence
+  // ----------------------------------------------------------------------------
+  // Table accesses hold their bus request until the wrapper's done pulse. A
+  // request dropped by the bridge ends the access without a response.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q <= R_IDLE;
+      done_q  <= 1'b0;
+      error_q <= 1'b0;
+    end
+    else begin
+      done_q <= 1'b0;
+      case (state_q)
+        R_IDLE: begin
+          if (start) begin
+            if (in_regs) begin
+              done_q  <= 1'b1;
+              error_q <= register_error;
+            end
+            else if (in_acc && !access_write) begin
+              state_q <= R_ACC_READ;
+            end
+            else if (in_acc) begin
+              if (!acc_write_waits) begin
+                done_q  <= 1'b1;
+                error_q <= acc_write_low & pass_busy;
+              end
+            end
+            else if (in_cal) begin
+              state_q <= R_CAL;
+            end
+            else if (in_capture && !access_write && !capture_locked) begin
+              state_q <= R_CAPTURE;
+            end
+            else if (in_matrix && !(access_write && matrix_word != 2'd2) && matrix_word != 2'd3) begin
+              state_q <= R_MATRIX;
+            end
+            else begin
+              done_q  <= 1'b1;
+              error_q <= ~in_matrix;
+            end
+          end
+        end
+
+        R_ACC_READ: begin
+          state_q <= R_ACC_DONE;
+        end
+
+        R_ACC_DONE: begin
+          state_q <= R_IDLE;
+          done_q  <= 1'b1;
+          error_q <= 1'b0;
+        end
+
+        default: begin
+          if (!access_req) begin
+            state_q <= R_IDLE;
+          end
+          else if ((state_q == R_MATRIX && mtx_bus_done) ||
+                   (state_q == R_CAL && cal_bus_done) ||
+                   (state_q == R_CAPTURE && cap_bus_done)) begin
+            state_q <= R_IDLE;
+            done_q  <= 1'b1;
+            error_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Read data
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    case (state_q)
+      R_IDLE:
+        if (start)
+          rdata_q <= in_regs ? register_rdata : 32'd0;
+      R_ACC_DONE:
+        if (acc_high && acc_upper_valid_q && acc_upper_tag_q == acc_tag)
+          rdata_q <= {{24{acc_upper_q[7]}}, acc_upper_q};
+        else if (acc_high)
+          rdata_q <= {{24{acc_value_q[39]}}, acc_value_q[39:32]};
+        else
+          rdata_q <= acc_value_q[31:0];
+      R_MATRIX:
+        if (matrix_word == 2'd0)
+          rdata_q <= mtx_bus_rdata[31:0];
+        else if (matrix_word == 2'd1)
+          rdata_q <= mtx_bus_rdata[63:32];
+        else
+          rdata_q <= {16'd0, mtx_bus_rdata[79:64]};
+      R_CAL:
+        rdata_q <= {14'd0, cal_bus_rdata[17:0]};
+      R_CAPTURE:
+        rdata_q <= access_addr[2] ? cap_bus_rdata[63:32] : cap_bus_rdata[31:0];
+      default:
+        rdata_q <= rdata_q;
+    endcase
+  end
+
+  // ----------------------------------------------------------------------------
+  // Accumulator window
+  // ----------------------------------------------------------------------------
+  // A read of an accumulator whose write is still pending returns the value
+  // written. Reading a low word keeps its upper bits for the high word.
+  assign acc_rd_lag = acc_lag;
+
+  always_ff @(posedge clk) begin
+    if (state_q == R_ACC_READ) begin
+      if (acc_pending_q && {acc_wr_lag_q, acc_wr_imag_q} == acc_tag)
+        acc_value_q <= acc_wr_data_q;
+      else if (acc_imag)
+        acc_value_q <= acc_rd_im;
+      else
+        acc_value_q <= acc_rd_re;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      acc_upper_valid_q <= 1'b0;
+    else if (state_q == R_ACC_DONE && !acc_high)
+      acc_upper_valid_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == R_ACC_DONE && !acc_high) begin
+      acc_upper_q     <= acc_value_q[39:32];
+      acc_upper_tag_q <= acc_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      acc_staged_q <= 8'd0;
+    else if (start && in_acc && access_write && acc_high)
+      acc_staged_q <= access_wdata[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      acc_pending_q <= 1'b0;
+    else if (start && acc_write_low && !acc_pending_q && !pass_busy)
+      acc_pending_q <= 1'b1;
+    else if (acc_wr_accept && run)
+      acc_pending_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && acc_write_low && !acc_pending_q && !pass_busy) begin
+      acc_wr_lag_q  <= acc_lag;
+      acc_wr_imag_q <= acc_imag;
+      acc_wr_data_q <= {acc_staged_q, access_wdata};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Configuration registers
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_enable_q   <= 1'b0;
+      start_level_q <= START_LEVEL_INIT;
+      matrix_sel_q  <= 6'd0;
+      state_sel_q   <= 6'd0;
+      ta_step_q     <= 8'd0;
+      probe_freq0_q <= 24'd0;
+      probe_freq1_q <= 24'd0;
+      cal_chain_q   <= 2'd0;
+      cal_settle_q  <= 16'd0;
+      lag_half_q    <= 8'd0;
+      pass_clear_q  <= 1'b0;
+    end
+    else if (write_strobe) begin
+      case ({access_addr[5:2], 2'b00})
+        ADDR_CTRL[5:0]:        tx_enable_q   <= access_wdata[0];
+        ADDR_START_LEVEL[5:0]: start_level_q <= access_wdata[8:0];
+        ADDR_MATRIX_SEL[5:0]:  matrix_sel_q  <= access_wdata[5:0];
+        ADDR_STATE_SEL[5:0]:   state_sel_q   <= access_wdata[5:0];
+        ADDR_TA_STEP[5:0]:     ta_step_q     <= access_wdata[7:0];
+        ADDR_PROBE_FREQ0[5:0]: probe_freq0_q <= access_wdata[23:0];
+        ADDR_PROBE_FREQ1[5:0]: probe_freq1_q <= access_wdata[23:0];
+        ADDR_CAL_CHAIN[5:0]:   cal_chain_q   <= access_wdata[1:0];
+        ADDR_CAL_SETTLE[5:0]:  cal_settle_q  <= access_wdata[15:0];
+        ADDR_PASS_CFG[5:0]: begin
+          lag_half_q   <= access_wdata[8:1];
+          pass_clear_q <= access_wdata[16];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pending commands
+  // ----------------------------------------------------------------------------
+  // A command is cleared at the unheld edge at which its unit takes it. A new
+  // write at that same edge makes it pending again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      matrix_pending_q  <= 1'b0;
+      state_pending_q   <= 1'b0;
+      ta_pending_q      <= 1'b0;
+      capture_pending_q <= 1'b0;
+      pass_pending_q    <= 1'b0;
+    end
+    else begin
+      if (write_strobe && access_addr[5:2] == ADDR_MATRIX_SEL[5:2])
+        matrix_pending_q <= 1'b1;
+      else if (switch_accept && run)
+        matrix_pending_q <= 1'b0;
+
+      if (write_strobe && access_addr[5:2] == ADDR_STATE_SEL[5:2])
+        state_pending_q <= 1'b1;
+      else if (state_accept && run)
+        state_pending_q <= 1'b0;
+
+      // A step written while transmission is off is dropped
+      if (write_strobe && access_addr[5:2] == ADDR_TA_STEP[5:2])
+        ta_pending_q <= tx_enable_q;
+      else if (ta_accept && run)
+        ta_pending_q <= 1'b0;
+
+      if (write_strobe && access_addr[5:2] == ADDR_CAL_CMD[5:2] && access_wdata[0])
+        capture_pending_q <= 1'b1;
+      else if (capture_accept && run)
+        capture_pending_q <= 1'b0;
+
+      if (write_strobe && access_addr[5:2] == ADDR_CAL_CMD[5:2] && access_wdata[1])
+        pass_pending_q <= 1'b1;
+      else if (pass_accept && run)
+        pass_pending_q <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Status flags
+  // ----------------------------------------------------------------------------
+  // A flag set in the same cycle as its clear stays set.
+  assign sticky_set   = {capture_held_set, pass_done, capture_done_set, ta_clamped_set, underrun_set};
+  assign sticky_clear = (write_strobe && access_addr[5:2] == ADDR_STATUS[5:2]) ? access_wdata[4:0] : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sticky_q <= 5'd0;
+    else
+      sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Matrix staging and table buses
+  // ----------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      matrix_word0_q <= 32'd0;
+      matrix_word1_q <= 32'd0;
+    end
+    else if (start && in_matrix && access_write) begin
+      if (matrix_word == 2'd0)
+        matrix_word0_q <= access_wdata;
+      if (matrix_word == 2'd1)
+        matrix_word1_q <= access_wdata;
+    end
+  end
+
+  assign mtx_bus_req   = state_q == R_MATRIX;
+  assign mtx_bus_we    = access_write;
+  assign mtx_bus_addr  = access_addr[11:4];
+  assign mtx_bus_wdata = {48'd0, access_wdata[15:0], matrix_word1_q, matrix_word0_q};
+
+  assign cal_bus_req   = state_q == R_CAL;
+  assign cal_bus_we    = access_write;
+  assign cal_bus_addr  = access_addr[9:2];
+  assign cal_bus_wdata = {46'd0, access_wdata[17:0]};
+
+  assign cap_bus_req   = state_q == R_CAPTURE;
+  assign cap_bus_addr  = access_addr[10:3];
+
+  // ----------------------------------------------------------------------------
+  // Outputs
+  // ----------------------------------------------------------------------------
+  assign access_done  = done_q;
+  assign access_error = error_q;
+  assign access_rdata = rdata_q;
+
+  assign tx_enable   = tx_enable_q;
+  assign start_level = start_level_q;
+  assign probe_freq0 = probe_freq0_q;
+  assign probe_freq1 = probe_freq1_q;
+  assign cal_chain   = cal_chain_q;
+  assign cal_settle  = cal_settle_q;
+
+  assign switch_req = matrix_pending_q;
+  assign switch_sel = matrix_sel_q;
+  assign state_req  = state_pending_q;
+  assign state_sel  = state_sel_q;
+  assign ta_pending = ta_pending_q;
+  assign ta_step    = ta_step_q;
+
+  assign capture_req = capture_pending_q;
+  assign pass_start  = pass_pending_q;
+  assign base_lag    = {lag_half_q, 1'b0};
+  assign pass_clear  = pass_clear_q;
+
+  assign acc_wr_req  = acc_pending_q;
+  assign acc_wr_lag  = acc_wr_lag_q;
+  assign acc_wr_imag = acc_wr_imag_q;
+  assign acc_wr_data = acc_wr_data_q;
+
+endmodule
