@@ -1,0 +1,87 @@
+# ==============================================================================
+# checks.mk: the project's own checks and their simulator command
+# ==============================================================================
+# Included by the top Makefile, or run alone: make -f tools/checks.mk TARGET
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        ?= build/carillon
+CHECKS       ?= build/sdc/checks
+
+export FLOW_HOME PLATFORM_DIR
+
+# Poppy runs the generated testbenches in four states. The kit's cell models
+# are read in place and run without their specify blocks.
+CHECK_SIM := poppy sim -nospecify --timescale 1ps/1ps --top {top} -f {files}
+
+SRAM_MODELS        := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+CHECK_LAYOUT       ?= $(BUILD)/final.def
+CHECK_SYNTH        ?= $(BUILD)/synth.v
+CHECK_SCAN_NETLIST ?= $(BUILD)/final.v
+CHECK_SDC          ?= constraints/carillon_func.sdc
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+.PHONY: checks check-slvt check-clocks check-scan check-reset check-reset-synth
+checks: check-slvt check-clocks check-scan check-reset check-reset-synth
+
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_LAYOUT)
+
+check-clocks:
+	mkdir -p $(CHECKS)
+	CLOCK_DEF=$(CHECK_LAYOUT) CLOCK_SDC=$(CHECK_SDC) \
+	  openroad -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 \
+	  || { grep -v '^\[INFO\|^\[WARNING STA-1212' $(CHECKS)/clock_report.log; exit 1; }
+	sed -n '/^Clock arrival/,$$p' $(CHECKS)/clock_report.log
+
+check-scan:
+	scripts/scan_shift_sim --netlist $(CHECK_SCAN_NETLIST) --models $(SRAM_MODELS) \
+	  --work $(CHECKS)/scan --sim '$(CHECK_SIM)'
+
+check-reset:
+	scripts/reset_xcheck --design design.json --models $(SRAM_MODELS) \
+	  --work $(CHECKS)/reset_rtl --sim '$(CHECK_SIM)'
+
+check-reset-synth:
+	scripts/reset_xcheck --files $(CHECK_SYNTH) --models $(SRAM_MODELS) \
+	  --work $(CHECKS)/reset_synth --sim '$(CHECK_SIM)'
+
+# ------------------------------------------------------------------------------
+# Self-tests
+# ------------------------------------------------------------------------------
+# Each check passes its good case and finds the fault in its bad one. A bad
+# case must end with exit code 1 and the check's own verdict, so a crash or a
+# missing tool never counts as a found fault.
+# $(1): command, $(2): verdict it must print, $(3): log
+define expect_fault
+	mkdir -p $(dir $(3))
+	status=0; $(1) > $(3) 2>&1 || status=$$?; \
+	grep -v '^\[INFO\|^\[WARNING STA-1212' $(3) | tail -5; \
+	test $$status -eq 1 && grep -q '$(2)' $(3) && echo "fault found as expected"
+endef
+
+.PHONY: check-selftest
+check-selftest:
+	mkdir -p $(CHECKS)/selftest
+	@echo "== SLVT share"
+	python3 scripts/slvt_share.py tests/cases/scan_chains_good.v
+	$(call expect_fault,python3 scripts/slvt_share.py tests/cases/slvt_over_limit.v,SLVT FAIL,$(CHECKS)/selftest/slvt.log)
+	@echo "== Scan shift"
+	scripts/scan_shift_sim --netlist tests/cases/scan_chains_good.v --top scan_case \
+	  --work $(CHECKS)/selftest/scan_good --sim '$(CHECK_SIM)'
+	$(call expect_fault,scripts/scan_shift_sim --netlist tests/cases/scan_chains_bad.v --top scan_case \
+	  --work $(CHECKS)/selftest/scan_bad --sim '$(CHECK_SIM)',SCAN FAIL,$(CHECKS)/selftest/scan.log)
+	@echo "== Reset outputs"
+	scripts/reset_xcheck --files tests/cases/reset_outputs_good.sv \
+	  --work $(CHECKS)/selftest/reset_good --sim '$(CHECK_SIM)'
+	$(call expect_fault,scripts/reset_xcheck --files tests/cases/reset_outputs_bad.sv \
+	  --work $(CHECKS)/selftest/reset_bad --sim '$(CHECK_SIM)',RESET FAIL,$(CHECKS)/selftest/reset.log)
+	@echo "== Clock tree"
+	CLOCK_CASE_DEF=$(CHECKS)/selftest/clock_no_tree.def \
+	  openroad -no_splash -exit tests/cases/clock_no_tree.tcl > $(CHECKS)/selftest/clock_place.log 2>&1
+	$(call expect_fault,env CLOCK_DEF=$(CHECKS)/selftest/clock_no_tree.def CLOCK_SDC=tests/cases/clock_case.sdc \
+	  openroad -no_splash -exit scripts/clock_report.tcl,CLOCK FAIL .* has no tree,$(CHECKS)/selftest/clock.log)
