@@ -1,0 +1,72 @@
+# ==============================================================================
+# config.mk: carillon design settings for the ORFS flow
+# ==============================================================================
+# The netlist (SYNTH_NETLIST_FILES) and the constraints (SDC_FILE) are passed by
+# the top Makefile.
+
+export DESIGN_NAME     = carillon
+export DESIGN_NICKNAME = carillon
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# ------------------------------------------------------------------------------
+# Libraries and corner
+# ------------------------------------------------------------------------------
+# LVT first, so taps, fill, ties and hold buffers are LVT. SLVT cells come from
+# synthesis and timing repair, within the Vt limit of the specification.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+SRAM_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# The constraints drive the inputs from an RVT buffer, so its library is read.
+# No RVT cell is ever placed.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list is
+# an override. Flip-flops with no scan twin, latches and other clock gates are
+# barred, so repair never brings in a register that the scan swap cannot take.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICG* \
+                                 *_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The first outline comes from the synthesized netlist. floorplan.tcl then
+# sizes the die again from the scan netlist's area and places the macros.
+export CORE_UTILIZATION  = 66
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 0.81
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export PDN_TCL            = $(FLOW_DIR)pdn.tcl
+
+# Macros are fixed by floorplan.tcl, and rows stop 1 um short of their edges.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Placement is timing driven and routability driven. The density leaves room
+# for the scan_en tree, the hold buffers and the clock tree.
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.68
+
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)release_halos.tcl
+
+export TNS_END_PERCENT = 100
