@@ -3,7 +3,7 @@
 // ============================================================================
 
 module carillon #(
-  parameter int LAGS = 32
+  parameter int LAGS = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,
