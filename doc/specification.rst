@@ -246,8 +246,8 @@ With m = 0 the output is ``x1`` exactly. The products and their sum are exact (a
 
 ``dac_data`` bits 32n+31 to 32n carry chain n, with Q in the upper half. A new set of four chain samples is loaded at a
 frame boundary and held for the whole frame. ``dac_valid`` is high in the cycle after each unheld edge that loads a new
-set, and low otherwise, including every held cycle. A set is loaded at every frame boundary once the compute reset has
-ended, whether or not transmission is enabled.
+set, and low otherwise, including every held cycle. Sets are loaded at one fixed frame phase in every frame, starting
+within eight frames after the compute reset ends, whether or not transmission is enabled.
 
 4.7 Capture
 -----------
@@ -362,15 +362,27 @@ pairs (section 4.7), disables the probe and sets ``STATUS.CAPTURE_DONE``. Each c
 ======
 
 LAGS is the sizing parameter, with a range of 8 to 40 (even). It is set to the value whose placed standard-cell count
-comes nearest 88,000. The counts of the first full synthesis and the choice are recorded in the project's README and in
-runs/.
+comes nearest 88,000. The first full syntheses gave the counts below (placed standard cells, taps excluded, the same flow
+for each), so LAGS is 20.
+
+======  ====================  ======================
+LAGS    Synthesized cells     Placed standard cells
+======  ====================  ======================
+14      78,776                80,750
+20      85,468                87,770
+22      87,509                89,700
+32      97,406                99,777
+======  ====================  ======================
+
+The synthesized cell area is about 17,900 um2 at LAGS = 20, about twice the plan's first estimate, so the outline follows
+from the synthesized and scan netlists rather than from that estimate (section 8).
 
 8 Floorplan
 ===========
 
 The die is a 3:2 rectangle at 66% starting utilization, counting the standard cells of the scan netlist and the macros
 over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and four
-256x32 at 8.36 x 42 um. The zones follow the data flow from west to east.
+256x32 at 8.36 x 42 um. The outline is fixed at RTL freeze, and its width and height are given in the project's README. The zones follow the data flow from west to east.
 
 =====================  =======================================================================================
 Zone                   Contents
