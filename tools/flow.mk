@@ -38,13 +38,20 @@ ORFS_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/base
 ORFS_LOGS    = $(abspath $(ORFS_HOME))/logs/asap7/carillon/base
 ORFS_REPORTS = $(abspath $(ORFS_HOME))/reports/asap7/carillon/base
 
+# The tree builder spends skew on timing unless -max_skew bounds it. Its
+# BUFx12-class buffers stand on the whole die and on the north strip alike.
+CTS_ARGS ?= -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+            -max_skew 30 -repair_clock_nets
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(ORFS_HOME)) FLOW_VARIANT=base \
        OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
        SDC_FILE=$(abspath $(FLOW_SDC)) \
+       CARILLON_SDC=$(abspath $(FLOW_SDC)) CARILLON_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
        CARILLON_SCAN_CHAINS=$(SCAN_CHAINS) \
+       CTS_ARGS='$(CTS_ARGS)' \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # $(1): ORFS do- targets, run unconditionally; the stamps decide when
@@ -68,4 +75,44 @@ define report_timing
 	  $(LAYPNR) -exit -no_init -no_splash flow/report_timing.tcl > $(2).log 2>&1 \
 	  || { tail -20 $(2).log; exit 1; }
 	head -1 $(2)
+endef
+
+# $(1): database, $(2): report, $(3): parasitics (placement, global_routing
+# or a SPEF file)
+define stage_timing
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_ODB=$(1) TIMING_REPORT=$(abspath $(2)) \
+	TIMING_PARASITICS=$(3) TIMING_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
+	  $(LAYPNR) -exit -no_init -no_splash flow/stage_timing.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	sed -n '/^corner/,/^$$/p' $(2)
+endef
+
+# $(1): final database, $(2): view folder. The Liberty models are written in
+# a session for each corner.
+define views
+	mkdir -p $(2)
+	cp $(ORFS_RESULTS)/6_final.spef $(2)/carillon.spef
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
+	VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF=$(abspath $(2))/carillon.spef \
+	VIEW_MODEL_SDC=$(abspath $(2))/model.sdc \
+	  $(LAYPNR) -exit -no_init -no_splash flow/views.tcl > $(2)/views.log 2>&1 || { tail -20 $(2)/views.log; exit 1; }
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
+	  VIEW_SPEF=$(abspath $(2))/carillon.spef VIEW_MODEL_SDC=$(abspath $(2))/model.sdc MODEL_CORNER=$$corner \
+	    $(LAYPNR) -exit -no_init -no_splash flow/timing_model.tcl > $(2)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/model_$$corner.log; exit 1; }; \
+	done
+endef
+
+# $(1): routed database, $(2) and $(3): parasitics at SS and FF, $(4):
+# database to write, $(5): folder of the round's DEF, netlist and SPEF
+ECO_HOLD_MARGIN ?= 5
+define eco_round
+	mkdir -p $(5)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) ECO_ODB=$(abspath $(1)) \
+	ECO_SPEF_SLOW=$(abspath $(2)) ECO_SPEF_FAST=$(abspath $(3)) ECO_RESULT=$(abspath $(4)) \
+	ECO_DIR=$(abspath $(5)) ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
+	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(LAYPNR) -exit -no_init -no_splash flow/eco.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
+	grep 'FLW-095' $(5)/eco.log
 endef

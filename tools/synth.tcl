@@ -95,7 +95,8 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # netlist aims at SYNTH_AIM of the period.
 set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE] aim [setting SYNTH_AIM]]
 
-synthesize -effort [setting SYNTH_EFFORT]
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort [setting SYNTH_EFFORT] -stages $reports/stages
 
 write_netlist $netlist
 report_results                > $reports/synth_results.txt
