@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -31,9 +31,14 @@ NETLIST   := $(BUILD)/synth/carillon.v
 ORFS_HOME := $(BUILD)/orfs
 
 include tools/flow.mk
+include tools/equiv.mk
 
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/release_halos.tcl flow/report_timing.tcl
+CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/place.tcl $(wildcard constraints/*.sdc)
+GRT_FILES       := flow/config.mk flow/global_route.tcl
+ROUTE_FILES     := flow/config.mk
+VIEW_FILES      := flow/views.tcl flow/timing_model.tcl
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -45,6 +50,13 @@ define stamp
 	mkdir -p $(dir $@)
 	{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Pictures come from OpenROAD, which reads the stage's DEF.
+# $(1): DEF, $(2): picture
+define picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(1) IMAGE_PNG=$(2) \
+	  openroad -no_splash -exit flow/save_image.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -59,6 +71,15 @@ $(STAMPS)/floorplan.inputs: $(NETLIST) FORCE
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 	@$(call stamp,$(STAMPS)/floorplan.inputs $(PLACE_FILES),$(SCAN_CHAINS))
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	@$(call stamp,$(STAMPS)/place.inputs $(CTS_FILES),$(CTS_ARGS))
+
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	@$(call stamp,$(STAMPS)/cts.inputs $(GRT_FILES),)
+
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	@$(call stamp,$(STAMPS)/grt.inputs $(ROUTE_FILES),)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -97,11 +118,103 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree, hold and setup repair
 # ------------------------------------------------------------------------------
-.PHONY: cts route final
-cts route final: place
-	@echo "$@: not built yet"; exit 1
+.PHONY: cts
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	rm -f $(ORFS_RESULTS)/[4-6]_*
+	$(call layout,do-cts)
+	$(call write_def,$(ORFS_RESULTS)/4_cts.odb,$(BUILD)/cts.def)
+	$(call stage_timing,$(ORFS_RESULTS)/4_cts.odb,$(BUILD)/cts_timing.rpt,placement)
+	$(call picture,$(BUILD)/cts.def,$(BUILD)/cts.png)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+.PHONY: grt
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	rm -f $(ORFS_RESULTS)/[5-6]_*
+	$(call layout,do-grt)
+	$(call stage_timing,$(ORFS_RESULTS)/5_1_grt.odb,$(BUILD)/grt_timing.rpt,global_routing)
+	grep -h 'GRT-0096\|overflow' $(ORFS_LOGS)/5_1_grt.log | tail -3
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Detailed routing and fill
+# ------------------------------------------------------------------------------
+.PHONY: route
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	rm -f $(ORFS_RESULTS)/5_[2-9]_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(call layout,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	grep -h 'DRT-0199\|Number of violations' $(ORFS_LOGS)/5_2_route.log | tail -2
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Final database, netlist, parasitics and DEF
+# ------------------------------------------------------------------------------
+.PHONY: final
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	rm -f $(ORFS_RESULTS)/6_*
+	$(call layout,do-finish)
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(NETLIST) $(BUILD)/synth.v
+	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final_timing.rpt,$(ORFS_RESULTS)/6_final.spef)
+	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+.PHONY: gds
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(STAMPS)/final.done
+	$(call layout,do-gds)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# ------------------------------------------------------------------------------
+# ECO round on the routed database
+# ------------------------------------------------------------------------------
+# The round reads the final database with the flow's parasitics, or the
+# sign-off's (ECO_SPEF_SLOW=build/be/RUN/parasitics/SLOW.spef and so on),
+# repairs what is left and routes the changes. Its results then stand in for
+# the final ones, and the GDS is streamed again.
+ECO_SPEF_SLOW ?= $(ORFS_RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
+
+.PHONY: eco
+eco: $(STAMPS)/final.done
+	$(call eco_round,$(ORFS_RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),$(ORFS_RESULTS)/7_eco.odb,$(BUILD)/eco)
+	cp $(ORFS_RESULTS)/7_eco.odb $(ORFS_RESULTS)/6_final.odb
+	cp $(BUILD)/eco/eco.def $(ORFS_RESULTS)/6_final.def
+	cp $(BUILD)/eco/eco.spef $(ORFS_RESULTS)/6_final.spef
+	cp $(BUILD)/eco/eco.v $(ORFS_RESULTS)/6_final.v
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(ORFS_RESULTS)/6_final.spef)
+	$(call layout,do-gds)
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+.PHONY: views
+views: $(BUILD)/final.gds $(VIEW_FILES)
+	$(call views,$(BUILD)/final.odb,$(BUILD)/views)
+	cp $(BUILD)/final.gds $(BUILD)/views/carillon.gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -119,6 +232,35 @@ check-floorplan-selftest: $(STAMPS)/place.done
 	  cat $(BUILD)/check_selftest.log; echo "floorplan check passed a bad input"; exit 1; fi
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_selftest.log
 	echo "floorplan check refused tests/cases/floorplan_settings_bad.mk"
+
+# The gate reads the logs and reports of the last stage that the flow reached.
+.PHONY: ci-gate ci-gate-selftest
+CI_GATE     = python3 scripts/ci_gate.py --messages tools/flow_messages.tsv
+CI_GATE_DIR = build/ci-gate
+
+ci-gate:
+	mkdir -p $(CI_GATE_DIR)
+	$(CI_GATE) --logs $(ORFS_LOGS) --reports $(ORFS_REPORTS) --results $(ORFS_RESULTS) \
+	  --pending signoff/pending | tee $(CI_GATE_DIR)/ci_gate.log
+
+# Each fault of the bad case must be named, and the listed one held open.
+ci-gate-selftest:
+	mkdir -p $(CI_GATE_DIR)
+	status=0; $(CI_GATE) --logs tools/cases/ci_gate_bad/logs \
+	  --reports tools/cases/ci_gate_bad/reports --stage route \
+	  --pending tools/cases/ci_gate_bad/pending > $(CI_GATE_DIR)/selftest.log 2>&1 || status=$$?; \
+	cat $(CI_GATE_DIR)/selftest.log; test $$status -eq 1
+	grep -q '^FAIL  flow.unconstrained' $(CI_GATE_DIR)/selftest.log
+	grep -q '^FAIL  flow.unmatched_constraint' $(CI_GATE_DIR)/selftest.log
+	grep -q '^FAIL  flow.macro' $(CI_GATE_DIR)/selftest.log
+	grep -q '^OPEN  flow.supply' $(CI_GATE_DIR)/selftest.log
+	grep -q '^FAIL  flow.unrouted' $(CI_GATE_DIR)/selftest.log
+	grep -q '^FAIL  flow.router_drc' $(CI_GATE_DIR)/selftest.log
+	grep -q '^FAIL  flow.setup_slack' $(CI_GATE_DIR)/selftest.log
+	grep -q '^FAIL  flow.hold_slack' $(CI_GATE_DIR)/selftest.log
+	grep -q '^ERROR .*line not understood' $(CI_GATE_DIR)/selftest.log
+	grep -q '^CI GATE FAIL' $(CI_GATE_DIR)/selftest.log
+	echo "CI gate refused tools/cases/ci_gate_bad"
 
 .PHONY: clean
 clean:

@@ -26,6 +26,16 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m
 # No RVT cell is ever placed.
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
+# Setup is repaired at SS and hold at SS and FF. The SRAMs have one typical
+# view, which stands in at both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
 # The platform assigns DONT_USE_CELLS after this file is read, so the list is
 # an override. Flip-flops with no scan twin, latches and other clock gates are
 # barred, so repair never brings in a register that the scan swap cannot take.
@@ -70,3 +80,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)release_halos.tcl
 
 export TNS_END_PERCENT = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Timing repair waits for post_cts.tcl, which hangs the SRAM clock pins on the
+# tree and reads the constraints again with the tree's latencies.
+export PRE_CTS_TCL            = $(FLOW_DIR)cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at SS and FF with a margin for the detailed routes and for
+# the chip's flat timing, which reads hold a few ps worse than the block's.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Layer adjustments are set only for the router, in global_route.tcl, since
+# the placer's routability estimate reads them too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+
+# ASAP7 has no antenna rules, so repair finds nothing, but it stays in the
+# flow for the nets of a later ECO.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

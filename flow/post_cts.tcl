@@ -1,0 +1,160 @@
+# ==============================================================================
+# post_cts.tcl: SRAM clocks, constraints and repair behind the tree
+# ==============================================================================
+# Sourced as POST_CTS_TCL. SDC_FILE is unset by now, so the top Makefile
+# passes the constraints as CARILLON_SDC and CARILLON_SHIFT_SDC.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(CARILLON_SDC)
+source [file join [file dirname [info script]] place.tcl]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own, fed from the net of its old
+# tree that brings the pin closest to 50 ps before the registers around the
+# macro. The early clock covers the macros' 50 ps input hold without delay
+# cells, and the read path gains the same time. The clock pin loads 25 fF, so
+# the buffer is a large one, and it stands where it taps the net, so that it
+# drives the long wire and the tree keeps its own.
+set early      50.0
+set radius     20.0
+set reach      120.0
+set tries      16
+set ps_per_um  0.3
+set buffer     [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+proc pin_xy { iterm } {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+               [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+proc arrival { iterm } {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return ""
+}
+
+# Nets of a tree below its root, through the builder's buffers only, so
+# branches behind clock gates stay out
+proc tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } { continue }
+    lappend nets {*}[tree_nets [[$inst findITerm Y] getNet]]
+  }
+  return $nets
+}
+
+set clock_pins {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { continue }
+  if { ![string match *DFF* [[$inst getMaster] getName]] && \
+       ![string match SDF* [[$inst getMaster] getName]] } { continue }
+  lappend clock_pins [list $iterm {*}[pin_xy $iterm]]
+}
+
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name root
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [pin_xy $pin] x y
+
+  set sum 0.0
+  set count 0
+  foreach item $clock_pins {
+    lassign $item iterm px py
+    if { abs($px - $x) + abs($py - $y) > $radius } { continue }
+    set sum [expr { $sum + [arrival $iterm] }]
+    incr count
+  }
+  if { $count == 0 } { utl::error FLW 941 "No registers within $radius um of $name" }
+  set target [expr { $sum / $count - $early }]
+
+  set inst [odb::dbInst_create $block $buffer "sram_clock_buffer_$index"]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $pin connect $net
+  set input [$inst findITerm A]
+  incr index
+
+  # Nets near the pin, ranked by their driver's arrival, then timed in turn
+  set ranked {}
+  foreach candidate [tree_nets [$block findNet $root]] {
+    set source [driver $candidate]
+    if { $source eq "" } { continue }
+    set distance 1e9
+    foreach iterm [$candidate getITerms] {
+      lassign [pin_xy $iterm] px py
+      if { abs($px - $x) + abs($py - $y) < $distance } {
+        set distance [expr { abs($px - $x) + abs($py - $y) }]
+        set tap [list [expr { round($px * $dbu) }] [expr { round($py * $dbu) }]]
+      }
+    }
+    if { $distance > $reach } { continue }
+    set cost [expr { abs([arrival $source] + 30.0 - $target) + $ps_per_um * $distance }]
+    lappend ranked [list $cost $candidate $tap]
+  }
+  if { [llength $ranked] == 0 } { utl::error FLW 942 "No clock net within $reach um of $name" }
+
+  set best ""
+  set best_error 1e9
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr { $tries - 1 }]] {
+    lassign $item cost candidate tap
+    $inst setLocation {*}$tap
+    $input connect $candidate
+    estimate_parasitics -placement
+    set error [expr { abs([arrival $pin] - $target) }]
+    if { $error < $best_error } {
+      set best $candidate
+      set best_tap $tap
+      set best_error $error
+    }
+    $input disconnect
+  }
+  $inst setLocation {*}$best_tap
+  $input connect $best
+  estimate_parasitics -placement
+  utl::info FLW 943 [format "%s from %s: %.1f ps, aim %.1f ps (%d registers around)" \
+    $name [$best getName] [arrival $pin] $target $count]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints with the tree's latencies
+# ------------------------------------------------------------------------------
+# Port delays count from the mean arrival at the registers, and scan ports
+# take the clock of their chain's end, so both are read afresh.
+source $::env(CARILLON_SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Hold is repaired again under the shift constraints, which hold scan_en at 1
+# and time the chains and clock gates as they shift.
+source $::env(CARILLON_SHIFT_SDC)
+repair_timing_helper -hold
+source $::env(CARILLON_SDC)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
