@@ -40,7 +40,7 @@ module delay_line (
   logic       returned_q;
   logic       valid_q;
   logic       empty_q;
-  logic       empty_out_q;
+  (* keep *) logic [1:0] empty_out_q;
   logic [7:0] frame;
 
   assign frame = tx_enable ? count_q : 8'd0;
@@ -54,7 +54,7 @@ module delay_line (
       returned_q   <= 1'b0;
       valid_q      <= 1'b0;
       empty_q      <= 1'b0;
-      empty_out_q  <= 1'b0;
+      empty_out_q  <= '0;
     end else begin
       read_q     <= din_valid;
       returned_q <= read_q;
@@ -73,7 +73,7 @@ module delay_line (
       end
 
       if (returned_q) begin
-        empty_out_q <= empty_q;
+        empty_out_q <= {2{empty_q}};
       end
     end
   end
@@ -113,7 +113,10 @@ module delay_line (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign dout       = empty_out_q ? '0 : mem_rdata;
-  assign dout_valid = valid_q;
+  // Each half of the output has its own copy of the empty flag, which
+  // halves the load of each. The copies are equal and must be kept.
+  assign dout[15:0]  = empty_out_q[0] ? '0 : mem_rdata[15:0];
+  assign dout[31:16] = empty_out_q[1] ? '0 : mem_rdata[31:16];
+  assign dout_valid  = valid_q;
 
 endmodule

@@ -51,9 +51,12 @@ module farrow (
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic clk_window;
     logic clk_filter;
+    logic clk_power;
     logic clk_product1;
     logic clk_product2;
     logic clk_product3;
+    logic clk_partial0;
+    logic clk_partial1;
     logic clk_sum;
 
     clock_gate u_cg_window (
@@ -68,6 +71,13 @@ module farrow (
       .enable      (run & din_valid),
       .test_enable (scan_en),
       .gated_clk   (clk_filter)
+    );
+
+    clock_gate u_cg_power (
+      .clk         (clk),
+      .enable      (run),
+      .test_enable (scan_en),
+      .gated_clk   (clk_power)
     );
 
     clock_gate u_cg_product1 (
@@ -91,9 +101,23 @@ module farrow (
       .gated_clk   (clk_product3)
     );
 
-    clock_gate u_cg_sum (
+    clock_gate u_cg_partial0 (
       .clk         (clk),
       .enable      (run & stage_q[1]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_partial0)
+    );
+
+    clock_gate u_cg_partial1 (
+      .clk         (clk),
+      .enable      (run & stage_q[1]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_partial1)
+    );
+
+    clock_gate u_cg_sum (
+      .clk         (clk),
+      .enable      (run & stage_q[2]),
       .test_enable (scan_en),
       .gated_clk   (clk_sum)
     );
@@ -137,6 +161,29 @@ module farrow (
     end
 
     // ------------------------------------------------------------------------
+    // Powers
+    // ------------------------------------------------------------------------
+    // Each part keeps its own copy of the powers, placed beside its
+    // multipliers. The powers change only at a frame boundary, the edge at
+    // which the products load, so the copy, one edge behind, always equals
+    // the inputs when a product loads.
+    (* keep *) logic [13:0] power1_q;
+    (* keep *) logic [13:0] power2_q;
+    (* keep *) logic [13:0] power3_q;
+
+    always_ff @(posedge clk_power) begin
+      if (rst) begin
+        power1_q <= '0;
+        power2_q <= '0;
+        power3_q <= '0;
+      end else begin
+        power1_q <= p1;
+        power2_q <= p2;
+        power3_q <= p3;
+      end
+    end
+
+    // ------------------------------------------------------------------------
     // Products
     // ------------------------------------------------------------------------
     // Each power is split into two 7-bit halves so that a product fits one
@@ -149,32 +196,40 @@ module farrow (
     logic signed [26:0] high3_q;
 
     always_ff @(posedge clk_product1) begin
-      low1_q  <= c1_q * $signed({1'b0, p1[6:0]});
-      high1_q <= c1_q * $signed({1'b0, p1[13:7]});
+      low1_q  <= c1_q * $signed({1'b0, power1_q[6:0]});
+      high1_q <= c1_q * $signed({1'b0, power1_q[13:7]});
     end
 
     always_ff @(posedge clk_product2) begin
-      low2_q  <= c2_q * $signed({1'b0, p2[6:0]});
-      high2_q <= c2_q * $signed({1'b0, p2[13:7]});
+      low2_q  <= c2_q * $signed({1'b0, power2_q[6:0]});
+      high2_q <= c2_q * $signed({1'b0, power2_q[13:7]});
     end
 
     always_ff @(posedge clk_product3) begin
-      low3_q  <= c3_q * $signed({1'b0, p3[6:0]});
-      high3_q <= c3_q * $signed({1'b0, p3[13:7]});
+      low3_q  <= c3_q * $signed({1'b0, power3_q[6:0]});
+      high3_q <= c3_q * $signed({1'b0, power3_q[13:7]});
     end
 
     // ------------------------------------------------------------------------
     // Sum
     // ------------------------------------------------------------------------
-    // After the window shift x2_q holds this output's x1 until the next
-    // window.
+    // The seven terms are added in two stages, in the free cycles before the
+    // output register. After the window shift x2_q holds this output's x1
+    // until the next window.
+    logic signed [34:0] partial0_q;
+    logic signed [34:0] partial1_q;
     logic signed [37:0] sum_q;
 
+    always_ff @(posedge clk_partial0) begin
+      partial0_q <= (35'(x2_q) <<< 16) + 35'(low1_q) + (35'(high1_q) <<< 7) + 35'(low2_q);
+    end
+
+    always_ff @(posedge clk_partial1) begin
+      partial1_q <= (35'(high2_q) <<< 7) + 35'(low3_q) + (35'(high3_q) <<< 7);
+    end
+
     always_ff @(posedge clk_sum) begin
-      sum_q <= (38'(x2_q) <<< 16)
-             + 38'(low1_q) + (38'(high1_q) <<< 7)
-             + 38'(low2_q) + (38'(high2_q) <<< 7)
-             + 38'(low3_q) + (38'(high3_q) <<< 7);
+      sum_q <= 38'(partial0_q) + 38'(partial1_q);
     end
 
     // ------------------------------------------------------------------------

@@ -59,12 +59,14 @@ module precoder (
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
-  // All four layers load together and then shift down, so that the
-  // multipliers always read layer_q[0].
-  logic [3:0][31:0] layer_q;
+  // All four layers load together and then shift down toward the head. The
+  // head (layer 0) is held once per antenna, in g_antenna.
+  logic [3:1][31:0] layer_q;
 
-  for (genvar layer = 0; layer < 4; layer++) begin : g_input
-    logic clk_input;
+  for (genvar layer = 1; layer < 4; layer++) begin : g_input
+    logic        clk_input;
+    logic [31:0] shift_in;
+    logic [31:0] sample_q;
 
     clock_gate u_cg_input (
       .clk         (clk),
@@ -73,13 +75,17 @@ module precoder (
       .gated_clk   (clk_input)
     );
 
-    logic [31:0] sample_q;
+    if (layer == 3) begin : g_last
+      assign shift_in = x[3];
+    end else begin : g_next
+      assign shift_in = layer_q[layer + 1];
+    end
 
     always_ff @(posedge clk_input) begin
-      if (x_valid || layer == 3) begin
+      if (x_valid) begin
         sample_q <= x[layer];
       end else begin
-        sample_q <= layer_q[(layer + 1) % 4];
+        sample_q <= shift_in;
       end
     end
 
@@ -249,33 +255,51 @@ module precoder (
   // --------------------------------------------------------------------------
   // Antenna multiply-accumulate
   // --------------------------------------------------------------------------
-  logic signed [15:0] layer_i;
-  logic signed [15:0] layer_q_part;
-
-  assign layer_i      = layer_q[0][15:0];
-  assign layer_q_part = layer_q[0][31:16];
-
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_antenna
-    logic clk_product_re;
-    logic clk_product_im;
+    logic clk_sample;
+    logic clk_product_ii;
+    logic clk_product_qq;
+    logic clk_product_iq;
+    logic clk_product_qi;
     logic clk_complex;
     logic clk_carry_re;
     logic clk_carry_im;
     logic clk_resolve;
     logic clk_output;
 
-    clock_gate u_cg_product_re (
+    clock_gate u_cg_sample (
       .clk         (clk),
       .enable      (run),
       .test_enable (scan_en),
-      .gated_clk   (clk_product_re)
+      .gated_clk   (clk_sample)
     );
 
-    clock_gate u_cg_product_im (
+    clock_gate u_cg_product_ii (
       .clk         (clk),
       .enable      (run),
       .test_enable (scan_en),
-      .gated_clk   (clk_product_im)
+      .gated_clk   (clk_product_ii)
+    );
+
+    clock_gate u_cg_product_qq (
+      .clk         (clk),
+      .enable      (run),
+      .test_enable (scan_en),
+      .gated_clk   (clk_product_qq)
+    );
+
+    clock_gate u_cg_product_iq (
+      .clk         (clk),
+      .enable      (run),
+      .test_enable (scan_en),
+      .gated_clk   (clk_product_iq)
+    );
+
+    clock_gate u_cg_product_qi (
+      .clk         (clk),
+      .enable      (run),
+      .test_enable (scan_en),
+      .gated_clk   (clk_product_qi)
     );
 
     clock_gate u_cg_complex (
@@ -313,25 +337,61 @@ module precoder (
       .gated_clk   (clk_output)
     );
 
-    // Products
-    logic signed [9:0]  weight_i;
-    logic signed [9:0]  weight_q;
-    logic signed [25:0] product_ii_q;
-    logic signed [25:0] product_qq_q;
-    logic signed [25:0] product_iq_q;
-    logic signed [25:0] product_qi_q;
+    // Each antenna has its own copy of the layer register head, placed beside
+    // its multipliers. The four copies are equal, so synthesis must keep them.
+    (* keep *) logic [31:0] sample_q;
 
-    assign weight_i = weights[20 * antenna +: 10];
-    assign weight_q = weights[20 * antenna + 10 +: 10];
-
-    always_ff @(posedge clk_product_re) begin
-      product_ii_q <= weight_i * layer_i;
-      product_qq_q <= weight_q * layer_q_part;
+    always_ff @(posedge clk_sample) begin
+      if (x_valid) begin
+        sample_q <= x[0];
+      end else begin
+        sample_q <= layer_q[1];
+      end
     end
 
-    always_ff @(posedge clk_product_im) begin
-      product_iq_q <= weight_i * layer_q_part;
-      product_qi_q <= weight_q * layer_i;
+    // Partial products
+    // Each product is split at bit 8 of the layer sample, so that a multiply
+    // fits one stage. The complex add joins the two halves.
+    logic signed [9:0]  weight_i;
+    logic signed [9:0]  weight_q;
+    logic signed [8:0]  layer_i_low;
+    logic signed [7:0]  layer_i_high;
+    logic signed [8:0]  layer_q_low;
+    logic signed [7:0]  layer_q_high;
+    logic signed [17:0] product_ii_low_q;
+    logic signed [17:0] product_ii_high_q;
+    logic signed [17:0] product_qq_low_q;
+    logic signed [17:0] product_qq_high_q;
+    logic signed [17:0] product_iq_low_q;
+    logic signed [17:0] product_iq_high_q;
+    logic signed [17:0] product_qi_low_q;
+    logic signed [17:0] product_qi_high_q;
+
+    assign weight_i     = weights[20 * antenna +: 10];
+    assign weight_q     = weights[20 * antenna + 10 +: 10];
+    assign layer_i_low  = {1'b0, sample_q[7:0]};
+    assign layer_i_high = sample_q[15:8];
+    assign layer_q_low  = {1'b0, sample_q[23:16]};
+    assign layer_q_high = sample_q[31:24];
+
+    always_ff @(posedge clk_product_ii) begin
+      product_ii_low_q  <= weight_i * layer_i_low;
+      product_ii_high_q <= weight_i * layer_i_high;
+    end
+
+    always_ff @(posedge clk_product_qq) begin
+      product_qq_low_q  <= weight_q * layer_q_low;
+      product_qq_high_q <= weight_q * layer_q_high;
+    end
+
+    always_ff @(posedge clk_product_iq) begin
+      product_iq_low_q  <= weight_i * layer_q_low;
+      product_iq_high_q <= weight_i * layer_q_high;
+    end
+
+    always_ff @(posedge clk_product_qi) begin
+      product_qi_low_q  <= weight_q * layer_i_low;
+      product_qi_high_q <= weight_q * layer_i_high;
     end
 
     // Complex product
@@ -339,8 +399,10 @@ module precoder (
     logic signed [26:0] complex_im_q;
 
     always_ff @(posedge clk_complex) begin
-      complex_re_q <= 27'(product_ii_q) - 27'(product_qq_q);
-      complex_im_q <= 27'(product_iq_q) + 27'(product_qi_q);
+      complex_re_q <= 27'(product_ii_low_q) + (27'(product_ii_high_q) <<< 8)
+                    - 27'(product_qq_low_q) - (27'(product_qq_high_q) <<< 8);
+      complex_im_q <= 27'(product_iq_low_q) + (27'(product_iq_high_q) <<< 8)
+                    + 27'(product_qi_low_q) + (27'(product_qi_high_q) <<< 8);
     end
 
     // Carry-save accumulation over the four layers

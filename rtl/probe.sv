@@ -59,14 +59,19 @@ module probe (
   // --------------------------------------------------------------------------
   logic [23:0] phase0_q;
   logic [23:0] phase1_q;
+  logic [23:0] phase0_next;
+  logic [23:0] phase1_next;
 
-  always_ff @(posedge clk_phase) begin
+  always_comb begin
     if (rst || start) begin
-      phase0_q <= '0;
-      phase1_q <= '0;
+      phase0_next = '0;
+      phase1_next = '0;
     end else if (enable && frame_valid) begin
-      phase0_q <= phase0_q + freq0;
-      phase1_q <= phase1_q + freq1;
+      phase0_next = phase0_q + freq0;
+      phase1_next = phase1_q + freq1;
+    end else begin
+      phase0_next = phase0_q;
+      phase1_next = phase1_q;
     end
   end
 
@@ -74,36 +79,44 @@ module probe (
   // Table lookup
   // --------------------------------------------------------------------------
   // The two tones take the table in alternate cycles, so a new phase reaches
-  // the sample register within three cycles. A start looks up phase zero for
-  // both tones at once and presents its sample at the next edge.
-  logic [9:0]  lookup;
+  // the sample register within three cycles. The index register is loaded
+  // with the phase of the tone whose turn comes next, so that the table is
+  // driven from a register.
+  logic [9:0]  lookup_q;
   logic [14:0] direct;
   logic [14:0] mirror;
 
-  always_comb begin
-    if (start) begin
-      lookup = '0;
-    end else if (tone_q) begin
-      lookup = phase1_q[23:14];
+  always_ff @(posedge clk_phase) begin
+    phase0_q <= phase0_next;
+    phase1_q <= phase1_next;
+
+    if (tone_q) begin
+      lookup_q <= phase0_next[23:14];
     end else begin
-      lookup = phase0_q[23:14];
+      lookup_q <= phase1_next[23:14];
     end
   end
 
   sine_table u_direct (
-    .index (lookup[7:0]),
+    .index (lookup_q[7:0]),
     .value (direct)
   );
 
   sine_table u_mirror (
-    .index (~lookup[7:0]),
+    .index (~lookup_q[7:0]),
     .value (mirror)
   );
 
   // --------------------------------------------------------------------------
   // Tone registers
   // --------------------------------------------------------------------------
-  // Each holds T[k], T[255-k] and the quadrant of its phase.
+  // Each holds T[k], T[255-k] and the quadrant of its phase. A start loads
+  // phase zero into both tones at once and presents its sample at the next
+  // edge. Phase zero reads T[0] and T[255], which are given here as constants
+  // to keep the start off the table path.
+  localparam logic [14:0] START_DIRECT = 15'd101;
+  localparam logic [14:0] START_MIRROR = 15'd32767;
+
   logic [14:0] direct0_q;
   logic [14:0] mirror0_q;
   logic [1:0]  quadrant0_q;
@@ -112,15 +125,27 @@ module probe (
   logic [1:0]  quadrant1_q;
 
   always_ff @(posedge clk_tone0) begin
-    direct0_q   <= direct;
-    mirror0_q   <= mirror;
-    quadrant0_q <= lookup[9:8];
+    if (start) begin
+      direct0_q   <= START_DIRECT;
+      mirror0_q   <= START_MIRROR;
+      quadrant0_q <= 2'd0;
+    end else begin
+      direct0_q   <= direct;
+      mirror0_q   <= mirror;
+      quadrant0_q <= lookup_q[9:8];
+    end
   end
 
   always_ff @(posedge clk_tone1) begin
-    direct1_q   <= direct;
-    mirror1_q   <= mirror;
-    quadrant1_q <= lookup[9:8];
+    if (start) begin
+      direct1_q   <= START_DIRECT;
+      mirror1_q   <= START_MIRROR;
+      quadrant1_q <= 2'd0;
+    end else begin
+      direct1_q   <= direct;
+      mirror1_q   <= mirror;
+      quadrant1_q <= lookup_q[9:8];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -163,7 +188,7 @@ module probe (
     end
 
     if (start) begin
-      sample_q <= {1'b0, direct, 1'b0, mirror};
+      sample_q <= {1'b0, START_DIRECT, 1'b0, START_MIRROR};
     end else begin
       sample_q <= {16'(sum_q >>> 1), 16'(sum_i >>> 1)};
     end
