@@ -1,0 +1,238 @@
+..
+   ==========================================================================
+   verification.rst                 Carillon-ULP testbench and test plan
+   ==========================================================================
+
+###########################
+Carillon-ULP Verification
+###########################
+
+1 Testbench
+===========
+
+The self-checking testbench ``carillon_tb`` (``tb/carillon_tb.sv``) holds one instance of ``carillon`` named ``dut``
+and drives every port. It is written from the Carillon-ULP Uplink Precoder Specification and the Carillon-ULP
+Interface alone. The bench sees the design only through its ports, overrides no parameter and reads ``LAGS`` from
+``INFO``. The bit-exact functions of the data path (precoder, Farrow interpolator, probe, capture rounding) are in the
+package ``carillon_tb_pkg`` (``tb/carillon_tb_pkg.sv``). The case vectors of the reference model are read from
+``tests/cases/`` with ``$readmemh``.
+
+The bench plays the parts of the block's neighbours:
+
+* four interpolators, each offering one sample per frame on an ungated cadence with a jitter of up to two cycles, and
+  holding back while ``layer_ready`` is low,
+* the converter and the analog loop, which return the selected chain's ``dac_data`` as a 12-bit loopback sample a
+  fixed number of samples later, with ``fb_valid`` once per frame in the middle of the frame on the ungated cadence,
+* the slot timer, which raises ``tx_hold`` for planned lengths at planned phases,
+* an AHB-Lite master with single transfers.
+
+Each run names a test with ``+test=NAME`` and takes the compute period from ``+period_ns`` (0.678 ns in every run).
+``hclk`` runs at 2.5 ns. A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after 400 us of
+simulated time.
+
+2 Runs
+======
+
+The nine runs are listed below. Together they take about 9 seconds in the sign-off command's simulator build, which
+itself takes about 40 seconds.
+
+==========================  ===================================================================================
+Run                         Checks
+==========================  ===================================================================================
+``+test=workload``          All four layers at full rate for about 7,000 frames with the workload case's matrix
+                            and state, holds of 1 to 30 cycles at every frame phase, a calibration sequence and
+                            a correlation pass during the traffic. Output compared with ``expected.hex`` and with
+                            the bench model, capture pairs, lag accumulators, ``CAPTURE_HELD``. Prints the four
+                            figures of section 4.
+``+test=reset_compute``     Six compute resets in mid-traffic, each cutting a table write or read at a different
+                            point of its crossing, asserted between clock edges. ``layer_ready`` falls within three
+                            edges and before the outputs clear, and stays low. An access during the reset gets a
+                            two-cycle ERROR without crossing. The first access after each reset is retried until
+                            OKAY and the cut access is found performed once or not at all. One reset is taken with
+                            ``tx_hold`` high from before the reset until after it. Every segment between resets is
+                            compared bit-exactly from its first frame.
+``+test=reset_fabric``      Seven fabric resets cutting table writes and reads at every fabric cycle of the
+                            crossing, an address phase during the reset, the first access two ``hclk`` edges after
+                            the release, and a pass start cut by the reset, which must add to the accumulators once
+                            or not at all. The data path is compared bit-exactly across all resets.
+``+test=hold``              48 holds of 1, 2, 3, 4, 5 and 8 cycles entered at every phase of an eight-cycle frame
+                            pair, with ``layer_valid`` high on varying subsets of layers, then holds every 29 cycles
+                            inside a capture and every 13 cycles inside a pass without clear over preset
+                            accumulators. Output, capture pairs and accumulators compared bit-exactly.
+``+test=ahb``               Wrong size, unaligned, unmapped and read-only accesses, zero-wait IDLE and BUSY, field
+                            widths, both start bits, table reads and writes during a matrix switch, a state
+                            change, and holds that land inside both. Matrix switch, state change, step,
+                            accumulator writes and a pass start written during holds, with their pending bits.
+                            Capture memory and accumulator accesses during a capture and a pass.
+``+test=limits``            Steps of -64 with short history, -64 and -65 with full history, +5 and three steps
+                            of +127 until the forward clamp, with ``TA_CLAMPED`` after each. A step written while
+                            transmission is disabled. One interpolator stopped for 40 frames and the
+                            ``UNDERRUN`` flag.
+``+test=delay``             The delay-limits case (D of 0 and 255, m of 0 and 1023) with a start level of 440,
+                            then a change of D and m on every chain during transmission, then a restart of
+                            transmission with delays up to 254, whose lines must give zeros.
+``+test=saturation``        The saturation case (precoder and Farrow saturation, ties in both directions), then a
+                            capture of a full-scale probe tone against a loopback sweep of every 12-bit value, and
+                            a pass without clear over accumulators preset next to both 40-bit limits.
+``+test=lag_search``        A loop delay of 40 samples found by passes at base lags 0, ``LAGS``, ... over one
+                            capture, each accumulator checked and the peak taken over all passes.
+==========================  ===================================================================================
+
+3 Checks
+========
+
+3.1 Frames and holds
+--------------------
+
+The bench keeps its own model of the held edges. An edge is held when ``tx_hold`` was high at the edge before, or
+when the count of held edges since the last frame lock is not a multiple of four, which is the realignment of
+specification section 3.2. The frame phase is locked at the first ``dac_valid`` after a compute reset. From then on,
+at every edge:
+
+* ``dac_valid`` is high exactly after the unheld edges at which the frame phase steps from 3 to 0,
+* ``dac_data`` stays unchanged at every other edge,
+* every frame boundary falls on the same phase of the ungated edge count (SR-1),
+* no layer transfer completes at a held edge, and ``layer_ready`` is low while transmission is disabled,
+* ``layer_ready``, ``dac_valid`` and ``dac_data`` change only at a ``clk`` edge, and the AHB outputs only at an
+  ``hclk`` edge (SR-4).
+
+3.2 Output
+----------
+
+The bench rebuilds the read side of specification section 4.1 from the edges at which it delivered each sample and
+from its held-edge model. It applies the fill rule (complete pairs, three unheld edges), the start level, underruns
+and timing-advance steps with their clamps. The data path then follows sections 4.2 to 4.5 frame by frame: precoder,
+probe, delay line with its count since enable, and Farrow interpolator. The alignment between the read frames and the
+converter output is found once for each chain and each segment between compute resets. Every later set on every
+chain must match, including every set during holds and every zero set.
+
+A command takes effect at a frame that the bench can bound but not know, because it crosses the bridge. The bench
+therefore tries every frame within the bounds below, in the order the commands were written, and keeps the first
+frame that explains the output up to the next command. A command that no frame explains is a failure. A state change
+is searched for D and m apart, starting near the first output that the old state fails to explain, because a change of
+either shows at once.
+
+====================  =====================================================================================
+Command               Frames tried
+====================  =====================================================================================
+``MATRIX_SEL``        from 12 frames before the write to 22 frames after its response
+``STATE_SEL``         from 12 frames before the write to 72 frames after its response, D and m apart
+``TA_STEP``           from the write to one frame after its response
+``START_CAPTURE``     probe start from 12 frames before the write to 6 frames after its response, probe end
+                      within the last two polls of ``STATUS`` before ``CAPTURE_DONE``
+``CTRL`` cleared      output masked from the write to 40 frames after its response
+====================  =====================================================================================
+
+For the case runs the output is also compared with the case's ``expected.hex``, outside the chain and frames that the
+probe reaches. The bench model itself is compared with every line of ``expected.hex``.
+
+Buffer occupancy, the number of samples accepted and not yet read, must never exceed 444. ``STATUS.UNDERRUN`` and
+``STATUS.TA_CLAMPED`` must agree with the model at every read, except within four frames of an event.
+
+3.3 Capture and correlator
+--------------------------
+
+The bench records every loopback sample that the design takes (``fb_valid`` high at an unheld edge) together with the
+selected chain's ``dac_data`` at that edge. After a capture, the 512 pairs read from ``CAPTURE`` must equal 512
+consecutive records rounded as in section 4.7. The correlation of section 4.8 is computed from the pairs, and every
+accumulator read after a pass must equal the partial sum, or the saturating sum with its value before the pass.
+
+3.4 Bus
+-------
+
+Every transfer must end within 2,000 ``hclk`` cycles, except where the interface makes it wait for a release. An
+ERROR response must take two cycles with ``ahb_hreadyout`` low in the first. An ERROR without crossing must have
+exactly one wait cycle.
+
+4 Figures
+=========
+
+The workload run prints the figures of specification section 10. The following table gives how each is measured and
+its value in the run of ``+test=workload``.
+
+=================================  =============================================================================  =====
+Figure                             Measured as                                                                    Value
+=================================  =============================================================================  =====
+``sample_interval_cycles``         most unheld edges between consecutive ``dac_valid`` edges, from 8 frames       4
+                                   after the first sample is read to 40 frames before the end
+``latency_cycles``                 for every sample read in that window, unheld edges from its leave edge (three  21
+                                   unheld edges after its read boundary) to the edge that loads the output whose
+                                   x1 it is, less 4D, on the slowest chain
+``latency_spread_cycles``          the slowest chain's latency less the fastest's                                 0
+``hold_response_cycles``           over the holds registered one edge before a frame boundary, edges from the     1
+                                   registering edge to the first due boundary that loads no set
+=================================  =============================================================================  =====
+
+The hold response is visible at the ports only for a hold registered one edge before a boundary, because the set loads
+only at boundaries. Holds entered at the other phases are checked through the frame checks of section 3.1.
+
+5 Review coverage
+=================
+
+The following table gives the run that covers each finding of the design review.
+
+=======  ====================================================================================  ===========================
+ID       Case exercised                                                                        Run
+=======  ====================================================================================  ===========================
+DR-02    holds at every phase with partial ``layer_valid`` subsets, resets in mid-traffic      ``hold``, ``workload``,
+                                                                                               ``reset_compute``
+DR-03    compute reset with ``tx_hold`` high through it, first frames compared                 ``reset_compute``
+DR-04    holds at every offset of the eight-cycle frame pair, during captures and passes       ``hold``
+DR-05    table reads and writes during a switch, a state change and holds inside both          ``ahb``
+DR-06    figures counted in unheld edges with holds in the window                              ``workload``
+DR-07    compute and fabric resets at every point of a crossing, first access after each       ``reset_compute``,
+                                                                                               ``reset_fabric``
+DR-08    one interpolator stopped for 40 frames, steps at and beyond both limits               ``limits``
+DR-09    loop delay of 40 found by passes at successive base lags over one capture             ``lag_search``
+DR-10    restart with delays up to 254 over lines that hold old samples                        ``delay``
+DR-11    full-scale capture with +128 roundings, holds inside a capture                        ``saturation``, ``hold``
+DR-13    weights of 511/512 and -512 in the saturation case                                    ``saturation``
+SR-1     holds of 1, 2, 3 and 5 cycles, boundaries on one ungated phase throughout             ``hold``, ``workload``
+SR-2     matrix switch, state change, step, accumulator write and pass start written in holds  ``ahb``
+SR-3     accumulators unchanged during a hold, pass merges frozen by holds add once            ``ahb``, ``hold``
+SR-4     compute resets asserted between edges, outputs changing only at edges                 ``reset_compute`` (and all)
+SR-5     D and m changed on every chain during transmission                                    ``delay``
+SR-6     IDLE, BUSY and deselected transfers answered without wait                             ``ahb``
+=======  ====================================================================================  ===========================
+
+DR-01, DR-12 and DR-14 concern the floorplan, timing and size, and the bench does not cover them.
+
+6 Readings of the specification
+===============================
+
+Where the specification leaves a choice, the bench takes the readings below, and the runs avoid the cases where a
+different reading would change the result.
+
+* A transfer completes at an edge at which ``layer_valid`` and ``layer_ready`` are both high just before it.
+* In the fill rule, a pair counts at boundary B when at least three unheld edges lie after the edge that accepted its
+  second sample, up to and including B.
+* The fill F of a timing-advance step is the least fill of the four buffers. The runs that step keep the four fills
+  equal.
+* The kept history H is the read pointer plus one, at most 64.
+* A step is applied only at a boundary that finds the read side in Run and has no underrun. No run writes a step
+  during Fill or before an underrun.
+* The fabric domain's reset ends at the second ``hclk`` edge after ``hresetn`` rises, the release of its two
+  synchronizing flip-flops, so the bench starts its first access at the third edge.
+
+7 Not checked
+=============
+
+The bench does not check the following.
+
+* That the bridge's held data is stable for two cycles before its request or acknowledge (specification section 9).
+  This needs internal nets, which the bench does not reach.
+* The bound of four compute cycles on an AHB access that meets a matrix switch or a state change.
+* The exact frame limits of 16 (matrix switch) and 64 (state change) frames, which the bench sees only within the
+  slack of table 3.2.
+* ``STATUS.RUNNING``, whose condition is not defined.
+* ``TA_STEP`` read back after a dropped write, and a step exactly at the forward limit without a clamp.
+* ``STATUS.CAPTURE_HELD`` for holds at the very start or end of a capture. It is checked set after holds well inside
+  a capture and clear after a capture without holds.
+* The scan chains and the four-state reset check, which have scripts of their own.
+
+8 Open results
+==============
+
+``+test=reset_fabric`` fails. The first access after a fabric reset, started at the third ``hclk`` edge after
+``hresetn`` rises, is answered OKAY without being performed. A read returns zero, and a write leaves the entry
+unchanged. The same access one cycle later is performed. The run stays an open item until this is settled.
