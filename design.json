@@ -55,10 +55,10 @@
       "tb/carillon_tb_pkg.sv",
       "tb/carillon_tb.sv"
     ],
-    "inc": [
-      "tb"
+    "inc": [],
+    "data": [
+      "tests/cases"
     ],
-    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -20,50 +20,63 @@ the reason for none) and the bench run or flow run that covers it. Bench runs ar
 2 Findings
 ==========
 
-The following table lists every finding.
+The following table lists every finding. Bench runs are named by their plusargs, and make targets are the
+project's own checks.
 
-=======  ==============================================================  ========  =============================================  ===========================
-ID       Failing case                                                    Severity  Fix                                            Covered by
-=======  ==============================================================  ========  =============================================  ===========================
-DR-01    Eight macros and seven 14 um gaps need 198 to 212 um along the  high      Back-to-back macro pairs with pin edges out;   floorplan stage and
-         north band against a 186 um core.                                         the calibration table moves south.             ``make check-floorplan``
-DR-02    A registered ``layer_ready`` stayed high one edge after a hold  high      ``layer_ready`` is the AND of its port         ``+test=holds``,
-         or reset, so a transfer entered a frozen input and one layer              register and the hold and realignment          ``+test=resets``
-         slipped a sample for good.                                                registers; reset drops the port register one
-                                                                                   edge before the internal reset acts.
-DR-03    ``tx_hold`` high through a compute reset kept every clock gate  high      Hold registers are held clear during a compute ``+test=resets``,
-         shut, so gated registers missed their reset.                              reset.                                         four-state reset check
-DR-04    A read issued at the edge that registers a hold returned        high      Wrapper read register on the ungated clock,    ``+test=holds``
-         unknown data after the release.                                           loaded in the cycle after a data-path read.
-DR-05    A hold during firmware table access stalled the bus or          high      A hold blocks only data-path requests; AHB     ``+test=ahb``
-         overwrote the word held for the data path.                                reads have their own read register.
-DR-06    Figures counting held cycles could not meet the interval and    high      Interval and latency count unheld edges only.  ``+test=workload``
-         latency bounds together with holds.
-DR-07    A compute reset during a crossing access gave OKAY for a write  high      Return-to-zero handshake, held data without    ``+test=resets``
-         never made, or a hang.                                                    reset, once-only compute side, ERROR on reset.
-DR-08    After an underrun of one layer the common pointer replayed old  high      Underrun of all four, pointer stands, restart  ``+test=limits``
-         samples or left the layers misaligned.                                    at the start level; clamped steps.
-DR-09    A wider search merged different lags into one accumulator.      high      Firmware starts each pass with its base lag    ``+test=limits``
-                                                                                   and clear setting.
-DR-10    The delay line read unwritten words for its first D samples.    medium    Zeros while fewer than D samples written.      ``+test=limits``, gate-level
-                                                                                                                                  runs from random starts
-DR-11    Rounding to 8 bits wrapped +128 to -128; a hold in a capture    medium    Saturating rounding; sticky CAPTURE_HELD.      ``+test=limits``,
-         left mismatched pairs unflagged.                                                                                         ``+test=holds``
-DR-12    The 550 ps stage budget was 30 to 60 ps optimistic.             low       Stages planned at 500 ps, 490 across the die.  placed slow-corner timing
-                                                                                                                                  (runs/)
-DR-13    Q1.9 weights cannot hold +1.0.                                  low       None; unity is 511/512, stated in the          reference model tests,
-                                                                                   specification.                                 ``+test=limits``
-DR-14    The planned cell count lets the size check pass far above the   medium    None; LAGS sets the size to the count nearest  placed-cell count in
-         estimate.                                                                 88,000 placed cells.                           README and runs/
-SR-1     A hold not a multiple of four cycles moved the frame phase      high      Freeze extended until the frame phase matches  ``+test=holds``
-         against the converter cadence and shifted calibrated delay.               the ungated reference phase.
-SR-2     One-shot commands written during a hold were acknowledged but   high      Commands stay pending until accepted at an     ``+test=ahb``
-         lost by the frozen units.                                                 unheld edge, and take effect once.
-SR-3     Lag accumulators in the running register block added one        high      Accumulators belong to the correlator, frozen  ``+test=ahb``
-         partial once per clock during a hold in the merge.                        with it; firmware writes are pending commands.
-SR-4     The asynchronously asserted reset drove ``layer_ready`` into a  high      Reset assertion synchronized too; no           ``+test=resets``
-         running neighbour without regard to its clock.                            asynchronous term before the port.
-SR-5     A change of D discarded up to 255 valid samples.                medium    The count is not cleared by a change of D.     ``+test=limits``
-SR-6     AHB inputs registered at the pins could not give the first      high      hsel, htrans and hready decoded straight into  ``+test=ahb``
-         wait state, or broke zero-wait IDLE.                                      the hreadyout register.
-=======  ==============================================================  ========  =============================================  ===========================
+======  ================================================  ========  ============================================  ==============================
+ID      Failing case                                      Severity  Fix                                           Covered by
+======  ================================================  ========  ============================================  ==============================
+DR-01   Eight macros and seven 14 um gaps need 198 to     high      Back-to-back macro pairs with pin edges out;  floorplan stage, make check-
+        212 um along the north band against a 186 um                the calibration table moves south.            check-floorplan
+        core.
+DR-02   A registered layer_ready stayed high one edge     high      layer_ready is the AND of its port register   +test=hold, +test=workload,
+        after a hold or reset, so a transfer entered a              and the hold and realignment registers; a     +test=reset_compute
+        frozen input and one layer slipped a sample for             reset drops the port register one edge
+        good.                                                       before the internal reset acts.
+DR-03   tx_hold high through a compute reset kept every   high      Hold registers are held clear during a        +test=reset_compute, make
+        clock gate shut, so gated registers missed their            compute reset.                                check-reset
+        reset.
+DR-04   A read issued at the edge that registers a hold   high      Wrapper read register on the ungated clock,   +test=hold
+        returned unknown data after the release.                    loaded in the cycle after a data-path read,
+                                                                    with a second register for back-to-back
+                                                                    reads.
+DR-05   A hold during firmware table access stalled the   high      A hold blocks only data-path requests; AHB    +test=ahb
+        bus or overwrote the word held for the data                 reads have their own read register.
+        path.
+DR-06   Figures that counted held cycles could not meet   high      Interval and latency count unheld edges       +test=workload
+        the interval and latency bounds together with               only.
+        holds.
+DR-07   A compute reset during a crossing access gave     high      Return-to-zero handshake, held data without   +test=reset_compute,
+        OKAY for a write never made, or a hang.                     reset, a once-only compute side and ERROR on  +test=reset_fabric
+                                                                    reset; the fabric logic leaves reset with
+                                                                    its synchronizer.
+DR-08   After an underrun of one layer the common         high      Underrun of all four, pointer stands,         +test=limits
+        pointer replayed old samples or left the layers             restart at the start level; clamped steps.
+        misaligned.
+DR-09   A wider search merged different lags into one     high      Firmware starts each pass with its base lag   +test=lag_search
+        accumulator.                                                and clear setting.
+DR-10   The delay line read unwritten words for its       medium    Zeros while fewer than D samples are          +test=delay, gate-level runs
+        first D samples.                                            written.                                      from random starts
+DR-11   Rounding to 8 bits wrapped +128 to -128; a hold   medium    Saturating rounding; sticky CAPTURE_HELD.     +test=saturation, +test=hold
+        in a capture left mismatched pairs unflagged.
+DR-12   The 550 ps stage budget was 30 to 60 ps           low       Stages planned at 500 ps, 490 ps across the   placed slow-corner timing
+        optimistic.                                                 die.                                          (runs/)
+DR-13   Q1.9 weights cannot hold +1.0.                    low       None; unity is 511/512, as the specification  model tests, +test=saturation
+                                                                    states.
+DR-14   The planned cell count lets the size check pass   medium    None; LAGS sets the size to the count         placed-cell count (README,
+        far above the estimate.                                     nearest 88,000 placed cells.                  runs/)
+SR-1    A hold not a multiple of four cycles moved the    high      The freeze is extended until the frame phase  +test=hold, +test=workload
+        frame phase against the converter cadence and               matches the ungated reference phase.
+        shifted the calibrated delay.
+SR-2    One-shot commands written during a hold were      high      Commands stay pending until accepted at an    +test=ahb
+        acknowledged but lost by the frozen units.                  unheld edge, and take effect once.
+SR-3    Lag accumulators in the running register block    high      Accumulators belong to the correlator and     +test=ahb, +test=hold
+        added one partial once per clock during a hold              freeze with it; firmware writes are pending
+        in the merge.                                               commands.
+SR-4    The asynchronously asserted reset drove           high      Reset assertion is synchronized too; no       +test=reset_compute
+        layer_ready into a running neighbour without                asynchronous term before the port.
+        regard to its clock.
+SR-5    A change of D discarded up to 255 valid samples.  medium    The count is not cleared by a change of D.    +test=delay
+SR-6    AHB inputs registered at the pins could not give  high      hsel, htrans and hready decoded straight      +test=ahb
+        the first wait state, or broke zero-wait IDLE.              into the hreadyout register.
+======  ================================================  ========  ============================================  ==============================

@@ -55,7 +55,9 @@ at least four cycles of its clock, and the clock must run during it.
 
 The compute domain's internal reset is one register stage behind the synchronizer output. The ``layer_ready`` port
 register takes the synchronizer output directly, so ``layer_ready`` falls one edge before the internal reset acts. A
-transfer completed at that edge is discarded by the reset, together with every buffered sample.
+transfer completed at that edge is discarded by the reset, together with every buffered sample. The fabric domain's
+logic takes its synchronizer output directly, so the AHB slave serves an address phase sampled at the second ``hclk``
+edge after ``hresetn`` rises.
 
 All flip-flops other than synchronizer stages reset synchronously, because ASAP7 scan flip-flops have no asynchronous
 reset. SRAM contents are not reset.
@@ -384,16 +386,16 @@ The die is a 3:2 rectangle at 66% starting utilization, counting the standard ce
 over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and four
 256x32 at 8.36 x 42 um. The outline is fixed at RTL freeze, and its width and height are given in the project's README. The zones follow the data flow from west to east.
 
-=====================  =======================================================================================
-Zone                   Contents
-=====================  =======================================================================================
-West                   the four layer buffers in two columns of two, input registers at the layer pins
-Centre-west            the precoder and the matrix table, the probe
-North, centre and east the four delay lines, the Farrow units, output registers at the ``dac_`` pins, the register
-                       block near the AHB pins, the ``tx_hold`` register at its pin
-South, centre and east the correlator around its broadcast root, the calibration table on the south edge, the
-                       capture memory at the east edge beside the ``fb_`` pins
-=====================  =======================================================================================
+=========================  =======================================================================================
+Zone                       Contents
+=========================  =======================================================================================
+West                       the four layer buffers in two columns of two, input registers at the layer pins
+Centre-west                the precoder and the matrix table, the probe
+North, centre and east     the four delay lines, the Farrow units, output registers at the ``dac_`` pins, the register
+                           block near the AHB pins, the ``tx_hold`` register at its pin
+South, centre and east     the correlator around its broadcast root, the calibration table on the south edge, the
+                           capture memory at the east edge beside the ``fb_`` pins
+=========================  =======================================================================================
 
 Every macro faces its pins (left edge, M4) toward the logic that uses them. It lies flush with a core edge, or at least
 14 um from the core edge and from its neighbours so that every row gets taps, or abuts a neighbour back to back with both

@@ -170,12 +170,16 @@ module carillon #(
     .sync_n   (rst_sync_n)
   );
 
+  // The fabric logic takes the synchronizer output itself, without the later
+  // stage, so an address phase sampled two edges after hresetn rises is served.
   reset_sync u_hclk_rst (
     .clk      (hclk),
     .rst_n_in (hresetn),
-    .rst_q    (hrst),
+    .rst_q    (),
     .sync_n   (hrst_sync_n)
   );
+
+  assign hrst = ~hrst_sync_n;
 
   hold_ctrl u_hold (
     .clk     (clk),
