@@ -428,10 +428,12 @@ def read_hex(path):
 def generated_cases(bad):
     names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
     for name in ("workload", "saturation", "delay_limits", "identity"):
-        expect(name in names, "case %s missing" % name)
+        expect(os.path.isfile(os.path.join(CASES, name, "setup.hex")), "case %s missing" % name)
 
     for name in names:
         folder = os.path.join(CASES, name)
+        if not os.path.isfile(os.path.join(folder, "setup.hex")):
+            continue
         size = sum(os.path.getsize(os.path.join(folder, file)) for file in os.listdir(folder))
         expect(size < 1 << 20, "%s is %d bytes" % (name, size))
 
