@@ -63,7 +63,11 @@ Run                         Checks
                             widths, both start bits, table reads and writes during a matrix switch, a state
                             change, and holds that land inside both. Matrix switch, state change, step,
                             accumulator writes and a pass start written during holds, with their pending bits.
-                            Capture memory and accumulator accesses during a capture and a pass.
+                            A capture with a settling count of 300 frames. While it settles and again while it
+                            captures, ``CAPTURE_BUSY`` must be set and both start bits answered ERROR, with
+                            nothing started. Capture memory and accumulator accesses during a capture and a pass.
+                            ``PASS_CFG`` rewritten during a hold before a pass start, whose pass must use the
+                            new base lag.
 ``+test=limits``            Steps of -64 with short history, -64 and -65 with full history, +5 and three steps
                             of +127 until the forward clamp, with ``TA_CLAMPED`` after each. A step written while
                             transmission is disabled. One interpolator stopped for 40 frames and the
@@ -75,7 +79,9 @@ Run                         Checks
                             capture of a full-scale probe tone against a loopback sweep of every 12-bit value, and
                             a pass without clear over accumulators preset next to both 40-bit limits.
 ``+test=lag_search``        A loop delay of 40 samples found by passes at base lags 0, ``LAGS``, ... over one
-                            capture, each accumulator checked and the peak taken over all passes.
+                            capture, each accumulator checked and the peak taken over all passes. Each pass's
+                            successor base lag is written to ``PASS_CFG`` while the pass runs, so every pass must
+                            keep the lags it started with and the next must use the new ones.
 ==========================  ===================================================================================
 
 3 Checks
@@ -136,6 +142,11 @@ The bench records every loopback sample that the design takes (``fb_valid`` high
 selected chain's ``dac_data`` at that edge. After a capture, the 512 pairs read from ``CAPTURE`` must equal 512
 consecutive records rounded as in section 4.7. The correlation of section 4.8 is computed from the pairs, and every
 accumulator read after a pass must equal the partial sum, or the saturating sum with its value before the pass.
+
+The base lag and the clear setting are those in ``PASS_CFG`` when the pass starts. A pass written during a hold starts
+at the release, so a ``PASS_CFG`` write in the same hold applies to it, and a write while a pass runs applies only to
+the next pass. The phase of a busy check is found afterwards from the port record. A check made while settling must
+end before the first captured pair is taken, and one made while capturing must lie between the first and the last.
 
 3.4 Bus
 -------
@@ -228,9 +239,27 @@ The bench does not check the following.
 * ``TA_STEP`` read back after a dropped write, and a step exactly at the forward limit without a clamp.
 * ``STATUS.CAPTURE_HELD`` for holds at the very start or end of a capture. It is checked set after holds well inside
   a capture and clear after a capture without holds.
+* ``CAPTURE_BUSY`` between the acceptance of a capture start and the next frame boundary, less than one frame, which
+  no bus access can be placed in.
 * The scan chains and the four-state reset check, which have scripts of their own.
 
-8 Open results
+8 Changes that cannot show at the ports
+=======================================
+
+The mutation check leaves two changes that no sequence of legal inputs can bring to a port, so no test catches them.
+
+Bit 6 of a delay line's write address inverted at the register output. The inverted bit also feeds the register's
+own hold path, so it toggles at every unheld edge without a write. Writes are exactly four unheld edges apart, so the
+three toggles between two writes leave each write address one above the last, as in the design. What remains is a
+constant offset of 0 or 64, fixed by the unheld edges between the end of a compute reset and the first write. Reads
+use the same addresses less D, and every word read was written since that reset, so the ring returns the same
+samples.
+
+The sum stage of a Farrow part clocked at every unheld edge except its own. The partial sums load once every four
+unheld edges and the output register three unheld edges after them, so the sum register, now loaded at the edge
+before the output instead of the edge after the partial sums, holds the same value whenever the output loads.
+
+9 Open results
 ==============
 
 ``+test=reset_fabric`` fails. The first access after a fabric reset, started at the third ``hclk`` edge after

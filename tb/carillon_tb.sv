@@ -561,6 +561,22 @@ module carillon_tb;
     if (!status_value[bit_index]) fail($sformatf("%s never set", what));
   endtask
 
+  // sequencer busy, both starts refused
+  task automatic expect_sequencer_busy(input string what);
+    logic [31:0] reply;
+    bit error;
+    read_status();
+    if (!status_value[STATUS_CAPTURE_BUSY] || status_value[STATUS_CAPTURE_DONE])
+      fail($sformatf("STATUS reads %h while %s", status_value, what));
+    ahb_transfer(REG_CAL_CMD, 1, 32'h1, 3'd2, TRANS_NONSEQ, reply, error);
+    if (!error) fail($sformatf("capture start while %s answered OKAY", what));
+    ahb_transfer(REG_CAL_CMD, 1, 32'h2, 3'd2, TRANS_NONSEQ, reply, error);
+    if (!error) fail($sformatf("pass start while %s answered OKAY", what));
+    read_status();
+    if (!status_value[STATUS_CAPTURE_BUSY] || status_value[STATUS_PASS_BUSY] || status_value[STATUS_CMD_PENDING])
+      fail($sformatf("STATUS reads %h after the refused starts while %s", status_value, what));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Tables and cases
   // ---------------------------------------------------------------------------
@@ -1982,6 +1998,9 @@ module carillon_tb;
     int capture_edge;
     int release_edge;
     int second_done;
+    int settle_last;
+    int capture_first;
+    int capture_last;
     logic [15:0] unmapped [$];
     longint preset_real [64];
     longint preset_imag [64];
@@ -2139,15 +2158,28 @@ module carillon_tb;
     wait_frames(90);
     wait_active(37, 5);
 
-    // busy capture memory
+    // busy sequencer while settling
     capture_edge = edge_count;
-    start_capture(3, 3333333, 11111111, 8);
+    start_capture(3, 3333333, 11111111, 300);
     slot = probe_total - 1;
+    expect_sequencer_busy("settling");
+    settle_last = ahb_end_edge;
+
+    // busy sequencer and capture memory while capturing
+    wait_frames(340);
+    capture_first = edge_count;
     expect_error(REG_CAPTURE + 16'h4, 0, 3'd2, 1, "capture read during a capture");
-    ahb_transfer(REG_CAL_CMD, 1, 32'h1, 3'd2, TRANS_NONSEQ, reply, error);
-    if (!error) fail("capture start during a capture answered OKAY");
+    expect_sequencer_busy("capturing");
+    capture_last = ahb_end_edge;
     finish_capture(slot);
+    if (status_value[STATUS_CAPTURE_BUSY]) fail("STATUS.CAPTURE_BUSY still set with CAPTURE_DONE");
     check_capture(3, capture_edge, "capture");
+    if (capture_offset >= 0) begin
+      if (settle_last >= taken_edge[capture_offset])
+        fail("the checks while settling ended after the first captured pair");
+      if (capture_first <= taken_edge[capture_offset] || capture_last >= taken_edge[capture_offset + 511])
+        fail("the checks while capturing fell outside the captured pairs");
+    end
     reg_write(REG_PASS_CFG, 32'h0001_0000);
     clear_status(32'h8);
     reg_write(REG_CAL_CMD, 32'h2);
@@ -2194,10 +2226,12 @@ module carillon_tb;
       preset_real[j] = accumulator_real[j];
       preset_imag[j] = accumulator_imag[j];
     end
-    reg_write(REG_PASS_CFG, 32'h0000_0002);
+    // The pass must take the base lag written during the hold, not the one in force before it.
+    reg_write(REG_PASS_CFG, 32'h0001_000A);
     clear_status(32'h8);
     hold_manual = 1;
     repeat (8) @(negedge clk);
+    reg_write(REG_PASS_CFG, 32'h0000_0002);
     reg_write(REG_CAL_CMD, 32'h2);
     read_status();
     if (!status_value[STATUS_CMD_PENDING]) fail("CMD_PENDING clear during the hold");
@@ -2422,10 +2456,20 @@ module carillon_tb;
     check_capture(2, capture_edge, "lag search capture");
     for (int j = 0; j < 64; j++) zeros[j] = 0;
 
-    // passes over lags 0 to 63
+    // Passes over lags 0 to 63. The next base lag is written while a pass runs, and that pass keeps its
+    // own lags.
     top = 0;
+    reg_write(REG_PASS_CFG, 32'h0001_0000);
     for (int base = 0; base < 64; base += lags) begin
-      run_pass(base, 1);
+      clear_status(32'h8);
+      reg_write(REG_CAL_CMD, 32'h2);
+      if (base + lags < 64) begin
+        reg_write(REG_PASS_CFG, {15'h0, 1'b1, 7'h0, 9'(base + lags)});
+        read_status();
+        if (!status_value[STATUS_PASS_BUSY] || status_value[STATUS_PASS_DONE])
+          fail($sformatf("pass at base lag %0d was not running when the next base lag was written", base));
+      end
+      wait_status(STATUS_PASS_DONE, 3000, "STATUS.PASS_DONE");
       read_accumulators();
       check_pass(base, 1, zeros, zeros, $sformatf("pass at base lag %0d", base));
       for (int j = 0; j < lags; j++) begin
