@@ -34,3 +34,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 910 "Scan swap: $swapped flip-flops to SDFH"
+
+# ------------------------------------------------------------------------------
+# Constraints again
+# ------------------------------------------------------------------------------
+# Swapped flip-flops are new instances, so exceptions that name them (the
+# bridge's held data) were dropped; reading the constraints again restores them
+# before the flow writes its floorplan SDC.
+source $::env(CARILLON_SDC)

@@ -49,6 +49,9 @@ UNMATCHED_TEXT = re.compile(r"not found\.|does nothing|is dropped|are left out")
 ITEM_BY_TOOL = {"PDN": "supply", "PSM": "supply", "DPL": "macro", "MPL": "macro"}
 
 
+GONE_INSTANCE = re.compile(r"instance (\S+) is gone")
+
+
 def read_messages(path):
     """Message table: identifier, then the item that it judges or none"""
     table = {}
@@ -176,11 +179,25 @@ def single_value(body, pattern, gate, where, table):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def check_messages(logs, gate, table):
+def restored(name, body, results):
+    """An exception dropped with a swapped instance and read again with it"""
+    found = GONE_INSTANCE.search(body)
+    if not found or not results:
+        return False
+    written = os.path.join(results, f"{name}.sdc")
+    if not os.path.isfile(written):
+        return False
+    with open(written) as handle:
+        return "{" + found.group(1) + "}" in handle.read()
+
+
+def check_messages(logs, gate, table, results=None):
     """Warnings and errors of every step log; constraints and supplies"""
     supply_nets = set()
     for name, lines in logs.items():
         where = f"{name}.log"
+        dropped = [line for line in lines if "STA-3294" in line]
+        all_restored = all(restored(name, line, results) for line in dropped)
         for line in lines:
             text = line.strip()
             if "unrouted nets" in text:
@@ -201,6 +218,12 @@ def check_messages(logs, gate, table):
                     gate.fail("supply", f"{where}: {shorten(text)}")
                 continue
             if level == "INFO":
+                continue
+            # The scan swap replaces flip-flops and reads the constraints
+            # again, so a drop is judged by the SDC that the step wrote.
+            if tool == "STA" and number == "3294" and restored(name, body, results):
+                continue
+            if tool == "STA" and number == "3158" and dropped and all_restored:
                 continue
             item = table.get(f"{tool}-{number}")
             if item is None and tool == "STA" and UNMATCHED_TEXT.search(body):
@@ -438,7 +461,7 @@ def main():
         if lines is not None:
             logs[step] = lines
 
-    check_messages(logs, gate, table)
+    check_messages(logs, gate, table, args.results)
     check_setup(logs, gate)
     check_macros(logs, gate, reached)
     check_routing(logs, args.reports, gate, reached)
