@@ -95,6 +95,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Design repair keeps slews and loads a fifth under their limits, because the
+# routed wires add to the placement estimate: without it eight pins ended at
+# 0.398 ns against the 0.32 ns limit at SS.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
