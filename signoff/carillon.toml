@@ -75,8 +75,8 @@ reason = "bridge request and acknowledge, four-phase, through two-stage synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clk_rst.rst_q*", "u_hclk_rst.rst_q*"]
-reason = "each domain's internal reset, synchronized into the other domain as reset status"
+from   = ["u_clk_rst.rst_q*", "u_hclk_rst.u_sync.sync_q*"]
+reason = "each domain's reset (the compute internal reset, the fabric synchronizer output), synchronized into the other domain as reset status"
 
 [[crossing]]
 scheme   = "qualified"
