@@ -262,6 +262,7 @@ before the output instead of the edge after the partial sums, holds the same val
 9 Open results
 ==============
 
-``+test=reset_fabric`` fails. The first access after a fabric reset, started at the third ``hclk`` edge after
-``hresetn`` rises, is answered OKAY without being performed. A read returns zero, and a write leaves the entry
-unchanged. The same access one cycle later is performed. The run stays an open item until this is settled.
+Every run passes. ``+test=reset_fabric`` first showed that the first access after a fabric reset, started at the third
+``hclk`` edge after ``hresetn`` rises, was answered OKAY without being performed (a read returned zero, and a write left
+the entry unchanged). The fabric logic then left reset one stage after its synchronizer. It now takes the synchronizer
+output directly (specification, section 2.2), and the run passes unchanged.
