@@ -116,3 +116,13 @@ define eco_round
 	  $(LAYPNR) -exit -no_init -no_splash flow/eco.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
 	grep 'FLW-095' $(5)/eco.log
 endef
+
+# ------------------------------------------------------------------------------
+# Tool check
+# ------------------------------------------------------------------------------
+# The four tools come with the machine; a missing one stops CI at once.
+.PHONY: tools-present
+tools-present:
+	for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
