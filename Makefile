@@ -262,6 +262,20 @@ ci-gate-selftest:
 	grep -q '^CI GATE FAIL' $(CI_GATE_DIR)/selftest.log
 	echo "CI gate refused tools/cases/ci_gate_bad"
 
+# ------------------------------------------------------------------------------
+# Model and continuous integration
+# ------------------------------------------------------------------------------
+# The model's checks pass, and every one of them fails on corrupted values.
+.PHONY: model-test ci
+model-test:
+	mkdir -p $(BUILD)
+	python3 model/test_model.py
+	python3 model/test_model.py --self-test-bad > $(BUILD)/model_selftest.log 2>&1 && exit 1 || true
+	tail -1 $(BUILD)/model_selftest.log | grep -q '^0 passed, [1-9][0-9]* failed$$'
+
+ci: tools-present
+	scripts/ci.sh
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)

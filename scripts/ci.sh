@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh                            Continuous-integration steps
+# ==============================================================================
+# Every step runs even after an earlier one fails, so one run shows all that is
+# broken. The closing line counts the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 15 "$log_dir/$name.log"
+}
+
+# Function: lock, design, bench, coverage and mutants
+step function signoff run signoff/carillon.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+
+# Own checks on their bad inputs
+step model make model-test
+step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
+step ci-gate-selftest make ci-gate-selftest
+
+# Flow at full size through detailed routing and the final report
+step flow make final NUM_CORES=8
+
+# Constraints and taps on the placed design
+step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
+
+# Floorplan and scan targets, flow reports, equivalence
+step check-floorplan make check-floorplan
+step check-floorplan-selftest make check-floorplan-selftest
+step ci-gate make ci-gate
+step equiv make equiv
+
+for name in "${failures[@]}"; do
+  echo "failed step: $name (log: $log_dir/$name.log)"
+done
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
