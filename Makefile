@@ -276,6 +276,15 @@ model-test:
 ci: tools-present
 	scripts/ci.sh
 
+# Sign-off: the block from its sources to GDS, the sign-off command, then the
+# project's own checks of what the command does not measure.
+.PHONY: signoff
+signoff: tools-present gds views
+	signoff run signoff/carillon.toml
+	$(MAKE) -f tools/checks.mk checks
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
