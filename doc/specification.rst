@@ -422,7 +422,8 @@ from its registers to the farthest clock-gate enable, less the gate's earlier cl
 
 The bridge's held data and its synchronizer inputs are bounded by set_max_delay -ignore_clock_latency of one compute
 period, with set_false_path -hold, and no clock group is declared. The held data is stable for at least two cycles of
-the receiving clock before the synchronized request or acknowledge that qualifies it, which the bench asserts.
+the receiving clock before the synchronized request or acknowledge that qualifies it, which assertions in the bridge
+check in every simulation.
 
 10 Test
 =======

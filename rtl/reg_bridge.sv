@@ -212,6 +212,21 @@ module reg_bridge (
     end
   end
 
+  // ----------------------------------------------------------------------------
+  // Held-data checks
+  // ----------------------------------------------------------------------------
+  // The crossing constraints bound the held data by one compute period. These
+  // check in simulation that it stands still for two receiving cycles before
+  // the synchronized handshake lets the other half take it.
+  held_request : assert property (@(posedge clk) disable iff (rst || fabric_reset_seen)
+    $rose(req_seen) |-> $stable(xfer_addr_q) && $past($stable(xfer_addr_q))
+                     && $stable(xfer_wdata_q) && $past($stable(xfer_wdata_q))
+                     && $stable(xfer_write_q) && $past($stable(xfer_write_q)));
+
+  held_response : assert property (@(posedge hclk) disable iff (hrst || compute_reset_seen)
+    $rose(ack_seen) |-> $stable(xfer_rdata_q) && $past($stable(xfer_rdata_q))
+                     && $stable(xfer_error_q) && $past($stable(xfer_error_q)));
+
   assign access_req   = compute_state_q == C_ACCESS;
   assign access_addr  = access_addr_q;
   assign access_write = access_write_q;

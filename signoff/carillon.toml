@@ -118,3 +118,12 @@ sources.VSS = [
   ["M7", 2.810, 110.000], ["M7", 13.610, 110.000], ["M7", 24.410, 110.000], ["M7", 35.210, 110.000], ["M7", 46.010, 110.000], ["M7", 56.810, 110.000], ["M7", 67.610, 110.000], ["M7", 78.410, 110.000], ["M7", 89.210, 110.000], ["M7", 100.010, 110.000], ["M7", 110.810, 110.000], ["M7", 121.610, 110.000], ["M7", 132.410, 110.000], ["M7", 143.210, 110.000], ["M7", 154.010, 110.000], ["M7", 164.810, 110.000], ["M7", 175.610, 110.000], ["M7", 186.410, 110.000], ["M7", 197.210, 110.000],
   ["M7", 2.810, 130.000], ["M7", 13.610, 130.000], ["M7", 24.410, 130.000], ["M7", 35.210, 130.000], ["M7", 46.010, 130.000], ["M7", 56.810, 130.000], ["M7", 67.610, 130.000], ["M7", 78.410, 130.000], ["M7", 89.210, 130.000], ["M7", 100.010, 130.000], ["M7", 110.810, 130.000], ["M7", 121.610, 130.000], ["M7", 132.410, 130.000], ["M7", 143.210, 130.000], ["M7", 154.010, 130.000], ["M7", 164.810, 130.000], ["M7", 175.610, 130.000], ["M7", 186.410, 130.000], ["M7", 197.210, 130.000],
 ]
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# The bridge's held-data assertion must stop the bench when the held read data
+# moves while the acknowledge crosses.
+[[fault]]
+patch = "tests/faults/held_data_moves.patch"
+fails = "bench"
