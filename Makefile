@@ -276,6 +276,13 @@ model-test:
 ci: tools-present
 	scripts/ci.sh
 
+# The README's layout picture, drawn from the final DEF at a small width.
+.PHONY: picture
+picture: $(STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
+	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
 # Sign-off: the block from its sources to GDS, the sign-off command, then the
 # project's own checks of what the command does not measure.
 .PHONY: signoff

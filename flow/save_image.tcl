@@ -13,7 +13,9 @@ foreach macro { fakeram_256x64 fakeram_256x128 fakeram7_256x32 } {
 read_def $::env(IMAGE_DEF)
 
 # Fill and taps hide the cells, and the supply straps hide the signal wires.
-save_image -width 1600 \
+set width 1600
+if { [info exists ::env(IMAGE_WIDTH)] } { set width $::env(IMAGE_WIDTH) }
+save_image -width $width \
   -display_option {Instances/Physical/Fill\ cell false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
