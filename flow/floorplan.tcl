@@ -54,6 +54,13 @@ set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 set unit_area   [expr { 15 * $site_width * 2 * $row_height }]
 set k           [expr { round(sqrt(($cell_area + $macro_area) / $utilization / $unit_area)) }]
+
+# The outline was frozen with the RTL. CARILLON_OUTLINE_UNITS holds its k, and
+# the fit above only shows how far the netlist has moved since.
+if { [info exists ::env(CARILLON_OUTLINE_UNITS)] } {
+  utl::info FLW 902 "Outline k: $k fits the netlist, $::env(CARILLON_OUTLINE_UNITS) is frozen"
+  set k $::env(CARILLON_OUTLINE_UNITS)
+}
 set rows        [expr { 2 * $k }]
 set sites       [expr { 15 * $k }]
 
