@@ -384,7 +384,18 @@ from the synthesized and scan netlists rather than from that estimate (section 8
 
 The die is a 3:2 rectangle at 66% starting utilization, counting the standard cells of the scan netlist and the macros
 over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and four
-256x32 at 8.36 x 42 um. The outline is fixed at RTL freeze, and its width and height are given in the project's README. The zones follow the data flow from west to east.
+256x32 at 8.36 x 42 um. The outline was fixed at RTL freeze (commit 4e2ef5b), as the table below gives.
+
+=====================  ====================================================
+Outline                Value
+=====================  ====================================================
+Die                    216.27 x 144.18 um (3:2)
+Core                   214.65 x 143.10 um (3:2)
+Starting utilization   66.18%: 13,306 um2 of scan-netlist cells and 7,022 um2
+                       of SRAMs over 30,716 um2 of core
+=====================  ====================================================
+
+The synthesized netlist sets the outline, not the plan's first estimate of about 8,200 um2 of cells (section 7). The zones follow the data flow from west to east.
 
 =========================  =======================================================================================
 Zone                       Contents
