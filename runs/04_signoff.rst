@@ -1,0 +1,71 @@
+..
+   ==========================================================================
+   04_signoff.rst                   First whole sign-off runs
+   ==========================================================================
+
+###################################
+Runs 04 and 05: whole sign-off
+###################################
+
+1 Run 04
+========
+
+The first whole run of the sign-off command (``signoff run signoff/carillon.toml --record``) judged the layout of commit
+db54bed, rebuilt by ``make`` after the fabric-reset fix. It ended in 26 checks passed and two failed.
+
+::
+
+    FAIL  crossings    5 of 7 items passed, 166 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_hclk_rst.u_sync.sync_q (hclk) to
+                 u_reg_bridge.u_fabric_reset_sync.meta_q (clk)
+    FAIL  electrical   11 of 13 items passed, 277 s
+            fail slew/func/SS: 8 pins over; worst rebuffer1100/A 0.398 ns (at most 0.32)
+
+2 Diagnosis and fixes
+=====================
+
+Crossings. The fabric logic had just been changed to take its reset synchronizer's output directly, so the reset status
+that crosses into the compute domain now starts at ``u_hclk_rst.u_sync.sync_q`` rather than at the removed later stage.
+The configuration's synchronizer entry was renamed to match (commit 6a32e85).
+
+Electrical. Timing repair after the clock tree had left an INVx1 driving eight large inverters. The flow's own report,
+on its estimated parasitics, saw 95 ps of slew slack there, while sign-off's extraction gave 0.398 ns against the
+0.32 ns limit. Design repair now keeps slews and loads 20% under their limits (commit c70af5e). The same commit range
+also reads the constraints again after the scan swap, so that the bridge's held-data exceptions, which named the
+swapped flip-flops, are in force during placement (commit 089dd16).
+
+3 Run 05
+========
+
+Run 05 judged the layout rebuilt from commit 371dfa3 with those fixes. The following table compares the two runs.
+
+==============================  ===========  ===========
+Figure                          Run 04       Run 05
+==============================  ===========  ===========
+Checks failed                   2            0 (PASS)
+SS setup slack (ps)             +32.2        +24.8
+Hold slack, worst corner (ps)   +6.7         +7.8
+Slew violations at SS           8            0
+Standard cells placed           98,237       98,315
+Power (mW, estimate)            125.3        125.5
+IR drop (%)                     2.20         2.20
+==============================  ===========  ===========
+
+4 Run 06
+========
+
+Run 06 judged the same layout (the final DEF of run 05, rebuilt unchanged) at commit 312502e, after the bridge's
+held-data assertions and the planted fault that must trip them were added, and recorded runs/signoff.csv. Its closing
+lines were these.
+
+::
+
+    PASS  ir           2 of 2 items passed, 987 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 96 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS carillon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Not run: a release run (``--release``), and a ``make signoff`` from a clean checkout end to end; its parts (``make``,
+``make views``, the command and the own checks) were each run on this layout.

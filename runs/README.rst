@@ -1,0 +1,45 @@
+..
+   ==========================================================================
+   README.rst                       Table of runs
+   ==========================================================================
+
+#################
+Carillon-ULP Runs
+#################
+
+1 Table
+=======
+
+Each row is one run of the full-size design. Timing is in ps at the corner that binds (setup at SS, hold at the worst
+corner), TNS is the setup TNS, overflow is the global router's, and DRC counts the router's violations. Area is the
+die, with the standard-cell area in brackets. A dash marks a figure that the run did not reach.
+
+=====  ==========  ==================  =========  =========  =======  ========  =====  =====================
+Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  DRC    Area (um2)
+=====  ==========  ==================  =========  =========  =======  ========  =====  =====================
+01a    6d4d64d     placement, LAGS 14  -85.6      -20,458    --       --        --     --
+01b    6d4d64d     placement, LAGS 20  -62.7      -4,581     --       --        --     --
+01c    6d4d64d     placement, LAGS 22  -51.6      -2,260     --       --        --     --
+02     3b52339     placement           -31.5      -206       --       --        --     --
+03     3b52339     GDS (flow report)   +32.4      0          +6.7     0         0      (21,874 with taps)
+04     db54bed     sign-off, FAIL      +32.2      0          +6.7     0         0      31,182 (14,481)
+05     371dfa3     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
+06     312502e     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
+=====  ==========  ==================  =========  =========  =======  ========  =====  =====================
+
+2 Records
+=========
+
+The following records give the runs that decided something.
+
+=============================  ==========================================================================
+Record                         Decision
+=============================  ==========================================================================
+01_lags_sizing.rst             LAGS = 20 from the placed cell counts
+02_placed_paths.rst            RTL fixes of the placed long paths
+03_first_route.rst             M6 adjustment over the SRAMs, SRAM clock drivers
+04_signoff.rst                 fabric reset crossing entry, slew margin, constraints after the scan swap
+=============================  ==========================================================================
+
+Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
+planted fault were added, and recorded runs/signoff.csv.
