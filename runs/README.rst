@@ -21,7 +21,7 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 01b    6d4d64d     placement, LAGS 20  -62.7      -4,581     --       --        --     --
 01c    6d4d64d     placement, LAGS 22  -51.6      -2,260     --       --        --     --
 02     3b52339     placement           -31.5      -206       --       --        --     --
-03     3b52339     GDS (flow report)   +32.4      0          +6.7     0         0      (21,874 with taps)
+03     3b52339     GDS (flow report)   +32.4      0          +6.7     0         0      (21,874 with SRAMs)
 04     db54bed     sign-off, FAIL      +32.2      0          +6.7     0         0      31,182 (14,481)
 05     371dfa3     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
 06     312502e     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
