@@ -67,5 +67,14 @@ lines were these.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS carillon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Not run: a release run (``--release``), and a ``make signoff`` from a clean checkout end to end; its parts (``make``,
-``make views``, the command and the own checks) were each run on this layout.
+5 Run 07
+========
+
+Run 07 was ``make signoff`` in a fresh clone at commit 16b9298, with an empty build folder. It rebuilt the block from its
+sources to GDS and views, gave the same final DEF as run 06 (same MD5), and ended in SIGNOFF PASS with 29 checks
+passed, record among them (the figures lie within 2% of runs/signoff.csv). The lock check had nothing to compare in
+that clone, which had no locked files beside it; runs 05 and 06 passed it. The own checks then passed on that layout:
+SLVT share 12.46%, clock report, scan shift through all 16 chains, the four-state reset check on the RTL and on the
+synthesized netlist, the floorplan check, and equivalence (exit 0).
+
+Not run: a release run (``--release``).

@@ -25,6 +25,7 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 04     db54bed     sign-off, FAIL      +32.2      0          +6.7     0         0      31,182 (14,481)
 05     371dfa3     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
 06     312502e     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
+07     16b9298     make signoff, PASS  +24.8      0          +7.8     0         0      31,182 (14,514)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -42,4 +43,5 @@ Record                         Decision
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
-planted fault were added, and recorded runs/signoff.csv.
+planted fault were added, and recorded runs/signoff.csv. Run 07 rebuilt everything from a fresh clone with
+``make signoff`` and gave the same layout and verdict.
