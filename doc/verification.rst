@@ -71,7 +71,11 @@ Run                         Checks
 ``+test=limits``            Steps of -64 with short history, -64 and -65 with full history, +5 and three steps
                             of +127 until the forward clamp, with ``TA_CLAMPED`` after each. A step written while
                             transmission is disabled. One interpolator stopped for 40 frames and the
-                            ``UNDERRUN`` flag.
+                            ``UNDERRUN`` flag. A start level of 440 with the buffers filled at full rate to the
+                            ready limit and each interpolator stopping two samples after the one before, then two
+                            steps of -64, the second written as soon as ``TA_PENDING`` clears. The second must be
+                            clamped to the samples of the fullest buffer not yet overwritten, with ``TA_CLAMPED``
+                            set and every chain compared bit-exactly.
 ``+test=delay``             The delay-limits case (D of 0 and 255, m of 0 and 1023) with a start level of 440,
                             then a change of D and m on every chain during transmission, then a restart of
                             transmission with delays up to 254, whose lines must give zeros.
@@ -219,7 +223,11 @@ different reading would change the result.
   second sample, up to and including B.
 * The fill F of a timing-advance step is the least fill of the four buffers. The runs that step keep the four fills
   equal.
-* The kept history H is the read pointer plus one, at most 64.
+* The kept history H is the smallest of 64, the read pointer plus one, and 512 less the largest, over the four
+  buffers, of the samples accepted at least two unheld edges before the boundary less the read pointer.
+* The occupancy check counts a step from its boundary, while the port register of ``layer_ready`` counts it only from
+  the third edge after the boundary. The run that steps near the ready limit therefore stops its interpolators before
+  the first step.
 * A step is applied only at a boundary that finds the read side in Run and has no underrun. No run writes a step
   during Fill or before an underrun.
 * The fabric domain's reset ends at the second ``hclk`` edge after ``hresetn`` rises, the release of its two
@@ -266,3 +274,8 @@ Every run passes. ``+test=reset_fabric`` first showed that the first access afte
 ``hclk`` edge after ``hresetn`` rises, was answered OKAY without being performed (a read returned zero, and a write left
 the entry unchanged). The fabric logic then left reset one stage after its synchronizer. It now takes the synchronizer
 output directly (specification, section 2.2), and the run passes unchanged.
+
+``+test=limits`` first showed that a second backward step near the ready limit replayed words that the write side had
+already overwritten. The step was clamped only to the 64 most recently read samples, so 486 chain samples differed from
+the model and ``TA_CLAMPED`` stayed clear. The kept history now also stops at 512 less the occupancy (specification,
+section 4.1), and the run passes unchanged.

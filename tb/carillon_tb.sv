@@ -678,6 +678,7 @@ module carillon_tb;
   int read_session [MAX_FRAMES];
   int count_base   [MAX_FRAMES];
   int pointer_after[MAX_FRAMES];
+  int step_taken[MAX_FRAMES];
   bit underrun_at  [MAX_FRAMES];
   int matrix_at    [MAX_FRAMES];
   int delay_at     [MAX_FRAMES][4];
@@ -709,6 +710,8 @@ module carillon_tb;
   function automatic void compute_reads();
     int pairs [4];
     int fill  [4];
+    int taken [4];
+    int unread;
     int state;
     int pointer;
     int boundary_edge;
@@ -722,6 +725,7 @@ module carillon_tb;
       read_session[k] = -1;
       count_base[k] = -1;
       pointer_after[k] = 0;
+      step_taken[k] = 0;
       underrun_at[k] = 0;
     end
     for (int t = 0; t < ta_total; t++) begin
@@ -732,22 +736,32 @@ module carillon_tb;
       if (session_enable[s] < segment_first) continue;
       state = 0;
       pointer = 0;
-      for (int l = 0; l < 4; l++) pairs[l] = 0;
+      for (int l = 0; l < 4; l++) begin
+        pairs[l] = 0;
+        taken[l] = 0;
+      end
       for (int k = session_enable[s]; k < frame_total && k < session_disable[s]; k++) begin
         boundary_edge = bound_edge[k];
         count_base[k] = session_enable[s];
         read_session[k] = s;
         least = FAR;
         ready = 1;
+        unread = 0;
         for (int l = 0; l < 4; l++) begin
           while (session_base[s][l] + 2 * pairs[l] + 1 < accepted_total[l]
                  && accepted_edge[l][session_base[s][l] + 2 * pairs[l] + 1] < boundary_edge
                  && unheld_total[boundary_edge]
                     - unheld_total[accepted_edge[l][session_base[s][l] + 2 * pairs[l] + 1]] >= 3)
             pairs[l]++;
+          while (session_base[s][l] + taken[l] < accepted_total[l]
+                 && accepted_edge[l][session_base[s][l] + taken[l]] < boundary_edge
+                 && unheld_total[boundary_edge]
+                    - unheld_total[accepted_edge[l][session_base[s][l] + taken[l]]] >= 2)
+            taken[l]++;
           fill[l] = 2 * pairs[l] - pointer;
           if (fill[l] < least) least = fill[l];
           if (fill[l] < session_level[s]) ready = 0;
+          if (taken[l] - pointer > unread) unread = taken[l] - pointer;
         end
         if (state == 0) begin
           if (ready) begin
@@ -765,11 +779,13 @@ module carillon_tb;
             if (ta_active[t] && ta_applied[t] < 0 && ta_write[t] <= k && pending < 0) pending = t;
           if (pending >= 0) begin
             history = (pointer + 1 < 64) ? pointer + 1 : 64;
+            if (512 - unread < history) history = 512 - unread;
             step = ta_step[pending];
             if (step < -history) step = -history;
             if (step > least - 1) step = least - 1;
             ta_applied[pending] = k;
             ta_clamped[pending] = (step != ta_step[pending]);
+            step_taken[k] = step;
             pointer = pointer + 1 + step;
           end else begin
             pointer++;
@@ -1038,6 +1054,7 @@ module carillon_tb;
     logic [31:0] expected_value;
     int last;
     int occupancy;
+    int seen_pointer;
     int frame;
     compute_reads();
     data_first_frame = first_data_frame();
@@ -1086,7 +1103,10 @@ module carillon_tb;
           if (s + 1 < session_total && i >= session_base[s + 1][l]) break;
           if (session_disable[s] < frame_total && accepted_edge[l][i] >= bound_edge[session_disable[s]]) break;
           while (frame + 1 < frame_total && bound_edge[frame + 1] < accepted_edge[l][i]) frame++;
-          occupancy = (i - session_base[s][l] + 1) - ((read_session[frame] == s) ? pointer_after[frame] : 0);
+          // A step enters the ready count three unheld edges after its boundary.
+          seen_pointer = pointer_after[frame];
+          if (accepted_edge[l][i] <= bound_edge[frame] + 3) seen_pointer = seen_pointer - step_taken[frame];
+          occupancy = (i - session_base[s][l] + 1) - ((read_session[frame] == s) ? seen_pointer : 0);
           if (occupancy > 444) begin
             fail($sformatf("layer %0d holds %0d samples not yet read", l, occupancy));
             break;
@@ -1592,6 +1612,32 @@ module carillon_tb;
     ta_active[slot] = 0;
     ta_write[slot] = FAR;
     void'(add_event(EVENT_TA, start, ahb_end_frame + 1, slot));
+  endtask
+
+  task automatic wait_sources_done(input int limit_frames);
+    int frames;
+    bit done;
+    frames = 0;
+    done = 0;
+    while (!done && frames < limit_frames) begin
+      wait_frames(1);
+      frames++;
+      done = 1;
+      for (int l = 0; l < 4; l++)
+        if (source_next[l] < source_limit[l]) done = 0;
+    end
+    if (!done) fail("interpolators did not deliver all their samples");
+  endtask
+
+  task automatic wait_step_taken();
+    int polls;
+    polls = 0;
+    read_status();
+    while (status_value[STATUS_TA_PENDING] && polls < 40) begin
+      read_status();
+      polls++;
+    end
+    if (status_value[STATUS_TA_PENDING]) fail("TA_PENDING never cleared");
   endtask
 
   // case vectors
@@ -2323,7 +2369,27 @@ module carillon_tb;
     clear_status(32'h1);
     wait_frames(80);
     record_status();
+
+    // A second backward step near the ready limit may reach only the words not yet overwritten. The
+    // sources stop once the buffers are full, so that no sample is taken while a step is in flight, and
+    // each layer stops two samples after the one before, so that the last layer bounds the step.
+    disable_transmit();
+    reg_write(REG_START_LEVEL, 32'd440);
+    enable_transmit(440);
+    start_sources(540, 546, 0, 1);
+    for (int l = 0; l < 4; l++) source_limit[l] = 540 + 2 * l;
+    wait_sources_done(400);
+    clear_status(32'h3);
+    ta_command(-64);
+    wait_step_taken();
+    ta_command(-64);
+    wait_frames(10);
+    record_status();
+    wait_frames(100);
+    record_status();
     check_segment("limits");
+    if (ta_applied[ta_total - 1] < 0 || !ta_clamped[ta_total - 1])
+      fail("the second backward step near the ready limit was not clamped");
   endtask
 
   // ---------------------------------------------------------------------------
