@@ -143,7 +143,8 @@ Write side. ``layer_data`` and ``layer_valid`` are registered at the pins. A tra
 complete, or two edges after it when the read side holds the SRAM in that cycle. ``layer_ready`` is low while transmission
 is disabled. While it is enabled, the port register of ``layer_ready`` is high after an edge when fewer than 444 samples
 have been accepted and not yet read. This keeps the 64 most recently read samples in memory for a backward
-timing-advance step.
+timing-advance step. A step enters this count three unheld edges after its boundary, so for those edges the count
+stands against the pointer before the step. A buffer therefore never holds more than 511 unread samples.
 
 Fill. The fill of a buffer at a frame boundary B is the number of samples of complete pairs whose second sample was
 accepted at least three unheld edges before B, less the samples read. Samples of an incomplete pair are not counted.
@@ -170,10 +171,13 @@ precoder's input register. That edge is the start of the latency count of sectio
 Timing advance. A step of S samples (``TA_STEP``, signed, -128 to 127) is applied at the first frame boundary in the
 Run state after it is written, which may be the boundary at which Fill turns to Run. At that boundary the frame still
 reads the sample at the old pointer, and the pointer then moves to old + 1 + S', where S' is S clamped to the range from
--H to F - 1. F is the smallest fill of the four buffers at that boundary. H is the kept history, the number of distinct
-samples at or behind the one read at that boundary that were read or stepped over since transmission was enabled, at
-most 64. When S' differs from S, ``STATUS.TA_CLAMPED`` is set. After a backward step the samples stepped back over count
-as fill again. A step written while transmission is disabled is discarded.
+-H to F - 1. F is the smallest fill of the four buffers at that boundary. H is the kept history, the smallest of 64, the
+number of distinct samples at or behind the one read at that boundary that were read or stepped over since transmission
+was enabled, and 512 - U. U is the largest number, over the four buffers, of samples accepted at least two unheld edges
+before that boundary less the samples read before it. The last term matters after a backward step, when the write side
+may already have overwritten the older words behind the read pointer. When S' differs from S, ``STATUS.TA_CLAMPED`` is
+set. After a backward step the samples stepped back over count as not read again, in F and in U. A step written while
+transmission is disabled is discarded.
 
 4.2 Precoder
 ------------

@@ -378,11 +378,13 @@ def accumulator_words(value):
 # Layer buffers
 # ------------------------------------------------------------------------------
 
-READY_LIMIT = 444
-HISTORY_MAX = 64
-FILL_EDGES  = 3
-STEP_MIN    = -128
-STEP_MAX    = 127
+READY_LIMIT    = 444
+HISTORY_MAX    = 64
+BUFFER_SAMPLES = 512
+FILL_EDGES     = 3
+TAKEN_EDGES    = 2
+STEP_MIN       = -128
+STEP_MAX       = 127
 
 
 def layer_ready_after(accepted, read_pointer):
@@ -397,6 +399,10 @@ def visible_samples(accept_edges, boundary_edge):
             break
         count += 2
     return count
+
+
+def taken_samples(accept_edges, boundary_edge):
+    return sum(1 for edge in accept_edges if boundary_edge - edge >= TAKEN_EDGES)
 
 
 class LayerReadSide:
@@ -432,7 +438,10 @@ class LayerReadSide:
         self.step = step
         return True
 
-    def boundary(self, visible):
+    def boundary(self, visible, taken=None):
+        # Without the counts of accepted samples, the complete pairs stand in.
+        if taken is None:
+            taken = visible
         fills = [count - self.pointer for count in visible]
 
         if self.state == self.IDLE:
@@ -452,7 +461,8 @@ class LayerReadSide:
         read = self.pointer
         advance = 1
         if self.step is not None:
-            history = min(HISTORY_MAX, read + 1)
+            unread = max(count - read for count in taken)
+            history = min(HISTORY_MAX, read + 1, BUFFER_SAMPLES - unread)
             fill = min(fills)
             applied = max(-history, min(fill - 1, self.step))
             if applied != self.step:
@@ -473,7 +483,8 @@ def read_schedule(accept_edges, boundary_edges, start_level, steps=None):
         if position in steps:
             reader.request_step(steps[position])
         visible = [visible_samples(edges, edge) for edges in accept_edges]
-        schedule.append(reader.boundary(visible))
+        taken = [taken_samples(edges, edge) for edges in accept_edges]
+        schedule.append(reader.boundary(visible, taken))
     return schedule, reader
 
 

@@ -413,6 +413,34 @@ def layer_read_rules(bad):
     expect(not model.layer_ready_after(444, 0), "ready at 444")
 
 
+@check
+def backward_step_room(bad):
+    # sample i at edge i + 1, so sample 32 is taken from edge 35
+    steady = [i + 1 for i in range(600)]
+    expect_equal(model.taken_samples(steady, 35), 33, "taken at 35")
+    expect_equal(model.taken_samples(steady, 34), 32, "taken at 34")
+
+    # 444 samples accepted and not read at each of the first 100 reads
+    reader = model.LayerReadSide(440)
+    reader.enable()
+    for read in range(100):
+        expect_equal(reader.boundary([440 + read] * 4, [444 + read] * 4), read, "read %d" % read)
+
+    # 68 words are free, so the history alone bounds the first step
+    expect(reader.request_step(-64), "first step refused")
+    expect_equal(reader.boundary([540] * 4, [544] * 4), 100, "read at the first step")
+    expect_equal((reader.pointer, reader.clamped), (37, False), "first step")
+
+    # ten reads later layer 2 holds 499 samples not read, so 13 words behind the pointer are kept
+    for read in range(37, 47):
+        expect_equal(reader.boundary([540] * 4, [544] * 4), read, "read %d" % read)
+    expect(reader.request_step(-64), "second step refused")
+    visible = [540, 540, 542, 540]
+    taken = None if bad else [544, 544, 546, 544]
+    expect_equal(reader.boundary(visible, taken), 47, "read at the second step")
+    expect_equal((reader.pointer, reader.clamped), (35, True), "second step")
+
+
 # ------------------------------------------------------------------------------
 # Generated cases
 # ------------------------------------------------------------------------------

@@ -55,6 +55,7 @@ module carillon #(
   logic [1:0]        phase;
 
   logic [3:0][9:0]   complete_count;
+  logic [3:0][9:0]   accepted_count;
   logic [3:0][31:0]  layer_sample;
   logic [9:0]        read_pointer;
   logic              read_req;
@@ -209,6 +210,7 @@ module carillon #(
       .read_half      (read_half),
       .read_zero      (read_zero),
       .complete_count (complete_count[n]),
+      .accepted_count (accepted_count[n]),
       .sample         (layer_sample[n])
     );
   end
@@ -225,6 +227,7 @@ module carillon #(
     .ta_step        (ta_step),
     .ta_accept      (ta_accept),
     .complete_count (complete_count),
+    .accepted_count (accepted_count),
     .read_pointer   (read_pointer),
     .read_req       (read_req),
     .read_addr      (read_addr),

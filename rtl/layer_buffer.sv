@@ -20,6 +20,7 @@ module layer_buffer (
   input  logic        read_half,
   input  logic        read_zero,
   output logic [9:0]  complete_count,
+  output logic [9:0]  accepted_count,
   output logic [31:0] sample
 );
 
@@ -119,6 +120,7 @@ module layer_buffer (
 
   assign pair_write     = transfer & accepted_q[0];
   assign complete_count = {accepted_q[9:1], 1'b0};
+  assign accepted_count = accepted_q + {9'd0, transfer};
 
   // ----------------------------------------------------------------------------
   // Deferred pair

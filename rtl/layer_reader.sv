@@ -16,6 +16,7 @@ module layer_reader (
   output logic            ta_accept,
 
   input  logic [3:0][9:0] complete_count,
+  input  logic [3:0][9:0] accepted_count,
   output logic [9:0]      read_pointer,
   output logic            read_req,
   output logic [7:0]      read_addr,
@@ -34,8 +35,9 @@ module layer_reader (
     RUN  = 2'd2
   } state_t;
 
-  localparam logic [9:0] HISTORY_MAX = 10'd64;
-  localparam logic [9:0] REACH_MAX   = 10'd1023;
+  localparam logic [9:0] HISTORY_MAX    = 10'd64;
+  localparam logic [9:0] REACH_MAX      = 10'd1023;
+  localparam logic [9:0] BUFFER_SAMPLES = 10'd512;
 
   logic            fill_clk;
   logic            control_clk;
@@ -45,6 +47,7 @@ module layer_reader (
   logic [9:0]      pointer_q;
   logic [9:0]      reach_q;
   logic [3:0][9:0] fill_q;
+  logic [3:0][6:0] room_q;
   logic [7:0]      held_word_q;
   logic            held_valid_q;
   logic            read_req_q;
@@ -57,6 +60,7 @@ module layer_reader (
   logic            ta_clamped_q;
   logic [7:0]      ta_value_q;
   logic [9:0]      fill_min_q;
+  logic [7:0]      room_floor_q;
   logic [7:0]      step_q;
 
   logic            boundary;
@@ -70,9 +74,17 @@ module layer_reader (
   logic [9:0]      fill_min_low;
   logic [9:0]      fill_min_high;
   logic [9:0]      fill_min;
+  logic [3:0][9:0] unread;
+  logic [3:0][6:0] room;
+  logic [6:0]      room_min_low;
+  logic [6:0]      room_min_high;
+  logic [6:0]      room_min;
   logic [6:0]      history;
+  logic [7:0]      history_floor;
   logic [9:0]      reach_next;
   logic            below_history;
+  logic            below_room;
+  logic            room_nearer;
   logic            beyond_fill;
   logic [7:0]      step_clamped;
   logic [10:0]     reach_sum;
@@ -119,6 +131,26 @@ module layer_reader (
       level_reached[k] = fill_q[k] >= {1'b0, start_level};
       empty[k]         = fill_q[k] == 10'd0;
     end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Room behind the read pointer
+  // ----------------------------------------------------------------------------
+  // Samples behind the pointer that the write side has not yet reused, at most
+  // 64. The counts are one edge old at the boundary. A sample taken since then
+  // was let in by the ready rule, so the words a step can reach stay intact.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      unread[k] = accepted_count[k] - pointer_q;
+      room[k]   = (unread[k] > BUFFER_SAMPLES - HISTORY_MAX) ? 7'(BUFFER_SAMPLES - unread[k]) : HISTORY_MAX[6:0];
+    end
+  end
+
+  always_ff @(posedge fill_clk) begin
+    if (rst || !tx_enable)
+      room_q <= {4{HISTORY_MAX[6:0]}};
+    else
+      room_q <= room;
   end
 
   // ----------------------------------------------------------------------------
@@ -211,12 +243,21 @@ module layer_reader (
   assign fill_min_high = (fill_q[3] < fill_q[2]) ? fill_q[3] : fill_q[2];
   assign fill_min      = (fill_min_high < fill_min_low) ? fill_min_high : fill_min_low;
 
-  assign below_history = $signed({ta_value_q[7], ta_value_q}) < -$signed({2'b00, history});
+  assign room_min_low  = (room_q[1] < room_q[0]) ? room_q[1] : room_q[0];
+  assign room_min_high = (room_q[3] < room_q[2]) ? room_q[3] : room_q[2];
+  assign room_min      = (room_min_high < room_min_low) ? room_min_high : room_min_low;
+
+  // The two backward bounds are compared with the step side by side, to keep
+  // a minimum off this path.
+  assign history_floor = -{1'b0, history};
+  assign below_history = $signed(ta_value_q) < $signed(history_floor);
+  assign below_room    = $signed(ta_value_q) < $signed(room_floor_q);
+  assign room_nearer   = $signed(room_floor_q) > $signed(history_floor);
   assign beyond_fill   = ~ta_value_q[7] & ({3'b0, ta_value_q[6:0]} >= fill_min_q);
 
   always_comb begin
-    if (below_history)
-      step_clamped = -{1'b0, history};
+    if (below_history || below_room)
+      step_clamped = room_nearer ? room_floor_q : history_floor;
     else if (beyond_fill)
       step_clamped = fill_min_q[7:0] - 8'd1;
     else
@@ -232,15 +273,17 @@ module layer_reader (
     else begin
       ta_go_q      <= ta_accept;
       ta_apply_q   <= ta_go_q;
-      ta_clamped_q <= ta_go_q & (below_history | beyond_fill);
+      ta_clamped_q <= ta_go_q & (below_history | below_room | beyond_fill);
     end
   end
 
   always_ff @(posedge step_clk) begin
     if (ta_accept)
       ta_value_q <= ta_step;
-    if (boundary)
-      fill_min_q <= fill_min;
+    if (boundary) begin
+      fill_min_q   <= fill_min;
+      room_floor_q <= -{1'b0, room_min};
+    end
     if (ta_go_q)
       step_q <= step_clamped;
   end
