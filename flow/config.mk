@@ -50,9 +50,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # sizes the die again from the scan netlist's area and places the macros.
 export CORE_UTILIZATION  = 66
 
-# Frozen outline: k = 265 gives a die of 216.27 x 144.18 um and a core of
-# 214.65 x 143.10 um, 66.18% full at the floorplan of the frozen RTL.
-export CARILLON_OUTLINE_UNITS = 265
+# Frozen outline: k = 267 gives a die of 217.89 x 145.26 um and a core of
+# 216.27 x 144.18 um, 66% full at the floorplan of the frozen RTL.
+export CARILLON_OUTLINE_UNITS = 267
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 0.81
 
