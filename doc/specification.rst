@@ -388,15 +388,17 @@ from the synthesized and scan netlists rather than from that estimate (section 8
 
 The die is a 3:2 rectangle at 66% starting utilization, counting the standard cells of the scan netlist and the macros
 over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and four
-256x32 at 8.36 x 42 um. The outline was fixed at RTL freeze (commit 4e2ef5b), as the table below gives.
+256x32 at 8.36 x 42 um. The outline is fixed at RTL freeze, as the table below gives. The RTL was first frozen at
+commit 4e2ef5b. A failing bench check then led to one change, the history bound of section 4.1 (commit 32e21d1), which
+added 293 um2 of cells, and the outline was sized again for that RTL.
 
 =====================  ====================================================
 Outline                Value
 =====================  ====================================================
-Die                    216.27 x 144.18 um (3:2)
-Core                   214.65 x 143.10 um (3:2)
-Starting utilization   66.18%: 13,306 um2 of scan-netlist cells and 7,022 um2
-                       of SRAMs over 30,716 um2 of core
+Die                    217.89 x 145.26 um (3:2)
+Core                   216.27 x 144.18 um (3:2)
+Starting utilization   66.14%: 13,602 um2 of scan-netlist cells and 7,022 um2
+                       of SRAMs over 31,182 um2 of core
 =====================  ====================================================
 
 The synthesized netlist sets the outline, not the plan's first estimate of about 8,200 um2 of cells (section 7). The zones follow the data flow from west to east.

@@ -26,6 +26,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 05     371dfa3     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
 06     312502e     sign-off, PASS      +24.8      0          +7.8     0         0      31,182 (14,514)
 07     16b9298     make signoff, PASS  +24.8      0          +7.8     0         0      31,182 (14,514)
+08     3c330d5     sign-off, PASS      +22.2      0          +8.7     0         0      31,182 (14,800)
+09     d955000     sign-off, PASS      +37.5      0          +4.8     0         0      31,651 (14,718)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -40,8 +42,11 @@ Record                         Decision
 02_placed_paths.rst            RTL fixes of the placed long paths
 03_first_route.rst             M6 adjustment over the SRAMs, SRAM clock drivers
 04_signoff.rst                 fabric reset crossing entry, slew margin, constraints after the scan swap
+05_ta_history.rst              history bound for backward steps, after freeze; outline sized again
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
 planted fault were added, and recorded runs/signoff.csv. Run 07 rebuilt everything from a fresh clone with
-``make signoff`` and gave the same layout and verdict.
+``make signoff`` and gave the same layout and verdict. Run 08 judged the RTL after the history bound (floorplan check
+then 67.14%, outside its band), and run 09 the same RTL in the outline sized again for it, which is the signed-off
+layout.
