@@ -368,8 +368,8 @@ pairs (section 4.7), disables the probe and sets ``STATUS.CAPTURE_DONE``. Each c
 ======
 
 LAGS is the sizing parameter, with a range of 8 to 40 (even). It is set to the value whose placed standard-cell count
-comes nearest 88,000. The first full syntheses gave the counts below (placed standard cells, taps excluded, the same flow
-for each), so LAGS is 20.
+comes nearest 88,000. The first full syntheses, placed with one flow (run 01 of the project's run records), gave the
+counts below (placed standard cells, taps excluded), so LAGS is 20.
 
 ======  ====================  ======================
 LAGS    Synthesized cells     Placed standard cells
@@ -377,11 +377,12 @@ LAGS    Synthesized cells     Placed standard cells
 14      78,776                80,750
 20      85,468                87,770
 22      87,509                89,700
-32      97,406                99,777
 ======  ====================  ======================
 
-The synthesized cell area is about 17,900 um2 at LAGS = 20, about twice the plan's first estimate, so the outline follows
-from the synthesized and scan netlists rather than from that estimate (section 8).
+A lag unit costs about 1,080 synthesized cells. The fixes of long paths and of the timing-advance history later raised
+the count at LAGS = 20 to 90,861 placed cells, and LAGS was kept. The synthesized cell area is about 19,500 um2, about
+twice the plan's first estimate, so the outline follows from the scan netlist rather than from that estimate
+(section 8).
 
 8 Floorplan
 ===========
