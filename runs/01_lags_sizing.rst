@@ -29,7 +29,7 @@ LAGS    Synthesized cells  Placed standard cells   Placed WNS (ps)
 ======  =================  ======================  ==================
 
 Synthesis alone at 12, 18, 24 and 32 lags gave 75,879, 83,460, 89,612 and 97,406 cells, about 1,080 cells a lag
-unit. A run of the same flow at LAGS = 32 placed 99,777 standard cells.
+unit. An earlier version of the flow placed 99,777 standard cells at LAGS = 32.
 
 3 Decision
 ==========
