@@ -77,4 +77,4 @@ that clone, which had no locked files beside it; runs 05 and 06 passed it. The o
 SLVT share 12.46%, clock report, scan shift through all 16 chains, the four-state reset check on the RTL and on the
 synthesized netlist, the floorplan check, and equivalence (exit 0).
 
-Not run: a release run (``--release``).
+A release run (``--release``) followed later as run 10, on the layout of run 09 (runs/05_ta_history.rst).

@@ -28,6 +28,7 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 07     16b9298     make signoff, PASS  +24.8      0          +7.8     0         0      31,182 (14,514)
 08     3c330d5     sign-off, PASS      +22.2      0          +8.7     0         0      31,182 (14,800)
 09     d955000     sign-off, PASS      +37.5      0          +4.8     0         0      31,651 (14,718)
+10     51748f0     release, PASS       +37.5      0          +4.8     0         0      31,651 (14,718)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -49,4 +50,5 @@ Run 06 judged the layout of run 05 unchanged (the same final DEF) after the brid
 planted fault were added, and recorded runs/signoff.csv. Run 07 rebuilt everything from a fresh clone with
 ``make signoff`` and gave the same layout and verdict. Run 08 judged the RTL after the history bound (floorplan check
 then 67.14%, outside its band), and run 09 the same RTL in the outline sized again for it, which is the signed-off
-layout.
+layout. Run 10 judged that layout with the release bars (``--release``, nothing open) and passed all 30 checks, record
+included.
