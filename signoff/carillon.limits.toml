@@ -100,3 +100,9 @@ max    = 0
 figure = "bench_hold_response_cycles"
 min    = 1
 max    = 1
+
+# Outline fixed at RTL freeze: a 217.89 x 145.26 um die (3:2) at 66% starting
+# utilization. The bound is that die area, rounded up to the next square micron.
+[[goal]]
+figure = "die_area_um2"
+max    = 31651
