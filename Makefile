@@ -283,6 +283,12 @@ picture: $(STAMPS)/final.done
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
+# The README's placement picture: cells coloured by unit, SRAMs and port groups.
+.PHONY: placement-picture
+placement-picture: $(STAMPS)/final.done
+	python3 scripts/placement_picture.py --lef-dir $(PLATFORM_DIR)/lef \
+	  $(BUILD)/final.def doc/placement.png | tee $(BUILD)/placement_picture.log
+
 # Sign-off: the block from its sources to GDS, the sign-off command, then the
 # project's own checks of what the command does not measure.
 .PHONY: signoff
