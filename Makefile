@@ -233,6 +233,30 @@ check-floorplan-selftest: $(STAMPS)/place.done
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_selftest.log
 	echo "floorplan check refused tests/cases/floorplan_settings_bad.mk"
 
+# Drop maps of one or more sign-off runs, side by side on one colour scale
+.PHONY: drop-map
+DROP_MAP_RUNS = build/signoff/carillon
+drop-map:
+	python3 scripts/drop_map.py $(addsuffix /ir,$(DROP_MAP_RUNS)) --png doc/drop_map.png
+
+# The drop analysis feeds each rail where the chip's M8 crosses the M7 straps
+# of the final layout, so the listed points must follow the layout.
+.PHONY: power-sources check-power-sources check-power-sources-selftest
+POWER_SOURCES = python3 scripts/power_sources.py $(BUILD)/final.def
+
+power-sources:
+	$(POWER_SOURCES) --write signoff/carillon.power.toml
+
+check-power-sources:
+	$(POWER_SOURCES) --check signoff/carillon.power.toml
+
+check-power-sources-selftest:
+	mkdir -p $(BUILD)
+	if $(POWER_SOURCES) --check tests/cases/power_sources_stale.toml > $(BUILD)/power_selftest.log; then \
+	  cat $(BUILD)/power_selftest.log; echo "feed-point check passed a stale list"; exit 1; fi
+	grep -q "missing      ('M7', 209.098" $(BUILD)/power_selftest.log
+	echo "feed-point check refused tests/cases/power_sources_stale.toml"
+
 # The gate reads the logs and reports of the last stage that the flow reached.
 .PHONY: ci-gate ci-gate-selftest
 CI_GATE     = python3 scripts/ci_gate.py --messages tools/flow_messages.tsv
@@ -293,6 +317,7 @@ placement-picture: $(STAMPS)/final.done
 # project's own checks of what the command does not measure.
 .PHONY: signoff
 signoff: tools-present gds views
+	$(MAKE) check-power-sources
 	signoff run signoff/carillon.toml
 	$(MAKE) -f tools/checks.mk checks
 	$(MAKE) check-floorplan

@@ -40,6 +40,10 @@ step ci-gate-selftest make ci-gate-selftest
 # Flow at full size through detailed routing and the final report
 step flow make final NUM_CORES=8
 
+# Feed points of the drop analysis against the routed layout
+step power-sources make check-power-sources
+step power-sources-selftest make check-power-sources-selftest
+
 # Constraints and taps on the placed design
 step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
 
