@@ -211,10 +211,56 @@ eco: $(STAMPS)/final.done
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
+# The writer's first line in the LEF, Liberty and SDC views gives way to one
+# that names this target, so the committed copies say what wrote them.
+RELEASE_VIEWS := carillon.lef carillon_ss.lib carillon_ff.lib carillon.sdc
+
 .PHONY: views
-views: $(BUILD)/final.gds $(VIEW_FILES)
+views: $(BUILD)/final.gds $(VIEW_FILES) scripts/view_header.py
 	$(call views,$(BUILD)/final.odb,$(BUILD)/views)
 	cp $(BUILD)/final.gds $(BUILD)/views/carillon.gds
+	python3 scripts/view_header.py $(addprefix $(BUILD)/views/,$(RELEASE_VIEWS))
+
+# views/ holds the committed copies, which the sign-off's rebuilt check
+# compares with a fresh make views.
+.PHONY: release-views
+release-views:
+	python3 scripts/view_header.py --check $(addprefix $(BUILD)/views/,$(RELEASE_VIEWS))
+	mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(RELEASE_VIEWS)) views/
+
+# ------------------------------------------------------------------------------
+# Chip read of the hand-off views
+# ------------------------------------------------------------------------------
+# A small chip top (tests/cases/chip_top.v) reads views/ at SS and at FF, one
+# corner a session, and times a register into layer_data[0] and one out of
+# dac_data[0]. A missing report, a path without a check or a LEF pin that the
+# Liberty lacks fails.
+VIEWS_CHECK := build/views-check
+CHIP_READ    = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/chip_read.tcl
+
+.PHONY: views-check views-check-selftest
+views-check:
+	mkdir -p $(VIEWS_CHECK)
+	for corner in SS FF; do \
+	  report=$(VIEWS_CHECK)/chip_$$corner.rpt; log=$(VIEWS_CHECK)/chip_$$corner.log; rm -f $$report; \
+	  CHIP_CORNER=$$corner CHIP_REPORT=$$report $(CHIP_READ) > $$log 2>&1 \
+	    || { grep -v 'STA-1212' $$log | tail -20; exit 1; }; \
+	  if grep 'missing from liberty' $$log; then exit 1; fi; \
+	  test -s $$report || { echo "missing report $$report"; exit 1; }; \
+	  test $$(grep -c '^path ' $$report) -eq 8 || { echo "$$report: expected 8 paths"; exit 1; }; \
+	  if grep -q 'No paths found' $$report; then echo "$$report: a path was not found"; exit 1; fi; \
+	  grep '^corner\|^path ' $$report; \
+	done
+
+# The chip read must refuse a block model without the layer ports.
+views-check-selftest:
+	mkdir -p $(VIEWS_CHECK)
+	status=0; CHIP_CORNER=SS CHIP_BLOCK_LIB=tests/cases/chip_block_no_layer.lib \
+	  CHIP_REPORT=$(VIEWS_CHECK)/selftest.rpt $(CHIP_READ) > $(VIEWS_CHECK)/selftest.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "chip read gave exit code $$status on a bad model"; exit 1; }
+	grep -q '^ERROR: input path has no setup check' $(VIEWS_CHECK)/selftest.log
+	echo "chip read refused tests/cases/chip_block_no_layer.lib"
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -318,6 +364,7 @@ placement-picture: $(STAMPS)/final.done
 .PHONY: signoff
 signoff: tools-present gds views
 	$(MAKE) check-power-sources
+	$(MAKE) views-check
 	signoff run signoff/carillon.toml
 	$(MAKE) -f tools/checks.mk checks
 	$(MAKE) check-floorplan

@@ -44,6 +44,10 @@ step flow make final NUM_CORES=8
 step power-sources make check-power-sources
 step power-sources-selftest make check-power-sources-selftest
 
+# Committed hand-off views read inside a chip top
+step views-check make views-check
+step views-check-selftest make views-check-selftest
+
 # Constraints and taps on the placed design
 step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
 

@@ -116,3 +116,23 @@ command = "make check-power-sources"
 says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# views/ holds copies of what make views writes (make release-views), so the
+# committed views must equal a fresh build from the routed database.
+[[rebuilt]]
+committed = "views/carillon.lef"
+built     = "build/carillon/views/carillon.lef"
+
+[[rebuilt]]
+committed = "views/carillon_ss.lib"
+built     = "build/carillon/views/carillon_ss.lib"
+
+[[rebuilt]]
+committed = "views/carillon_ff.lib"
+built     = "build/carillon/views/carillon_ff.lib"
+
+[[rebuilt]]
+committed = "views/carillon.sdc"
+built     = "build/carillon/views/carillon.sdc"
