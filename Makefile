@@ -333,6 +333,21 @@ ci-gate-selftest:
 	echo "CI gate refused tools/cases/ci_gate_bad"
 
 # ------------------------------------------------------------------------------
+# Hold buffers on the scan hops
+# ------------------------------------------------------------------------------
+# Reads the final layout and a sign-off output folder as they stand and
+# rebuilds neither. Each corner is timed in a session of its own.
+SCAN_HOLD_SIGNOFF ?= build/signoff/carillon
+SCAN_HOLD_CORNERS ?= FF SS
+SCAN_HOLD_OUT     ?= build/scan_hold
+
+.PHONY: scan-hold-report
+scan-hold-report:
+	mkdir -p $(SCAN_HOLD_OUT)
+	python3 scripts/scan_hold_report.py $(BUILD) $(SCAN_HOLD_SIGNOFF) --out $(SCAN_HOLD_OUT) \
+	  --corners $(SCAN_HOLD_CORNERS) --platform $(PLATFORM_DIR) --threads 4
+
+# ------------------------------------------------------------------------------
 # Model and continuous integration
 # ------------------------------------------------------------------------------
 # The model's checks pass, and every one of them fails on corrupted values.
