@@ -13,7 +13,7 @@ Carillon-ULP Design Review
 The plan was reviewed against the customer's requirements before design work, by readers who had no part in it. They
 worked concrete cases through the plan (area and pin counts, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
-later added the cases SR-1 to SR-6. The table below gives each finding, its severity, the fix in the specification (or
+later added the cases SR-1 to SR-6, and a reading of the signed-off layout, flow and records added LR-1 and LR-2. The table below gives each finding, its severity, the fix in the specification (or
 the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs
 (Carillon-ULP Verification, section 2).
 
@@ -79,4 +79,13 @@ SR-4    The asynchronously asserted reset drove           high      Reset assert
 SR-5    A change of D discarded up to 255 valid samples.  medium    The count is not cleared by a change of D.    +test=delay
 SR-6    AHB inputs registered at the pins could not give  high      hsel, htrans and hready decoded straight      +test=ahb
         the first wait state, or broke zero-wait IDLE.              into the hreadyout register.
+LR-1    The drop analysis fed the M7 straps only up to    medium    Feed points written from the final DEF by     runs 11 and 12, make
+        x = 198.3 um on a 217.89 um die, so the east                make power-sources; make check-power-sources  check-power-sources(-selftest),
+        pair at 208.0/209.1 um and its 19 um strip had              fails on a stale list. Worst drop 2.37% to    fault stale_feed_points
+        no feed point while the chip's M8 reaches them.             2.00%.                                        (runs/06_feed_points.rst)
+LR-2    About 8,300 hold buffers, 8% of the routed        low       None in this release. Cause: the stitch by    make scan-hold-report
+        cells, sit mostly on QN-to-SI scan hops.                    location puts 56% of hops across clock        (runs/07_scan_hold_buffers.rst)
+                                                                    gates, whose OCV spread exceeds the hop's
+                                                                    spare hold. Stitching gate by gate would
+                                                                    remove most of them.
 ======  ================================================  ========  ============================================  ==============================

@@ -29,6 +29,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 08     3c330d5     sign-off, PASS      +22.2      0          +8.7     0         0      31,182 (14,800)
 09     d955000     sign-off, PASS      +37.5      0          +4.8     0         0      31,651 (14,718)
 10     51748f0     release, PASS       +37.5      0          +4.8     0         0      31,651 (14,718)
+11     21df98d     power and IR only   --         --         --       --        --     31,651 (14,718)
+12     fd05f38     sign-off, PASS      +37.5      0          +4.8     0         0      31,651 (14,718)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -44,6 +46,8 @@ Record                         Decision
 03_first_route.rst             M6 adjustment over the SRAMs, SRAM clock drivers
 04_signoff.rst                 fabric reset crossing entry, slew margin, constraints after the scan swap
 05_ta_history.rst              history bound for backward steps, after freeze; outline sized again
+06_feed_points.rst             feed points of the drop analysis written from the final layout
+07_scan_hold_buffers.rst       cause of the hold buffers on the scan hops (no change)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -52,3 +56,9 @@ planted fault were added, and recorded runs/signoff.csv. Run 07 rebuilt everythi
 then 67.14%, outside its band), and run 09 the same RTL in the outline sized again for it, which is the signed-off
 layout. Run 10 judged that layout with the release bars (``--release``, nothing open) and passed all 30 checks, record
 included.
+
+Run 11 judged power and IR drop alone on the layout of run 09, with feed points written from its final DEF (140 a
+rail in place of 133), and the worst drop fell from 2.37% to 2.00%. Run 12 (``--record``, at the commit that added the
+locked die-area goal, the new feed points and the committed hand-off views) judged that same layout and passed 30
+checks: the goals check held the die at 31,651 um2 against the locked bound, the rebuilt check found the four committed
+views equal to those that ``make views`` had built, and both planted faults were caught.
