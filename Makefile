@@ -388,3 +388,31 @@ signoff: tools-present gds views
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Path record of a sign-off run
+# ------------------------------------------------------------------------------
+# The worst paths, clock trees and power of a sign-off folder, written as a
+# record. The timing sessions read the final DEF with the run's own parasitics
+# and time again the run's ten worst setup endpoints and every clock sink.
+SIGNOFF_DIR ?= build/signoff/carillon
+RECORD_DIR  ?= build/path-record
+RECORD_FILE ?= $(RECORD_DIR)/paths_record.rst
+RECORD_RUN  ?= the sign-off run
+
+.PHONY: path-record
+path-record:
+	mkdir -p $(RECORD_DIR)
+	rm -f $(RECORD_DIR)/setup_ends.txt $(RECORD_DIR)/SS.tsv $(RECORD_DIR)/FF.tsv
+	python3 scripts/path_record.py $(SIGNOFF_DIR) --write-ends $(RECORD_DIR)/setup_ends.txt
+	for corner in SS FF; do \
+	  ends=$$(test $$corner = SS && echo $(RECORD_DIR)/setup_ends.txt || true); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RECORD_CORNER=$$corner RECORD_ENDS=$$ends \
+	  RECORD_DEF=$(BUILD)/final.def RECORD_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef RECORD_SDC=$(SDC_FUNC) \
+	  RECORD_OUT=$(RECORD_DIR)/$$corner.tsv \
+	    openroad -no_splash -threads 4 -exit scripts/path_record.tcl > $(RECORD_DIR)/$$corner.log 2>&1 \
+	    || { grep -v 'STA-1212' $(RECORD_DIR)/$$corner.log | tail -20; exit 1; }; \
+	done
+	python3 scripts/path_record.py $(SIGNOFF_DIR) --sessions $(RECORD_DIR) --layout $(BUILD)/final.def \
+	  --run '$(RECORD_RUN)' --out $(RECORD_FILE)
+	echo "record written to $(RECORD_FILE)"
