@@ -184,7 +184,213 @@ Hold and a word read of any SRAM                    The read is captured by the 
 5 Integration notes
 ===================
 
-The block's supply pins are its M7 straps. The chip's M8 straps are assumed at a pitch of 20 um, and the static drop
-analysis feeds each rail at the points where they cross the M7 pins. M8 and M9 are free of block wiring. Pins lie on the
-edges given in section 1, and the ``clk`` pin stands at the centre of the south edge. Every output is driven by a
-register except ``layer_ready`` (AND of registers) and the AHB response, which is registered.
+The block is integrated as one hard macro, ``carillon``, from the views below. Figures marked as estimates rest on the
+SRAMs' typical-only timing views or on their stated power (section 5.9). Unless stated otherwise, figures come from
+sign-off run 12 on the signed-off layout (runs/08_paths_clocks_power.rst).
+
+5.1 Views
+---------
+
+``make views`` writes every view from the routed database into build/carillon/views. ``make release-views`` copies the
+four text views into views/, where they are committed, each with a first line that names ``make views``. The sign-off
+command compares the committed views with a fresh build (``[[rebuilt]]``), and ``make views-check`` reads them inside a
+small chip top (section 5.8). The following table lists the views.
+
+=====================  ====================================================  ==========================
+View                   Content                                               Committed
+=====================  ====================================================  ==========================
+``carillon.lef``       abstract, 217.89 x 145.26 um, signal pins on M4, M5   views/carillon.lef
+``carillon_ss.lib``    timing model at SS (0.63 V, 100 C)                    views/carillon_ss.lib
+``carillon_ff.lib``    timing model at FF (0.77 V, 0 C)                      views/carillon_ff.lib
+``carillon.sdc``       functional constraints of the block                   views/carillon.sdc
+``carillon.gds``       layout                                                no
+``carillon.v``         netlist without tap, fill and decap cells             no
+``carillon.spef``      parasitics of the routed layout                       no
+=====================  ====================================================  ==========================
+
+Each timing model is written in a session that loads only its own corner, from the constraints without the input
+driving cell, so that no arc carries another corner's delays or the block's assumed driver.
+
+5.2 Clocks
+----------
+
+The clock pins are 24 x 84 nm shapes on M5 at the die edge. The following table gives their positions, from the lower
+left corner of the die, and the transition that the block's analysis assumes at each pin. That transition is the output
+of a BUFx4_ASAP7_75t_R driving the pin, which the constraints set on every input.
+
+=========  ======  ================  ===================  ===================
+Clock      Edge    Position (um)     Transition, SS (ps)  Transition, FF (ps)
+=========  ======  ================  ===================  ===================
+``clk``    south   x = 108.492       31.4                 15.5
+``hclk``   north   x = 79.692        36.8                 18.1
+=========  ======  ================  ===================  ===================
+
+Both clocks are propagated through the block's own trees. The following table gives the insertion delay from each
+pin, as the mean of the early and late arrival of the rising edge with the block's derates, at the registers and at the
+SRAM clock pins. The SRAM figures are estimates.
+
+=========  ======  ===============  =======  =====================================  ==========
+Clock      Corner  Sinks            Count    Insertion min / mean / max (ps)        Spread (ps)
+=========  ======  ===============  =======  =====================================  ==========
+``clk``    SS      registers        13,771   209.0 / 217.7 / 231.7                  22.6
+``clk``    SS      SRAM clock pins  11       171.9 / 179.6 / 191.7                  19.8
+``clk``    FF      registers        13,771   122.1 / 129.7 / 141.0                  18.9
+``clk``    FF      SRAM clock pins  11       103.3 / 110.8 / 120.3                  17.0
+``hclk``   SS      registers        107      71.4 / 73.7 / 76.4                     5.0
+``hclk``   FF      registers        107      39.9 / 42.1 / 44.0                     4.1
+=========  ======  ===============  =======  =====================================  ==========
+
+The ``clk`` tree has 1,217 buffers (BUFx12 and BUFx12f) and 295 clock gates (ICGx1), which serve 12,542 of the
+registers with 5 to 68 registers a gate (42.5 on average). The ``hclk`` tree has six buffers and no gate. The Liberty
+models carry each tree as minimum and maximum clock-tree arcs on the clock pin, so a chip's tree builder can balance the
+block's pin against the registers that face it.
+
+The port budgets of section 1 count from the mean clock arrival at the block's registers (217.7 ps for ``clk`` and
+73.7 ps for ``hclk`` at SS), not from the pin. A chip must therefore clock the block's pin early by the insertion delay,
+or add delay on the paths into the block. Without either, the hold check from a top register into ``layer_data`` misses
+by 67 ps at SS and 65 ps at FF (section 5.8).
+
+5.3 Resets
+----------
+
+Both resets are asynchronous at the pins and active low, and each passes a two-stage synchronizer of its own domain in
+both directions (specification, section 2.2). The following table gives what the chip must provide and what the block
+does.
+
+==================================  =======================================  =======================================
+Item                                ``rst_n`` (compute, ``clk``)              ``hresetn`` (fabric, ``hclk``)
+==================================  =======================================  =======================================
+Assertion                           any time, the clock running              any time, the clock running
+Minimum pulse                       4 cycles of ``clk``                      4 cycles of ``hclk``
+Internal reset acts                 at the third ``clk`` edge that samples   at the second ``hclk`` edge that samples
+                                    the new pin level                        the new pin level
+First transfer after release        ``layer_ready`` stays low until          an address phase sampled at the second
+                                    firmware sets ``CTRL.TX_ENABLE``         ``hclk`` edge after ``hresetn`` rises
+While the other domain is in reset  keeps its configuration and transmits;   answers every access with ERROR,
+                                    the bridge's compute half stays idle     without crossing
+Timing at the pin                   set_max_delay 678 ps, no hold check      set_max_delay 678 ps, no hold check
+==================================  =======================================  =======================================
+
+Both reset pins stand beside their clocks: ``rst_n`` at x = 103.020 um on the south edge and ``hresetn`` at
+x = 79.596 um on the north edge.
+
+5.4 Scan
+--------
+
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, with their ports on the south and north edges. Each chain is
+shifted by one clock, and each flip-flop inverts, so a chain inverts when its length is odd. The following table gives
+the chains of the signed-off layout, from the scan shift simulation (``make -f tools/checks.mk check-scan``).
+
+==============================================  ========  ======  =========  =============
+Chains                                          Clock     Count   Length     Inverting
+==============================================  ========  ======  =========  =============
+0, 2, 5, 10, 13, 15                             ``clk``   6       917        yes
+1, 3, 4, 6, 8, 9, 11, 12, 14                    ``clk``   9       918        no
+7                                               ``hclk``  1       101        yes
+==============================================  ========  ======  =========  =============
+
+Shift runs at 100 MHz on both clocks (10 ns), with ``scan_en`` held at 1, and shift-mode setup passes with 402 ps of
+slack at SS. The scan ports and ``scan_en`` have a budget of 3.0 ns against either clock in shift mode, so
+``scan_en`` may change up to 3.0 ns after a clock edge, counted from the mean clock arrival at the registers. The clock
+gates take ``scan_en`` as their test enable, so every gated register shifts. Functional timing holds ``scan_en`` at 0,
+so it must be static while the block runs at speed.
+
+5.5 Power
+---------
+
+The block's supply pins are its M7 straps, which run the full core height from y = 0.531 to 144.729 um. The chip's M8
+and M9 are free of block wiring. The following table gives the straps.
+
+==============  =========  ==========  ======================================  ===========
+Rail            Width      Pitch       Centres (x, um)                         Count
+==============  =========  ==========  ======================================  ===========
+VSS             0.544 um   10.8 um     2.810 + 10.8 k, k = 0 to 19             20
+VDD             0.544 um   10.8 um     3.898 + 10.8 k, k = 0 to 19             20
+==============  =========  ==========  ======================================  ===========
+
+The drop analysis assumes horizontal chip M8 straps at a pitch of 20 um, from y = 10 um, each joined to every M7 strap
+that it crosses. Each rail is fed as an ideal supply at those 140 crossings, which signoff/carillon.power.toml lists
+and ``make check-power-sources`` holds to the final layout. The worst static drop is 14.0 mV (2.00% of 0.7 V), an
+estimate.
+
+The block draws 126.1 mW at TT in mode ``func``, on the activity of the sustained workload (``+test=workload``, 29,477
+cycles of ``clk``, every cell pin annotated), which is an estimate. The following table splits it.
+
+======================================  ==========
+Group                                   Power (mW)
+======================================  ==========
+Clock tree (buffers and clock gates)    12.6
+Registers                               19.7
+SRAMs (11)                              78.4
+Combinational logic                     15.4
+Leakage, included above                 1.7
+======================================  ==========
+
+The SRAM figure holds 45.4 mW from the macros' own Liberty views at that activity and the 3 mW a macro that the
+requirements state for IR drop, which the sign-off limits add to each macro. Each SRAM is therefore taken as about
+7.1 mW, more than the stated 3 mW, so the drop above errs on the high side.
+
+5.6 Abstract and keep-out
+-------------------------
+
+The LEF abstract blocks M1 to M7 over the whole die, with the signal pins at the edges on M4 (east and west, 290 pins)
+and M5 (north and south, 128 pins), and the supply pins on M7. M8 and M9 are free for the chip. The block's cells lie
+0.81 um or more inside the die edge, and no wire or via of the block leaves the die. The block needs no keep-out beyond
+its outline, but the chip should leave room along each pin edge for the wires that reach the pins on M4 and M5.
+
+5.7 Ports
+---------
+
+Every output is driven by a register except ``layer_ready`` (AND of registers) and the AHB response, which is
+registered. Every input reaches a register at the pin. Pins lie on the edges given in section 1.
+
+5.8 Timing models in a chip
+---------------------------
+
+``make views-check`` reads the committed views as a chip would. A small top (tests/cases/chip_top.v) holds the block,
+an LVT flip-flop that drives ``layer_data[0]`` and one that captures ``dac_data[0]``, with ``clk`` and ``hclk`` at its
+own ports, created as views/carillon.sdc creates them. Each corner is read in a session of its own, without wire
+parasitics or derate at the top. Each path is timed with ideal clocks, where the timer takes the block's tree off its
+pin arcs, and with propagated clocks and no chip tree. The following table gives the slacks in ps.
+
+==========================================  =======  ========  ===========  ========  ===========
+Path                                        Check    SS ideal  SS propag.   FF ideal  FF propag.
+==========================================  =======  ========  ===========  ========  ===========
+top register to ``layer_data[0]``           setup    +490.6    +637.4       +575.3    +667.1
+top register to ``layer_data[0]``           hold     +153.5    -66.8        +70.7     -65.0
+``dac_data[0]`` to top register             setup    +507.7    +287.4       +578.0    +442.2
+``dac_data[0]`` to top register             hold     +175.0    +321.8       +86.6     +178.4
+==========================================  =======  ========  ===========  ========  ===========
+
+The two readings differ by the block's tree delay, which the chip must balance (section 5.2). The models follow a flat
+reading of the block's netlist and parasitics without derate to within 6 ps. The following table lists what the models
+leave out and what the chip must add for each.
+
+==============================================  ==============================================================
+Left out of the models                          Added by the chip
+==============================================  ==============================================================
+The reset pins' set_max_delay and hold false    set_false_path -hold from ``rst_n`` and ``hresetn``, and a
+path; the models give them plain setup and      bound on reset release at the block's pins
+hold arcs (``rst_n`` hold 203 ps at SS)
+The crossing's set_max_delay exceptions         nothing when the chip times the models; a flat chip reading
+between ``clk`` and ``hclk``, which stay        applies them from views/carillon.sdc under the instance name
+inside the block
+On-chip variation derates (5% on cells and      the chip's own derate, over the block's arcs and tree delay
+nets, 10% on the SRAMs)
+Shift mode; ``scan_en`` has no arcs             ``scan_en`` held at 0 in functional timing, shift timing from
+                                                the block's own sign-off
+The input driving cell                          the chip's own drivers on every input
+Power                                           the block's figures in section 5.5
+==============================================  ==============================================================
+
+The model writer leaves out path exceptions given with -through or -to. In this block only the reset pins' exceptions
+reach a port, because every other port meets a register at the pin. There is no TT model, and the models hold no arc
+between ``clk`` and ``hclk``.
+
+5.9 Estimates
+-------------
+
+The SRAMs have typical timing views only, which stand in at SS and FF with a 10% derate, and their power is their
+Liberty's plus the stated 3 mW. The following figures rest on them and are estimates: every timing path that starts
+or ends at an SRAM pin, the SRAM clock-pin insertion delays of section 5.2, the power of section 5.5 and the static drop
+computed from it.

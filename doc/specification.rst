@@ -415,13 +415,19 @@ South, centre and east     the correlator around its broadcast root, the calibra
                            capture memory at the east edge beside the ``fb_`` pins
 =========================  =======================================================================================
 
+The placement of the signed-off layout (README picture) keeps this order, with two departures chosen by the timing-driven
+placer. The correlator fills the south-west quadrant under the layer buffers and the south centre, and the Farrow units
+fill the east half to the north and south of the calibration sequencer.
+
 Every macro faces its pins (left edge, M4) toward the logic that uses them. It lies flush with a core edge, or at least
 14 um from the core edge and from its neighbours so that every row gets taps, or abuts a neighbour back to back with both
 pin edges facing out. Each pin edge has a halo for the hold buffers that an input may need.
 
 The power grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply stripes, M6 straps and M7 straps,
 which are the block's supply pins. M8 and M9 are left to the chip's power grid. Static IR drop is held to 3% per rail,
-with each SRAM taken as 3 mW, with feed points where the chip's M8 straps cross the M7 pins (integration notes).
+with each SRAM taken as 3 mW, with feed points where the chip's M8 straps cross the M7 pins (integration notes). The
+sign-off analysis adds the 3 mW to each SRAM's own Liberty power (about 4.1 mW at the workload's activity), so it takes
+each SRAM as about 7.1 mW.
 
 The ``clk`` pin is at the centre of the south edge, and its tree is balanced across the whole die with clock wires
 estimated on M5. The SRAM clock pins hang on the register tree about 50 ps earlier than their neighbouring registers,
