@@ -48,5 +48,21 @@ The chip read (``make views-check``) gave the slacks of the integration notes (i
 3 Not run
 =========
 
-``make ci`` was not part of these runs. The ECO stage is not part of the release flow, because the routed database
-meets every target without one.
+``make ci`` was not part of runs 13 and 14; run 15 below is. The ECO stage is not part of the release flow, because the
+routed database meets every target without one.
+
+4 Continuous integration
+========================
+
+Run 15 was ``.ci/run`` in a fresh clone of commit d99651b, the release record, with an empty home folder and an empty
+build folder, on eight threads. It took about 11.5 minutes and ended with this line.
+
+.. code-block:: text
+
+   ci: 14 passed, 0 failed
+
+The steps were the sign-off command's lock, design, bench, coverage and mutant checks; the model test and the own checks
+on their bad inputs; the flow through the final report; the feed points against the final DEF and on the stale list;
+the chip read of the committed views and its bad view; the sign-off command's ``--early`` checks on the placed DEF; the
+floorplan targets and their bad case; the flow-report gate; and equivalence (exit 0, at ``scan_en`` = 0).
+
