@@ -51,8 +51,8 @@ The chip read (``make views-check``) gave the slacks of the integration notes (i
 ``make ci`` was not part of runs 13 and 14; run 15 below is. The ECO stage is not part of the release flow, because the
 routed database meets every target without one.
 
-4 Continuous integration
-========================
+4 Continuous integration and a second make signoff
+==================================================
 
 Run 15 was ``.ci/run`` in a fresh clone of commit d99651b, the release record, with an empty home folder and an empty
 build folder, on eight threads. It took about 11.5 minutes and ended with this line.
@@ -66,3 +66,11 @@ on their bad inputs; the flow through the final report; the feed points against 
 the chip read of the committed views and its bad view; the sign-off command's ``--early`` checks on the placed DEF; the
 floorplan targets and their bad case; the flow-report gate; and equivalence (exit 0, at ``scan_en`` = 0).
 
+Run 16 was ``make signoff`` in the clone and build folder of run 15, after it. The sign-off command gave this line, with
+the record check finding all 19 main figures within 2% of runs/signoff.csv and the rebuilt check the four committed views
+equal to the ones just built, and every own check passed (SLVT share 13.29%, clock, scan shift through 16 chains in
+982 cycles, reset on RTL and netlist, floorplan targets, equivalence exit 0).
+
+.. code-block:: text
+
+   run 16:  SIGNOFF PASS carillon: 31 passed; not applicable: frozen, antenna, levels
