@@ -1,7 +1,7 @@
 # ==============================================================================
 # cts.tcl: clock plan ahead of the tree builder
 # ==============================================================================
-# Sourced as PRE_CTS_TCL. The tree itself is built from CTS_ARGS.
+# Sourced as PRE_CTS_TCL. The slew and skew aims of the tree come from CTS_ARGS.
 
 # Clock wires estimated on M5
 set_wire_rc -clock -layer M5
@@ -21,3 +21,44 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::info FLW 940 "Clock pins of [llength $::sram_clock_pins] SRAMs left off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock gates at their registers
+# ------------------------------------------------------------------------------
+# Placement leaves a gate where its enable logic pulls it, a median 15 um and
+# up to 80 um from the registers that it clocks. Each gate moves to the mean
+# place of its registers, so that the gated branch is short and the ungated
+# trunk, which runs anyway, carries the distance.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
+  set output [$inst findITerm GCLK]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm getInst] eq $inst } { continue }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if { $count == 0 } { continue }
+  set box [$inst getBBox]
+  set x [expr { $sum_x / $count - ([$box xMax] - [$box xMin]) / 2 }]
+  set y [expr { $sum_y / $count - ([$box yMax] - [$box yMin]) / 2 }]
+  $inst setLocation $x $y
+  incr moved
+}
+detailed_placement
+utl::info FLW 944 "Clock gates moved to their registers: $moved"
+
+# ------------------------------------------------------------------------------
+# Tree cells
+# ------------------------------------------------------------------------------
+# Leaves are sized by their load, from BUFx4 for a few registers to BUFx12 for
+# a full cluster, and the trunk is BUFx12. BUFx12f and larger cells are left
+# out: their input pin is twice that of BUFx12 and, in the stock tree, they
+# took two thirds of the clock power.
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+               -root_buf BUFx12_ASAP7_75t_L
