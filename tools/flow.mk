@@ -39,9 +39,11 @@ ORFS_LOGS    = $(abspath $(ORFS_HOME))/logs/asap7/carillon/base
 ORFS_REPORTS = $(abspath $(ORFS_HOME))/reports/asap7/carillon/base
 
 # The tree builder spends skew on timing unless -max_skew bounds it. Its
-# BUFx12-class buffers stand on the whole die and on the north strip alike.
-CTS_ARGS ?= -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-            -max_skew 30 -repair_clock_nets
+# cells come from set_cts_config in flow/cts.tcl. Left to the libraries, the
+# leaves aim at 32 ps of slew at SS, which read 23.5 ps at TT against the
+# sign-off limit of 60 ps there; an aim of 62 ps at SS keeps about 15 ps of
+# that limit and needs 40% fewer leaves.
+CTS_ARGS ?= -max_skew 30 -max_slew 62 -repair_clock_nets
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
