@@ -147,6 +147,13 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 repair_timing_helper -setup
+
+# The database ahead of hold repair is kept when CARILLON_PRE_HOLD_ODB names
+# a file, so that hold slack can be counted against the margin.
+if { [info exists ::env(CARILLON_PRE_HOLD_ODB)] && $::env(CARILLON_PRE_HOLD_ODB) ne "" } {
+  write_db $::env(CARILLON_PRE_HOLD_ODB)
+}
+
 repair_timing_helper -hold
 
 # Hold is repaired again under the shift constraints, which hold scan_en at 1
