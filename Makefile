@@ -348,6 +348,26 @@ scan-hold-report:
 	  --corners $(SCAN_HOLD_CORNERS) --platform $(PLATFORM_DIR) --threads 4
 
 # ------------------------------------------------------------------------------
+# Hold buffers and hold margin behind the tree
+# ------------------------------------------------------------------------------
+# Hold buffers of a layout, those whose fan-out is only SI pins, and the scan
+# hops by where their flip-flops hang on the clock tree.
+SCAN_HOP_DEF ?= $(BUILD)/cts.def
+
+.PHONY: scan-hop-count hold-margin-counts
+scan-hop-count:
+	python3 scripts/scan_hop_count.py $(SCAN_HOP_DEF)
+
+# Hold endpoints below each margin from 0 to 12 ps, in both modes, on a
+# database that make cts saved ahead of hold repair because the environment
+# named it in CARILLON_PRE_HOLD_ODB (an absolute path).
+HOLD_COUNT_ODB    ?= $(abspath $(BUILD))/pre_hold.odb
+HOLD_COUNT_REPORT ?= $(BUILD)/hold_margin_counts.rpt
+
+hold-margin-counts:
+	$(call hold_margin_counts,$(HOLD_COUNT_ODB),$(HOLD_COUNT_REPORT))
+
+# ------------------------------------------------------------------------------
 # Model and continuous integration
 # ------------------------------------------------------------------------------
 # The model's checks pass, and every one of them fails on corrupted values.
