@@ -89,6 +89,16 @@ define stage_timing
 	sed -n '/^corner/,/^$$/p' $(2)
 endef
 
+# $(1): database saved ahead of hold repair, $(2): report
+define hold_margin_counts
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) HOLD_COUNT_ODB=$(abspath $(1)) \
+	HOLD_COUNT_REPORT=$(abspath $(2)) HOLD_COUNT_SDC=$(abspath $(SDC_FUNC)) \
+	HOLD_COUNT_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
+	  $(LAYPNR) -exit -no_init -no_splash scripts/hold_margin_counts.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	cat $(2)
+endef
+
 # $(1): final database, $(2): view folder. The Liberty models are written in
 # a session for each corner.
 define views
