@@ -136,6 +136,11 @@ foreach entry $::sram_clock_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree's latencies
 # ------------------------------------------------------------------------------
 # Port delays count from the mean arrival at the registers, and scan ports
