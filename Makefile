@@ -269,15 +269,22 @@ views-check-selftest:
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
                   --placed $(BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
 
-check-floorplan: $(STAMPS)/place.done
-	$(FLOORPLAN_CHECK) --config flow/config.mk
+# The chains are ordered again once the tree stands, so the clock-tree and
+# final layouts are held to the tree order as well.
+check-floorplan: $(STAMPS)/final.done
+	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
 
-# The check must refuse settings that route signals above M7.
+# The check must refuse settings that route signals above M7, and chains in
+# the placement order, which leave clock gates and come back to them.
 check-floorplan-selftest: $(STAMPS)/place.done
 	if $(FLOORPLAN_CHECK) --config tests/cases/floorplan_settings_bad.mk > $(BUILD)/check_selftest.log; then \
 	  cat $(BUILD)/check_selftest.log; echo "floorplan check passed a bad input"; exit 1; fi
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_selftest.log
 	echo "floorplan check refused tests/cases/floorplan_settings_bad.mk"
+	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
+	  cat $(BUILD)/check_selftest_order.log; echo "floorplan check passed chains out of tree order"; exit 1; fi
+	grep -q "comes back to the flip-flops of gate" $(BUILD)/check_selftest_order.log
+	echo "floorplan check refused the placement order of $(BUILD)/place.def"
 
 # Drop maps of one or more sign-off runs, side by side on one colour scale
 .PHONY: drop-map

@@ -4,7 +4,8 @@
 # ==============================================================================
 """Holds the floorplan DEF, the placed DEF and the flow's settings to the
 targets of the specification: utilization at the floorplan, outline, pin
-edges, macro keep-outs and orientation, scan chains and routing layers.
+edges, macro keep-outs and orientation, scan chains and their order along
+the clock tree, and routing layers.
 
 Exit status 0 only when every check ran and passed."""
 
@@ -131,8 +132,10 @@ def parse_statement(design, section, text):
         match = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text)
         design["pins"][unescape(words[1])] = (float(match.group(2)), float(match.group(3))) if match else None
     elif section == "NETS" and words[0] == "-":
+        # Connections come ahead of the first option, and routed wires after it.
+        connections = text.split(" + ")[0]
         design["nets"][unescape(words[1])] = [
-            (unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+            (unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
     elif section == "SPECIALNETS":
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (\w+) ", text):
             design["special_layers"].add(layer)
@@ -307,7 +310,7 @@ def blockage_list(design):
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-def check_scan(design, chains):
+def check_scan(design, chains, label="placed", ordered=False):
     components = design["components"]
     pins_of = {}
     for net, pins in design["nets"].items():
@@ -332,6 +335,31 @@ def check_scan(design, chains):
         upstream = "CLK" if master.startswith("ICG") else "A"
         return clock_root(pins_of.get((component, upstream)), depth + 1)
 
+    def clock_group(flop):
+        """Leaf net of a flip-flop and the first clock gate above it, or the
+        leaf itself where no gate stands above."""
+        leaf = pins_of.get((flop, "CLK"))
+        net = leaf
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None or source[0] == "PIN":
+                return leaf, "leaf " + str(leaf)
+            if components[source[0]][0].startswith("ICG"):
+                return leaf, "gate " + source[0]
+            net = pins_of.get((source[0], "A"))
+        return leaf, "leaf " + str(leaf)
+
+    def returns(keys):
+        """First key that comes back after the chain has left it."""
+        seen, current = set(), None
+        for key in keys:
+            if key != current:
+                if key in seen:
+                    return key
+                seen.add(key)
+                current = key
+        return None
+
     def scan_targets(net, depth=0):
         """Scan inputs and scan outputs that a net reaches through buffers."""
         found = []
@@ -355,6 +383,7 @@ def check_scan(design, chains):
         problems.append(f"{len(plain)} flip-flops without scan, such as {plain[0]}")
     stitched = set()
     lengths = {"clk": [], "hclk": []}
+    crossings = {"gate": 0, "leaf": 0}
     for k in range(chains):
         net = pins_of.get(("PIN", f"scan_in[{k}]"))
         chain, domains = [], set()
@@ -374,6 +403,19 @@ def check_scan(design, chains):
             domains.add(clock_root(pins_of.get((component, "CLK"))))
             net = pins_of.get((component, "QN"))
         stitched.update(chain)
+        if ordered and chain:
+            places = [clock_group(flop) for flop in chain]
+            gate = returns(group for _, group in places)
+            if gate:
+                problems.append(f"chain {k} comes back to the flip-flops of {gate} after leaving them")
+            leaf = returns(leaf for leaf, _ in places)
+            if leaf:
+                problems.append(f"chain {k} comes back to leaf net {leaf} after leaving it")
+            for before, after in zip(places, places[1:]):
+                if before[1] != after[1]:
+                    crossings["gate"] += 1
+                elif before[0] != after[0]:
+                    crossings["leaf"] += 1
         if len(domains) != 1 or not domains <= {"clk", "hclk"}:
             problems.append(f"chain {k} is clocked by {sorted(map(str, domains))}")
         else:
@@ -384,7 +426,9 @@ def check_scan(design, chains):
         if values and max(values) - min(values) > 1:
             problems.append(f"{domain} chains range from {min(values)} to {max(values)} flip-flops")
     summary = ", ".join(f"{len(v)} on {d} ({min(v)} to {max(v)})" for d, v in lengths.items() if v)
-    (fail if problems else passed)(f"{chains} scan chains: {summary}" +
+    if ordered:
+        summary += f", {crossings['gate']} hops between clock groups and {crossings['leaf']} between leaves of a group"
+    (fail if problems else passed)(f"{chains} scan chains on the {label} layout: {summary}" +
                                    "".join("\n    " + p for p in problems[:20]))
 
 
@@ -413,6 +457,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan and scan swap")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--ordered", action="append", default=[],
+                        help="DEF after the clock tree, whose chains must keep the flip-flops of each clock gate "
+                             "and of each leaf together")
     parser.add_argument("--config", required=True, help="the flow's design settings")
     parser.add_argument("--lef", required=True, help="folder of the platform's LEF files")
     parser.add_argument("--chains", type=int, default=CHAINS)
@@ -426,6 +473,8 @@ def main():
         check_pins(placed)
         check_macros(placed, floorplan, sizes, pin_edges)
         check_scan(placed, arguments.chains)
+        for path in arguments.ordered:
+            check_scan(read_def(path), arguments.chains, os.path.basename(path), ordered=True)
         check_layers(placed, settings)
     except (OSError, KeyError, ValueError, IndexError, AttributeError, TypeError) as error:
         fail(f"check could not run: {error!r}")

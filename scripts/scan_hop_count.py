@@ -43,8 +43,9 @@ def read_def(path):
                 location = (int(place.group(1)), int(place.group(2))) if place else None
                 components[words[1].replace("\\", "")] = (words[2], location)
             elif words[0] == "-" and section == "NETS":
+                connections = statement.split(" + ")[0]
                 nets[words[1].replace("\\", "")] = [
-                    (a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
+                    (a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
             statement = ""
     if not components or not nets or not units:
         raise CountError(f"{path} holds no units, components or nets")
