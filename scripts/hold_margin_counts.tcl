@@ -34,7 +34,7 @@ set_wire_rc -clock -layer M5
 # The modes are read in the order of the flow's repair, shift on top of func.
 set margins {0 1 2 3 4 5 6 7 8 9 10 11 12}
 set report [open $::env(HOLD_COUNT_REPORT) w]
-puts $report [format "%-5s  %-4s  %-10s  %s" mode corner endpoints \
+puts $report [format "%-5s  %-6s  %-10s  %s" mode corner endpoints \
   [join [lmap m $margins { format %5s "<$m" }] "  "]]
 foreach { mode sdc } [list func $::env(HOLD_COUNT_SDC) shift $::env(HOLD_COUNT_SHIFT_SDC)] {
   source $sdc
@@ -54,7 +54,7 @@ foreach { mode sdc } [list func $::env(HOLD_COUNT_SDC) shift $::env(HOLD_COUNT_S
     }
     foreach kind { scan other } {
       set row [lmap m $margins { expr { [dict exists $counts "$kind $m"] ? [dict get $counts "$kind $m"] : 0 } }]
-      puts $report [format "%-5s  %-4s  %-10s  %s" $mode [dict get {fast FF slow SS} $corner] \
+      puts $report [format "%-5s  %-6s  %-10s  %s" $mode [dict get {fast FF slow SS} $corner] \
         [expr { $kind eq "scan" ? "SI pins" : "others" }] [join [lmap n $row { format %5d $n }] "  "]]
     }
   }
@@ -69,7 +69,7 @@ foreach { mode sdc } [list func $::env(HOLD_COUNT_SDC) shift $::env(HOLD_COUNT_S
       }
       lappend row $n
     }
-    puts $report [format "%-5s  %-4s  %-10s  %s" $mode both [expr { $kind eq "scan" ? "SI pins" : "others" }] \
+    puts $report [format "%-5s  %-6s  %-10s  %s" $mode both [expr { $kind eq "scan" ? "SI pins" : "others" }] \
       [join [lmap n $row { format %5d $n }] "  "]]
   }
 }
