@@ -83,9 +83,11 @@ LR-1    The drop analysis fed the M7 straps only up to    medium    Feed points 
         x = 198.3 um on a 217.89 um die, so the east                make power-sources; make check-power-sources  check-power-sources(-selftest),
         pair at 208.0/209.1 um and its 19 um strip had              fails on a stale list. Worst drop 2.37% to    fault stale_feed_points
         no feed point while the chip's M8 reaches them.             2.00%.                                        (runs/06_feed_points.rst)
-LR-2    About 8,300 hold buffers, 8% of the routed        low       None in this release. Cause: the stitch by    make scan-hold-report
-        cells, sit mostly on QN-to-SI scan hops.                    location puts 56% of hops across clock        (runs/07_scan_hold_buffers.rst)
-                                                                    gates, whose OCV spread exceeds the hop's
-                                                                    spare hold. Stitching gate by gate would
-                                                                    remove most of them.
+LR-2    About 8,300 hold buffers, 8% of the routed        low       Chains stitched again along the clock tree    make check-floorplan,
+        cells, sit mostly on QN-to-SI scan hops.                    once it is built (release 1.1). Hops          make scan-hop-count
+                                                                    between clock gates fall from 7,807 to 327    (runs/07_scan_hold_buffers.rst,
+                                                                    and final hold buffers from 8,345 to 2,510.   runs/10_scan_order.rst)
+                                                                    Cause: the stitch by location put 56% of
+                                                                    hops across clock gates, whose OCV spread
+                                                                    exceeds the hop's spare hold.
 ======  ================================================  ========  ============================================  ==============================

@@ -454,8 +454,12 @@ check in every simulation.
 
 Sixteen scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) hold every flip-flop except the synchronizer and
 reset-synchronizer stages, and no chain mixes the two clock domains. Flip-flops are swapped to scan flip-flops after the
-floorplan and stitched by location after global placement. The ASAP7 scan flip-flop has only an inverted output, so
-chains invert. Clock gates take ``scan_en`` as their test enable.
+floorplan and stitched by location after global placement. Once the clock tree is built, and before any repair, every
+chain is stitched again along the tree. The flip-flops on one leaf net of the tree follow each other, the leaves below
+one clock gate follow each other, and a chain leaves the flip-flops of each gate once. Each domain keeps its chains and
+ports, and its chains differ in length by at most one flip-flop. A hop between two flip-flops on one leaf shares their
+whole clock path, so it needs no hold buffer. The ASAP7 scan flip-flop has only an inverted output, so chains invert.
+Clock gates take ``scan_en`` as their test enable.
 
 The sustained-workload run of the bench (``+test=workload``) prints the figures below, which the specification bounds.
 

@@ -4,7 +4,9 @@
 # Sourced as POST_GLOBAL_PLACE_TCL. Each clock domain gets chains in proportion
 # to its flip-flops, at least one, and its chains differ in length by at most
 # one. A chain runs north along the west half of its strip of the die and back
-# south along the east half, so both ends lie near the south edge.
+# south along the east half, so both ends lie near the south edge. This order
+# serves placement only: scan_order.tcl stitches the chains again along the
+# clock tree once it is built.
 
 # The placement before stitching is kept as a database of its own.
 write_db $::env(RESULTS_DIR)/3_3_place_gp_unstitched.odb

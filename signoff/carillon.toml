@@ -50,7 +50,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops become scan flip-flops after the floorplan and are stitched after global placement"
+reason = "flip-flops become scan flip-flops after the floorplan, are stitched after global placement and are stitched again along the clock tree once it is built"
 
 # ------------------------------------------------------------------------------
 # Crossings
