@@ -86,7 +86,7 @@ LR-1    The drop analysis fed the M7 straps only up to    medium    Feed points 
 LR-2    About 8,300 hold buffers, 8% of the routed        low       Chains stitched again along the clock tree    make check-floorplan,
         cells, sit mostly on QN-to-SI scan hops.                    once it is built (release 1.1). Hops          make scan-hop-count
                                                                     between clock gates fall from 7,807 to 327    (runs/07_scan_hold_buffers.rst,
-                                                                    and final hold buffers from 8,345 to 2,510.   runs/10_scan_order.rst)
+                                                                    and final hold buffers from 8,345 to 2,510.   runs/11_scan_order.rst)
                                                                     Cause: the stitch by location put 56% of
                                                                     hops across clock gates, whose OCV spread
                                                                     exceeds the hop's spare hold.

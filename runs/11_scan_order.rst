@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   10_scan_order.rst                Scan chains ordered along the clock tree
+   11_scan_order.rst                Scan chains ordered along the clock tree
    ==========================================================================
 
 ##################################################
-Runs 17a to 17f: scan chains along the clock tree
+Runs 18a to 18f: scan chains along the clock tree
 ##################################################
 
 1 Cause and fix
@@ -29,19 +29,19 @@ repeaters left driving nothing by the old order are removed (none at this point 
 ======
 
 Every run used this worktree's build folder with ``NUM_CORES=4`` and the same synthesized netlist and placement. The
-flow repeats exactly at a fixed thread count, so the clock-tree DEF of run 17a equals that of run 17f, and that of
-run 17b equals that of run 17e, byte for byte. Runs 17b to 17d ran the script of 544ff19 before its log lines were
+flow repeats exactly at a fixed thread count, so the clock-tree DEF of run 18a equals that of run 18f, and that of
+run 18b equals that of run 18e, byte for byte. Runs 18b to 18d ran the script of e368c01 before its log lines were
 worded as below.
 
 =====  ==========================  ==================================================================================
 Run    Commit                      Command
 =====  ==========================  ==================================================================================
-17a    323ae04 (stitch order)      ``CARILLON_PRE_HOLD_ODB=$PWD/build/keep/before_pre_hold.odb make cts NUM_CORES=4``
-17b    544ff19 (tree order)        the same, saving ``after_pre_hold.odb``
-17c    544ff19                     ``make cts NUM_CORES=4 HOLD_SLACK_MARGIN=8``, after removing the cts stamp
-17d    544ff19                     ``make cts NUM_CORES=4 HOLD_SLACK_MARGIN=6``, after removing the cts stamp
-17e    59ab2f9                     ``make final NUM_CORES=4``
-17f    59ab2f9 without the order   ``make final NUM_CORES=4`` with the ``scan_order.tcl`` line taken out of post_cts.tcl
+18a    19dd957 (stitch order)      ``CARILLON_PRE_HOLD_ODB=$PWD/build/keep/before_pre_hold.odb make cts NUM_CORES=4``
+18b    e368c01 (tree order)        the same, saving ``after_pre_hold.odb``
+18c    e368c01                     ``make cts NUM_CORES=4 HOLD_SLACK_MARGIN=8``, after removing the cts stamp
+18d    e368c01                     ``make cts NUM_CORES=4 HOLD_SLACK_MARGIN=6``, after removing the cts stamp
+18e    b97a7bb                     ``make final NUM_CORES=4``
+18f    b97a7bb without the order   ``make final NUM_CORES=4`` with the ``scan_order.tcl`` line taken out of post_cts.tcl
 =====  ==========================  ==================================================================================
 
 Hold buffers were counted by ``make scan-hop-count SCAN_HOP_DEF=...`` on each DEF, and the endpoints below each margin
@@ -51,7 +51,7 @@ when everything that it drives, through any further repeaters, is SI pins.
 3 Clock-tree stage
 ==================
 
-Run 17e logged the order it replaced and the one it made.
+Run 18e logged the order it replaced and the one it made.
 
 .. code-block:: text
 
@@ -64,7 +64,7 @@ The following table compares the clock-tree DEF of both orders at the 10 ps marg
 count as one gate of their clock. The chain wire runs from port to port through the cell centres.
 
 =========================================  ===========  ===========
-Figure (cts.def, margin 10 ps)             17a, stitch  17b, tree
+Figure (cts.def, margin 10 ps)             18a, stitch  18b, tree
 =========================================  ===========  ===========
 Hops on one leaf                           5,286        12,920
 Hops on one gate, two leaves               756          602
@@ -77,8 +77,8 @@ Setup WNS at SS (ps, cts_timing.rpt)       +15.3        +13.9
 Hold WNS at FF (ps, cts_timing.rpt)        +10.0        +6.6
 =========================================  ===========  ===========
 
-Of the 231 hop buffers of run 17b, 31 stand behind scan_in ports and 147 on the 327 hops between gates. The FF hold
-figure of run 17b is on input port paths (``fb_data[17]``, ``scan_in[14]``), which repair took past 10 ps. The stage
+Of the 231 hop buffers of run 18b, 31 stand behind scan_in ports and 147 on the 327 hops between gates. The FF hold
+figure of run 18b is on input port paths (``fb_data[17]``, ``scan_in[14]``), which repair took past 10 ps. The stage
 report reads its constraints ahead of its parasitics, so it measures the port budgets from another clock arrival than
 the flow does. A session that estimates the parasitics first gives 10.9 ps on the same ``fb_data[17]`` path.
 
@@ -92,7 +92,7 @@ is also below m at FF.
 
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 m (ps)  FF SI       FF SI       FF others   FF others   SS SI       SS SI
-        17a         17b         17a         17b         17a         17b
+        18a         18b         18a         18b         18a         18b
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 0       818         34          240         242         53          13
 1       1,000       41          249         248         65          14
@@ -111,9 +111,9 @@ m (ps)  FF SI       FF SI       FF others   FF others   SS SI       SS SI
 
 In the stitch order each picosecond of margin between 6 and 12 ps puts 485 to 554 more SI pins below it. In the tree
 order it puts 16 to 86 more, and the other endpoints, which the order does not touch, 27 to 52 more. Repair reported
-4,901 endpoints below 10 ps in run 17a and 693 in run 17b.
+4,901 endpoints below 10 ps in run 18a and 693 in run 18b.
 
-Runs 17b, 17c and 17d built the clock-tree stage with the tree order at three margins, one run at a time.
+Runs 18b, 18c and 18d built the clock-tree stage with the tree order at three margins, one run at a time.
 
 ==========  ============  ==================  ====================
 Margin      Hold buffers  On scan hops        Behind scan_in ports
@@ -129,11 +129,11 @@ fall steadily with the margin.
 5 Final layout
 ==============
 
-Runs 17e and 17f took both orders through routing at the 10 ps margin. Run 17f gives the layout of release 1.0 again
+Runs 18e and 18f took both orders through routing at the 10 ps margin. Run 18f gives the layout of release 1.0 again
 figures (8,345 hold buffers, 674.5 um2 of them, 100,304 standard cells and 14,718.1 um2).
 
 =======================================  ============  ============
-Figure (final layout, margin 10 ps)      17f, stitch   17e, tree
+Figure (final layout, margin 10 ps)      18f, stitch   18e, tree
 =======================================  ============  ============
 Setup WNS at SS (ps, final_timing.rpt)   +31.4         +22.0
 Hold WNS at FF (ps, final_timing.rpt)    +0.5          +3.7
@@ -148,11 +148,11 @@ Standard cells                           100,304       94,415
 Standard-cell area (um2)                 14,718.1      14,254.1
 =======================================  ============  ============
 
-On run 17e the flow's own finish report, which the CI gate reads (``make ci-gate``, which passes), gives a worst setup
-slack of 21.97 ps and a worst hold slack of 7.97 ps. The same report of run 17f was not kept.
+On run 18e the flow's own finish report, which the CI gate reads (``make ci-gate``, which passes), gives a worst setup
+slack of 21.97 ps and a worst hold slack of 7.97 ps. The same report of run 18f was not kept.
 
-The worst setup path of run 17e runs into ``u_precoder.g_antenna[3].product_iq_low_q[13]``, where that of run 17f
-ends in a Farrow register, so the different repair after the tree moved the worst path. On run 17e
+The worst setup path of run 18e runs into ``u_precoder.g_antenna[3].product_iq_low_q[13]``, where that of run 18f
+ends in a Farrow register, so the different repair after the tree moved the worst path. On run 18e
 ``make check-floorplan`` passes, with every chain of cts.def and final.def in tree order (350 hops between clock
 groups, counting each ungated leaf as a group, and 579 between leaves of a group), ``make check-floorplan-selftest``
 refuses the placement order of place.def, and ``make -f tools/checks.mk check-scan`` shifts through all 16 chains of
