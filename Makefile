@@ -38,6 +38,7 @@ PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/relea
 CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl $(wildcard constraints/*.sdc)
 GRT_FILES       := flow/config.mk flow/global_route.tcl
 ROUTE_FILES     := flow/config.mk
+LEAKAGE_FILES   := flow/leakage_eco.tcl $(wildcard constraints/*.sdc)
 VIEW_FILES      := flow/views.tcl flow/timing_model.tcl
 
 # ------------------------------------------------------------------------------
@@ -80,6 +81,9 @@ $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
 
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	@$(call stamp,$(STAMPS)/grt.inputs $(ROUTE_FILES),)
+
+$(STAMPS)/leakage.inputs: $(STAMPS)/final.done FORCE
+	@$(call stamp,$(STAMPS)/route.inputs $(LEAKAGE_FILES),$(LEAKAGE_SETUP_GUARD) $(LEAKAGE_HOLD_GUARD))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -174,14 +178,36 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Leakage recovery on the routed database
+# ------------------------------------------------------------------------------
+# SLVT cells take their LVT twins where slack allows. The final database, DEF,
+# netlist and SPEF then come from the swapped database, in place of the routed
+# ones, and final_timing.rpt keeps the routed database's timing.
+.PHONY: leakage
+leakage: $(STAMPS)/leakage.done
+
+$(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
+	rm -rf $(FINAL_RESULTS)
+	$(call leakage_eco,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,$(FINAL_RESULTS)/6_1_fill.odb,$(BUILD)/leakage.rpt)
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
+	$(call final_layout,do-6_report)
+	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
+	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/leakage_timing.rpt,$(FINAL_RESULTS)/6_final.spef)
+	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
+	touch $@
+
+# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(STAMPS)/final.done
-	$(call layout,do-gds)
-	cp $(ORFS_RESULTS)/6_final.gds $@
+$(BUILD)/final.gds: $(STAMPS)/leakage.done
+	$(call final_layout,do-gds)
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # ECO round on the routed database
@@ -190,22 +216,22 @@ $(BUILD)/final.gds: $(STAMPS)/final.done
 # sign-off's (ECO_SPEF_SLOW=build/be/RUN/parasitics/SLOW.spef and so on),
 # repairs what is left and routes the changes. Its results then stand in for
 # the final ones, and the GDS is streamed again.
-ECO_SPEF_SLOW ?= $(ORFS_RESULTS)/6_final.spef
+ECO_SPEF_SLOW ?= $(FINAL_RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 
 .PHONY: eco
-eco: $(STAMPS)/final.done
-	$(call eco_round,$(ORFS_RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),$(ORFS_RESULTS)/7_eco.odb,$(BUILD)/eco)
-	cp $(ORFS_RESULTS)/7_eco.odb $(ORFS_RESULTS)/6_final.odb
-	cp $(BUILD)/eco/eco.def $(ORFS_RESULTS)/6_final.def
-	cp $(BUILD)/eco/eco.spef $(ORFS_RESULTS)/6_final.spef
-	cp $(BUILD)/eco/eco.v $(ORFS_RESULTS)/6_final.v
-	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
-	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(ORFS_RESULTS)/6_final.spef)
-	$(call layout,do-gds)
-	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+eco: $(STAMPS)/leakage.done
+	$(call eco_round,$(FINAL_RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),$(FINAL_RESULTS)/7_eco.odb,$(BUILD)/eco)
+	cp $(FINAL_RESULTS)/7_eco.odb $(FINAL_RESULTS)/6_final.odb
+	cp $(BUILD)/eco/eco.def $(FINAL_RESULTS)/6_final.def
+	cp $(BUILD)/eco/eco.spef $(FINAL_RESULTS)/6_final.spef
+	cp $(BUILD)/eco/eco.v $(FINAL_RESULTS)/6_final.v
+	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
+	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(FINAL_RESULTS)/6_final.spef)
+	$(call final_layout,do-gds)
+	cp $(FINAL_RESULTS)/6_final.gds $(BUILD)/final.gds
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
 
 # ------------------------------------------------------------------------------
