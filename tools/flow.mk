@@ -103,7 +103,7 @@ endef
 # a session for each corner.
 define views
 	mkdir -p $(2)
-	cp $(ORFS_RESULTS)/6_final.spef $(2)/carillon.spef
+	cp $(FINAL_RESULTS)/6_final.spef $(2)/carillon.spef
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
 	VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF=$(abspath $(2))/carillon.spef \
 	VIEW_MODEL_SDC=$(abspath $(2))/model.sdc \
@@ -114,6 +114,39 @@ define views
 	    $(LAYPNR) -exit -no_init -no_splash flow/timing_model.tcl > $(2)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/model_$$corner.log; exit 1; }; \
 	done
+endef
+
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+# The swaps run on the base variant's routed database. ORFS then writes the
+# final database, DEF, netlist and SPEF of the leakage variant from the result,
+# and streams its GDS.
+FINAL_VARIANT = leakage
+FINAL_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(FINAL_VARIANT)
+
+# The flow's final report reads 2.8 to 7.2 ps less setup slack at SS than the
+# sign-off did at the sign-off's ten worst endpoints of release 1.0. The guard
+# takes no credit for that and keeps 2 ps more than the 10 ps that sign-off
+# must show, because the swaps leave many endpoints at the guard.
+LEAKAGE_SETUP_GUARD ?= 12
+LEAKAGE_HOLD_GUARD  ?= 0
+
+# $(1): routed database, $(2): its parasitics, $(3): database to write,
+# $(4): report
+define leakage_eco
+	mkdir -p $(dir $(3)) $(dir $(4))
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) LEAKAGE_ODB=$(abspath $(1)) \
+	LEAKAGE_SPEF=$(abspath $(2)) LEAKAGE_RESULT=$(abspath $(3)) LEAKAGE_REPORT=$(abspath $(4)) \
+	LEAKAGE_SDC=$(abspath $(FLOW_SDC)) LEAKAGE_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
+	LEAKAGE_SETUP_GUARD=$(LEAKAGE_SETUP_GUARD) LEAKAGE_HOLD_GUARD=$(LEAKAGE_HOLD_GUARD) \
+	  $(LAYPNR) -exit -no_init -no_splash flow/leakage_eco.tcl > $(4).log 2>&1 || { tail -30 $(4).log; exit 1; }
+	grep 'FLW-096[0-3]' $(4).log
+endef
+
+# $(1): ORFS do- targets of the final variant
+define final_layout
+	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) $(1)
 endef
 
 # $(1): routed database, $(2) and $(3): parasitics at SS and FF, $(4):
