@@ -34,10 +34,10 @@ foreach corner { slow fast typical } {
   read_spef -corner $corner $::env(LEAKAGE_SPEF)
 }
 
-# The port budgets count from the mean clock arrival, which the parasitics
-# move: read before them, the constraints gave 0.8 ps less hold at the scan
-# inputs than read after. Each mode change reads them again, so they are read
-# again here too and every figure starts from the same state.
+# The port budgets count from the mean clock arrival as it stands when the
+# constraints are read. Read before the parasitics, they gave the scan input
+# hops 3.3 ps less hold at FF than read after, which is nearer sign-off. Each
+# mode change reads them again, so they are read again here as well.
 source $::env(LEAKAGE_SDC)
 
 set report [open $report_file w]
