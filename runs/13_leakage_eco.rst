@@ -3,9 +3,9 @@
    13_leakage_eco.rst               Leakage recovery on the routed database
    ==========================================================================
 
-#########################################
+#############################################
 Run 21: Leakage Recovery by SLVT to LVT Swaps
-#########################################
+#############################################
 
 1 Run
 =====
