@@ -165,8 +165,9 @@ def name_class(name):
     return -1
 
 
-def infer_units(names, seeds, nets):
-    """Unit of every cell from its named neighbours, in rounds."""
+def infer_units(names, seeds, nets, count=len(UNITS)):
+    """Unit of every cell from its named neighbours, in rounds. Seeds are
+    unit numbers below count, or -1 for a cell without one."""
     index = {name: i for i, name in enumerate(names)}
     pin_cell, pin_net = [], []
     for number, members in enumerate(nets):
@@ -182,9 +183,9 @@ def infer_units(names, seeds, nets):
 
     def votes(labels):
         labelled = labels[pin_cell] >= 0
-        histogram = np.zeros((len(nets), len(UNITS)))
+        histogram = np.zeros((len(nets), count))
         np.add.at(histogram, (pin_net[labelled], labels[pin_cell][labelled]), 1.0)
-        tally = np.zeros((len(names), len(UNITS)))
+        tally = np.zeros((len(names), count))
         np.add.at(tally, pin_cell, histogram[pin_net] * weight[pin_net, None])
         return tally, labelled
 
