@@ -469,3 +469,30 @@ path-record:
 	python3 scripts/path_record.py $(SIGNOFF_DIR) --sessions $(RECORD_DIR) --layout $(BUILD)/final.def \
 	  --run '$(RECORD_RUN)' --out $(RECORD_FILE)
 	echo "record written to $(RECORD_FILE)"
+
+# ------------------------------------------------------------------------------
+# Power record of a sign-off run
+# ------------------------------------------------------------------------------
+# Cell kinds, leakage at TT and SS, and power by group and unit at the
+# workload's activity, from the final DEF and a sign-off folder. Each corner
+# is read in an OpenROAD session of its own. POWER_BASELINE names the
+# power_record.json of an earlier record to compare with.
+POWER_BASELINE ?=
+POWER_NAMES    ?= Baseline 'This run'
+POWER_RECORD    = python3 scripts/power_record.py $(BUILD) $(SIGNOFF_DIR) --out $(RECORD_DIR) \
+                  --platform $(PLATFORM_DIR) --threads 4 --run '$(RECORD_RUN)'
+
+.PHONY: power-record power-record-selftest
+power-record:
+	mkdir -p $(RECORD_DIR)
+	$(POWER_RECORD) $(if $(POWER_BASELINE),--baseline $(POWER_BASELINE) --names $(POWER_NAMES))
+
+# The record must refuse a baseline that lacks a figure it compares. It reads
+# the sessions of the last make power-record again.
+power-record-selftest:
+	status=0; $(POWER_RECORD) --reuse --baseline tests/cases/power_baseline_short.json \
+	  > $(RECORD_DIR)/selftest.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { tail -5 $(RECORD_DIR)/selftest.log; echo "power record passed a short baseline"; exit 1; }
+	grep -q '^POWER RECORD ERROR: the baseline or the record lacks the figure kind.hold_hop.count' \
+	  $(RECORD_DIR)/selftest.log
+	echo "power record refused tests/cases/power_baseline_short.json"
