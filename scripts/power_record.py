@@ -6,6 +6,7 @@
 that the sign-off run also gives agrees with it."""
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
@@ -270,6 +271,34 @@ def read_session(path, corner):
     return session
 
 
+def barred_masters(config):
+    """DONT_USE_CELLS patterns of the flow's settings."""
+    text = read_text(config).replace("\\\n", " ")
+    match = re.search(r"^(?:override\s+)?export\s+DONT_USE_CELLS\s*=\s*(.*)$", text, re.M)
+    if not match:
+        raise RecordError(f"{config} sets no DONT_USE_CELLS")
+    return match.group(1).split()
+
+
+def smallest_areas(platform, barred):
+    """Area of the smallest master of each function and Vt that the flow may
+    place. A weaker drive is not always smaller (XOR2x1 is wider than XOR2x2)."""
+    smallest = {}
+    for flavour in ("L", "SL"):
+        path = os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
+        for master, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE (\S+) BY (\S+) ;", read_text(path),
+                                                re.M | re.S):
+            match = DRIVE.search(master)
+            if not match or any(fnmatch.fnmatchcase(master, pattern) for pattern in barred):
+                continue
+            function = master[:match.start()] + "_" + flavour
+            area = float(width) * float(height)
+            smallest[function] = min(smallest.get(function, area), area)
+    if not smallest:
+        raise RecordError(f"no placeable masters in the LEFs of {platform}")
+    return smallest
+
+
 def synthesized_names(path):
     text = read_text(path)
     return {name.lstrip("\\") for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", text, re.M)}
@@ -396,6 +425,11 @@ def figures_of(cells, sessions, signoff, stated, units):
         drives.setdefault(int(match.group(1)), []).append(cell)
     for drive, members in drives.items():
         add(f"drive.x{drive}", members)
+    larger = [cell for cell in standard if cell["kind"] != "clock_buffer" and cell["excess"]]
+    add("larger", larger)
+    out["larger.excess_um2"] = sum(cell["excess"] for cell in larger)
+    for kind in STANDARD:
+        out[f"kind.{kind}.larger_count"] = sum(1 for cell in larger if cell["kind"] == kind)
 
     # Power by kind of power and by the sign-off's groups
     for index, part in enumerate(("internal", "switching", "leakage")):
@@ -576,6 +610,14 @@ def write(figures, data):
                      f"{f[f'{prefix}.power_mw']:.2f}", grouped(f[f"{prefix}.leakage_TT_uw"], 1),
                      grouped(f[f"{prefix}.leakage_SS_uw"], 1)])
     out.append(table(["Drive", "Cells", "Area (um2)", "Power (mW)", "Leakage TT (uW)", "Leakage SS (uW)"], rows))
+    kinds = ", ".join(f"{grouped(f[f'kind.{kind}.larger_count'])} {label.lower()}" for kind, label in KINDS[:7]
+                      if f[f"kind.{kind}.larger_count"])
+    out.append(
+        f"Apart from the clock buffers, {grouped(f['larger.count'])} standard cells ({kinds}) are larger than the "
+        f"smallest master of their function and Vt that the flow may place. They take "
+        f"{grouped(f['larger.area_um2'], 1)} um2, {f['larger.power_mw']:.2f} mW and "
+        f"{f['larger.leakage_TT_uw']:.1f} uW of leakage at TT ({f['larger.leakage_SS_uw']:.1f} uW at SS), and "
+        f"the smallest masters would take {grouped(f['larger.excess_um2'], 1)} um2 less.\n")
     out.append("The masters with the most leakage at TT follow.\n")
     rows = [[master, grouped(count), grouped(tt, 2), grouped(ss, 2)] for master, count, tt, ss in data["masters"]]
     out.append(table(["Master", "Cells", "Leakage TT (uW)", "Leakage SS (uW)"], rows))
@@ -663,6 +705,8 @@ COMPARED = [
     ("clock.latency.clk.SS.spread_ps", "Spread of clk at SS (ps)", 1),
     ("kind.repair.count", "Repair and port buffers", 0),
     ("slvt_share_pct", "SLVT share (%)", 2),
+    ("larger.count", "Cells above the smallest master", 0),
+    ("larger.excess_um2", "Area above the smallest masters (um2)", 1),
     ("standard.leakage_TT_uw", "Standard-cell leakage TT (uW)", 1),
     ("standard.leakage_SS_uw", "Standard-cell leakage SS (uW)", 1),
     ("vt.SLVT.leakage_TT_uw", "SLVT leakage TT (uW)", 1),
@@ -712,6 +756,7 @@ def build(args):
         raise RecordError("the TT and SS sessions hold different instances")
 
     synthesized = synthesized_names(synth)
+    smallest = smallest_areas(args.platform, barred_masters(args.flow_config))
     cells = {}
     for name, cell in sessions["TT"]["instances"].items():
         other = sessions["SS"]["instances"][name]
@@ -721,6 +766,14 @@ def build(args):
         cell = dict(cell, power={"TT": cell["power"], "SS": other["power"]})
         cell["kind"] = kind_of(name, cell, synthesized)
         cell["group"] = GROUPS.get(cell["kind"], "combinational")
+        # Cells that the RTL instantiates, such as the clock gates, may be of
+        # masters that the flow itself may not place.
+        drive = DRIVE.search(cell["master"])
+        cell["excess"] = 0.0
+        if cell["kind"] in STANDARD and drive:
+            function = cell["master"][:drive.start()] + "_" + cell["master"].rsplit("_", 1)[1]
+            if function in smallest and cell["area"] > smallest[function] + 1e-6:
+                cell["excess"] = cell["area"] - smallest[function]
         if cell["kind"] == "sram":
             if cell["master"] not in stated_mw:
                 raise RecordError(f"the sign-off configuration states no power for {cell['master']}")
@@ -764,6 +817,7 @@ def main():
     parser.add_argument("signoff", help="sign-off output folder")
     parser.add_argument("--out", default="build/power-record", help="folder for the sessions and the record")
     parser.add_argument("--config", default="signoff/carillon.toml", help="the run's sign-off configuration")
+    parser.add_argument("--flow-config", default="flow/config.mk", help="the flow's settings (DONT_USE_CELLS)")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--run", default="the sign-off run", help="how the record names the run")
