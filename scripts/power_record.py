@@ -808,7 +808,7 @@ def build(args):
         "checks": checks, "units": units, "masters": masters,
     }
     text = write(figures, data)
-    return text, figures, agree
+    return text, figures, data, agree
 
 
 def main():
@@ -832,13 +832,15 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         baseline = None
         if args.baseline:
-            baseline = json.loads(read_text(args.baseline)).get("figures")
+            earlier = json.loads(read_text(args.baseline))
+            baseline = earlier.get("figures")
             if not isinstance(baseline, dict):
                 raise RecordError(f"{args.baseline} holds no figures")
-        text, figures, agree = build(args)
+        text, figures, data, agree = build(args)
         if baseline is not None:
             text += "\n" + wrap(section("5", "Comparison")) + "\n" + wrap(
-                f"The following table sets the figures of this record against those of {args.baseline}.\n") \
+                f"The following table sets the figures of this record against those of "
+                f"{earlier.get('run', 'the baseline')} ({args.baseline}).\n") \
                 + "\n" + comparison(figures, baseline, args.names)
     except (RecordError, OSError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"POWER RECORD ERROR: {error}", file=sys.stderr)
@@ -847,8 +849,8 @@ def main():
     with open(os.path.join(args.out, "power_record.rst"), "w") as target:
         target.write(text)
     with open(os.path.join(args.out, "power_record.json"), "w") as target:
-        json.dump({"run": args.run, "signoff": os.path.abspath(args.signoff), "figures": figures}, target,
-                  indent=1, sort_keys=True)
+        json.dump({"run": args.run, "layout": data["layout"], "layout_sha256": data["layout_hash"],
+                   "verdict": data["verdict"], "figures": figures}, target, indent=1, sort_keys=True)
         target.write("\n")
     sys.stdout.write(text)
     if not agree:
