@@ -176,11 +176,14 @@ def report_cell_types(block):
     if not starts:
         raise RecordError(f"the reported path from {block['start']} never reaches its startpoint")
     types = []
+    previous = None
     for row in rows[starts[0] + 1:]:
         parts = row["description"].split()
         instance = instance_of(parts[0])
-        if "/" in parts[0] and instance not in (block["start"], block["end"]) and len(parts) > 1:
+        # A full adder's SN row follows its own CON row and is one cell.
+        if "/" in parts[0] and instance not in (block["start"], block["end"], previous) and len(parts) > 1:
             types.append(parts[1].strip("()"))
+        previous = instance
     return types
 
 
