@@ -186,7 +186,7 @@ Hold and a word read of any SRAM                    The read is captured by the 
 
 The block is integrated as one hard macro, ``carillon``, from the views below. Figures marked as estimates rest on the
 SRAMs' typical-only timing views or on their stated power (section 5.9). Unless stated otherwise, figures come from
-sign-off run 12 on the signed-off layout (runs/08_paths_clocks_power.rst).
+sign-off run 22 on the layout of release 1.1 (runs/15_release11_paths.rst and runs/14_release11_power.rst).
 
 5.1 Views
 ---------
@@ -232,23 +232,26 @@ SRAM clock pins. The SRAM figures are estimates.
 =========  ======  ===============  =======  =====================================  ==========
 Clock      Corner  Sinks            Count    Insertion min / mean / max (ps)        Spread (ps)
 =========  ======  ===============  =======  =====================================  ==========
-``clk``    SS      registers        13,771   209.0 / 217.7 / 231.7                  22.6
-``clk``    SS      SRAM clock pins  11       171.9 / 179.6 / 191.7                  19.8
-``clk``    FF      registers        13,771   122.1 / 129.7 / 141.0                  18.9
-``clk``    FF      SRAM clock pins  11       103.3 / 110.8 / 120.3                  17.0
-``hclk``   SS      registers        107      71.4 / 73.7 / 76.4                     5.0
-``hclk``   FF      registers        107      39.9 / 42.1 / 44.0                     4.1
+``clk``    SS      registers        13,771   247.7 / 265.4 / 275.5                  27.9
+``clk``    SS      SRAM clock pins  11       214.3 / 231.3 / 246.5                  32.1
+``clk``    FF      registers        13,771   138.6 / 152.2 / 160.9                  22.3
+``clk``    FF      SRAM clock pins  11       123.9 / 133.9 / 142.7                  18.8
+``hclk``   SS      registers        107      85.7 / 88.4 / 91.2                     5.4
+``hclk``   FF      registers        107      48.1 / 49.7 / 51.9                     3.7
 =========  ======  ===============  =======  =====================================  ==========
 
-The ``clk`` tree has 1,217 buffers (BUFx12 and BUFx12f) and 295 clock gates (ICGx1), which serve 12,542 of the
-registers with 5 to 68 registers a gate (42.5 on average). The ``hclk`` tree has six buffers and no gate. The Liberty
+The ``clk`` tree has 726 buffers (BUFx4, BUFx8 and BUFx12, and a BUFx12f at each SRAM clock pin) and 295 clock gates
+(ICGx1), which serve 12,542 of the registers with 5 to 68 registers a gate (42.5 on average). The ``hclk`` tree has
+five buffers and no gate. In release 1.0 the ``clk`` tree had 1,217 BUFx12 and BUFx12f buffers and a mean insertion
+delay of 217.7 ps at SS, so a chip balanced to release 1.0 must add 47.7 ps at SS (22.5 ps at FF) to its branch to the
+block's ``clk`` pin, and 14.7 ps at SS to that of ``hclk``. The Liberty
 models carry each tree as minimum and maximum clock-tree arcs on the clock pin, so a chip's tree builder can balance the
 block's pin against the registers that face it.
 
-The port budgets of section 1 count from the mean clock arrival at the block's registers (217.7 ps for ``clk`` and
-73.7 ps for ``hclk`` at SS), not from the pin. A chip must therefore clock the block's pin early by the insertion delay,
+The port budgets of section 1 count from the mean clock arrival at the block's registers (265.4 ps for ``clk`` and
+88.4 ps for ``hclk`` at SS), not from the pin. A chip must therefore clock the block's pin early by the insertion delay,
 or add delay on the paths into the block. Without either, the hold check from a top register into ``layer_data`` misses
-by 67 ps at SS and 65 ps at FF (section 5.8).
+by 91 ps at SS and 74 ps at FF (section 5.8).
 
 5.3 Resets
 ----------
@@ -278,8 +281,11 @@ x = 79.596 um on the north edge.
 --------
 
 Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, with their ports on the south and north edges. Each chain is
-shifted by one clock, and each flip-flop inverts, so a chain inverts when its length is odd. The following table gives
-the chains of the signed-off layout, from the scan shift simulation (``make -f tools/checks.mk check-scan``).
+shifted by one clock, and each flip-flop inverts, so a chain inverts when its length is odd. The order of the
+flip-flops follows the clock tree: the flip-flops on one leaf of the tree are consecutive, and so are the leaves below
+one clock gate, so that a shift hop seldom crosses between gates. The order therefore changes with every new tree, and
+test patterns must be generated from the netlist of the release they are applied to. The following table gives the
+chains of release 1.1, from the scan shift simulation (``make -f tools/checks.mk check-scan``).
 
 ==============================================  ========  ======  =========  =============
 Chains                                          Clock     Count   Length     Inverting
@@ -313,22 +319,26 @@ that it crosses. Each rail is fed as an ideal supply at those 140 crossings, whi
 and ``make check-power-sources`` holds to the final layout. The worst static drop is 14.0 mV (2.00% of 0.7 V), an
 estimate.
 
-The block draws 126.1 mW at TT in mode ``func``, on the activity of the sustained workload (``+test=workload``, 29,477
-cycles of ``clk``, every cell pin annotated), which is an estimate. The following table splits it.
+The block draws 121.8 mW at TT in mode ``func``, on the activity of the sustained workload (``+test=workload``, 29,477
+cycles of ``clk``, every cell pin annotated), which is an estimate. Release 1.0 drew 126.1 mW. The following table
+splits it.
 
 ======================================  ==========
 Group                                   Power (mW)
 ======================================  ==========
-Clock tree (buffers and clock gates)    12.6
-Registers                               19.7
+Clock tree (buffers and clock gates)    8.7
+Registers                               20.1
 SRAMs (11)                              78.4
-Combinational logic                     15.4
-Leakage, included above                 1.7
+Combinational logic                     14.6
+Leakage, included above                 1.6
 ======================================  ==========
 
 The SRAM figure holds 45.4 mW from the macros' own Liberty views at that activity and the 3 mW a macro that the
 requirements state for IR drop, which the sign-off limits add to each macro. Each SRAM is therefore taken as about
 7.1 mW, more than the stated 3 mW, so the drop above errs on the high side.
+
+Leakage is 1,577 uW at TT and 2,804 uW at SS. The SRAMs' typical views give 1,418 uW at both corners, and the standard
+cells 159 uW at TT and 1,386 uW at SS, with 3.68% of them SLVT (runs/14_release11_power.rst).
 
 5.6 Abstract and keep-out
 -------------------------
@@ -356,14 +366,15 @@ pin arcs, and with propagated clocks and no chip tree. The following table gives
 ==========================================  =======  ========  ===========  ========  ===========
 Path                                        Check    SS ideal  SS propag.   FF ideal  FF propag.
 ==========================================  =======  ========  ===========  ========  ===========
-top register to ``layer_data[0]``           setup    +490.6    +637.4       +575.3    +667.1
-top register to ``layer_data[0]``           hold     +153.5    -66.8        +70.7     -65.0
-``dac_data[0]`` to top register             setup    +507.7    +287.4       +578.0    +442.2
-``dac_data[0]`` to top register             hold     +175.0    +321.8       +86.6     +178.4
+top register to ``layer_data[0]``           setup    +493.1    +667.8       +572.1    +679.3
+top register to ``layer_data[0]``           hold     +158.7    -90.5        +75.4     -74.2
+``dac_data[0]`` to top register             setup    +475.8    +226.6       +564.9    +415.4
+``dac_data[0]`` to top register             hold     +210.8    +385.5       +98.8     +205.9
 ==========================================  =======  ========  ===========  ========  ===========
 
-The two readings differ by the block's tree delay, which the chip must balance (section 5.2). The models follow a flat
-reading of the block's netlist and parasitics without derate to within 6 ps. The following table lists what the models
+The two readings differ by the block's tree delay, which the chip must balance (section 5.2). The models of release
+1.0 followed a flat reading of the block's netlist and parasitics without derate to within 6 ps; that comparison was not
+made again for release 1.1. The following table lists what the models
 leave out and what the chip must add for each.
 
 ==============================================  ==============================================================
@@ -371,7 +382,7 @@ Left out of the models                          Added by the chip
 ==============================================  ==============================================================
 The reset pins' set_max_delay and hold false    set_false_path -hold from ``rst_n`` and ``hresetn``, and a
 path; the models give them plain setup and      bound on reset release at the block's pins
-hold arcs (``rst_n`` hold 203 ps at SS)
+hold arcs (``rst_n`` hold 234 ps at SS)
 The crossing's set_max_delay exceptions         nothing when the chip times the models; a flat chip reading
 between ``clk`` and ``hclk``, which stay        applies them from views/carillon.sdc under the instance name
 inside the block

@@ -430,9 +430,12 @@ sign-off analysis adds the 3 mW to each SRAM's own Liberty power (about 4.1 mW a
 each SRAM as about 7.1 mW.
 
 The ``clk`` pin is at the centre of the south edge, and its tree is balanced across the whole die with clock wires
-estimated on M5. The SRAM clock pins hang on the register tree about 50 ps earlier than their neighbouring registers,
-which meets the macros' 50 ps input hold without delay chains. Registers at the ports are kept near the mean clock
-arrival. The ``hclk`` tree serves only the north strip.
+estimated on M5. Each clock gate is placed at the mean position of the registers that it clocks before the tree is
+built, so that the gated branch is short. The tree is built of BUFx4, BUFx8 and BUFx12 cells sized by their load, and
+its leaves aim at 62 ps of slew at SS, about 44 ps at TT against the limit of 60 ps there. The SRAM clock pins hang on
+the register tree about 50 ps earlier than their neighbouring registers, which meets the macros' 50 ps input hold
+without delay chains. Registers at the ports are kept near the mean clock arrival. The ``hclk`` tree serves only the
+north strip.
 
 9 Timing budgets
 ================
