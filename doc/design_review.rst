@@ -13,7 +13,7 @@ Carillon-ULP Design Review
 The plan was reviewed against the customer's requirements before design work, by readers who had no part in it. They
 worked concrete cases through the plan (area and pin counts, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
-later added the cases SR-1 to SR-6, and a reading of the signed-off layout, flow and records added LR-1 and LR-2. The table below gives each finding, its severity, the fix in the specification (or
+later added the cases SR-1 to SR-6, and a reading of the signed-off layout, flow and records added LR-1 to LR-4. The table below gives each finding, its severity, the fix in the specification (or
 the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs
 (Carillon-ULP Verification, section 2).
 
@@ -84,10 +84,22 @@ LR-1    The drop analysis fed the M7 straps only up to    medium    Feed points 
         pair at 208.0/209.1 um and its 19 um strip had              fails on a stale list. Worst drop 2.37% to    fault stale_feed_points
         no feed point while the chip's M8 reaches them.             2.00%.                                        (runs/06_feed_points.rst)
 LR-2    About 8,300 hold buffers, 8% of the routed        low       Chains stitched again along the clock tree    make check-floorplan,
-        cells, sit mostly on QN-to-SI scan hops.                    once it is built (release 1.1). Hops          make scan-hop-count
-                                                                    between clock gates fall from 7,807 to 327    (runs/07_scan_hold_buffers.rst,
-                                                                    and final hold buffers from 8,345 to 2,510.   runs/11_scan_order.rst)
-                                                                    Cause: the stitch by location put 56% of
-                                                                    hops across clock gates, whose OCV spread
-                                                                    exceeds the hop's spare hold.
+        cells, sit mostly on QN-to-SI scan hops.                    once it is built (release 1.1). Cause: the    make scan-hop-count,
+                                                                    stitch by location put 56% of hops across     run 22
+                                                                    clock gates, whose OCV spread exceeds the     (runs/07_scan_hold_buffers.rst,
+                                                                    hop's spare hold. Hops between gates fell     runs/11_scan_order.rst)
+                                                                    from 7,807 to 330, and hold buffers on scan
+                                                                    hops from 6,423 to 326 (2,578 hold buffers
+                                                                    in all).
+LR-3    The stock tree used BUFx12 and BUFx12f only,      medium    Gates placed at their registers, BUFx4,       runs 19, 20 and 22
+        aimed its leaves at 32 ps of slew at SS (23.5 ps            BUFx8 and BUFx12 sized by load, leaf slew     (runs/12_clock_tree.rst,
+        at TT against the limit of 60) and left clock               aim of 62 ps at SS. Clock power fell to 8.75  runs/14_release11_power.rst)
+        gates up to 80 um from their registers, so 1,223            mW, slew at TT is 44 ps, and the insertion
+        buffers took 12.61 mW, 10% of the block.                    delay rose from 217.7 to 265.4 ps at SS.
+LR-4    HOLD_SLACK_MARGIN = 10 ps on top of the 8 ps      low       Kept at 10 ps, which costs 16 to 86 buffers   runs 18a to 18d, run 22
+        hold uncertainty cost about 500 hold buffers per            a picosecond in the tree order. The margin    (runs/11_scan_order.rst,
+        picosecond on chains in the placement order.                covers the loss from the tree stage to        runs/16_release11.rst)
+                                                                    sign-off (to +8.8 ps in run 22) and the 4 to
+                                                                    6 ps by which a chip's flat timing reads hold
+                                                                    worse than the block alone.
 ======  ================================================  ========  ============================================  ==============================
