@@ -100,6 +100,6 @@ LR-4    HOLD_SLACK_MARGIN = 10 ps on top of the 8 ps      low       Kept at 10 p
         hold uncertainty cost about 500 hold buffers per            a picosecond in the tree order. The margin    (runs/11_scan_order.rst,
         picosecond on chains in the placement order.                covers the loss from the tree stage to        runs/16_release11.rst)
                                                                     sign-off (to +8.8 ps in run 22) and the 4 to
-                                                                    6 ps by which a chip's flat timing reads hold
-                                                                    worse than the block alone.
+                                                                    6 ps by which a chip's flat timing reads
+                                                                    hold worse than the block alone.
 ======  ================================================  ========  ============================================  ==============================
