@@ -43,7 +43,9 @@ FLOW_CLASSES = [
     ("Hold, repair and port buffers",    "#bdbdbd", r"^((hold|rebuffer|input|output)\d+|scan_(in|out)_buffer_\d+)$"),
 ]
 OTHER = ("Other (no class)", "#ff00ff", None)
-ANONYMOUS = re.compile(r"^_\d+_$")
+# Timing repair names the logic that it rebuilds remap<N>, and such cells take
+# their unit from their neighbours like the synthesized ones.
+ANONYMOUS = re.compile(r"^(_\d+_|remap\d+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 NO_VOTE_PINS = {"SI", "SE", "CLK", "GCLK", "clk"}
 
