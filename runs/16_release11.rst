@@ -39,7 +39,7 @@ frozen, antenna and levels not applicable. Its last lines follow.
 
 On the same build the project's own checks passed: ``make -f tools/checks.mk checks`` (SLVT, clocks, scan shift
 through 16 chains, four-state reset), ``make check-floorplan`` (which now also holds the clock-tree and final layouts to
-the tree order), ``make views-check`` and ``make equiv`` (eqcheck exit 0 at scan_en = 0).
+the tree order), ``make views-check`` and ``make equiv`` (proved, exit code 0, at scan_en = 0).
 
 3 Targets
 =========
