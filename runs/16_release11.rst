@@ -4,7 +4,7 @@
    ==========================================================================
 
 ###################################################
-Run 22: Release 1.1, Power and Area Recovery
+Runs 22 to 25: Release 1.1, Power and Area Recovery
 ###################################################
 
 1 Changes
@@ -150,3 +150,32 @@ gates, against 13.5 to 28.3 ps in release 1.0 (runs/15_release11_paths.rst, sect
 
 The estimates of release 1.0 still apply: power, IR drop and every SRAM path rest on typical-only SRAM views. The
 flat reading of the models against the netlist was not repeated for 1.1.
+
+7 Release Runs
+==============
+
+The release commit is 727cc5d, which holds the views, runs/signoff.csv and the records of run 22. Three runs were made
+from fresh clones of it, each with an empty home folder and an empty build folder, on eight threads.
+
+===  ================================================  =======================================================
+Run  Command                                           Result
+===  ================================================  =======================================================
+23   ``make signoff``                                  SIGNOFF PASS, 31 checks, record included; every own
+                                                       check passed (SLVT, clocks, scan, reset, floorplan,
+                                                       equivalence)
+24   ``signoff run signoff/carillon.toml --release``   SIGNOFF PASS, 31 checks, nothing open
+     on the build of run 23
+25   ``.ci/run`` in a second clone                     ci: 14 passed, 0 failed, 552 s of steps
+===  ================================================  =======================================================
+
+Run 23 gave a final DEF equal to that of run 22 below its first line (SHA-256 bc0a0b3ca863 for both), and the same
+figures: setup +14.6 ps, hold +8.8 ps, 121.8 mW and 14,108 um2 of cells. Its last lines follow.
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 93 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS carillon: 31 passed; not applicable: frozen, antenna, levels
+   SLVT PASS
+   SCAN PASS 16 chains, 982 cycles
+   eqcheck exit 0

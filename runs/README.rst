@@ -45,6 +45,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 20     9ac382f     sign-off, 4 checks  +37.0      0          +6.6     0         0      31,651 (--)
 21     7e8876f     timing only, PASS   +13.4      0          +4.8     0         0      31,651 (14,718)
 22     fe3216f     sign-off, PASS      +14.6      0          +8.8     0         0      31,651 (14,108)
+23     727cc5d     make signoff, PASS  +14.6      0          +8.8     0         0      31,651 (14,108)
+24     727cc5d     release, PASS       +14.6      0          +8.8     0         0      31,651 (14,108)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -116,3 +118,6 @@ those of the unchanged wires and cells of run 16.
 
 Run 22 (``--record``) judged the release 1.1 layout, which carries the tree order of the scan chains, the new clock
 tree and the leakage stage, and passed 30 checks with setup +14.6 ps and hold +8.8 ps (runs/16_release11.rst).
+Runs 23 and 24 are release 1.1: ``make signoff`` in a fresh clone of commit 727cc5d gave the final DEF of run 22 and
+passed 31 checks, record included, and every own check, and the release bars on that build passed the same 31 checks.
+Run 25 ran ``.ci/run`` in another fresh clone of 727cc5d and passed its 14 steps, so the table has no row for it.
