@@ -106,8 +106,10 @@ Offset        Name              Access  Reset       Fields
                                                     Read only: 8 RUNNING, 9 CAPTURE_BUSY, 10 PASS_BUSY,
                                                     11 MATRIX_PENDING, 12 STATE_PENDING, 13 TA_PENDING,
                                                     14 ACC_PENDING, 15 CMD_PENDING (capture or pass start)
-0x030         ``INFO``          R       LAGS        7:0: LAGS, 15:8: 1 (revision)
+0x030         ``INFO``          R       LAGS        7:0: LAGS, 15:8: 2 (revision)
 0x034         ``ACTIVE``        R       0           5:0: active matrix, 13:8: active calibration state
+0x040 + 4c    ``PRE_CLIP[c]``   RWC     0           15:0: saturated precoder results of chain c (3.4)
+0x050 + 4c    ``OUT_CLIP[c]``   RWC     0           15:0: saturated interpolator outputs of chain c (3.4)
 0x400 + 16j   ``ACC_RE_LO[j]``  RW      0           lag unit j, real accumulator bits 31:0
 0x404 + 16j   ``ACC_RE_HI[j]``  RW      0           bits 39:32, sign-extended to 32 bits
 0x408 + 16j   ``ACC_IM_LO[j]``  RW      0           imaginary accumulator bits 31:0
@@ -118,7 +120,9 @@ Offset        Name              Access  Reset       Fields
 + 4k
 ============  ================  ======  ==========  =========================================================
 
-Accumulators exist for j = 0 to LAGS-1, and ``CAL``, ``CAPTURE`` and ``MATRIX`` for e up to 255 and n up to 511.
+Accumulators exist for j = 0 to LAGS-1, clip counters for c = 0 to 3, and ``CAL``, ``CAPTURE`` and ``MATRIX`` for e up
+to 255 and n up to 511. RWC is read, and cleared by a write of any data. Offsets 0x038, 0x03C and 0x060 to 0x3FC are
+outside the map. Revision 1 had no clip counters, and ``INFO`` bits 15:8 tell the two apart.
 
 3.1 Commands
 ------------
@@ -150,6 +154,15 @@ entry with the staged words. Word 3 reads zero and ignores writes. A read of any
 Calibration entry e = 4s + c holds chain c's integer delay D (bits 7:0) and fractional delay m (bits 17:8) of state s.
 The capture memory is read only.
 
+3.4 Clip counters
+-----------------
+
+``PRE_CLIP[c]`` counts the precoder results of chain c that saturated in I or Q, and ``OUT_CLIP[c]`` the interpolator
+outputs of chain c that did, one count a sample (specification, section 4.10). Each counts only at unheld edges, stops at
+65,535, and is cleared by the compute reset and by any write to it, whatever the data. A counter increments at the first
+unheld edge after the edge that registers the saturated result. A read returns the count as it stands in the cycle in
+which the register block takes the access, so an increment at that edge shows in the next read.
+
 4 Requests that meet on one resource
 ====================================
 
@@ -179,6 +192,18 @@ Hold during a capture                               ``STATUS.CAPTURE_HELD`` is s
                                                     release.
 Hold and a word read of any SRAM                    The read is captured by the wrapper and presented after the
                                                     release.
+Clip counter write and its increment at one edge    The count is 1 after that edge: the write clears and the
+                                                    increment is kept.
+Clip counter read and an increment at the edge      The read returns the count before the increment, which shows
+that takes the read                                 in the next read.
+Clip counter at 65,535 and an increment             The count stays at 65,535.
+Clip counter write or read during a hold            Completes as usual: the write clears, the read returns the
+                                                    count, and no count changes at a held edge. A result
+                                                    registered at the last unheld edge before the hold counts at
+                                                    the first unheld edge after it.
+Compute reset while counting                        Every counter is 0 from the first edge of the reset; the first
+                                                    access after the reset reads 0 unless a saturated result was
+                                                    registered since.
 ==================================================  ==============================================================
 
 5 Integration notes

@@ -311,6 +311,41 @@ Total, planned                                             22
 
 The measured figure is given in the project's README with the run that produced it.
 
+4.10 Clip counters
+------------------
+
+Revision 2 adds two counters a chain, so that firmware learns how often each chain is driven into saturation and can
+back off its weights. Nothing else in the function changes: the converter samples, the latency and every other register
+are those of revision 1.
+
+A precoder result of chain c saturates when ``round(sum over l of W[c][l] * x[l], 9)`` of section 4.2 lies outside
+-32,768 to 32,767 in its real part, its imaginary part or both. An interpolator output of chain c saturates when
+``round(x1 * 2^16 + P1*C1 + P2*C2 + P3*C3, 16)`` of section 4.5 lies outside that range in either part. A result that
+saturates in both parts counts once.
+
+``PRE_CLIP[c]`` counts the saturated precoder results of chain c and ``OUT_CLIP[c]`` the saturated interpolator outputs
+of chain c. Every result that the unit registers is judged, whatever produced it, so the following hold.
+
+- Only a result that the unit registers at an unheld edge can count, and it counts once. A hold changes no count.
+- A precoder result that the probe replaces at the delay-line write (section 4.3) still counts in ``PRE_CLIP``. An
+  interpolator output made from probe samples counts in ``OUT_CLIP`` like any other.
+- With transmission disabled, and in the Fill state and an underrun frame, the layers give zeros and no new result
+  saturates. Results already in the pipeline when transmission is disabled count as they are registered, and so do
+  interpolator outputs made from delay-line samples written before.
+- A matrix switch or a state change acts at one frame boundary (sections 4.2 and 6.1). Each frame's results are judged
+  with the weights, D and m in force for that frame, so the frames before and after the boundary count alike and no frame
+  is left out. An interpolator whose window straddles a change of D or m counts its outputs as they are computed.
+- With m = 0 the interpolator output equals ``x1``, which is a 16-bit value, so an interpolator output saturates only with
+  m other than 0. A full-scale step overshoots by the Lagrange weights of a fractional delay.
+
+Each counter is 16 bits, unsigned, and stops at 65,535. It increments at the first unheld edge after the edge at which
+the saturated result is registered (the precoder's output register, or the interpolator's output register, which drives
+``dac_data``). It is cleared by the compute reset and by any write to it, whatever the data. A clearing write at the
+edge at which the counter increments leaves the count at 1, so no saturation is lost, as a sticky flag set in the cycle
+of its clear stays set. A read returns the count as it stands in the cycle in which the register block takes the access,
+without an increment at that edge. The counters are part of the register block, which keeps running during a hold, so
+they can be read and cleared while the data path is held.
+
 5 Memories
 ==========
 
