@@ -74,6 +74,8 @@ module carillon #(
   logic [3:0]        delayed_valid;
   logic [3:0][31:0]  chain_out;
   logic [3:0]        chain_load;
+  logic [3:0]        precoder_clip;
+  logic [3:0]        chain_clip;
   logic              dac_valid_q;
   logic [31:0]       tx_sample;
 
@@ -251,6 +253,7 @@ module carillon #(
     .x_valid       (x_valid),
     .y             (antenna),
     .y_valid       (antenna_valid),
+    .clip          (precoder_clip),
     .switch_req    (switch_req),
     .switch_sel    (switch_sel),
     .switch_accept (switch_accept),
@@ -306,7 +309,8 @@ module carillon #(
       .p2        (chain_p2[n]),
       .p3        (chain_p3[n]),
       .dout      (chain_out[n]),
-      .load      (chain_load[n])
+      .load      (chain_load[n]),
+      .clip      (chain_clip[n])
     );
   end
 
@@ -511,6 +515,8 @@ module carillon #(
     .running          (running),
     .underrun_set     (underrun_set),
     .ta_clamped_set   (ta_clamped_set),
+    .precoder_clip    (precoder_clip),
+    .chain_clip       (chain_clip),
     .mtx_bus_req      (mtx_bus_req),
     .mtx_bus_we       (mtx_bus_we),
     .mtx_bus_addr     (mtx_bus_addr),

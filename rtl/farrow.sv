@@ -15,7 +15,8 @@ module farrow (
   input  logic [13:0] p3,
 
   output logic [31:0] dout,
-  output logic        load
+  output logic        load,
+  output logic        clip
 );
 
   // --------------------------------------------------------------------------
@@ -43,10 +44,22 @@ module farrow (
 
   assign load = stage_q[4] & run;
 
+  // Marks the cycles from an output load to the next unheld edge
+  logic loaded_q;
+
+  always_ff @(posedge clk_control) begin
+    if (rst) begin
+      loaded_q <= 1'b0;
+    end else begin
+      loaded_q <= stage_q[4];
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Both parts
   // --------------------------------------------------------------------------
   logic [15:0] result [2];
+  logic [1:0]  clipped;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic clk_window;
@@ -250,7 +263,8 @@ module farrow (
       end
     end
 
-    assign result[part] = saturated;
+    assign result[part]  = saturated;
+    assign clipped[part] = rounded > 22'sd32767 || rounded < -22'sd32768;
   end
 
   // --------------------------------------------------------------------------
@@ -275,5 +289,18 @@ module farrow (
   end
 
   assign dout = dout_q;
+
+  // Clip flag, registered with the output
+  logic clip_q;
+
+  always_ff @(posedge clk_output) begin
+    if (rst) begin
+      clip_q <= 1'b0;
+    end else begin
+      clip_q <= |clipped;
+    end
+  end
+
+  assign clip = loaded_q & clip_q;
 
 endmodule

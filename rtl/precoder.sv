@@ -15,6 +15,7 @@ module precoder (
   // antenna samples
   output logic [3:0][31:0]  y,
   output logic              y_valid,
+  output logic [3:0]        clip,
 
   // matrix switch
   input  logic              switch_req,
@@ -453,6 +454,15 @@ module precoder (
     end
 
     assign y[antenna] = output_q;
+
+    // Clip flag, registered with the result
+    logic clip_q;
+
+    always_ff @(posedge clk_output) begin
+      clip_q <= saturates(total_re_q) | saturates(total_im_q);
+    end
+
+    assign clip[antenna] = y_valid & clip_q;
   end
 
   // Ties round away from zero.
@@ -466,6 +476,12 @@ module precoder (
     end else begin
       return rounded[15:0];
     end
+  endfunction
+
+  function automatic logic saturates(input logic signed [28:0] value);
+    logic signed [19:0] rounded;
+    rounded = 20'((value + 29'sd256 - 29'(value[28])) >>> 9);
+    return rounded > 20'sd32767 || rounded < -20'sd32768;
   endfunction
 
 endmodule

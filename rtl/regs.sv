@@ -63,6 +63,8 @@ module regs #(
   input  logic         running,
   input  logic         underrun_set,
   input  logic         ta_clamped_set,
+  input  logic [3:0]   precoder_clip,
+  input  logic [3:0]   chain_clip,
 
   output logic         mtx_bus_req,
   output logic         mtx_bus_we,
@@ -101,8 +103,10 @@ module regs #(
   localparam logic [15:0] ADDR_STATUS      = 16'h002C;
   localparam logic [15:0] ADDR_INFO        = 16'h0030;
   localparam logic [15:0] ADDR_ACTIVE      = 16'h0034;
+  localparam logic [15:0] ADDR_PRE_CLIP    = 16'h0040;
+  localparam logic [15:0] ADDR_OUT_CLIP    = 16'h0050;
 
-  localparam logic [7:0]  REVISION         = 8'd1;
+  localparam logic [7:0]  REVISION         = 8'd2;
   localparam logic [8:0]  START_LEVEL_INIT = 9'd32;
 
   typedef enum logic [2:0] {
@@ -150,11 +154,15 @@ module regs #(
   logic [31:0]  matrix_word0_q;
   logic [31:0]  matrix_word1_q;
 
+  logic [15:0]  clip_count [8];
+
   // ----------------------------------------------------------------------------
   // Address decode
   // ----------------------------------------------------------------------------
   logic         start;
   logic         in_regs;
+  logic         in_base;
+  logic         in_clip;
   logic         in_acc;
   logic         in_cal;
   logic         in_capture;
@@ -169,6 +177,7 @@ module regs #(
   logic         acc_write_low;
   logic         acc_write_waits;
   logic         write_strobe;
+  logic         clip_write;
   logic [31:0]  status_word;
   logic [31:0]  register_rdata;
   logic         register_error;
@@ -177,7 +186,9 @@ module regs #(
 
   assign start = access_req & ~done_q & (state_q == R_IDLE);
 
-  assign in_regs    = access_addr[15:6] == 10'd0 && access_addr[5:2] <= ADDR_ACTIVE[5:2];
+  assign in_clip    = access_addr[15:5] == ADDR_PRE_CLIP[15:5];
+  assign in_base    = access_addr[15:6] == 10'd0 && access_addr[5:2] <= ADDR_ACTIVE[5:2];
+  assign in_regs    = in_base | in_clip;
   assign in_acc     = access_addr[15:10] == 6'b000001 && {1'b0, access_addr[9:4]} < 7'(LAGS);
   assign in_cal     = access_addr[15:10] == 6'b000010;
   assign in_capture = access_addr[15:11] == 5'b00010;
@@ -193,7 +204,8 @@ module regs #(
   assign capture_locked  = capture_busy | pass_busy;
   assign acc_write_low   = in_acc & access_write & ~acc_high;
   assign acc_write_waits = acc_write_low & acc_pending_q & ~pass_busy;
-  assign write_strobe    = start & in_regs & access_write & ~register_error;
+  assign write_strobe    = start & in_base & access_write & ~register_error;
+  assign clip_write      = start & in_clip & access_write;
 
   // ----------------------------------------------------------------------------
   // Register reads and refusals
@@ -213,7 +225,9 @@ module regs #(
   always_comb begin
     register_rdata = 32'd0;
     register_error = 1'b0;
-    case ({access_addr[5:2], 2'b00})
+    if (in_clip)
+      register_rdata = {16'd0, clip_count[access_addr[4:2]]};
+    else case ({access_addr[5:2], 2'b00})
       ADDR_CTRL[5:0]:        register_rdata = {31'd0, tx_enable_q};
       ADDR_START_LEVEL[5:0]: register_rdata = {23'd0, start_level_q};
       ADDR_MATRIX_SEL[5:0]:  register_rdata = {26'd0, matrix_sel_q};
@@ -490,6 +504,32 @@ module regs #(
       sticky_q <= 5'd0;
     else
       sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Clip counters
+  // ----------------------------------------------------------------------------
+  // An increment at the edge of a clearing write is kept, so the count is 1.
+  logic [7:0] clip_event;
+  logic [7:0] clip_clear;
+
+  assign clip_event = {chain_clip, precoder_clip} & {8{run}};
+
+  for (genvar k = 0; k < 8; k++) begin : g_clip
+    logic [15:0] count_q;
+
+    assign clip_clear[k] = clip_write && access_addr[4:2] == 3'(k);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        count_q <= 16'd0;
+      else if (clip_clear[k])
+        count_q <= {15'd0, clip_event[k]};
+      else if (clip_event[k] && count_q != 16'hFFFF)
+        count_q <= count_q + 16'd1;
+    end
+
+    assign clip_count[k] = count_q;
   end
 
   // ----------------------------------------------------------------------------
