@@ -225,9 +225,7 @@ module regs #(
   always_comb begin
     register_rdata = 32'd0;
     register_error = 1'b0;
-    if (in_clip)
-      register_rdata = {16'd0, clip_count[access_addr[4:2]]};
-    else case ({access_addr[5:2], 2'b00})
+    case ({access_addr[5:2], 2'b00})
       ADDR_CTRL[5:0]:        register_rdata = {31'd0, tx_enable_q};
       ADDR_START_LEVEL[5:0]: register_rdata = {23'd0, start_level_q};
       ADDR_MATRIX_SEL[5:0]:  register_rdata = {26'd0, matrix_sel_q};
@@ -273,7 +271,7 @@ module regs #(
           if (start) begin
             if (in_regs) begin
               done_q  <= 1'b1;
-              error_q <= register_error;
+              error_q <= register_error & in_base;
             end
             else if (in_acc && !access_write) begin
               state_q <= R_ACC_READ;
@@ -329,32 +327,44 @@ module regs #(
   // ----------------------------------------------------------------------------
   // Read data
   // ----------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // The counters join the read data at the register, after the read data of
+  // revision 1, which is kept as one net a bit so that a layout of revision 1
+  // can serve it unchanged.
+  (* keep *) logic [31:0] rdata_base;
+
+  always_comb begin
+    rdata_base = rdata_q;
     case (state_q)
       R_IDLE:
         if (start)
-          rdata_q <= in_regs ? register_rdata : 32'd0;
+          rdata_base = in_base ? register_rdata : 32'd0;
       R_ACC_DONE:
         if (acc_high && acc_upper_valid_q && acc_upper_tag_q == acc_tag)
-          rdata_q <= {{24{acc_upper_q[7]}}, acc_upper_q};
+          rdata_base = {{24{acc_upper_q[7]}}, acc_upper_q};
         else if (acc_high)
-          rdata_q <= {{24{acc_value_q[39]}}, acc_value_q[39:32]};
+          rdata_base = {{24{acc_value_q[39]}}, acc_value_q[39:32]};
         else
-          rdata_q <= acc_value_q[31:0];
+          rdata_base = acc_value_q[31:0];
       R_MATRIX:
         if (matrix_word == 2'd0)
-          rdata_q <= mtx_bus_rdata[31:0];
+          rdata_base = mtx_bus_rdata[31:0];
         else if (matrix_word == 2'd1)
-          rdata_q <= mtx_bus_rdata[63:32];
+          rdata_base = mtx_bus_rdata[63:32];
         else
-          rdata_q <= {16'd0, mtx_bus_rdata[79:64]};
+          rdata_base = {16'd0, mtx_bus_rdata[79:64]};
       R_CAL:
-        rdata_q <= {14'd0, cal_bus_rdata[17:0]};
+        rdata_base = {14'd0, cal_bus_rdata[17:0]};
       R_CAPTURE:
-        rdata_q <= access_addr[2] ? cap_bus_rdata[63:32] : cap_bus_rdata[31:0];
-      default:
-        rdata_q <= rdata_q;
+        rdata_base = access_addr[2] ? cap_bus_rdata[63:32] : cap_bus_rdata[31:0];
+      default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && in_clip)
+      rdata_q <= {16'd0, clip_count[access_addr[4:2]]};
+    else
+      rdata_q <= rdata_base;
   end
 
   // ----------------------------------------------------------------------------
@@ -520,13 +530,19 @@ module regs #(
 
     assign clip_clear[k] = clip_write && access_addr[4:2] == 3'(k);
 
+    // The event, which comes late with the hold, selects between next values
+    // that are ready before it.
+    (* keep *) logic [15:0] count_up;
+    (* keep *) logic [15:0] count_kept;
+
+    assign count_up   = clip_clear[k] ? 16'd1 : (&count_q ? count_q : count_q + 16'd1);
+    assign count_kept = clip_clear[k] ? 16'd0 : count_q;
+
     always_ff @(posedge clk) begin
       if (rst)
         count_q <= 16'd0;
-      else if (clip_clear[k])
-        count_q <= {15'd0, clip_event[k]};
-      else if (clip_event[k] && count_q != 16'hFFFF)
-        count_q <= count_q + 16'd1;
+      else
+        count_q <= clip_event[k] ? count_up : count_kept;
     end
 
     assign clip_count[k] = count_q;
