@@ -200,14 +200,96 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Start of the functional ECO: the routed database of release 1.1
+# ------------------------------------------------------------------------------
+# Release 1.1 is rebuilt from this checkout's own history, in a folder of its
+# own, and its final DEF must equal the signed-off one.
+START_COMMIT  ?= 727cc5db1cfe894d1aa8b52ec03fd74e3fae40c4
+START_DEF_SHA ?= bc0a0b3ca86362fa9f56f8e626125761a1e03fabd77000c5ad778e83a42c2bdf
+START_SRC     := build/start/src
+START_BUILD   := $(START_SRC)/build/carillon
+START_RESULTS  = $(abspath $(START_BUILD))/orfs/results/asap7/carillon/leakage
+
+.PHONY: start
+start: $(STAMPS)/start.done
+
+$(STAMPS)/start.inputs: FORCE
+	@$(call stamp,/dev/null,$(START_COMMIT) $(START_DEF_SHA) $(NUM_CORES))
+
+$(STAMPS)/start.done: $(STAMPS)/start.inputs
+	git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "release 1.1 (commit $(START_COMMIT)) is not in this checkout's history, so the ECO has no start"; exit 1; }
+	rm -rf $(START_SRC)
+	mkdir -p $(START_SRC)
+	git archive $(START_COMMIT) | tar -x -C $(START_SRC)
+	$(MAKE) -C $(START_SRC) leakage NUM_CORES=$(NUM_CORES)
+	echo "$(START_DEF_SHA)  $(START_BUILD)/final.def" | sha256sum --check --strict \
+	  || { echo "the rebuilt start differs from the final DEF of release 1.1"; exit 1; }
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Functional ECO on the routed database (revision 2)
+# ------------------------------------------------------------------------------
+# The patch compares the start's netlist with the netlist of the current RTL
+# and rebuilds what changed; flow/eco_function.tcl writes it into the start
+# database. Its result stands in for the final database, DEF, netlist and
+# parasitics, and the GDS is streamed from it.
+ECO_DIR   := $(BUILD)/eco
+ECO_FILES := scripts/eco_patch.py scripts/netlist.py flow/eco_function.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.inputs: $(STAMPS)/start.done $(NETLIST) FORCE
+	@$(call stamp,$(STAMPS)/start.inputs $(NETLIST) $(ECO_FILES),$(ECO_SETTINGS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	date +%s > $(ECO_DIR)/started
+	python3 scripts/eco_patch.py --old $(START_BUILD)/final.v --new $(NETLIST) --def $(START_BUILD)/final.def \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(ECO_DIR)/work --tcl $(ECO_DIR)/patch.tcl \
+	  --report $(ECO_DIR)/patch.json --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES) | tee $(ECO_DIR)/patch.log
+	$(call eco_function,$(START_RESULTS)/6_final.odb,$(START_RESULTS)/6_final.spef,$(ECO_DIR)/patch.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR))
+	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_layout,do-6_report)
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(NETLIST) $(BUILD)/synth.v
+	echo $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) > $(ECO_DIR)/seconds
+	$(call stage_timing,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(ECO_RESULTS)/6_final.spef)
+	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
+	touch $@
+
+# The [frozen] table lists the removed start gates and the new flip-flops,
+# which the ECO's cell list gives.
+FROZEN_EXCEPT = python3 scripts/frozen_except.py $(ECO_DIR)/eco_cells.txt
+
+.PHONY: frozen-except check-frozen-except check-frozen-except-selftest
+frozen-except: $(STAMPS)/eco.done
+	$(FROZEN_EXCEPT) signoff/carillon.toml --write
+
+check-frozen-except: $(STAMPS)/eco.done
+	$(FROZEN_EXCEPT) signoff/carillon.toml --check
+
+check-frozen-except-selftest:
+	mkdir -p $(BUILD)
+	if python3 scripts/frozen_except.py tests/cases/frozen_cells.txt tests/cases/frozen_stale.toml --check \
+	  > $(BUILD)/frozen_selftest.log; then cat $(BUILD)/frozen_selftest.log; echo "except check passed a stale list"; exit 1; fi
+	grep -q "the except list is stale" $(BUILD)/frozen_selftest.log
+	echo "except check refused tests/cases/frozen_stale.toml"
+
+# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(STAMPS)/leakage.done
-	$(call final_layout,do-gds)
-	cp $(FINAL_RESULTS)/6_final.gds $@
+$(BUILD)/final.gds: $(STAMPS)/eco.done
+	$(call eco_layout,do-gds)
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # ECO round on the routed database
@@ -219,13 +301,13 @@ $(BUILD)/final.gds: $(STAMPS)/leakage.done
 ECO_SPEF_SLOW ?= $(FINAL_RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 
-.PHONY: eco
-eco: $(STAMPS)/leakage.done
-	$(call eco_round,$(FINAL_RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),$(FINAL_RESULTS)/7_eco.odb,$(BUILD)/eco)
+.PHONY: eco-round
+eco-round: $(STAMPS)/leakage.done
+	$(call eco_round,$(FINAL_RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),$(FINAL_RESULTS)/7_eco.odb,$(BUILD)/eco_round)
 	cp $(FINAL_RESULTS)/7_eco.odb $(FINAL_RESULTS)/6_final.odb
-	cp $(BUILD)/eco/eco.def $(FINAL_RESULTS)/6_final.def
-	cp $(BUILD)/eco/eco.spef $(FINAL_RESULTS)/6_final.spef
-	cp $(BUILD)/eco/eco.v $(FINAL_RESULTS)/6_final.v
+	cp $(BUILD)/eco_round/eco.def $(FINAL_RESULTS)/6_final.def
+	cp $(BUILD)/eco_round/eco.spef $(FINAL_RESULTS)/6_final.spef
+	cp $(BUILD)/eco_round/eco.v $(FINAL_RESULTS)/6_final.v
 	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
@@ -292,25 +374,27 @@ views-check-selftest:
 # Checks
 # ------------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-selftest
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
-                  --placed $(BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
+# The floorplan, placement and tree are the start's; the final layout is the
+# ECO's, whose new flip-flops join the chains on their own clock leaves.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(START_BUILD)/floorplan.def \
+                  --placed $(START_BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
 
 # The chains are ordered again once the tree stands, so the clock-tree and
 # final layouts are held to the tree order as well.
-check-floorplan: $(STAMPS)/final.done
-	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
+check-floorplan: $(STAMPS)/eco.done
+	$(FLOORPLAN_CHECK) --ordered $(START_BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
 
 # The check must refuse settings that route signals above M7, and chains in
 # the placement order, which leave clock gates and come back to them.
-check-floorplan-selftest: $(STAMPS)/place.done
+check-floorplan-selftest: $(STAMPS)/start.done
 	if $(FLOORPLAN_CHECK) --config tests/cases/floorplan_settings_bad.mk > $(BUILD)/check_selftest.log; then \
 	  cat $(BUILD)/check_selftest.log; echo "floorplan check passed a bad input"; exit 1; fi
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_selftest.log
 	echo "floorplan check refused tests/cases/floorplan_settings_bad.mk"
-	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
+	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(START_BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
 	  cat $(BUILD)/check_selftest_order.log; echo "floorplan check passed chains out of tree order"; exit 1; fi
 	grep -q "comes back to the flip-flops of gate" $(BUILD)/check_selftest_order.log
-	echo "floorplan check refused the placement order of $(BUILD)/place.def"
+	echo "floorplan check refused the placement order of $(START_BUILD)/place.def"
 
 # Drop maps of one or more sign-off runs, side by side on one colour scale
 .PHONY: drop-map
@@ -341,9 +425,13 @@ check-power-sources-selftest:
 CI_GATE     = python3 scripts/ci_gate.py --messages tools/flow_messages.tsv
 CI_GATE_DIR = build/ci-gate
 
+# The flow through routing is the start's, rebuilt by make start.
+START_ORFS = $(abspath $(START_BUILD))/orfs
+
 ci-gate:
 	mkdir -p $(CI_GATE_DIR)
-	$(CI_GATE) --logs $(ORFS_LOGS) --reports $(ORFS_REPORTS) --results $(ORFS_RESULTS) \
+	$(CI_GATE) --logs $(START_ORFS)/logs/asap7/carillon/base --reports $(START_ORFS)/reports/asap7/carillon/base \
+	  --results $(START_ORFS)/results/asap7/carillon/base \
 	  --pending signoff/pending | tee $(CI_GATE_DIR)/ci_gate.log
 
 # Each fault of the bad case must be named, and the listed one held open.
@@ -432,6 +520,7 @@ placement-picture: $(STAMPS)/final.done
 .PHONY: signoff
 signoff: tools-present gds views
 	$(MAKE) check-power-sources
+	$(MAKE) check-frozen-except
 	$(MAKE) views-check
 	signoff run signoff/carillon.toml
 	$(MAKE) -f tools/checks.mk checks

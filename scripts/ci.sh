@@ -37,8 +37,11 @@ step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
 step ci-gate-selftest make ci-gate-selftest
 
-# Flow at full size through detailed routing and the final report
-step flow make final NUM_CORES=8
+# Release 1.1 rebuilt from history through detailed routing, then the
+# functional ECO of revision 2 on its routed database
+step flow make eco NUM_CORES=8
+step frozen-except make check-frozen-except
+step frozen-except-selftest make check-frozen-except-selftest
 
 # Feed points of the drop analysis against the routed layout
 step power-sources make check-power-sources
@@ -49,7 +52,7 @@ step views-check make views-check
 step views-check-selftest make views-check-selftest
 
 # Constraints and taps on the placed design
-step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
+step early signoff run signoff/carillon.toml --early build/start/src/build/carillon/place.def --out build/ci/signoff-early
 
 # Floorplan and scan targets, flow reports, equivalence
 step check-floorplan make check-floorplan

@@ -11,7 +11,7 @@ KIT_MODELS = "platforms/asap7/verilog/stdcell"
 KIT_FLAVOR = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 
 MODULE_RE = re.compile(r"\bmodule\s+(\\\S+|\w+)\s*(?:#\s*\(.*?\)\s*)?(?:\((.*?)\))?\s*;(.*?)\bendmodule", re.S)
-INSTANCE_RE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*((?:\..*?)?)\)\s*;", re.S | re.M)
+INSTANCE_RE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(\s*((?:\..*?)?)\)\s*;", re.S | re.M)
 PIN_RE = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 ASSIGN_RE = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]:]+)\s*=\s*(\\\S+|[^;]+?)\s*;", re.M)
 DECL_RE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", re.M)

@@ -117,6 +117,21 @@ says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
 # ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+# Revision 2 is an ECO on the routed database of release 1.1, which make
+# start rebuilds from the checkout's history. Pins, outline, placement and the
+# clock tree stay; only the start gates that the patch left without a load go,
+# and only the new flip-flops join the tree, each on a leaf it shares with
+# start registers.
+[frozen]
+start  = "build/start/src/build/carillon/final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+# begin of the ECO's exceptions, written by make frozen-except
+# end of the ECO's exceptions
+reason = "the patch of revision 2 removes the start gates whose loads moved to new logic, and hangs the clip flags, strobes and counters on leaves of the existing tree"
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # views/ holds copies of what make views writes (make release-views), so the
