@@ -8,7 +8,7 @@ EQUIV_WALL_S  ?= 900
 
 # The final netlist where the flow built it from the present synthesis
 # inputs, else the synthesized one. The stamps change with content alone.
-EQUIV_NETLIST ?= $(if $(shell test $(STAMPS)/final.done -nt $(STAMPS)/synth.inputs && echo final),$(BUILD)/final.v,$(NETLIST))
+EQUIV_NETLIST ?= $(if $(shell test $(STAMPS)/eco.done -nt $(STAMPS)/synth.inputs && echo final),$(BUILD)/final.v,$(NETLIST))
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.

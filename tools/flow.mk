@@ -103,7 +103,7 @@ endef
 # a session for each corner.
 define views
 	mkdir -p $(2)
-	cp $(FINAL_RESULTS)/6_final.spef $(2)/carillon.spef
+	cp $(ECO_RESULTS)/6_final.spef $(2)/carillon.spef
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
 	VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF=$(abspath $(2))/carillon.spef \
 	VIEW_MODEL_SDC=$(abspath $(2))/model.sdc \
@@ -160,6 +160,59 @@ define eco_round
 	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(LAYPNR) -exit -no_init -no_splash flow/eco.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
 	grep 'FLW-095' $(5)/eco.log
+endef
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+# The patch is written into the start database by the router's Tcl. Its
+# result is the routed database of the eco variant, from which ORFS writes the
+# final database, DEF, netlist and SPEF, and streams the GDS.
+ECO_VARIANT = eco
+ECO_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(ECO_VARIANT)
+
+# A leaf takes at most eight new flip-flops, and fewer where the registers on
+# it would keep under 20 ps of setup on what they launch, at 2.5 ps a new sink
+# at SS, or under 10 ps of hold at their inputs, at 1.5 ps a sink. Start nets
+# that the patch reads at two pins and four others, at three pins, or from a
+# driver with under 30 ps of setup get a buffer of their own. One round of
+# repair follows the patch: a second, on the rerouted database, left the
+# router with thousands of violations.
+ECO_LEAF_CAP          ?= 8
+ECO_LEAF_SETUP_SLACK  ?= 20
+ECO_LEAF_SETUP_COST   ?= 2.5
+ECO_LEAF_HOLD_SLACK   ?= 10
+ECO_LEAF_HOLD_COST    ?= 1.5
+ECO_ISOLATION_FANOUT  ?= 4
+ECO_ISOLATION_SLACK   ?= 30
+ECO_ISOLATION_BUFFER  ?= BUFx2_ASAP7_75t_L
+ECO_SETUP_MARGIN      ?= 12
+ECO_HOLD_MARGIN       ?= 5
+ECO_AREA_PER_PERIOD   ?= 30
+ECO_REPAIR_ROUNDS     ?= 1
+ECO_SETTINGS = $(NUM_CORES) $(ECO_LEAF_CAP) $(ECO_LEAF_SETUP_SLACK) $(ECO_LEAF_SETUP_COST) $(ECO_LEAF_HOLD_SLACK) \
+               $(ECO_LEAF_HOLD_COST) $(ECO_ISOLATION_FANOUT) $(ECO_ISOLATION_SLACK) $(ECO_ISOLATION_BUFFER) \
+               $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_AREA_PER_PERIOD) $(ECO_REPAIR_ROUNDS)
+
+# $(1): start database, $(2): its parasitics, $(3): patch, $(4): database to
+# write, $(5): folder of the log and reports
+define eco_function
+	mkdir -p $(dir $(4)) $(5)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) ECO_START_ODB=$(abspath $(1)) \
+	ECO_START_SPEF=$(abspath $(2)) ECO_PATCH=$(abspath $(3)) ECO_RESULT=$(abspath $(4)) ECO_DIR=$(abspath $(5)) \
+	ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
+	ECO_LEAF_CAP=$(ECO_LEAF_CAP) ECO_LEAF_SETUP_SLACK=$(ECO_LEAF_SETUP_SLACK) ECO_LEAF_SETUP_COST=$(ECO_LEAF_SETUP_COST) \
+	ECO_LEAF_HOLD_SLACK=$(ECO_LEAF_HOLD_SLACK) ECO_LEAF_HOLD_COST=$(ECO_LEAF_HOLD_COST) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	ECO_ISOLATION_FANOUT=$(ECO_ISOLATION_FANOUT) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
+	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
+	  $(LAYPNR) -exit -no_init -no_splash flow/eco_function.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
+	grep 'FLW-09[78]' $(5)/eco.log
+endef
+
+# $(1): ORFS do- targets of the eco variant
+define eco_layout
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(1)
 endef
 
 # ------------------------------------------------------------------------------
