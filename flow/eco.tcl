@@ -26,11 +26,14 @@ foreach { corner kit } { slow SS fast FF } {
 }
 
 read_db $::env(ECO_ODB)
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# The port delays name the register nearest the mean clock arrival as it
+# stands when the constraints are read, so the parasitics come first.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICG* *_ASAP7_75t_R}
 source [file join [file dirname [info script]] global_route.tcl]

@@ -15,10 +15,10 @@ foreach macro { fakeram_256x64 fakeram_256x128 fakeram7_256x32 } {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_db  $::env(TIMING_ODB)
-read_sdc $::env(TIMING_SDC)
+read_db $::env(TIMING_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+read_sdc $::env(TIMING_SDC)
 
 set report [open $::env(TIMING_REPORT) w]
 

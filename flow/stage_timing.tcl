@@ -26,8 +26,6 @@ foreach { corner kit } { slow SS fast FF } {
 }
 
 read_db $::env(TIMING_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -41,6 +39,16 @@ if { $parasitics eq "placement" || $parasitics eq "global_routing" } {
   read_spef -corner slow $parasitics
   read_spef -corner fast $parasitics
 }
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The port budgets name the register nearest the mean clock arrival as it
+# stands when the constraints are read, so the wires must be in by then.
+# Read ahead of them, the reference register came from a tree without wires,
+# and the port paths of release 1.1 read up to 3 ps off sign-off's slack.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
 
 # ------------------------------------------------------------------------------
 # Summary by corner
@@ -69,6 +77,15 @@ foreach corner { slow fast } {
     lappend row [format %.1f $worst] [format %.1f $total] [llength $paths]
   }
   puts $report [format "%-6s  %10s  %12s  %8s  %10s  %12s  %8s" {*}$row]
+}
+puts $report ""
+
+# ------------------------------------------------------------------------------
+# Port budget references
+# ------------------------------------------------------------------------------
+foreach clock { clk hclk } {
+  set pin [lindex [at_mean_arrival $clock] end]
+  puts $report [format "%-5s reference %s" $clock [get_full_name $pin]]
 }
 puts $report ""
 close $report

@@ -20,9 +20,12 @@ foreach macro { fakeram_256x64 fakeram_256x128 fakeram7_256x32 } {
 }
 
 read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+
+# The port delays name the register nearest the mean clock arrival as it
+# stands when the constraints are read, so the parasitics come first.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
 
 # ------------------------------------------------------------------------------
 # Views

@@ -57,16 +57,23 @@ read_def $def_file
 # ------------------------------------------------------------------------------
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
+# The parasitics come first, because the port delays name the register
+# nearest the mean clock arrival when the constraints are read. A port load
+# set after a SPEF file is timed only once the file is read again.
+proc read_parasitics {} {
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef [need_file $::env(CLOCK_SPEF)]
+  } else {
+    source [need_file $::platform_dir/setRC.tcl]
+    estimate_parasitics -placement
+  }
+}
+
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef [need_file $::env(CLOCK_SPEF)]
-} else {
-  source [need_file $platform_dir/setRC.tcl]
-  estimate_parasitics -placement
-}
+read_parasitics
 
 # ------------------------------------------------------------------------------
 # Sinks

@@ -28,6 +28,10 @@ set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# The port delays name the register nearest the mean clock arrival as it
+# stands when the constraints are read, so the wires are estimated first.
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Counts by mode and corner
 # ------------------------------------------------------------------------------
