@@ -70,12 +70,19 @@ define write_def
 	  "read_db $(1); write_def $(2)" > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 endef
 
+# laypnr times the inputs of a gate that carry one signal as switching
+# together. On AO, OA and full-adder cells that gave up to 37 ps less hold and
+# 22 ps less setup than sign-off reads, and some arcs of negative delay, so
+# the reports take set_joint_inputs 0, which times them one at a time, as
+# sign-off does. The flow's own repairs keep the default.
+READ_AS_SIGNOFF := set_joint_inputs 0
+
 # $(1): placed database, $(2): report
 define report_timing
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_ODB=$(1) TIMING_SDC=$(abspath $(FLOW_SDC)) \
 	TIMING_REPORT=$(abspath $(2)) \
-	  $(LAYPNR) -exit -no_init -no_splash flow/report_timing.tcl > $(2).log 2>&1 \
-	  || { tail -20 $(2).log; exit 1; }
+	  $(LAYPNR) -exit -no_init -no_splash /dev/stdin <<< "$(READ_AS_SIGNOFF); source flow/report_timing.tcl" \
+	  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 	head -1 $(2)
 endef
 
@@ -84,8 +91,8 @@ endef
 define stage_timing
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_ODB=$(1) TIMING_REPORT=$(abspath $(2)) \
 	TIMING_PARASITICS=$(3) TIMING_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
-	  $(LAYPNR) -exit -no_init -no_splash flow/stage_timing.tcl > $(2).log 2>&1 \
-	  || { tail -20 $(2).log; exit 1; }
+	  $(LAYPNR) -exit -no_init -no_splash /dev/stdin <<< "$(READ_AS_SIGNOFF); source flow/stage_timing.tcl" \
+	  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 	sed -n '/^corner/,/^$$/p' $(2)
 endef
 
