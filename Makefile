@@ -391,6 +391,32 @@ SCAN_HOP_DEF ?= $(BUILD)/cts.def
 scan-hop-count:
 	python3 scripts/scan_hop_count.py $(SCAN_HOP_DEF)
 
+# Hold buffers of a layout by the kind and unit of the endpoints that they
+# serve and by what drives them. HOLD_CLASSES_BASELINE names a second layout
+# for a column of its own.
+HOLD_CLASSES_DEF      ?= $(BUILD)/final.def
+HOLD_CLASSES_BASELINE ?=
+HOLD_CLASSES_OUT      ?= build/hold-classes
+HOLD_CLASSES           = python3 scripts/hold_buffer_classes.py --lef-dir $(PLATFORM_DIR)/lef
+
+.PHONY: hold-classes hold-classes-selftest
+hold-classes:
+	mkdir -p $(HOLD_CLASSES_OUT)
+	$(HOLD_CLASSES) $(HOLD_CLASSES_DEF) $(if $(HOLD_CLASSES_BASELINE),--baseline $(HOLD_CLASSES_BASELINE)) \
+	  --rows $(HOLD_CLASSES_OUT)/rows.tsv | tee $(HOLD_CLASSES_OUT)/classes.txt
+
+# Nine hand-placed buffers must come out as listed, and a buffer that drives
+# nothing must stop the script.
+hold-classes-selftest:
+	mkdir -p $(HOLD_CLASSES_OUT)
+	$(HOLD_CLASSES) tests/cases/hold_classes_small.def --expect tests/cases/hold_classes_small.expect \
+	  > $(HOLD_CLASSES_OUT)/selftest.log || { cat $(HOLD_CLASSES_OUT)/selftest.log; exit 1; }
+	grep -q '^HOLD CLASSES PASS: 9 hold buffers as expected' $(HOLD_CLASSES_OUT)/selftest.log
+	status=0; $(HOLD_CLASSES) tests/cases/hold_classes_bad.def > $(HOLD_CLASSES_OUT)/selftest_bad.log || status=$$?; \
+	test $$status -eq 2 || { cat $(HOLD_CLASSES_OUT)/selftest_bad.log; echo "hold classes passed a bad layout"; exit 1; }
+	grep -q 'hold4 reaches no endpoint' $(HOLD_CLASSES_OUT)/selftest_bad.log
+	echo "hold classes matched tests/cases/hold_classes_small.expect and refused tests/cases/hold_classes_bad.def"
+
 # Hold endpoints below each margin from 0 to 12 ps, in both modes, on a
 # database that make cts saved ahead of hold repair because the environment
 # named it in CARILLON_PRE_HOLD_ODB (an absolute path).

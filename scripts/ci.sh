@@ -36,6 +36,7 @@ step function signoff run signoff/carillon.toml --only lock,design,bench,coverag
 step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
 step ci-gate-selftest make ci-gate-selftest
+step hold-classes-selftest make hold-classes-selftest
 
 # Flow at full size through detailed routing and the final report
 step flow make final NUM_CORES=8
