@@ -289,6 +289,58 @@ views-check-selftest:
 	echo "chip read refused tests/cases/chip_block_no_layer.lib"
 
 # ------------------------------------------------------------------------------
+# Timing models against a flat reading
+# ------------------------------------------------------------------------------
+# A chip top (MODEL_FLAT_TOP) with a register at one port of each interface
+# reads the block at SS and at FF, one session each, once through the Liberty
+# models of MODEL_FLAT_VIEWS and once through the netlist and SPEF, without
+# derate. The same paths into and out of the block are compared for setup and
+# hold. A missing report, path or line fails, and so does a difference over
+# MODEL_FLAT_LIMIT ps.
+MODEL_FLAT_VIEWS   ?= views
+MODEL_FLAT_NETLIST ?= $(BUILD)/views/carillon.v
+MODEL_FLAT_SPEF    ?= $(BUILD)/views/carillon.spef
+MODEL_FLAT_TOP     ?= tests/cases/model_flat_top.v
+MODEL_FLAT_OUT     ?= build/model-flat
+MODEL_FLAT_LIMIT   ?= 6
+MODEL_FLAT_THREADS ?= 4
+MODEL_FLAT_SESSION  = PLATFORM_DIR=$(PLATFORM_DIR) MODEL_FLAT_SDC=$(MODEL_FLAT_VIEWS)/carillon.sdc \
+                      MODEL_FLAT_TOP=$(MODEL_FLAT_TOP) sta -no_splash -exit -threads $(MODEL_FLAT_THREADS) \
+                      scripts/model_flat.tcl
+
+.PHONY: model-flat model-flat-selftest
+model-flat:
+	mkdir -p $(MODEL_FLAT_OUT)
+	rm -f $(MODEL_FLAT_OUT)/*.rpt
+	python3 scripts/model_flat.py ports $(MODEL_FLAT_SPEF) --top $(MODEL_FLAT_TOP) --out $(MODEL_FLAT_OUT)/ports.spef
+	for corner in SS FF; do \
+	  lib=$(MODEL_FLAT_VIEWS)/carillon_$$(echo $$corner | tr A-Z a-z).lib; \
+	  for reading in model flat; do \
+	    log=$(MODEL_FLAT_OUT)/$${corner}_$$reading.log; \
+	    MODEL_FLAT_CORNER=$$corner MODEL_FLAT_READING=$$reading MODEL_FLAT_LIB=$$lib \
+	    MODEL_FLAT_NETLIST=$(MODEL_FLAT_NETLIST) MODEL_FLAT_SPEF=$(MODEL_FLAT_SPEF) \
+	    MODEL_FLAT_PORT_SPEF=$(MODEL_FLAT_OUT)/ports.spef MODEL_FLAT_REPORT=$(MODEL_FLAT_OUT)/$${corner}_$$reading.rpt \
+	      $(MODEL_FLAT_SESSION) > $$log 2>&1 || { grep -v 'Warning 1212' $$log | tail -20; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/model_flat.py compare $(MODEL_FLAT_OUT) $(if $(MODEL_FLAT_LIMIT),--limit $(MODEL_FLAT_LIMIT)) \
+	  | tee $(MODEL_FLAT_OUT)/model_flat.txt
+
+# A model that lacks input ports must stop the model reading, and the
+# comparison must refuse a folder that lacks a reading.
+model-flat-selftest:
+	mkdir -p $(MODEL_FLAT_OUT)/selftest
+	status=0; MODEL_FLAT_CORNER=SS MODEL_FLAT_READING=model MODEL_FLAT_LIB=tests/cases/chip_block_no_layer.lib \
+	  MODEL_FLAT_REPORT=$(MODEL_FLAT_OUT)/selftest/SS_model.rpt $(MODEL_FLAT_SESSION) \
+	  > $(MODEL_FLAT_OUT)/selftest/session.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { tail -5 $(MODEL_FLAT_OUT)/selftest/session.log; echo "model reading passed a bad model"; exit 1; }
+	grep -q '^ERROR: u_carillon has no pin ' $(MODEL_FLAT_OUT)/selftest/session.log
+	status=0; python3 scripts/model_flat.py compare $(MODEL_FLAT_OUT)/selftest > $(MODEL_FLAT_OUT)/selftest/compare.log || status=$$?; \
+	test $$status -eq 1 || { cat $(MODEL_FLAT_OUT)/selftest/compare.log; echo "comparison passed a missing reading"; exit 1; }
+	grep -q '^MODEL FLAT ERROR: missing report' $(MODEL_FLAT_OUT)/selftest/compare.log
+	echo "model reading refused tests/cases/chip_block_no_layer.lib and the comparison a missing report"
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-selftest

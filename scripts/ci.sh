@@ -48,6 +48,7 @@ step power-sources-selftest make check-power-sources-selftest
 # Committed hand-off views read inside a chip top
 step views-check make views-check
 step views-check-selftest make views-check-selftest
+step model-flat-selftest make model-flat-selftest
 
 # Constraints and taps on the placed design
 step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
