@@ -23,6 +23,10 @@ read_sdc $::env(VIEW_MODEL_SDC)
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
+# The chip applies its own derate over the block's arcs, so the models carry
+# none. Left in, it went into the setup and hold arcs of the inputs alone.
+unset_timing_derate
+
 # The model holds the tree's own latency, not a source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name carillon_[string tolower $corner] $::env(VIEW_DIR)/carillon_[string tolower $corner].lib
