@@ -397,10 +397,16 @@ top register to ``layer_data[0]``           hold     +158.7    -90.5        +75.
 ``dac_data[0]`` to top register             hold     +210.8    +385.5       +98.8     +205.9
 ==========================================  =======  ========  ===========  ========  ===========
 
-The two readings differ by the block's tree delay, which the chip must balance (section 5.2). The models of release
-1.0 followed a flat reading of the block's netlist and parasitics without derate to within 6 ps; that comparison was not
-made again for release 1.1. The following table lists what the models
-leave out and what the chip must add for each.
+The two readings differ by the block's tree delay, which the chip must balance (section 5.2).
+
+``make model-flat`` compares the models with a flat reading of the block's netlist and parasitics without derate, on
+setup and hold paths at one or two ports of each interface (runs/19_model_flat.rst). The committed models of release
+1.1 give every output within 0.34 ps of that reading, but every input 3.5 to 17.9 ps less slack, because the model
+writer put the block's 5% derate into the input arcs. A chip that applies its own derate over these models therefore
+counts it twice on the inputs. Models written by the current flow carry no derate and follow the flat reading within
+1.7 ps at SS and FF. The earlier figure of 6 ps for release 1.0 rests on no recorded run, and its models differ from
+the flat reading as those of release 1.1 do. The following table lists what the models leave out and what the chip
+must add for each.
 
 ==============================================  ==============================================================
 Left out of the models                          Added by the chip

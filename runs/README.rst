@@ -82,6 +82,7 @@ Record                         Decision
 16_release11.rst               release 1.1: targets, sign-off and views
 17_stage_timing.rst            stage reports read the parasitics first and time joint inputs as sign-off
 18_hold_buffers.rst            hold buffers off the scan hops of releases 1.0 and 1.1, by kind and unit
+19_model_flat.rst              Liberty models against a flat reading, and the derate taken out of them
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -139,3 +140,6 @@ Runs 26a to 26g (runs/18_hold_buffers.rst) took fresh copies of releases 1.0 and
 changed repairs of release 1.1 to the flow's final report, on four threads and without the leakage stage, to find
 where the 330 added hold buffers of release 1.1 stand. A star marks sources of 727cc5d with a flow file changed in the
 copy. Their timing comes from the stage report read as record 17 describes, and no sign-off run was made on them.
+
+Record 19 (runs/19_model_flat.rst) compares the committed Liberty models of releases 1.0 and 1.1 with a flat reading of
+their netlists and parasitics (``make model-flat``) on the databases of record 17 and run 26a. It ran no flow stage.
