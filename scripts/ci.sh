@@ -36,6 +36,7 @@ step function signoff run signoff/carillon.toml --only lock,design,bench,coverag
 step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
 step ci-gate-selftest make ci-gate-selftest
+step hold-classes-selftest make hold-classes-selftest
 
 # Release 1.1 rebuilt from history through detailed routing, then the
 # functional ECO of revision 2 on its routed database
@@ -50,6 +51,7 @@ step power-sources-selftest make check-power-sources-selftest
 # Committed hand-off views read inside a chip top
 step views-check make views-check
 step views-check-selftest make views-check-selftest
+step model-flat-selftest make model-flat-selftest
 
 # Constraints and taps on the placed design
 step early signoff run signoff/carillon.toml --early build/start/src/build/carillon/place.def --out build/ci/signoff-early
