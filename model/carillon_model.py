@@ -271,25 +271,87 @@ class FarrowInterpolator:
 # Chain and expected output
 # ------------------------------------------------------------------------------
 
+def chain_windows(precoded, delay, chain, count):
+    # Farrow output of frame t has x1 from frame t - 1, so one frame more is run
+    # and the first window dropped.
+    line = DelayLine()
+    window = [ZERO] * 4
+    for t in range(count + 1):
+        sample = precoded[t][chain] if t < len(precoded) else ZERO
+        window = [line.frame(sample, delay)] + window[:3]
+        if t > 0:
+            yield t - 1, window
+
+
 def expected_lines(layer_frames, weights, calibration, count):
     precoded = [precoder(weights, frame) for frame in layer_frames]
 
-    # Farrow output of frame t has x1 from frame t - 1, so one frame more is run
-    # and the first output dropped.
     lines = [[ZERO] * CHAINS for _ in range(count)]
     for chain, (delay, fraction) in enumerate(calibration):
-        line = DelayLine()
-        interpolator = FarrowInterpolator()
-        for t in range(count + 1):
-            sample = precoded[t][chain] if t < len(precoded) else ZERO
-            output = interpolator.frame(line.frame(sample, delay), fraction)
-            if t > 0:
-                lines[t - 1][chain] = output
+        for k, window in chain_windows(precoded, delay, chain, count):
+            lines[k][chain] = farrow(window, fraction)
     return lines
 
 
 def expected_count(frames):
     return frames + MAX_COUNT + 3
+
+
+# ------------------------------------------------------------------------------
+# Clip counters
+# ------------------------------------------------------------------------------
+
+CLIP_LIMIT = 65535
+
+
+def outside(value):
+    return not fits(value, SAMPLE_BITS)
+
+
+def precoder_clips(weights, layers):
+    return [outside(round_nearest(real, WEIGHT_SHIFT)) or outside(round_nearest(imag, WEIGHT_SHIFT))
+            for real, imag in precoder_sums(weights, layers)]
+
+
+def farrow_clips(window, fraction):
+    powers = farrow_powers(fraction)
+    return any(outside(round_nearest(farrow_sum(*[sample[part] for sample in window], powers), FARROW_SHIFT))
+               for part in (0, 1))
+
+
+def clip_lines(layer_frames, weights, calibration, count):
+    # Line k holds the precoder flags of layer frame k and the interpolator
+    # flags of expected line k, so a sample that saturates in both parts is one
+    # flag.
+    precoded = [precoder(weights, frame) for frame in layer_frames]
+    lines = [([False] * CHAINS, [False] * CHAINS) for _ in range(count)]
+    for k, frame in enumerate(layer_frames[:count]):
+        lines[k][0][:] = precoder_clips(weights, frame)
+    for chain, (delay, fraction) in enumerate(calibration):
+        for k, window in chain_windows(precoded, delay, chain, count):
+            lines[k][1][chain] = farrow_clips(window, fraction)
+    return lines
+
+
+def clip_counts(lines):
+    precoder_counts = [0] * CHAINS
+    farrow_counts = [0] * CHAINS
+    for precoder_flags, farrow_flags in lines:
+        for chain in range(CHAINS):
+            precoder_counts[chain] = min(CLIP_LIMIT, precoder_counts[chain] + precoder_flags[chain])
+            farrow_counts[chain] = min(CLIP_LIMIT, farrow_counts[chain] + farrow_flags[chain])
+    return precoder_counts, farrow_counts
+
+
+def pack_clip_line(line):
+    precoder_flags, farrow_flags = line
+    return sum(flag << chain for chain, flag in enumerate(precoder_flags)) \
+        | sum(flag << (4 + chain) for chain, flag in enumerate(farrow_flags))
+
+
+def unpack_clip_line(word):
+    return ([bool(word >> chain & 1) for chain in range(CHAINS)],
+            [bool(word >> (4 + chain) & 1) for chain in range(CHAINS)])
 
 
 # ------------------------------------------------------------------------------

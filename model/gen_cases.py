@@ -133,11 +133,117 @@ def identity():
                 calibration=calibration, frames=frames, matrix=matrix, cal=cal)
 
 
+# ------------------------------------------------------------------------------
+# Clip sources
+# ------------------------------------------------------------------------------
+
+# Each chain takes one layer. Chains 0, 1 and 3 turn by 45 degrees with a gain
+# of about 1.41, so one part can saturate. Chain 2 has the gain -1, which
+# saturates only at -32768, then in both parts at once.
+SOURCE_WEIGHTS = [(511, 511), (-512, 511), (-512, 0), (511, -512)]
+EPISODE_GAP    = 32
+
+
+def layer_for(weight, target):
+    # The layer sample that gives the unsaturated precoder result nearest the
+    # target, on the same side of each limit.
+    real_weight, imag_weight = weight
+    scale = 512.0 / (real_weight ** 2 + imag_weight ** 2)
+    centre = (scale * (real_weight * target[0] + imag_weight * target[1]),
+              scale * (real_weight * target[1] - imag_weight * target[0]))
+    best = None
+    for real_step in range(-3, 4):
+        for imag_step in range(-3, 4):
+            sample = (model.saturate(int(round(centre[0])) + real_step, 16),
+                      model.saturate(int(round(centre[1])) + imag_step, 16))
+            result = [model.round_nearest(value, model.WEIGHT_SHIFT)
+                      for value in model.precoder_sums([[weight]], [sample])[0]]
+            error = sum(abs(got - wanted) for got, wanted in zip(result, target))
+            if any(model.outside(got) != model.outside(wanted) for got, wanted in zip(result, target)):
+                error += 1 << 20
+            if best is None or error < best[0]:
+                best = (error, sample)
+    return best[1]
+
+
+def approach(limit, ratio=0.4):
+    # A geometric approach to a limit, which the interpolator follows without
+    # overshoot.
+    values = []
+    distance = float(abs(limit))
+    while distance >= 1.0:
+        values.append(int(round(limit - math.copysign(distance, limit))))
+        distance *= ratio
+    return values
+
+
+def part_targets(part, values):
+    return [(value, 0) if part == 0 else (0, value) for value in values]
+
+
+def clip_sources():
+    rng = random.Random(0xC11)
+    matrix, cal = random_tables(rng)
+    weights = [[SOURCE_WEIGHTS[a] if a == l else (0, 0) for l in range(model.LAYERS)] for a in range(model.CHAINS)]
+    calibration = [(0, 512), (2, 333), (1, 700), (3, 901)]
+
+    episodes = []
+
+    # precoder alone: a plateau beyond one limit, reached without overshoot
+    plateau = []
+    for chain, (part, limit, beyond, length) in enumerate(
+            [(0, 32767, 40000, 3), (1, -32768, -40000, 5), (0, 32767, 32768, 6), (1, 32767, 40000, 8)]):
+        rise = approach(limit)
+        targets = part_targets(part, rise + [beyond] * length + rise[::-1])
+        if chain == 2:
+            targets = [(value, value) for value, _ in targets]
+        plateau.append(targets)
+    episodes.append(plateau)
+
+    # interpolator alone: full-scale steps inside the range
+    steps = []
+    for chain in range(model.CHAINS):
+        targets = []
+        for step in range((2, 4, 3, 6)[chain]):
+            high = 32700 - 300 * chain
+            level = high if step % 2 == 0 else -high
+            both = chain == 1 and step == 1
+            targets += [(-level, -level if both else 0)] * 3 + [(level, level if both else 0)] * 3
+        steps.append(targets)
+    episodes.append(steps)
+
+    # both in one sample: a step into saturation
+    jumps = []
+    for chain in range(model.CHAINS):
+        beyond = 32768 if chain == 2 else 36000 + 1000 * chain
+        low = -30000 if chain != 2 else -32000
+        jumps.append([(low, 0)] * 2 + [(beyond, 0)] * (chain + 2) + [(low, 0)] * 2)
+    episodes.append(jumps)
+
+    frames = [ZERO_FRAME] * 8
+    ends = []
+    for episode in episodes:
+        length = max(len(targets) for targets in episode)
+        for t in range(length):
+            frame = []
+            for chain in range(model.CHAINS):
+                targets = episode[chain]
+                target = targets[t] if t < len(targets) else (0, 0)
+                frame.append(layer_for(SOURCE_WEIGHTS[chain], target))
+            frames.append(frame)
+        ends.append(len(frames) - 1)
+        frames += [ZERO_FRAME] * EPISODE_GAP
+
+    return dict(matrix_index=41, state_index=13, start_level=2, weights=weights, calibration=calibration,
+                frames=frames, matrix=matrix, cal=cal, episodes=ends)
+
+
 CASES = {
     "workload":     workload,
     "saturation":   saturation,
     "delay_limits": delay_limits,
     "identity":     identity,
+    "clip_sources": clip_sources,
 }
 
 
@@ -226,6 +332,72 @@ def write_case(folder, case):
 
 
 # ------------------------------------------------------------------------------
+# Clip counts
+# ------------------------------------------------------------------------------
+
+def clip_episodes(case, lines):
+    # Cumulative counts in the middle of the gap after each episode, with the
+    # checks that give each episode its purpose.
+    words = []
+    before = ([0] * model.CHAINS, [0] * model.CHAINS)
+    for index, end in enumerate(case["episodes"]):
+        middle = end + EPISODE_GAP // 2
+        counts = model.clip_counts(lines[:middle])
+        added = [[after - start for after, start in zip(counts[kind], before[kind])] for kind in (0, 1)]
+        first = case["episodes"][index - 1] + EPISODE_GAP // 2 if index else 0
+
+        if index == 0 and (min(added[0]) == 0 or max(added[1]) != 0):
+            raise SystemExit("clip_sources: the precoder episode adds %r" % added)
+        if index == 1 and (min(added[1]) == 0 or max(added[0]) != 0):
+            raise SystemExit("clip_sources: the interpolator episode adds %r" % added)
+        if index == 2:
+            for chain, (delay, _) in enumerate(case["calibration"]):
+                both = [k for k in range(first, middle) if lines[k][1][chain] and lines[k - delay][0][chain]]
+                if not both:
+                    raise SystemExit("clip_sources: no sample of chain %d saturates in both units" % chain)
+        if index < 2 and len(set(added[index])) != model.CHAINS:
+            raise SystemExit("clip_sources: episode %d adds equal counts on two chains: %r" % (index, added))
+
+        words += [end] + counts[0] + counts[1]
+        before = counts
+
+    # Every counter ends on its own count, so an exchange of two shows.
+    totals = before[0] + before[1]
+    if len(set(totals)) != len(totals):
+        raise SystemExit("clip_sources: equal totals %r" % totals)
+    return words
+
+
+def both_parts(case, lines):
+    # A result saturated in both parts must count once, so each unit needs one.
+    weights = case["weights"]
+    precoded = [model.precoder(weights, frame) for frame in case["frames"]]
+    precoder_both = any(all(model.outside(model.round_nearest(value, model.WEIGHT_SHIFT)) for value in sums)
+                        for frame in case["frames"] for sums in model.precoder_sums(weights, frame))
+    farrow_both = False
+    for chain, (delay, fraction) in enumerate(case["calibration"]):
+        powers = model.farrow_powers(fraction)
+        for _, window in model.chain_windows(precoded, delay, chain, len(lines)):
+            if all(model.outside(model.round_nearest(model.farrow_sum(*[x[part] for x in window], powers),
+                                                     model.FARROW_SHIFT)) for part in (0, 1)):
+                farrow_both = True
+    return precoder_both, farrow_both
+
+
+def write_clips(folder, case, count):
+    os.makedirs(folder, exist_ok=True)
+    lines = model.clip_lines(case["frames"], case["weights"], case["calibration"], count)
+    precoder_counts, farrow_counts = model.clip_counts(lines)
+    write_hex(os.path.join(folder, "flags.hex"), [model.pack_clip_line(line) for line in lines], 2)
+    write_hex(os.path.join(folder, "counts.hex"), precoder_counts + farrow_counts, 4)
+    if "episodes" in case:
+        write_hex(os.path.join(folder, "episodes.hex"), clip_episodes(case, lines), 8)
+        if not all(both_parts(case, lines)):
+            raise SystemExit("clip_sources: no result saturates in both parts in each unit")
+    return precoder_counts, farrow_counts
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -249,6 +421,10 @@ def main():
             raise SystemExit("saturation: no %s" % ", ".join(missing))
 
         print("%-13s %5d frames %5d lines %7d bytes" % (name, len(case["frames"]), count, size))
+
+        # clip counts of the case
+        precoder_counts, farrow_counts = write_clips(os.path.join(arguments.out, "clips", name), case, count)
+        print("%-13s PRE_CLIP %s OUT_CLIP %s" % ("", precoder_counts, farrow_counts))
 
 
 if __name__ == "__main__":

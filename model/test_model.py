@@ -304,6 +304,67 @@ def expected_alignment(bad):
 
 
 # ------------------------------------------------------------------------------
+# Clip counters
+# ------------------------------------------------------------------------------
+
+def clip_counts_by_part(weights, frames):
+    # Wrong on purpose: a result saturated in both parts counts twice, and the
+    # count wraps instead of stopping.
+    counts = [0] * 4
+    for frame in frames:
+        for chain, sums in enumerate(model.precoder_sums(weights, frame)):
+            parts = sum(model.outside(model.round_nearest(value, model.WEIGHT_SHIFT)) for value in sums)
+            counts[chain] = (counts[chain] + parts) & 0xFFFF
+    return counts
+
+
+def clip_counts_by_sample(weights, frames):
+    lines = [(model.precoder_clips(weights, frame), [False] * 4) for frame in frames]
+    return model.clip_counts(lines)[0]
+
+
+@check
+def clip_known_values(bad):
+    weights = [[(0, 0)] * 4 for _ in range(4)]
+    weights[0][0] = (3, -2)
+    weights[1][1] = (511, -511)
+    weights[2][3] = (-512, 511)
+    weights[3][2] = (-512, 0)
+    layers = [(1000, 500), (-32768, -32768), (-32768, -32768), (-32768, 0)]
+
+    # antenna 1 saturates at -32768 in I, antenna 2 at +32767 in I, antenna 3
+    # in both parts (32768, 32768)
+    expect_equal(model.precoder_clips(weights, layers), [False, True, True, True], "precoder flags")
+
+    # a step from -1 to +1 full scale overshoots at m = 512 and never at m = 0
+    window = [(-32768, 0), (32767, 0), (32767, 0), (-32768, 0)]
+    expect(model.farrow_clips(window, 512), "step at m = 512 not flagged")
+    expect(not model.farrow_clips(window, 0), "step at m = 0 flagged")
+    expect(not model.farrow_clips([(32767, 32767)] * 4, 700), "constant full scale flagged")
+    rng = random.Random(23)
+    for _ in range(500):
+        window = [(rng.choice((-32768, 32767, rng.randint(-32768, 32767))),
+                   rng.choice((-32768, 32767, rng.randint(-32768, 32767)))) for _ in range(4)]
+        expect(not model.farrow_clips(window, 0), "m = 0 flagged for %r" % (window,))
+
+    # the window of a case line and the flag of the same line
+    frames = [[(0, 0)] * 4] * 3 + [[(30000, 0), (0, 0), (-32768, -32768), (0, 0)]] + [[(-30000, 0)] * 4] * 3
+    calibration = [(0, 512), (1, 0), (2, 333), (0, 900)]
+    lines = model.clip_lines(frames, weights, calibration, len(frames) + 4)
+    expect_equal([line[0] for line in lines][3], [False, False, False, True], "precoder flags of frame 3")
+    expect_equal([k for k, line in enumerate(lines) if line[1][1]], [], "chain 1 with m = 0")
+    expect_equal(model.unpack_clip_line(model.pack_clip_line(lines[3])), lines[3], "flag word round trip")
+    expect_equal(model.pack_clip_line(([False, True, False, False], [True, False, False, True])), 0x92, "flag word")
+
+    # both parts count once, and a count stops at 65535
+    counter = clip_counts_by_part if bad else clip_counts_by_sample
+    expect_equal(counter(weights, [layers] * 3), [0, 3, 3, 3], "three samples, one in both parts")
+    expect_equal(counter(weights, [layers] * 70000), [0, 65535, 65535, 65535], "counts past the limit")
+    many = [([True] * 4, [True, False, True, False])] * 70000
+    expect_equal(model.clip_counts(many), ([65535] * 4, [65535, 0, 65535, 0]), "interpolator counts past the limit")
+
+
+# ------------------------------------------------------------------------------
 # Correlator
 # ------------------------------------------------------------------------------
 
@@ -486,6 +547,45 @@ def generated_cases(bad):
         lines = model.expected_lines([model.unpack_frame(word) for word in layers], weights, calibration, count)
         mismatches = [k for k, line in enumerate(lines) if model.pack_frame(line) != expected[k]]
         expect(not mismatches, "%s differs from the model at line %s" % (name, mismatches[:1]))
+
+
+@check
+def generated_clip_counts(bad):
+    names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+    clips = os.path.join(CASES, "clips")
+    expect(os.path.isfile(os.path.join(clips, "workload", "counts.hex")), "workload clip counts missing")
+    expect(os.path.isfile(os.path.join(clips, "clip_sources", "episodes.hex")), "clip_sources episodes missing")
+
+    for name in names:
+        folder = os.path.join(CASES, name)
+        if not os.path.isfile(os.path.join(folder, "setup.hex")):
+            continue
+        setup = read_hex(os.path.join(folder, "setup.hex"))
+        matrix = read_hex(os.path.join(folder, "matrix.hex"))
+        cal = read_hex(os.path.join(folder, "cal.hex"))
+        layers = [model.unpack_frame(word) for word in read_hex(os.path.join(folder, "layers.hex"))]
+        flags = read_hex(os.path.join(clips, name, "flags.hex"))
+        counts = read_hex(os.path.join(clips, name, "counts.hex"))
+        if bad and name == "workload":
+            flags[flags.index(next(word for word in flags if word))] = 0
+
+        matrix_index, state_index, _, _, count, _ = setup
+        lines = model.clip_lines(layers, model.matrix_weights(matrix, matrix_index), model.cal_state(cal, state_index),
+                                 count)
+        expect_equal(len(flags), count, name + " flag lines")
+        mismatches = [k for k, line in enumerate(lines) if model.pack_clip_line(line) != flags[k]]
+        expect(not mismatches, "%s flags differ from the model at line %s" % (name, mismatches[:1]))
+        wanted = model.clip_counts([model.unpack_clip_line(word) for word in flags])
+        expect_equal(counts, wanted[0] + wanted[1], name + " counts")
+
+        path = os.path.join(clips, name, "episodes.hex")
+        if os.path.isfile(path):
+            episodes = read_hex(path)
+            expect_equal(episodes[-8:], counts, name + " last episode")
+            # The bench reads in the second half of each gap, where nothing counts.
+            for index in range(0, len(episodes), 9):
+                end = episodes[index]
+                expect(not any(flags[end + 12:end + 32]), "%s: results counted late in the gap after %d" % (name, end))
 
 
 # ------------------------------------------------------------------------------
