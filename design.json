@@ -69,7 +69,10 @@
       "+test=limits",
       "+test=delay",
       "+test=saturation",
-      "+test=lag_search"
+      "+test=lag_search",
+      "+test=clip_sources",
+      "+test=clip_edges",
+      "+test=clip_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -141,7 +141,7 @@ def identity():
 # of about 1.41, so one part can saturate. Chain 2 has the gain -1, which
 # saturates only at -32768, then in both parts at once.
 SOURCE_WEIGHTS = [(511, 511), (-512, 511), (-512, 0), (511, -512)]
-EPISODE_GAP    = 32
+EPISODE_GAP    = 64
 
 
 def layer_for(weight, target):
@@ -233,6 +233,9 @@ def clip_sources():
             frames.append(frame)
         ends.append(len(frames) - 1)
         frames += [ZERO_FRAME] * EPISODE_GAP
+
+    # Only complete pairs are read, so the stream ends on a pair.
+    frames += [ZERO_FRAME] * (len(frames) % 2)
 
     return dict(matrix_index=41, state_index=13, start_level=2, weights=weights, calibration=calibration,
                 frames=frames, matrix=matrix, cal=cal, episodes=ends)

@@ -585,7 +585,7 @@ def generated_clip_counts(bad):
             # The bench reads in the second half of each gap, where nothing counts.
             for index in range(0, len(episodes), 9):
                 end = episodes[index]
-                expect(not any(flags[end + 12:end + 32]), "%s: results counted late in the gap after %d" % (name, end))
+                expect(not any(flags[end + 12:end + 64]), "%s: results counted late in the gap after %d" % (name, end))
 
 
 # ------------------------------------------------------------------------------

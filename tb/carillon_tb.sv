@@ -34,6 +34,8 @@ module carillon_tb;
   localparam logic [15:0] REG_STATUS      = 16'h02C;
   localparam logic [15:0] REG_INFO        = 16'h030;
   localparam logic [15:0] REG_ACTIVE      = 16'h034;
+  localparam logic [15:0] REG_PRE_CLIP    = 16'h040;
+  localparam logic [15:0] REG_OUT_CLIP    = 16'h050;
   localparam logic [15:0] REG_ACC         = 16'h400;
   localparam logic [15:0] REG_CAL         = 16'h800;
   localparam logic [15:0] REG_CAPTURE     = 16'h1000;
@@ -257,10 +259,24 @@ module carillon_tb;
   logic [127:0] case_layers [0:8191];
   int           case_frames = 0;
 
+  // A square wave of period four in I, and a quarter period later in Q, on every layer. Pattern 2 leaves out every
+  // seventh sample, so that the increments do not repeat every frame.
+  int source_pattern = 0;
+
+  function automatic logic [31:0] pattern_sample(int index);
+    logic [15:0] high;
+    logic [15:0] low;
+    high = 16'sd30000;
+    low = -16'sd30000;
+    if (source_pattern == 2 && index % 7 == 6) return '0;
+    return {(index % 4 == 1 || index % 4 == 2) ? low : high, (index % 4 < 2) ? high : low};
+  endfunction
+
   function automatic logic [31:0] source_sample(int layer, int index);
     logic [31:0] h;
     int real_part;
     int imag_part;
+    if (source_pattern != 0) return pattern_sample(index);
     if (source_use_case && index < case_frames) return case_layers[index][32*layer +: 32];
     h = mix(source_salt * 8 + layer, index);
     real_part = int'(h[15:0] % 60001) - 30000;
@@ -329,6 +345,7 @@ module carillon_tb;
       bound_data[frame_total] = dac_data;
       frame_total++;
     end
+    track_clips(held, boundary);
 
     // hold entries
     if (locked && hold_now && !hold_registered && held_count % 4 == 0) begin
@@ -416,6 +433,9 @@ module carillon_tb;
   int ahb_waits = 0;
   bit ahb_cut = 0;
   int ahb_limit = 2000;
+  realtime ahb_start_offset = 0.0;
+  int ahb_idle_hclk = 0;
+  int ahb_end_hclk = 0;
 
   logic [15:0] request_address;
   bit          request_write;
@@ -441,6 +461,8 @@ module carillon_tb;
     @(posedge hclk);
     -> ahb_address_phase;
     ahb_start_edge = edge_count;
+    ahb_start_offset = $realtime - clk_rise_time;
+    ahb_idle_hclk = hclk_count - ahb_end_hclk;
     ahb_start_frame = frame_total;
     ahb_cut = !hresetn;
     @(negedge hclk);
@@ -470,6 +492,7 @@ module carillon_tb;
     if (!hresetn) ahb_cut = 1;
     ahb_waits = cycles;
     ahb_end_edge = edge_count;
+    ahb_end_hclk = hclk_count;
     ahb_end_frame = frame_total;
     if (!ahb_cut) begin
       result_rdata = ahb_hrdata;
@@ -627,7 +650,7 @@ module carillon_tb;
     logic [31:0] info;
     reg_read(REG_INFO, info);
     lags = int'(info[7:0]);
-    if (info[15:8] != 8'd1 || info[31:16] != 0) fail($sformatf("INFO reads %h", info));
+    if (info[15:8] != 8'd2 || info[31:16] != 0) fail($sformatf("INFO reads %h", info));
     if (lags < 8 || lags > 40 || lags % 2 != 0) begin
       fail($sformatf("INFO gives LAGS = %0d", lags));
       lags = 32;
@@ -1540,6 +1563,7 @@ module carillon_tb;
     case (check_request)
       1: check_segment_body(check_what);
       2: compare_expected_body(check_what, check_slot);
+      4: clip_check_body();
       default: report_figures_body(figure_from, figure_to, figure_print);
     endcase
     check_request = 0;
@@ -1694,6 +1718,544 @@ module carillon_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Clip counters
+  // ---------------------------------------------------------------------------
+
+  localparam int CLIP_LIMIT     = 65535;
+  localparam int MAX_CLIP_LOG   = 1024;
+  localparam int MAX_INCREMENTS = 1 << 14;
+  localparam int CLIP_READ      = 0;
+  localparam int CLIP_WRITE     = 1;
+  localparam int CLIP_RESET     = 2;
+
+  // A timed access starts after the bridge has rested this many hclk cycles.
+  localparam int CLIP_IDLE = 8;
+
+  // The precoder result of a frame read at boundary B is registered eight unheld edges after it leaves its buffer,
+  // which is three after B (specification, sections 4.1 and 4.9), so its count follows at the twelfth.
+  localparam int PRE_CLIP_EDGES = 12;
+
+  // access record
+  int clip_kind    [MAX_CLIP_LOG];
+  int clip_counter [MAX_CLIP_LOG];
+  int clip_first   [MAX_CLIP_LOG];
+  int clip_offset  [MAX_CLIP_LOG];
+  int clip_last    [MAX_CLIP_LOG];
+  int clip_value   [MAX_CLIP_LOG];
+  bit clip_timed   [MAX_CLIP_LOG];
+  int clip_low     [MAX_CLIP_LOG];
+  int clip_high    [MAX_CLIP_LOG];
+  int clip_log_total = 0;
+  int clip_log_done = 0;
+
+  // increments of the segment's model
+  int clip_increment  [8][MAX_INCREMENTS];
+  int clip_registered [8][MAX_INCREMENTS];
+  int clip_frame      [8][MAX_INCREMENTS];
+  int clip_increments [8];
+
+  function automatic logic [15:0] clip_address(int counter);
+    return (counter < 4) ? REG_PRE_CLIP + 16'(4 * counter) : REG_OUT_CLIP + 16'(4 * (counter - 4));
+  endfunction
+
+  function automatic string clip_name(int counter);
+    return $sformatf("%s_CLIP[%0d]", (counter < 4) ? "PRE" : "OUT", counter % 4);
+  endfunction
+
+  task automatic clip_access(input int kind, input int counter, input logic [31:0] data, output logic [31:0] value);
+    bit error;
+    int index;
+    ahb_transfer(clip_address(counter), kind == CLIP_WRITE, data, 3'd2, TRANS_NONSEQ, value, error);
+    if (error) fail($sformatf("%s %s answered ERROR", (kind == CLIP_WRITE) ? "write" : "read", clip_name(counter)));
+    if (kind == CLIP_READ && value[31:16] !== 16'h0) fail($sformatf("%s reads %h", clip_name(counter), value));
+    if (error || clip_log_total >= MAX_CLIP_LOG) return;
+    index = clip_log_total;
+    clip_kind[index] = kind;
+    clip_counter[index] = counter;
+    clip_first[index] = ahb_start_edge;
+    clip_offset[index] = int'(ahb_start_offset * 1000.0);
+    clip_last[index] = ahb_end_edge;
+    clip_value[index] = int'(value[15:0]);
+    clip_timed[index] = ahb_idle_hclk >= CLIP_IDLE && clip_offset[index] >= 3
+                        && clip_offset[index] <= int'(clk_period * 1000.0) - 3;
+    clip_log_total++;
+  endtask
+
+  task automatic clip_read(input int counter, output logic [31:0] value);
+    clip_access(CLIP_READ, counter, '0, value);
+  endtask
+
+  task automatic clip_clear(input int counter, input logic [31:0] data);
+    logic [31:0] reply;
+    clip_access(CLIP_WRITE, counter, data, reply);
+  endtask
+
+  logic [31:0] clip_seen [8];
+
+  task automatic clip_read_all();
+    for (int c = 0; c < 8; c++) clip_read(c, clip_seen[c]);
+  endtask
+
+  // A compute reset clears every counter from its first edge.
+  function automatic void clip_note_reset();
+    if (clip_log_total >= MAX_CLIP_LOG) return;
+    clip_kind[clip_log_total] = CLIP_RESET;
+    clip_counter[clip_log_total] = 0;
+    clip_first[clip_log_total] = edge_count;
+    clip_last[clip_log_total] = edge_count;
+    clip_timed[clip_log_total] = 0;
+    clip_log_total++;
+  endfunction
+
+  // Nothing counts at a held edge, so accesses made inside a hold see one count.
+  task automatic freeze();
+    @(negedge clk);
+    hold_manual = 1;
+    repeat (6) @(negedge clk);
+  endtask
+
+  task automatic unfreeze();
+    hold_manual = 0;
+    repeat (8) @(negedge clk);
+  endtask
+
+  task automatic rest_hclk(input int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clip counters: model
+  // ---------------------------------------------------------------------------
+
+  function automatic bit pre_clipped(int k, int chain);
+    logic [127:0] layers;
+    if (k < segment_first || k >= frame_total) return 0;
+    if (read_pointer[k] < 0 || matrix_at[k] < 0) return 0;
+    for (int l = 0; l < 4; l++) layers[32*l +: 32] = layer_value(k, l);
+    return precode_clip(layers, matrix_snapshot[matrix_at[k]], chain);
+  endfunction
+
+  // k counts model frames, like model_output
+  function automatic bit out_clipped(int k, int chain);
+    logic [31:0] window [4];
+    if (k < segment_first) return 0;
+    for (int i = 0; i < window_size; i++) window[i] = delayed(k + 1 - i, chain);
+    return farrow_clip(fraction_at[k][chain], window[0], window[1], window[2], window[3]);
+  endfunction
+
+  function automatic int unheld_after(int from_edge, int count);
+    int e;
+    int seen;
+    e = from_edge;
+    seen = 0;
+    while (seen < count) begin
+      e++;
+      if (e >= edge_count - 1 || e >= MAX_EDGES) return FAR;
+      if (!held_edge[e]) seen++;
+    end
+    return e;
+  endfunction
+
+  function automatic void clip_add(int counter, int increment, int registered, int frame);
+    int n;
+    n = clip_increments[counter];
+    if (increment == FAR || n >= MAX_INCREMENTS) return;
+    clip_increment[counter][n] = increment;
+    clip_registered[counter][n] = registered;
+    clip_frame[counter][n] = frame;
+    clip_increments[counter]++;
+  endfunction
+
+  // Each result counts at the first unheld edge after the edge that registers it: the precoder result twelve
+  // unheld edges after its read boundary, the interpolator output at the edge after the boundary that loads it.
+  function automatic void clip_build();
+    for (int c = 0; c < 8; c++) clip_increments[c] = 0;
+    for (int k = segment_first; k < frame_total; k++) begin
+      for (int a = 0; a < chain_count; a++) begin
+        if (pre_clipped(k, a))
+          clip_add(a, unheld_after(bound_edge[k], PRE_CLIP_EDGES), unheld_after(bound_edge[k], PRE_CLIP_EDGES - 1), k);
+        if (out_clipped(k - align[a], a)) clip_add(4 + a, unheld_after(bound_edge[k], 1), bound_edge[k], k);
+      end
+    end
+  endfunction
+
+  // increments at edges before the given one
+  function automatic int clip_before(int counter, int limit_edge);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = clip_increments[counter];
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (clip_increment[counter][middle] < limit_edge) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic int clip_count(int counter, int from_edge, int to_edge);
+    int n;
+    n = clip_before(counter, to_edge) - clip_before(counter, from_edge);
+    if (n < 0) return 0;
+    return (n > CLIP_LIMIT) ? CLIP_LIMIT : n;
+  endfunction
+
+  function automatic bit clip_at(int counter, int e);
+    int n;
+    n = clip_before(counter, e);
+    return n < clip_increments[counter] && clip_increment[counter][n] == e;
+  endfunction
+
+  // A read returns the increments from its counter's last clear, at or after the clear's edge, up to but not at its
+  // own edge. Take edges are known within clip_low to clip_high, so each read is checked against a range, which is
+  // one value wherever no increment falls in either window.
+  function automatic int clip_judge(int from, int to, bit report);
+    int clear_low [8];
+    int clear_high [8];
+    int low;
+    int high;
+    int wrong;
+    wrong = 0;
+    for (int c = 0; c < 8; c++) begin
+      clear_low[c] = 0;
+      clear_high[c] = 0;
+    end
+    for (int i = from; i < to; i++) begin
+      case (clip_kind[i])
+        CLIP_RESET:
+          for (int c = 0; c < 8; c++) begin
+            clear_low[c] = clip_low[i];
+            clear_high[c] = clip_high[i];
+          end
+        CLIP_WRITE: begin
+          clear_low[clip_counter[i]] = clip_low[i];
+          clear_high[clip_counter[i]] = clip_high[i];
+        end
+        default: begin
+          low = clip_count(clip_counter[i], clear_high[clip_counter[i]], clip_low[i]);
+          high = clip_count(clip_counter[i], clear_low[clip_counter[i]], clip_high[i]);
+          if (clip_value[i] < low || clip_value[i] > high) begin
+            wrong++;
+            if (report)
+              fail($sformatf("%s read at edges %0d to %0d gave %0d, the model %0d to %0d", clip_name(clip_counter[i]),
+                             clip_first[i], clip_last[i], clip_value[i], low, high));
+          end
+        end
+      endcase
+    end
+    return wrong;
+  endfunction
+
+  function automatic void clip_windows(int from, int to);
+    for (int i = from; i < to; i++) begin
+      clip_low[i] = (clip_kind[i] == CLIP_RESET) ? clip_first[i] : clip_first[i] + 1;
+      clip_high[i] = clip_last[i];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clip counters: take edge of an access
+  // ---------------------------------------------------------------------------
+
+  // The interface gives no edge at which the register block takes an access. The bench takes it as a fixed number K
+  // of compute edges after the address phase, plus one where the address phase lies at least theta after the
+  // last compute edge, since the request crosses a fixed time later on the fabric clock. Every pair of K and theta is
+  // tried against every read of a timed access, and those that explain all reads are kept.
+  bit clip_fit_on = 0;
+  int clip_fit_pairs = 0;
+  int clip_fit_k_low = 0;
+  int clip_fit_k_high = 0;
+  int clip_fit_theta_low = 0;
+  int clip_fit_theta_high = 0;
+  bit clip_edge_always [MAX_CLIP_LOG];
+  int clip_fit_low [MAX_CLIP_LOG];
+  int clip_fit_high [MAX_CLIP_LOG];
+
+  function automatic void clip_fit(int from, int to);
+    int offsets [$];
+    int longest;
+    int wrong;
+    int best_wrong;
+    int best_k;
+    int best_j;
+    int threshold;
+    bit known;
+    offsets.delete();
+    longest = 1;
+    for (int i = from; i < to; i++) begin
+      if (!clip_timed[i] || clip_kind[i] == CLIP_RESET) continue;
+      if (clip_last[i] - clip_first[i] > longest) longest = clip_last[i] - clip_first[i];
+      known = 0;
+      foreach (offsets[n]) if (offsets[n] == clip_offset[i]) known = 1;
+      if (!known) offsets.push_back(clip_offset[i]);
+      clip_edge_always[i] = 1;
+      clip_fit_low[i] = FAR;
+      clip_fit_high[i] = -1;
+    end
+    offsets.sort();
+    clip_fit_pairs = 0;
+    clip_fit_k_low = FAR;
+    clip_fit_k_high = -1;
+    clip_fit_theta_low = FAR;
+    clip_fit_theta_high = -1;
+    best_wrong = FAR;
+    best_k = 1;
+    best_j = 0;
+    clip_windows(from, to);
+    for (int k = 1; k <= longest; k++) begin
+      for (int j = 0; j <= offsets.size(); j++) begin
+        threshold = (j < offsets.size()) ? offsets[j] : FAR;
+        for (int i = from; i < to; i++)
+          if (clip_timed[i] && clip_kind[i] != CLIP_RESET) begin
+            clip_low[i] = clip_first[i] + k + ((clip_offset[i] >= threshold) ? 1 : 0);
+            clip_high[i] = clip_low[i];
+          end
+        wrong = clip_judge(from, to, 0);
+        if (wrong < best_wrong) begin
+          best_wrong = wrong;
+          best_k = k;
+          best_j = j;
+        end
+        if (wrong != 0) continue;
+        clip_fit_pairs++;
+        if (k < clip_fit_k_low) clip_fit_k_low = k;
+        if (k > clip_fit_k_high) clip_fit_k_high = k;
+        if (threshold < clip_fit_theta_low) clip_fit_theta_low = threshold;
+        if (threshold > clip_fit_theta_high) clip_fit_theta_high = threshold;
+        for (int i = from; i < to; i++)
+          if (clip_timed[i] && clip_kind[i] != CLIP_RESET) begin
+            if (clip_low[i] < clip_fit_low[i]) clip_fit_low[i] = clip_low[i];
+            if (clip_low[i] > clip_fit_high[i]) clip_fit_high[i] = clip_low[i];
+            if (!clip_at(clip_counter[i], clip_low[i])) clip_edge_always[i] = 0;
+          end
+      end
+    end
+
+    // kept pairs, or the best one for the report
+    if (clip_fit_pairs == 0) begin
+      fail($sformatf("no take edge explains every clip counter read: the best, K = %0d, leaves %0d reads unexplained",
+                     best_k, best_wrong));
+      threshold = (best_j < offsets.size()) ? offsets[best_j] : FAR;
+      for (int i = from; i < to; i++)
+        if (clip_timed[i] && clip_kind[i] != CLIP_RESET) begin
+          clip_low[i] = clip_first[i] + best_k + ((clip_offset[i] >= threshold) ? 1 : 0);
+          clip_high[i] = clip_low[i];
+          clip_edge_always[i] = 0;
+        end
+    end else begin
+      for (int i = from; i < to; i++)
+        if (clip_timed[i] && clip_kind[i] != CLIP_RESET) begin
+          clip_low[i] = clip_fit_low[i];
+          clip_high[i] = clip_fit_high[i];
+        end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clip counters: checks
+  // ---------------------------------------------------------------------------
+
+  int clip_edge_writes [2];
+  int clip_edge_reads  [2];
+  int clip_held_reads  [2];
+  int clip_held_writes [2];
+  int clip_exact_reads = 0;
+  int clip_reads = 0;
+
+  function automatic bit clip_all_held(int from_edge, int to_edge);
+    for (int e = from_edge; e <= to_edge; e++) if (e >= MAX_EDGES || !held_edge[e]) return 0;
+    return 1;
+  endfunction
+
+  // An access inside a hold that falls between a result's register edge and its increment.
+  function automatic bit clip_pending(int i);
+    int n;
+    int c;
+    c = clip_counter[i];
+    if (!clip_all_held(clip_low[i], clip_high[i])) return 0;
+    n = clip_before(c, clip_low[i]);
+    if (n >= clip_increments[c]) return 0;
+    return clip_registered[c][n] < clip_low[i] && clip_increment[c][n] > clip_high[i]
+           && clip_all_held(clip_registered[c][n] + 1, clip_increment[c][n] - 1);
+  endfunction
+
+  task automatic clip_check_body();
+    int from;
+    int to;
+    int kind;
+    from = clip_log_done;
+    to = clip_log_total;
+    clip_build();
+    clip_windows(from, to);
+    if (clip_fit_on) clip_fit(from, to);
+    void'(clip_judge(from, to, 1));
+    for (int i = from; i < to; i++) begin
+      if (clip_kind[i] == CLIP_RESET) continue;
+      kind = (clip_counter[i] < 4) ? 0 : 1;
+      if (clip_kind[i] == CLIP_READ) begin
+        clip_reads++;
+        if (clip_count(clip_counter[i], 0, clip_low[i]) == clip_count(clip_counter[i], 0, clip_high[i]))
+          clip_exact_reads++;
+      end
+      if (clip_fit_on && clip_timed[i] && clip_fit_pairs > 0 && clip_edge_always[i]) begin
+        if (clip_kind[i] == CLIP_WRITE) clip_edge_writes[kind]++;
+        else clip_edge_reads[kind]++;
+      end
+      if (clip_pending(i)) begin
+        if (clip_kind[i] == CLIP_WRITE) clip_held_writes[kind]++;
+        else clip_held_reads[kind]++;
+      end
+    end
+    $display("clip counters: accesses %0d to %0d, %0d reads so far (%0d exact), increments %0d %0d %0d %0d / %0d %0d %0d %0d",
+             from, to - 1, clip_reads, clip_exact_reads, clip_increments[0], clip_increments[1], clip_increments[2],
+             clip_increments[3], clip_increments[4], clip_increments[5], clip_increments[6], clip_increments[7]);
+    if (clip_fit_on)
+      $display("  take edge: %0d pairs, K %0d to %0d, theta %0d to %0d ps; at an increment edge: %0d %0d writes, %0d %0d reads",
+               clip_fit_pairs, clip_fit_k_low, clip_fit_k_high, clip_fit_theta_low, clip_fit_theta_high,
+               clip_edge_writes[0], clip_edge_writes[1], clip_edge_reads[0], clip_edge_reads[1]);
+    $display("  inside a hold before a pending increment: %0d %0d reads, %0d %0d writes", clip_held_reads[0],
+             clip_held_reads[1], clip_held_writes[0], clip_held_writes[1]);
+    clip_log_done = to;
+  endtask
+
+  task automatic clip_check();
+    check_request = 4;
+    wait (check_request == 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clip counters: reference counts of a case
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]  case_flags  [0:8191];
+  logic [15:0] case_counts [0:7];
+  logic [31:0] case_episodes [0:35];
+
+  task automatic load_clips(input string name);
+    string folder;
+    folder = {"tests/cases/clips/", name, "/"};
+    for (int c = 0; c < 8; c++) case_counts[c] = 'x;
+    $readmemh({folder, "counts.hex"}, case_counts);
+    if ($isunknown(case_counts[7])) fail($sformatf("clip counts of %s are missing", name));
+    if (case_lines > 0) $readmemh({folder, "flags.hex"}, case_flags, 0, case_lines - 1);
+  endtask
+
+  // The bench model's flags against the reference model's on every line of the case, and the final reads against
+  // the reference counts, with the bench model for what the case does not cover (frames after it, and the chain and
+  // frames that the probe reaches).
+  task automatic clip_case_check(input string what, input int probe_slot, input int final_read);
+    int mismatches;
+    int delay;
+    int line;
+    int reach_low;
+    int reach_high;
+    int reference [8];
+    int rest [8];
+    int c;
+    bit in_case;
+    mismatches = 0;
+    model_probe = 0;
+    for (int a = 0; a < chain_count; a++) begin
+      for (int i = 0; i < case_frames && data_first_frame + i < frame_total; i++)
+        if (pre_clipped(data_first_frame + i, a) !== case_flags[i][a]) begin
+          if (mismatches < 4) fail($sformatf("%s: precoder flag of frame %0d chain %0d differs from flags.hex", what, i, a));
+          mismatches++;
+        end
+      delay = delay_at[data_first_frame][a];
+      for (line = 0; line <= case_frames + delay - 2 && line < case_lines; line++)
+        if (out_clipped(data_first_frame + line, a) !== case_flags[line][4 + a]) begin
+          if (mismatches < 4)
+            fail($sformatf("%s: interpolator flag of line %0d chain %0d differs from flags.hex", what, line, a));
+          mismatches++;
+        end
+    end
+    model_probe = 1;
+
+    // final reads
+    for (c = 0; c < 8; c++) begin
+      reference[c] = 0;
+      rest[c] = 0;
+    end
+    for (int a = 0; a < chain_count; a++) begin
+      delay = delay_at[data_first_frame][a];
+      for (int i = 0; i < case_frames; i++) reference[a] += case_flags[i][a];
+      reach_low = FAR;
+      reach_high = -1;
+      if (probe_slot >= 0 && probe_chain[probe_slot] == a) begin
+        reach_low = probe_on[probe_slot] + delay + align[a] - 3;
+        reach_high = probe_off[probe_slot] + delay + align[a] + 3;
+      end
+      for (line = 0; line <= case_frames + delay - 2 && line < case_lines; line++)
+        if (data_first_frame + line + align[a] < reach_low || data_first_frame + line + align[a] > reach_high)
+          reference[4 + a] += case_flags[line][4 + a];
+      for (int n = 0; n < clip_increments[a]; n++) begin
+        in_case = read_pointer[clip_frame[a][n]] >= 0 && read_pointer[clip_frame[a][n]] < case_frames;
+        if (!in_case && clip_increment[a][n] < clip_low[final_read + a]) rest[a]++;
+      end
+      for (int n = 0; n < clip_increments[4 + a]; n++) begin
+        line = clip_frame[4 + a][n] - align[a] - data_first_frame;
+        in_case = line >= 0 && line <= case_frames + delay - 2
+                  && (clip_frame[4 + a][n] < reach_low || clip_frame[4 + a][n] > reach_high);
+        if (!in_case && clip_increment[4 + a][n] < clip_low[final_read + 4 + a]) rest[4 + a]++;
+      end
+    end
+    for (c = 0; c < 8; c++) begin
+      if (clip_kind[final_read + c] != CLIP_READ || clip_counter[final_read + c] != c) begin
+        fail($sformatf("%s: the final clip reads are out of order", what));
+        break;
+      end
+      if (clip_value[final_read + c] != reference[c] + rest[c])
+        fail($sformatf("%s: %s reads %0d at the end, the reference model %0d and the bench model %0d more", what,
+                       clip_name(c), clip_value[final_read + c], reference[c], rest[c]));
+    end
+    $display("check %s: clip flags of %0d frames against flags.hex, %0d differ; final counts %0d %0d %0d %0d / %0d %0d %0d %0d",
+             what, case_frames, mismatches, clip_value[final_read], clip_value[final_read + 1], clip_value[final_read + 2],
+             clip_value[final_read + 3], clip_value[final_read + 4], clip_value[final_read + 5],
+             clip_value[final_read + 6], clip_value[final_read + 7]);
+    $display("  of these from the reference model %0d %0d %0d %0d / %0d %0d %0d %0d", reference[0], reference[1],
+             reference[2], reference[3], reference[4], reference[5], reference[6], reference[7]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clip counters: tracker for long runs
+  // ---------------------------------------------------------------------------
+
+  // In a stream whose every result saturates, PRE_CLIP counts at every frame boundary and OUT_CLIP at the first
+  // unheld edge after it. This count needs none of the bench's bounded records.
+  int           clip_track [8];
+  bit           clip_track_pending = 0;
+  int           clip_boundaries = 0;
+  int           clip_period_from = FAR;
+  logic [127:0] clip_period_ring [4];
+
+  function automatic void track_clips(bit held, bit boundary);
+    if (!held && clip_track_pending) begin
+      for (int a = 0; a < 4; a++) if (clip_track[4 + a] < CLIP_LIMIT) clip_track[4 + a]++;
+      clip_track_pending = 0;
+    end
+    if (!boundary) return;
+    for (int a = 0; a < 4; a++) if (clip_track[a] < CLIP_LIMIT) clip_track[a]++;
+    clip_track_pending = 1;
+    if (clip_boundaries >= clip_period_from && dac_data !== clip_period_ring[clip_boundaries % 4])
+      fail($sformatf("set %0d: dac_data left its period of four sets", clip_boundaries));
+    clip_period_ring[clip_boundaries % 4] = dac_data;
+    clip_boundaries++;
+  endfunction
+
+  task automatic wait_boundaries(input int count);
+    int target;
+    int guard;
+    target = clip_boundaries + count;
+    guard = 0;
+    while (clip_boundaries < target && guard < 8 * count + 4000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (clip_boundaries < target) fail("frame boundaries stopped");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sustained workload
   // ---------------------------------------------------------------------------
 
@@ -1704,8 +2266,11 @@ module carillon_tb;
     bit capture_held;
     longint zeros [64];
     int lengths [$];
+    int final_read;
+    logic [31:0] value;
     load_case("workload");
     if (case_frames == 0) return;
+    load_clips("workload");
     source_use_case = 1;
     load_case_tables();
     level = int'(case_setup[3]);
@@ -1740,8 +2305,22 @@ module carillon_tb;
     plan_length.delete();
     wait_frames(8);
 
+    // clip counters at the end, and their neighbours in the map
+    freeze();
+    final_read = clip_log_total;
+    clip_read_all();
+    expect_error(16'h0038, 1, 3'd2, 1, "write to 0x038");
+    expect_error(16'h003C, 1, 3'd2, 1, "write to 0x03C");
+    expect_error(16'h0060, 1, 3'd2, 1, "write to 0x060");
+    clip_clear(5, 32'h0000_0001);
+    clip_read(5, value);
+    if (value !== 32'h0) fail($sformatf("OUT_CLIP[1] reads %h after a write", value));
+    unfreeze();
+
     check_segment("workload");
     compare_expected("workload", slot);
+    clip_check();
+    clip_case_check("workload", slot, final_read);
     report_figures(data_first_frame + 8, check_last_frame - 40, 1);
   endtask
 
@@ -2439,8 +3018,10 @@ module carillon_tb;
     longint preset_real [64];
     longint preset_imag [64];
     longint limit;
+    int final_read;
     load_case("saturation");
     if (case_frames == 0) return;
+    load_clips("saturation");
     source_use_case = 1;
     load_case_tables();
     level = int'(case_setup[3]);
@@ -2486,8 +3067,16 @@ module carillon_tb;
     loop_sweep = 0;
     wait_frames(20);
 
+    // clip counters at the end
+    freeze();
+    final_read = clip_log_total;
+    clip_read_all();
+    unfreeze();
+
     check_segment("saturation");
     compare_expected("saturation", slot);
+    clip_check();
+    clip_case_check("saturation", slot, final_read);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2559,6 +3148,284 @@ module carillon_tb;
     check_segment("lag search");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Clip counters from each unit
+  // ---------------------------------------------------------------------------
+
+  task automatic run_clip_sources();
+    int level;
+    int final_read;
+    int added;
+    int wanted;
+    int guard;
+    int frozen_from;
+    int previous [8];
+    int lengths [$];
+    load_case("clip_sources");
+    if (case_frames == 0) return;
+    load_clips("clip_sources");
+    $readmemh("tests/cases/clips/clip_sources/episodes.hex", case_episodes);
+    source_use_case = 1;
+    load_case_tables();
+    level = int'(case_setup[3]);
+    wait_lock();
+    configure(int'(case_setup[0]), int'(case_setup[1]), level);
+    enable_transmit(level);
+    start_sources(case_frames, 0, 0, 1);
+
+    // Holds at every phase while the episodes run. The interpolators catch up after each, so the buffers hold up to
+    // 15 samples more than the start level when the bench reads in a gap.
+    lengths = '{1, 2, 3, 5, 4, 3, 2, 5};
+    plan_holds(edge_count + 200, 43, 12, 1, lengths);
+
+    // counts added by each episode, read in the gap after it
+    for (int c = 0; c < 8; c++) previous[c] = 0;
+    for (int e = 0; e < 3; e++) begin
+      guard = 0;
+      while (source_next[0] < int'(case_episodes[9 * e]) + 35 && guard < 20000) begin
+        @(negedge clk);
+        guard++;
+      end
+      frozen_from = edge_count;
+      freeze();
+      clip_read_all();
+      for (int c = 0; c < 8; c++) begin
+        added = int'(clip_seen[c][15:0]) - previous[c];
+        wanted = int'(case_episodes[9 * e + 1 + c]) - ((e > 0) ? int'(case_episodes[9 * (e - 1) + 1 + c]) : 0);
+        if (added != wanted)
+          fail($sformatf("episode %0d: %s rose by %0d, the reference model by %0d", e, clip_name(c), added, wanted));
+        previous[c] = int'(clip_seen[c][15:0]);
+      end
+      $display("episode %0d: PRE_CLIP %0d %0d %0d %0d, OUT_CLIP %0d %0d %0d %0d", e, previous[0], previous[1],
+               previous[2], previous[3], previous[4], previous[5], previous[6], previous[7]);
+      unfreeze();
+
+      // The interpolators wait out the freeze, so that they do not run ahead of the episodes.
+      for (int l = 0; l < 4; l++) source_start[l] += edge_count - frozen_from;
+    end
+    plan_earliest.delete();
+    plan_phase.delete();
+    plan_length.delete();
+
+    // whole case against the reference counts
+    wait_sources_done(400);
+    wait_frames(30);
+    freeze();
+    final_read = clip_log_total;
+    clip_read_all();
+    for (int c = 0; c < 8; c++)
+      if (clip_seen[c][15:0] !== case_counts[c])
+        fail($sformatf("%s reads %0d after the case, counts.hex %0d", clip_name(c), clip_seen[c][15:0], case_counts[c]));
+    unfreeze();
+    wait_frames(8);
+
+    check_segment("clip sources");
+    compare_expected("clip_sources", -1);
+    clip_check();
+    clip_case_check("clip sources", -1, final_read);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clip counters at the edge of an increment, in holds and across a reset
+  // ---------------------------------------------------------------------------
+
+  // With pattern 1 every result saturates: the layers give a square wave of 30,000 and all sixteen weights are 511,
+  // so each precoder result stands at a limit in both parts, and the four-sample steps in I and Q make every
+  // interpolator window overshoot in one of them.
+  task automatic start_clip_stream(input int pattern);
+    logic [79:0] weights;
+    weights = '0;
+    for (int a = 0; a < 4; a++) weights[20*a +: 10] = 10'd511;
+    for (int l = 0; l < 4; l++) write_matrix_entry(80 + l, weights);
+    own_state(11, 0, 256, 1, 512, 2, 700, 5, 900);
+    wait_lock();
+    transmit_known = 0;
+    configure(20, 11, 2);
+    source_pattern = pattern;
+    enable_transmit(2);
+    start_sources(FAR, 0, 0, 1);
+    wait_frames(40);
+  endtask
+
+  task automatic clip_clear_all();
+    freeze();
+    for (int c = 0; c < 8; c++) clip_clear(c, mix(c, 31));
+    clip_read_all();
+    for (int c = 0; c < 8; c++) begin
+      if (clip_seen[c] !== 32'h0) fail($sformatf("%s reads %h after a clear in a hold", clip_name(c), clip_seen[c]));
+      clip_track[c] = 0;
+    end
+    unfreeze();
+  endtask
+
+  task automatic run_clip_edges();
+    logic [31:0] value;
+    logic [31:0] first;
+    int counter;
+    int other;
+    int slot;
+    int capture_edge;
+    int tries;
+    int guard;
+    bit error;
+    int phases [$];
+    start_clip_stream(2);
+    clip_clear_all();
+
+    // Timed accesses. Their rests of 8 to 14 hclk cycles move the address phase over every offset from the compute
+    // edges, so some of them are taken at the very edge of an increment.
+    capture_edge = edge_count;
+    for (int i = 0; i < 200; i++) begin
+      if (i == 20) begin
+        start_capture(2, 4578174, 13166385, 4);
+        slot = probe_total - 1;
+      end
+      if (i == 32) finish_capture(slot);
+      rest_hclk(CLIP_IDLE + int'(mix(i, 3) % 7));
+      counter = int'(mix(i, 5) % 8);
+      if (mix(i, 7) % 2 == 0) begin
+        clip_clear(counter, mix(i, 11));
+        rest_hclk(CLIP_IDLE + int'(mix(i, 13) % 5));
+      end
+      clip_read(counter, value);
+    end
+    check_capture(2, capture_edge, "capture over saturated results");
+
+    // Holds registered at each phase of a frame pair. At phase 0 the output register has just taken a saturated
+    // result, and at phase 3 the precoder's, so its increment waits for the first unheld edge after the hold.
+    phases = '{0, 3, 4, 7, 1, 2, 5, 6};
+    foreach (phases[p]) begin
+      counter = ((phases[p] % 4 == 0) ? 4 : 0) + p % 4;
+      other = ((phases[p] % 4 == 0) ? 4 : 0) + (p + 1) % 4;
+      plan_earliest.push_back(edge_count + 20);
+      plan_phase.push_back(phases[p]);
+      plan_length.push_back(420);
+      guard = 0;
+      while (tx_hold !== 1'b1 && guard < 400) begin
+        @(negedge clk);
+        guard++;
+      end
+      repeat (3) @(negedge clk);
+      clip_read(counter, first);
+      clip_clear(other, mix(p, 17));
+      clip_read(other, value);
+      if (value !== 32'h0) fail($sformatf("%s reads %h after a clear in a hold", clip_name(other), value));
+      clip_read(counter, value);
+      if (value !== first) fail($sformatf("%s moved from %h to %h inside a hold", clip_name(counter), first, value));
+      if (tx_hold !== 1'b1) fail("the accesses inside a hold outlasted it");
+      guard = 0;
+      while (tx_hold === 1'b1 && guard < 1000) begin
+        @(negedge clk);
+        guard++;
+      end
+      rest_hclk(CLIP_IDLE);
+      clip_read(other, value);
+      rest_hclk(CLIP_IDLE);
+      clip_read(counter, value);
+    end
+    wait_frames(20);
+
+    check_segment("clip edges");
+    clip_fit_on = 1;
+    clip_check();
+    clip_fit_on = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      if (clip_edge_writes[kind] < 2 || clip_edge_reads[kind] < 2)
+        fail($sformatf("%s: %0d writes and %0d reads at the edge of an increment, at least 2 each wanted",
+                       kind ? "OUT_CLIP" : "PRE_CLIP", clip_edge_writes[kind], clip_edge_reads[kind]));
+      if (clip_held_reads[kind] < 2 || clip_held_writes[kind] < 2)
+        fail($sformatf("%s: %0d reads and %0d writes in a hold before a pending increment, at least 2 each wanted",
+                       kind ? "OUT_CLIP" : "PRE_CLIP", clip_held_reads[kind], clip_held_writes[kind]));
+    end
+
+    // compute reset in mid-count
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    clip_note_reset();
+    repeat (40) @(negedge clk);
+    transmit_known = 0;
+    for (int l = 0; l < 4; l++) source_active[l] = 0;
+    #(clk_period * 0.45);
+    rst_n = 1'b1;
+
+    // first access after the reset, then every counter
+    tries = 0;
+    error = 1;
+    while (error && tries < 80) begin
+      ahb_transfer(clip_address(6), 0, '0, 3'd2, TRANS_NONSEQ, value, error);
+      tries++;
+    end
+    $display("compute reset while counting: %0d tries to OKAY, OUT_CLIP[2] reads %h", tries, value);
+    if (error) fail("clip counter accesses still answer ERROR after the reset");
+    else if (value !== 32'h0) fail($sformatf("OUT_CLIP[2] reads %h in the first access after a reset", value));
+    clip_read_all();
+    for (int c = 0; c < 8; c++)
+      if (clip_seen[c] !== 32'h0) fail($sformatf("%s reads %h after a reset", clip_name(c), clip_seen[c]));
+    clip_clear(3, 32'hFFFF_FFFF);
+
+    // counting again from zero
+    start_clip_stream(2);
+    freeze();
+    clip_read_all();
+    unfreeze();
+    wait_frames(20);
+    check_segment("clip edges after the reset");
+    clip_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clip counters at their limit
+  // ---------------------------------------------------------------------------
+
+  task automatic clip_read_tracked(input string what);
+    freeze();
+    clip_read_all();
+    for (int c = 0; c < 8; c++)
+      if (clip_seen[c] !== 32'(clip_track[c]))
+        fail($sformatf("%s: %s reads %0d, %0d saturated results since its clear", what, clip_name(c), clip_seen[c],
+                       clip_track[c]));
+    $display("%s: PRE_CLIP %0d %0d %0d %0d, OUT_CLIP %0d %0d %0d %0d", what, clip_seen[0], clip_seen[1], clip_seen[2],
+             clip_seen[3], clip_seen[4], clip_seen[5], clip_seen[6], clip_seen[7]);
+    unfreeze();
+  endtask
+
+  task automatic run_clip_limit();
+    logic [31:0] value;
+    start_clip_stream(1);
+    clip_clear_all();
+    clip_period_from = clip_boundaries + 4;
+
+    // The first stretch is also judged by the bench model, which the bounded records allow for 16,384 frames.
+    for (int i = 0; i < 3; i++) begin
+      wait_boundaries(3000);
+      clip_read_tracked("model stretch");
+    end
+    wait_frames(20);
+    check_segment("clip limit");
+    clip_check();
+
+    // up to the limit, over it, and a clear at the limit
+    wait_boundaries(CLIP_LIMIT - 2 - clip_track[0]);
+    clip_read_tracked("below the limit");
+    wait_boundaries(4);
+    clip_read_tracked("at the limit");
+    for (int c = 0; c < 8; c++)
+      if (clip_seen[c] !== 32'(CLIP_LIMIT)) fail($sformatf("%s reads %0d past the limit", clip_name(c), clip_seen[c]));
+    wait_boundaries(50);
+    clip_read_tracked("held at the limit");
+    freeze();
+    clip_clear(5, 32'h0);
+    clip_clear(2, 32'hFFFF_FFFF);
+    clip_track[5] = 0;
+    clip_track[2] = 0;
+    unfreeze();
+    wait_boundaries(10);
+    clip_read_tracked("cleared at the limit");
+    read_status();
+    if (status_value[STATUS_UNDERRUN]) fail("the saturating stream underran");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     for (int l = 0; l < 4; l++) begin
@@ -2593,6 +3460,9 @@ module carillon_tb;
       "delay":         run_delay();
       "saturation":    run_saturation();
       "lag_search":    run_lag_search();
+      "clip_sources":  run_clip_sources();
+      "clip_edges":    run_clip_edges();
+      "clip_limit":    run_clip_limit();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     if (error_count == 0) $display("BENCH PASS");

@@ -60,6 +60,31 @@ package carillon_tb_pkg;
     return pack_sample(saturate(round_shift(sum_real, 9), 16), saturate(round_shift(sum_imag, 9), 16));
   endfunction
 
+  // A result saturates when its rounded value lies outside 16 bits, in either part.
+  function automatic bit outside16(longint value);
+    return value > 32767 || value < -32768;
+  endfunction
+
+  function automatic bit precode_clip(logic [127:0] layers, logic [319:0] matrix, int antenna);
+    longint sum_real;
+    longint sum_imag;
+    longint x_real;
+    longint x_imag;
+    longint w_real;
+    longint w_imag;
+    sum_real = 0;
+    sum_imag = 0;
+    for (int l = 0; l < 4; l++) begin
+      x_real = longint'($signed(layers[32*l +: 16]));
+      x_imag = longint'($signed(layers[32*l+16 +: 16]));
+      w_real = longint'($signed(matrix[80*l + 20*antenna +: 10]));
+      w_imag = longint'($signed(matrix[80*l + 20*antenna + 10 +: 10]));
+      sum_real += w_real * x_real - w_imag * x_imag;
+      sum_imag += w_real * x_imag + w_imag * x_real;
+    end
+    return outside16(round_shift(sum_real, 9)) || outside16(round_shift(sum_imag, 9));
+  endfunction
+
   // Farrow interpolator
 
   function automatic longint farrow_part(int fraction, longint x0, longint x1, longint x2, longint x3);
@@ -92,6 +117,24 @@ package carillon_tb_pkg;
     out_imag = farrow_part(fraction, signed_part(x0, 1), signed_part(x1, 1), signed_part(x2, 1),
                            signed_part(x3, 1));
     return pack_sample(out_real, out_imag);
+  endfunction
+
+  function automatic longint farrow_sum(int fraction, longint x0, longint x1, longint x2, longint x3);
+    longint k;
+    longint m;
+    k = 10923;
+    m = longint'(fraction);
+    return (x1 <<< 16) + ((m * k) >> 10) * (-2 * x0 - 3 * x1 + 6 * x2 - x3)
+           + ((m * m * k) >> 20) * (3 * x0 - 6 * x1 + 3 * x2) + ((m * m * m * k) >> 30) * (-x0 + 3 * x1 - 3 * x2 + x3);
+  endfunction
+
+  function automatic bit farrow_clip(int fraction, logic [31:0] x0, logic [31:0] x1, logic [31:0] x2,
+                                     logic [31:0] x3);
+    for (int part = 0; part < 2; part++)
+      if (outside16(round_shift(farrow_sum(fraction, signed_part(x0, part), signed_part(x1, part),
+                                           signed_part(x2, part), signed_part(x3, part)), 16)))
+        return 1;
+    return 0;
   endfunction
 
   // Probe
