@@ -1909,8 +1909,8 @@ module carillon_tb;
 
   // A read returns the increments from its counter's last clear, at or after the clear's edge, up to but not at its
   // own edge. Take edges are known within clip_low to clip_high, so each read is checked against a range, which is
-  // one value wherever no increment falls in either window.
-  function automatic int clip_judge(int from, int to, bit report);
+  // one value wherever no increment falls in either window. Judging stops once more reads than limit are wrong.
+  function automatic int clip_judge(int from, int to, bit report, int limit);
     int clear_low [8];
     int clear_high [8];
     int low;
@@ -1937,6 +1937,7 @@ module carillon_tb;
           high = clip_count(clip_counter[i], clear_low[clip_counter[i]], clip_high[i]);
           if (clip_value[i] < low || clip_value[i] > high) begin
             wrong++;
+            if (wrong > limit) return wrong;
             if (report)
               fail($sformatf("%s read at edges %0d to %0d gave %0d, the model %0d to %0d", clip_name(clip_counter[i]),
                              clip_first[i], clip_last[i], clip_value[i], low, high));
@@ -2011,7 +2012,7 @@ module carillon_tb;
             clip_low[i] = clip_first[i] + k + ((clip_offset[i] >= threshold) ? 1 : 0);
             clip_high[i] = clip_low[i];
           end
-        wrong = clip_judge(from, to, 0);
+        wrong = clip_judge(from, to, 0, best_wrong);
         if (wrong < best_wrong) begin
           best_wrong = wrong;
           best_k = k;
@@ -2089,7 +2090,7 @@ module carillon_tb;
     clip_build();
     clip_windows(from, to);
     if (clip_fit_on) clip_fit(from, to);
-    void'(clip_judge(from, to, 1));
+    void'(clip_judge(from, to, 1, FAR));
     for (int i = from; i < to; i++) begin
       if (clip_kind[i] == CLIP_RESET) continue;
       kind = (clip_counter[i] < 4) ? 0 : 1;
