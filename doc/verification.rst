@@ -13,9 +13,9 @@ Carillon-ULP Verification
 The self-checking testbench ``carillon_tb`` (``tb/carillon_tb.sv``) holds one instance of ``carillon`` named ``dut``
 and drives every port. It is written from the Carillon-ULP Uplink Precoder Specification and the Carillon-ULP
 Interface alone. The bench sees the design only through its ports, overrides no parameter and reads ``LAGS`` from
-``INFO``. The bit-exact functions of the data path (precoder, Farrow interpolator, probe, capture rounding) are in the
-package ``carillon_tb_pkg`` (``tb/carillon_tb_pkg.sv``). The case vectors of the reference model are read from
-``tests/cases/`` with ``$readmemh``.
+``INFO``, whose revision it expects to be 2. The bit-exact functions of the data path (precoder, Farrow interpolator,
+their saturation flags, probe, capture rounding) are in the package ``carillon_tb_pkg`` (``tb/carillon_tb_pkg.sv``).
+The case vectors of the reference model and its clip counts are read from ``tests/cases/`` with ``$readmemh``.
 
 The bench plays the parts of the block's neighbours:
 
@@ -33,8 +33,11 @@ simulated time.
 2 Runs
 ======
 
-The nine runs are listed below. Together they take about 9 seconds in the sign-off command's simulator build, which
-itself takes about 40 seconds.
+The twelve runs are listed below. Together they take about 18 seconds in the sign-off command's simulator build, which
+itself takes about 30 seconds (sign-off run ``so-bench2``, ``--only lock,design,bench,coverage,mutants``). On a netlist
+the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535 saturated
+results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That netlist has no
+clip counters, so these runs failed there and gave their time alone.
 
 ==========================  ===================================================================================
 Run                         Checks
@@ -43,7 +46,10 @@ Run                         Checks
                             and state, holds of 1 to 30 cycles at every frame phase, a calibration sequence and
                             a correlation pass during the traffic. Output compared with ``expected.hex`` and with
                             the bench model, capture pairs, lag accumulators, ``CAPTURE_HELD``. Prints the four
-                            figures of section 4.
+                            figures of section 4. At the end, in a hold, the eight clip counters are read and
+                            compared with the reference counts of the case and the bench model's counts of the
+                            frames after it (section 3.5), writes to 0x038, 0x03C and 0x060 must answer ERROR,
+                            and a write to ``OUT_CLIP[1]`` must answer OKAY and clear it.
 ``+test=reset_compute``     Six compute resets in mid-traffic, each cutting a table write or read at a different
                             point of its crossing, asserted between clock edges. ``layer_ready`` falls within three
                             edges and before the outputs clear, and stays low. An access during the reset gets a
@@ -81,11 +87,29 @@ Run                         Checks
                             transmission with delays up to 254, whose lines must give zeros.
 ``+test=saturation``        The saturation case (precoder and Farrow saturation, ties in both directions), then a
                             capture of a full-scale probe tone against a loopback sweep of every 12-bit value, and
-                            a pass without clear over accumulators preset next to both 40-bit limits.
+                            a pass without clear over accumulators preset next to both 40-bit limits. The clip
+                            counters are read at the end as in the workload run, about 6,000 and 2,500 counts.
 ``+test=lag_search``        A loop delay of 40 samples found by passes at base lags 0, ``LAGS``, ... over one
                             capture, each accumulator checked and the peak taken over all passes. Each pass's
                             successor base lag is written to ``PASS_CFG`` while the pass runs, so every pass must
                             keep the lags it started with and the next must use the new ones.
+``+test=clip_sources``      The ``clip_sources`` case: each chain's clip counters from the precoder alone, from
+                            the interpolator alone and from both in one sample, with results saturated in both
+                            parts, while 12 holds enter at every phase. The counters are read in a hold in the gap
+                            after each episode, and each rise must equal the reference model's. The counts after
+                            the case must equal its ``counts.hex``.
+``+test=clip_edges``        A stream of saturating results with every seventh sample left out. 200 timed accesses
+                            after rests of 8 to 14 ``hclk`` cycles read single counters and clear them, with any
+                            data, at every offset of the two clocks, so that some are taken at the very edge of an
+                            increment (section 3.5). A capture lets the probe replace chain 2 meanwhile. Then holds
+                            registered at each phase of the frame pair, each with a read, a clear and two more
+                            reads inside, and reads after it. Then a compute reset while counting, an access from
+                            the first cycle after it until one is answered OKAY, which must read 0, every counter 0,
+                            a write answered OKAY, and counting again from zero.
+``+test=clip_limit``        A stream whose every result saturates, for about 65,650 frames. Each counter reads 65,533
+                            just below the limit, 65,535 four frames later and again 50 frames later, and after a
+                            clear at the limit counts from zero. The first 9,000 frames are judged by the bench
+                            model as well.
 ==========================  ===================================================================================
 
 3 Checks
@@ -158,6 +182,61 @@ end before the first captured pair is taken, and one made while capturing must l
 Every transfer must end within 2,000 ``hclk`` cycles, except where the interface makes it wait for a release. An
 ERROR response must take two cycles with ``ahb_hreadyout`` low in the first. An ERROR without crossing must have
 exactly one wait cycle.
+
+3.5 Clip counters
+-----------------
+
+The bench judges every clip counter read against its own model. The package flags a precoder result or an
+interpolator output that saturates in either part, and the frame model of section 3.2 gives the flags of every frame,
+with the probe in place for the interpolator and without it for the precoder (specification, section 4.10). Each
+flagged result adds one increment, at these edges:
+
+* a precoder result of the frame read at boundary B at the twelfth unheld edge after B,
+* an interpolator output loaded into ``dac_data`` at boundary B at the first unheld edge after B.
+
+A read taken at edge T after the counter's last clear at edge W must return the increments at W and later and before
+T, up to 65,535. A compute reset is a clear of every counter. The edge at which the register block takes an access is
+known only within its window, from the address phase to the response, so each read is checked against the range that
+its window and its clear's window allow. Inside a hold nothing counts, so a read there has exactly one value.
+
+The run ``clip_edges`` narrows the windows. It takes the take edge of an access as the compute edge count at the
+address phase plus K, plus one more where the address phase lies at least theta after the last compute edge. An access
+is timed when the bridge has rested at least 8 ``hclk`` cycles before it and its address phase lies at least 3 ps from
+a compute edge. Every K up to the longest window, with every theta between the offsets seen, is tried against all
+reads, and the pairs that explain every read are kept. The run fails when none does. A clear taken at an increment
+edge must leave that increment counted, so a read before the next increment would return 1, and every later read of
+the counter shows whether it did. Under the kept pairs it must have
+at least two writes and two reads of each counter kind whose take edge is an increment edge, and at least two reads
+and two writes inside a hold between a result's register edge and its increment. The run prints the kept pairs,
+K = 11 with theta between 422 and 462 ps, 8 and 11 writes and 28 and 16 reads at an increment edge (``PRE_CLIP`` and
+``OUT_CLIP``).
+
+The final reads of a case run must equal the reference model's flags summed over the lines of the case, outside the
+chain and frames that the probe reaches, plus the bench model's increments of all other frames before the read. The
+bench model's flags must equal ``flags.hex`` on every line of the case. The run ``clip_limit`` goes past the bench's
+records of 16,384 frames, so it keeps a count of its own: in a stream whose every result saturates, ``PRE_CLIP``
+counts at every frame boundary and ``OUT_CLIP`` at the first unheld edge after it. That count must agree with the bench
+model for the first 9,000 frames, ``dac_data`` must repeat every four sets, and ``STATUS.UNDERRUN`` must stay clear.
+
+The clip checks were seen to fail on faulty copies of the design (local runs of the bench on edited copies, outside the
+sign-off). The following table gives each fault and the runs that failed on it.
+
+==========================================================  ================================================
+Fault                                                       Failing runs
+==========================================================  ================================================
+a clearing write loses the increment at its edge            ``clip_edges``
+a read returns the increment at its edge                    ``clip_edges``
+``PRE_CLIP`` increments one unheld edge late                ``clip_edges``
+``OUT_CLIP`` increments one unheld edge late                ``clip_edges``
+every counter increments one unheld edge late               ``clip_edges``, ``workload``
+counts also at held edges                                   ``clip_edges``, ``clip_limit``, ``saturation``
+counter wraps at 65,536                                     ``clip_limit``
+interpolator flag counted at every unheld edge              all five runs that read the counters
+``PRE_CLIP`` and ``OUT_CLIP`` addresses exchanged            all five
+a write clears its neighbour                                ``clip_edges``, ``clip_limit``, ``workload``
+precoder flag from the real part only                       ``clip_sources``, ``workload``, ``saturation``
+interpolator flag from the real part only                   all five
+==========================================================  ================================================
 
 4 Figures
 =========
@@ -232,6 +311,17 @@ different reading would change the result.
   during Fill or before an underrun.
 * The fabric domain's reset ends at the second ``hclk`` edge after ``hresetn`` rises, the release of its two
   synchronizing flip-flops, so the bench starts its first access at the third edge.
+* The edge that registers a precoder result is not seen at the ports. The bench takes it from the planned pipeline of
+  specification section 4.9, eight unheld edges after the sample leaves its buffer, so ``PRE_CLIP`` counts at the
+  twelfth unheld edge after the read boundary. The kept take edges of ``clip_edges`` explain every ``PRE_CLIP`` read
+  with this edge, and a count one edge later leaves none.
+* The edge at which the register block takes an access is not given. The bench takes it to be the same for a read and
+  a write, a fixed number of compute edges after the address phase, plus one by the phase of the two clocks. A read
+  and a write both taken one edge later than stated cannot be told from a longer crossing, which the interface allows.
+* A result registered at the last unheld edge before a hold is one whose register edge is followed by held edges
+  only, up to its increment at the first unheld edge after the hold.
+* The workload and saturation runs go on past their cases with the bench's own frames, so only the counts of the
+  case's lines are the reference model's, and the rest are the bench model's.
 
 7 Not checked
 =============
@@ -250,6 +340,12 @@ The bench does not check the following.
 * ``CAPTURE_BUSY`` between the acceptance of a capture start and the next frame boundary, less than one frame, which
   no bus access can be placed in.
 * The scan chains and the four-state reset check, which have scripts of their own.
+* Clip counts of results in flight when transmission is disabled, and of a matrix switch or a state change between
+  saturating frames. The bench masks the output around a disable, and no run that reads the counters disables
+  transmission or switches while results saturate.
+* In ``clip_limit``, the counts past the bench's records of 16,384 frames are checked against the bench's own count of
+  frame boundaries, not against the frame model.
+* The limit of 65,535 is reached on all eight counters together, by one stream.
 
 8 Changes that cannot show at the ports
 =======================================
@@ -270,7 +366,9 @@ before the output instead of the edge after the partial sums, holds the same val
 9 Open results
 ==============
 
-Every run passes. ``+test=reset_fabric`` first showed that the first access after a fabric reset, started at the third
+Every run passes on the revision 2 design. The clip counter runs found no fault in it.
+
+Every run passed on revision 1 as well. ``+test=reset_fabric`` first showed that the first access after a fabric reset, started at the third
 ``hclk`` edge after ``hresetn`` rises, was answered OKAY without being performed (a read returned zero, and a write left
 the entry unchanged). The fabric logic then left reset one stage after its synchronizer. It now takes the synchronizer
 output directly (specification, section 2.2), and the run passes unchanged.

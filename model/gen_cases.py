@@ -139,7 +139,7 @@ def identity():
 
 # Each chain takes one layer. Chains 0, 1 and 3 turn by 45 degrees with a gain
 # of about 1.41, so one part can saturate. Chain 2 has the gain -1, which
-# saturates only at -32768, then in both parts at once.
+# saturates only a layer part of -32768, and can saturate both parts at once.
 SOURCE_WEIGHTS = [(511, 511), (-512, 511), (-512, 0), (511, -512)]
 EPISODE_GAP    = 64
 
