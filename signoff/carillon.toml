@@ -128,6 +128,34 @@ needs   = ["build/carillon/final.def"]
 start  = "build/start/src/build/carillon/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # begin of the ECO's exceptions, written by make frozen-except
+# 20 start gates that the patch left without a load and removed,
+# and 140 new flip-flops on leaves of the clock tree (4 patterns)
+except = [
+  "g_chain*.u_farrow.clip_q*",
+  "g_chain*.u_farrow.loaded_q*",
+  "u_precoder.g_antenna*.clip_q*",
+  "u_regs.g_clip*.count_q*",
+  "_120433_",
+  "_132329_",
+  "_133239_",
+  "_133330_",
+  "_133331_",
+  "_133868_",
+  "_133869_",
+  "_133870_",
+  "_143110_",
+  "_144152_",
+  "_144155_",
+  "_148694_",
+  "_148695_",
+  "_153134_",
+  "_153931_",
+  "_160868_",
+  "_160869_",
+  "_160878_",
+  "_163094_",
+  "_163095_",
+]
 # end of the ECO's exceptions
 reason = "the patch of revision 2 removes the start gates whose loads moved to new logic, and hangs the clip flags, strobes and counters on leaves of the existing tree"
 
