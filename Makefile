@@ -596,14 +596,16 @@ placement-picture: $(STAMPS)/final.done
 # Sign-off: the block from its sources to GDS, the sign-off command, then the
 # project's own checks of what the command does not measure.
 .PHONY: signoff
+# Every step runs even after one fails, so one run shows all that is open,
+# and the target fails at the end.
 signoff: tools-present gds views
-	$(MAKE) check-power-sources
-	$(MAKE) check-frozen-except
-	$(MAKE) views-check
-	signoff run signoff/carillon.toml
-	$(MAKE) -f tools/checks.mk checks
-	$(MAKE) check-floorplan
-	$(MAKE) equiv
+	status=0; \
+	for step in check-power-sources check-frozen-except views-check; do $(MAKE) $$step || status=1; done; \
+	signoff run signoff/carillon.toml || status=1; \
+	$(MAKE) -f tools/checks.mk checks || status=1; \
+	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \
+	$(MAKE) equiv || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

@@ -482,10 +482,110 @@ utl::info FLW 986 "ECO: new flip-flops on [dict size $::added_on_leaf] clock lea
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# A new flip-flop goes into the chain just ahead of the nearest flip-flop on its
-# own clock leaf, so the new hop shares its whole clock path.
-set scan_en_net [[$::block findBTerm scan_en] getNet]
-foreach flop $::eco_flops {
+# The chains of each clock must stay within one flip-flop of each other, so
+# each chain takes a quota of the new flip-flops. A new flip-flop first goes
+# just ahead of the nearest flip-flop of a chain with quota on its own clock
+# leaf, so the new hop shares its whole clock path. The rest are appended, a
+# leaf at a time, to the ends of the chains that still have quota.
+proc scan_target { net } {
+  set queue [list $net]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] } { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if { $pin eq "SI" } { return [list flop $inst] }
+      if { [string match scan_out_buffer_* [$inst getName]] } { return [list out $iterm] }
+      if { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+        set out [[$inst findITerm Y] getNet]
+        if { $out ne "NULL" } { lappend queue $out }
+      }
+    }
+  }
+  return {}
+}
+
+proc trace_chain { k } {
+  set flops {}
+  set net [[$::block findBTerm "scan_in\[$k\]"] getNet]
+  for { set step 0 } { $step < 5000 } { incr step } {
+    set target [scan_target $net]
+    if { [lindex $target 0] ne "flop" } { return [list $flops [lindex $target 1]] }
+    set flop [lindex $target 1]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  utl::error FLW 987 "ECO: scan chain $k does not end"
+}
+
+proc clock_port { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } { return "" }
+    set input [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+set chain_count $::env(ECO_SCAN_CHAINS)
+set chain_of [dict create]
+set chain_end [dict create]
+set chain_port [dict create]
+set chain_leaves [dict create]
+set chain_last [dict create]
+set length [dict create]
+for { set k 0 } { $k < $chain_count } { incr k } {
+  lassign [trace_chain $k] flops out
+  if { $out eq "" } { utl::error FLW 988 "ECO: scan chain $k does not reach its scan output" }
+  dict set chain_end $k $out
+  dict set chain_last $k [lindex $flops end]
+  dict set length $k [llength $flops]
+  dict set chain_port $k [clock_port [lindex $flops 0]]
+  dict set chain_leaves $k [dict create]
+  foreach flop $flops {
+    dict set chain_of [$flop getName] $k
+    dict set chain_leaves $k [[[$flop findITerm CLK] getNet] getName] 1
+  }
+}
+
+# Quotas: the chains of the new flip-flops' clock end equal to one flip-flop,
+# the longest start chains taking the larger share.
+set quota [dict create]
+for { set k 0 } { $k < $chain_count } { incr k } { dict set quota $k 0 }
+set by_port [dict create]
+foreach flop $::eco_flops { dict incr by_port [clock_port $flop] }
+dict for { port added } $by_port {
+  set members {}
+  set total $added
+  for { set k 0 } { $k < $chain_count } { incr k } {
+    if { [dict get $chain_port $k] eq $port } { lappend members $k; incr total [dict get $length $k] }
+  }
+  if { [llength $members] == 0 } { utl::error FLW 989 "ECO: no scan chain on clock $port" }
+  set base [expr { $total / [llength $members] }]
+  set extra [expr { $total % [llength $members] }]
+  set ::length_of $length
+  set order [lsort -decreasing -command { apply {{ a b } { expr { [dict get $::length_of $a] - [dict get $::length_of $b] }}} } $members]
+  set rank 0
+  foreach k $order {
+    set target [expr { $base + ($rank < $extra ? 1 : 0) }]
+    set share [expr { $target - [dict get $length $k] }]
+    if { $share < 0 } { utl::error FLW 990 "ECO: scan chain $k is already longer than $target" }
+    dict set quota $k $share
+    incr rank
+  }
+}
+
+# Ahead of a flip-flop of a chain with quota on the same leaf
+set appended {}
+foreach flop [lsort -command { apply {{ a b } { string compare [[[$a findITerm CLK] getNet] getName] [[[$b findITerm CLK] getNet] getName] }} } $::eco_flops] {
   set leaf [[$flop findITerm CLK] getNet]
   lassign [inst_center $flop] fx fy
   set next ""
@@ -493,19 +593,100 @@ foreach flop $::eco_flops {
   foreach iterm [$leaf getITerms] {
     set inst [$iterm getInst]
     if { $inst eq $flop || [[$iterm getMTerm] getName] ne "CLK" } { continue }
-    set si [$inst findITerm SI]
-    if { $si eq "NULL" || [$si getNet] eq "NULL" } { continue }
+    if { ![dict exists $chain_of [$inst getName]] } { continue }
+    if { [dict get $quota [dict get $chain_of [$inst getName]]] <= 0 } { continue }
     lassign [inst_center $inst] x y
     set cost [expr { abs($x - $fx) + abs($y - $fy) }]
     if { $cost < $next_cost } { set next $inst; set next_cost $cost }
   }
-  if { $next eq "" } { utl::error FLW 975 "ECO: no chained flip-flop on the clock leaf of [$flop getName]" }
+  if { $next eq "" } { lappend appended $flop; continue }
+  set k [dict get $chain_of [$next getName]]
   set si_net [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$flop findITerm SI] connect $si_net
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
   [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  dict set chain_of [$flop getName] $k
+  dict incr quota $k -1
 }
+
+set ::scan_buffers {}
+proc scan_hop_buffer { net beside } {
+  set index [expr { [llength $::scan_buffers] + 1 }]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::env(ECO_ISOLATION_BUFFER)] eco_scan$index]
+  set out [odb::dbNet_create $::block eco_scan_net$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lassign [inst_center $beside] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::scan_buffers $buffer
+  lappend ::eco_cells $buffer
+  dict set ::is_new [$buffer getName] 1
+  dict set ::eco_unit [$buffer getName] scan
+  dict set ::eco_anchor [$buffer getName] [list $x $y]
+  return $out
+}
+
+# At the ends of the chains that still have quota, on leaves that the chain
+# does not visit yet
+set inserted_at_end 0
+for { set k 0 } { $k < $chain_count } { incr k } {
+  while { [dict get $quota $k] > 0 && [llength $appended] > 0 } {
+    set pick -1
+    set index 0
+    foreach flop $appended {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if { [dict get $chain_port $k] eq [clock_port $flop] && ![dict exists [dict get $chain_leaves $k] $leaf] } { set pick $index; break }
+      incr index
+    }
+    if { $pick < 0 } { break }
+    set leaf [[[[lindex $appended $pick] findITerm CLK] getNet] getName]
+    # The whole leaf's flip-flops go together, as far as the quota reaches.
+    set group {}
+    set rest {}
+    foreach flop $appended {
+      if { [[[$flop findITerm CLK] getNet] getName] eq $leaf && [llength $group] < [dict get $quota $k] } {
+        lappend group $flop
+      } else {
+        lappend rest $flop
+      }
+    }
+    set appended $rest
+    set out [dict get $chain_end $k]
+    set last_net [$out getNet]
+    $out disconnect
+    set se_net [[[dict get $chain_last $k] findITerm SE] getNet]
+    # The long hops to and from the group get a buffer at their source, so
+    # that the flip-flops' own outputs see a short wire.
+    set net [scan_hop_buffer $last_net [dict get $chain_last $k]]
+    foreach flop $group {
+      [$flop findITerm SI] connect $net
+      [$flop findITerm SE] connect $se_net
+      set net [[$flop findITerm QN] getNet]
+      dict set chain_of [$flop getName] $k
+      incr inserted_at_end
+    }
+    $out connect [scan_hop_buffer $net [lindex $group end]]
+    dict set chain_leaves $k $leaf 1
+    dict incr quota $k -[llength $group]
+  }
+}
+if { [llength $appended] > 0 } {
+  utl::error FLW 991 "ECO: [llength $appended] new flip-flops found no scan chain with quota"
+}
+set locked {}
+foreach inst [$::block getInsts] {
+  if { [lsearch -exact $::scan_buffers $inst] >= 0 } { continue }
+  if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED; lappend locked $inst }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+count_moved "scan buffers"
+
+set lengths {}
+for { set k 0 } { $k < $chain_count } { incr k } { lappend lengths [llength [lindex [trace_chain $k] 0]] }
+utl::info FLW 992 "ECO: $inserted_at_end new flip-flops at chain ends; chain lengths $lengths"
 
 # ------------------------------------------------------------------------------
 # Faster threshold on the patched paths

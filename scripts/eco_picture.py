@@ -22,6 +22,7 @@ GROUPS = [
     ("precoder clip flags", r"^u_precoder", "#ff7f0e"),
     ("interpolator clip flags", r"^g_chain", "#2ca02c"),
     ("isolation buffers", r"^isolation$", "#9467bd"),
+    ("scan hop buffers", r"^scan$", "#8c564b"),
     ("timing repair", r"^repair$", "#17becf"),
 ]
 START_COLOUR = "#d9d9d9"
