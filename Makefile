@@ -601,7 +601,7 @@ placement-picture: $(STAMPS)/final.done
 signoff: tools-present gds views
 	status=0; \
 	for step in check-power-sources check-frozen-except views-check; do $(MAKE) $$step || status=1; done; \
-	signoff run signoff/carillon.toml || status=1; \
+	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \
 	$(MAKE) equiv || status=1; \

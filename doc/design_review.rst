@@ -13,7 +13,8 @@ Carillon-ULP Design Review
 The plan was reviewed against the customer's requirements before design work, by readers who had no part in it. They
 worked concrete cases through the plan (area and pin counts, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
-later added the cases SR-1 to SR-6, and a reading of the signed-off layout, flow and records added LR-1 to LR-4. The table below gives each finding, its severity, the fix in the specification (or
+later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, and the
+change of revision 2 added ER-1 to ER-3. The table below gives each finding, its severity, the fix in the specification (or
 the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs
 (Carillon-ULP Verification, section 2).
 
@@ -102,4 +103,16 @@ LR-4    HOLD_SLACK_MARGIN = 10 ps on top of the 8 ps      low       Kept at 10 p
                                                                     sign-off (to +8.8 ps in run 22) and the 4 to
                                                                     6 ps by which a chip's flat timing reads
                                                                     hold worse than the block alone.
+ER-1    A clearing write to a clip counter at the edge    medium    The increment is kept and the count is 1, as  +test=clip_edges (clears at
+        at which it increments: a clear that wins loses             a sticky flag set in the cycle of its clear   the increment edge, 8 on
+        a saturation, one that loses leaves a stale                 stays set (interface description, section     PRE_CLIP and 11 on OUT_CLIP)
+        count.                                                      4).
+ER-2    A result registered at the last unheld edge       medium    It counts at the first unheld edge after the  +test=clip_edges (holds at
+        before a hold could count at a held edge, twice             hold. No count changes at a held edge, and    every frame phase, read and
+        or never.                                                   reads and clears during the hold complete.    clear inside),
+                                                                                                                  +test=clip_sources
+ER-3    A functional ECO on the routed database could     high      Every start cell is locked around each        sign-off check frozen (pins,
+        move start cells, retime the tree or change the             placement, new flip-flops hang on existing    pin_order, outline, placement,
+        pins and outline that a chip has built around.              leaves, and [frozen] lists only the removed   clock_tree), run 28
+                                                                    gates and the new sinks.                      (runs/20_release12.rst)
 ======  ================================================  ========  ============================================  ==============================

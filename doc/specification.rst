@@ -499,6 +499,11 @@ ports, and its chains differ in length by at most one flip-flop. A hop between t
 whole clock path, so it needs no hold buffer. The ASAP7 scan flip-flop has only an inverted output, so chains invert.
 Clock gates take ``scan_en`` as their test enable.
 
+Release 1.2 adds its 140 flip-flops by an ECO on the routed layout of release 1.1, whose chains stay as they were. Each
+chain of ``clk`` takes a quota of them, so that the chains still differ by at most one flip-flop. A new flip-flop goes
+just ahead of a flip-flop of a chain with quota on its own clock leaf, and the rest join the ends of the other chains,
+a leaf at a time, behind a buffer at each end of the long hop.
+
 The sustained-workload run of the bench (``+test=workload``) prints the figures below, which the specification bounds.
 
 ==============================================  ===========================================================  ========
