@@ -530,12 +530,32 @@ module regs #(
 
     assign clip_clear[k] = clip_write && access_addr[4:2] == 3'(k);
 
+    // The increment looks ahead by groups of four bits: a bit toggles when
+    // every bit below it is one. Synthesis keeps the group terms, so the carry
+    // is no longer a ripple through all sixteen bits.
+    (* keep *) logic [3:0] group_full;
+    (* keep *) logic [3:0] group_carry;
+    logic [15:0] incremented;
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assign group_full[g] = &count_q[4*g +: 4];
+      for (genvar j = 0; j < 4; j++) begin : g_bit
+        if (j == 0) begin : g_low
+          assign incremented[4*g] = count_q[4*g] ^ group_carry[g];
+        end else begin : g_high
+          assign incremented[4*g+j] = count_q[4*g+j] ^ (group_carry[g] & (&count_q[4*g +: j]));
+        end
+      end
+    end
+
+    assign group_carry = {&group_full[2:0], &group_full[1:0], group_full[0], 1'b1};
+
     // The event, which comes late with the hold, selects between next values
     // that are ready before it.
     (* keep *) logic [15:0] count_up;
     (* keep *) logic [15:0] count_kept;
 
-    assign count_up   = clip_clear[k] ? 16'd1 : (&count_q ? count_q : count_q + 16'd1);
+    assign count_up   = clip_clear[k] ? 16'd1 : (&group_full ? count_q : incremented);
     assign count_kept = clip_clear[k] ? 16'd0 : count_q;
 
     always_ff @(posedge clk) begin
