@@ -341,7 +341,7 @@ proc leaf_room { leaf } {
       set inst [$iterm getInst]
       if { [$iterm isOutputSignal] || [dict exists $::is_new [$inst getName]] } { continue }
       set launch [expr { min($launch, [pin_slack $inst QN slack_max]) }]
-      set hold [expr { min($hold, [pin_slack $inst D slack_min]) }]
+      set hold [expr { min($hold, [pin_slack $inst D slack_min], [pin_slack $inst SI slack_min]) }]
     }
     set by_setup [expr { int(floor(($launch - $::env(ECO_LEAF_SETUP_SLACK)) / $::env(ECO_LEAF_SETUP_COST))) }]
     set by_hold [expr { int(floor(($hold - $::env(ECO_LEAF_HOLD_SLACK)) / $::env(ECO_LEAF_HOLD_COST))) }]
@@ -397,6 +397,24 @@ proc hang_on_leaf { flop anchor } {
   [$flop findITerm CLK] connect $best
   dict incr ::added_on_leaf [$best getName]
   return $best
+}
+
+proc leaf_centre { leaf } {
+  set xs 0; set ys 0; set count 0
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if { [dict exists $::is_new [$inst getName]] || [$iterm isOutputSignal] } { continue }
+    lassign [inst_center $inst] x y
+    incr xs $x; incr ys $y; incr count
+  }
+  if { $count == 0 } { return "" }
+  return [list [expr { $xs / $count }] [expr { $ys / $count }]]
+}
+
+# Room is judged on every leaf before any new flip-flop hangs on one, so the
+# timing that decides it is the start's with the patch unplaced.
+foreach clock [lsort -unique [dict values $::eco_clock]] {
+  foreach leaf [leaves_below $clock] { leaf_room $leaf }
 }
 
 # Behind a clock gate the leaf is driven weakly, so the flip-flop is given
@@ -813,6 +831,10 @@ proc repair_round { round } {
   foreach inst [$::block getInsts] { dict set before_repair [$inst getName] [[$inst getMaster] getName] }
   global_route -start_incremental
   set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+  # The new logic gets a fanout and slew bound of its own, which the start
+  # cells, held as dont_touch, are not repaired to.
+  set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
   repair_design
   if { [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) } { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves }
   if { [sta::worst_slack -min] < $margin } { repair_timing -hold -hold_margin $margin -skip_cell_moves }
@@ -868,6 +890,7 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
   faster_threshold
 }
 utl::info FLW 979 [format "ECO: after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
 
 
 # ------------------------------------------------------------------------------
