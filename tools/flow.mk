@@ -182,8 +182,9 @@ ECO_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(ECO_VARIANT)
 # it would keep under 20 ps of setup on what they launch, at 2.5 ps a new sink
 # at SS, or under 10 ps of hold at their inputs, at 1.5 ps a sink. Start nets
 # that the patch reads at two pins and four others, at three pins, or from a
-# driver with under 30 ps of setup get a buffer of their own. One round of
-# repair follows the patch: a second, on the rerouted database, left the
+# driver with under 30 ps of setup get a buffer of their own. Repair holds the
+# new logic to a fanout of 10 and a slew of 80 ps. One round of repair follows
+# the patch: a second, on the rerouted database, left the
 # router with thousands of violations.
 ECO_LEAF_CAP          ?= 8
 ECO_LEAF_SETUP_SLACK  ?= 20
@@ -196,10 +197,13 @@ ECO_ISOLATION_BUFFER  ?= BUFx2_ASAP7_75t_L
 ECO_SETUP_MARGIN      ?= 12
 ECO_HOLD_MARGIN       ?= 5
 ECO_AREA_PER_PERIOD   ?= 30
+ECO_MAX_FANOUT        ?= 10
+ECO_MAX_TRANSITION    ?= 80
 ECO_REPAIR_ROUNDS     ?= 1
 ECO_SETTINGS = $(NUM_CORES) $(ECO_LEAF_CAP) $(ECO_LEAF_SETUP_SLACK) $(ECO_LEAF_SETUP_COST) $(ECO_LEAF_HOLD_SLACK) \
                $(ECO_LEAF_HOLD_COST) $(ECO_ISOLATION_FANOUT) $(ECO_ISOLATION_SLACK) $(ECO_ISOLATION_BUFFER) \
-               $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_AREA_PER_PERIOD) $(ECO_REPAIR_ROUNDS)
+               $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_AREA_PER_PERIOD) $(ECO_MAX_FANOUT) $(ECO_MAX_TRANSITION) \
+               $(ECO_REPAIR_ROUNDS)
 
 # $(1): start database, $(2): its parasitics, $(3): patch, $(4): database to
 # write, $(5): folder of the log and reports
@@ -213,6 +217,7 @@ define eco_function
 	ECO_ISOLATION_FANOUT=$(ECO_ISOLATION_FANOUT) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
 	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_SCAN_CHAINS=$(SCAN_CHAINS) \
+	ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) \
 	  $(LAYPNR) -exit -no_init -no_splash flow/eco_function.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
 	grep 'FLW-09[78]' $(5)/eco.log
 endef
