@@ -234,23 +234,37 @@ $(STAMPS)/start.done: $(STAMPS)/start.inputs
 # and rebuilds what changed; flow/eco_function.tcl writes it into the start
 # database. Its result stands in for the final database, DEF, netlist and
 # parasitics, and the GDS is streamed from it.
-ECO_DIR   := $(BUILD)/eco
-ECO_FILES := scripts/eco_patch.py scripts/netlist.py flow/eco_function.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
+ECO_DIR        := $(BUILD)/eco
+ECO_PATCH_DIR  := $(BUILD)/eco_patch
+ECO_PATCH_FILES := scripts/eco_patch.py scripts/netlist.py
+ECO_FILES      := flow/eco_function.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: eco
+.PHONY: eco eco-patch
 eco: $(STAMPS)/eco.done
+eco-patch: $(STAMPS)/eco_patch.done
 
-$(STAMPS)/eco.inputs: $(STAMPS)/start.done $(NETLIST) FORCE
-	@$(call stamp,$(STAMPS)/start.inputs $(NETLIST) $(ECO_FILES),$(ECO_SETTINGS))
+$(STAMPS)/eco_patch.inputs: $(STAMPS)/start.done $(NETLIST) FORCE
+	@$(call stamp,$(STAMPS)/start.inputs $(NETLIST) $(ECO_PATCH_FILES),$(NUM_CORES))
+
+$(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.inputs
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	date +%s > $(ECO_PATCH_DIR)/started
+	python3 scripts/eco_patch.py --old $(START_BUILD)/final.v --new $(NETLIST) --def $(START_BUILD)/final.def \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(ECO_PATCH_DIR)/work --tcl $(ECO_PATCH_DIR)/patch.tcl \
+	  --report $(ECO_PATCH_DIR)/patch.json --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES) \
+	  | tee $(ECO_PATCH_DIR)/patch.log
+	echo $$(( $$(date +%s) - $$(cat $(ECO_PATCH_DIR)/started) )) > $(ECO_PATCH_DIR)/seconds
+	touch $@
+
+$(STAMPS)/eco.inputs: $(STAMPS)/eco_patch.done FORCE
+	@$(call stamp,$(STAMPS)/eco_patch.inputs $(ECO_FILES),$(ECO_SETTINGS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	date +%s > $(ECO_DIR)/started
-	python3 scripts/eco_patch.py --old $(START_BUILD)/final.v --new $(NETLIST) --def $(START_BUILD)/final.def \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(ECO_DIR)/work --tcl $(ECO_DIR)/patch.tcl \
-	  --report $(ECO_DIR)/patch.json --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES) | tee $(ECO_DIR)/patch.log
-	$(call eco_function,$(START_RESULTS)/6_final.odb,$(START_RESULTS)/6_final.spef,$(ECO_DIR)/patch.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR))
+	$(call eco_function,$(START_RESULTS)/6_final.odb,$(START_RESULTS)/6_final.spef,$(ECO_PATCH_DIR)/patch.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR))
 	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call eco_layout,do-6_report)
@@ -586,6 +600,12 @@ picture: $(STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# The ECO's cells, coloured by the unit they serve, over the start layout.
+.PHONY: eco-picture
+eco-picture: $(STAMPS)/eco.done
+	python3 scripts/eco_picture.py $(BUILD)/final.def $(START_BUILD)/final.def $(ECO_DIR)/eco_cells.txt doc/eco.png \
+	  --lef-dir $(PLATFORM_DIR)/lef | tee $(BUILD)/eco_picture.log
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture

@@ -29,6 +29,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] global_route.tcl]
 
+# The cells that the flow bars stay barred in the ECO's repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICG* *_ASAP7_75t_R}
+
 set ::db    [ord::get_db]
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
