@@ -360,11 +360,16 @@ module regs #(
     endcase
   end
 
+  // The counter word is formed ahead of the late base, so that only one gate
+  // follows the base into the register.
+  (* keep *) logic        clip_read;
+  (* keep *) logic [15:0] clip_word;
+
+  assign clip_read = start & in_clip;
+  assign clip_word = clip_read ? clip_count[access_addr[4:2]] : 16'd0;
+
   always_ff @(posedge clk) begin
-    if (start && in_clip)
-      rdata_q <= {16'd0, clip_count[access_addr[4:2]]};
-    else
-      rdata_q <= rdata_base;
+    rdata_q <= {rdata_base[31:16] & {16{~clip_read}}, (rdata_base[15:0] & {16{~clip_read}}) | clip_word};
   end
 
   // ----------------------------------------------------------------------------
