@@ -334,6 +334,21 @@ proc pin_slack { inst pin property } {
   return $value
 }
 
+# A register at a port is held to the port-register skew, so its leaf takes
+# no new sink.
+proc at_port { net } {
+  if { $net eq "NULL" } { return 0 }
+  if { [llength [$net getBTerms]] > 0 } { return 1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] } { continue }
+    set other [expr { [$iterm isOutputSignal] ? "A" : "Y" }]
+    set next [[$inst findITerm $other] getNet]
+    if { $next ne "NULL" && [llength [$next getBTerms]] > 0 } { return 1 }
+  }
+  return 0
+}
+
 set ::leaf_room [dict create]
 proc leaf_room { leaf } {
   set name [$leaf getName]
@@ -343,6 +358,9 @@ proc leaf_room { leaf } {
     foreach iterm [$leaf getITerms] {
       set inst [$iterm getInst]
       if { [$iterm isOutputSignal] || [dict exists $::is_new [$inst getName]] } { continue }
+      if { [$inst findITerm D] ne "NULL" && ([at_port [[$inst findITerm D] getNet]] || [at_port [[$inst findITerm QN] getNet]]) } {
+        set launch -1e9
+      }
       set launch [expr { min($launch, [pin_slack $inst QN slack_max]) }]
       set hold [expr { min($hold, [pin_slack $inst D slack_min], [pin_slack $inst SI slack_min]) }]
     }
