@@ -209,12 +209,15 @@ START_DEF_SHA ?= bc0a0b3ca86362fa9f56f8e626125761a1e03fabd77000c5ad778e83a42c2bd
 START_SRC     := build/start/src
 START_BUILD   := $(START_SRC)/build/carillon
 START_RESULTS  = $(abspath $(START_BUILD))/orfs/results/asap7/carillon/leakage
+# The router repeats exactly at a fixed thread count, and release 1.1 was
+# signed off at eight.
+START_CORES   := 8
 
 .PHONY: start
 start: $(STAMPS)/start.done
 
 $(STAMPS)/start.inputs: FORCE
-	@$(call stamp,/dev/null,$(START_COMMIT) $(START_DEF_SHA) $(NUM_CORES))
+	@$(call stamp,/dev/null,$(START_COMMIT) $(START_DEF_SHA) $(START_CORES))
 
 $(STAMPS)/start.done: $(STAMPS)/start.inputs
 	git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null || { \
@@ -222,7 +225,7 @@ $(STAMPS)/start.done: $(STAMPS)/start.inputs
 	rm -rf $(START_SRC)
 	mkdir -p $(START_SRC)
 	git archive $(START_COMMIT) | tar -x -C $(START_SRC)
-	$(MAKE) -C $(START_SRC) leakage NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C $(START_SRC) leakage NUM_CORES=$(START_CORES)
 	echo "$(START_DEF_SHA)  $(START_BUILD)/final.def" | sha256sum --check --strict \
 	  || { echo "the rebuilt start differs from the final DEF of release 1.1"; exit 1; }
 	touch $@

@@ -438,11 +438,11 @@ foreach clock [lsort -unique [dict values $::eco_clock]] {
   foreach leaf [leaves_below $clock] { leaf_room $leaf }
 }
 
-# Behind a clock gate the leaf is driven weakly, so the flip-flop is given
-# its leaf first and starts beside that leaf's registers.
+# A flip-flop is given its leaf first and starts beside that leaf's
+# registers, so that its clock wire is as short as theirs and its slew stays
+# within the limit.
 foreach flop $::eco_flops {
   set name [$flop getName]
-  if { ![string match icg:* [dict get $::eco_clock $name]] } { continue }
   set anchor [dict get $::eco_anchor $name]
   set leaf [hang_on_leaf $flop $anchor]
   set xs 0; set ys 0; set count 0
@@ -510,12 +510,6 @@ count_moved placement
 
 # On the free clock the leaves are driven by tree buffers, so a flip-flop
 # stays where its logic put it and takes the nearest leaf with room.
-# On the free clock the leaves are driven by tree buffers, so a flip-flop
-# stays where its logic put it and takes the nearest leaf with room.
-foreach flop $::eco_flops {
-  if { [string match icg:* [dict get $::eco_clock [$flop getName]]] } { continue }
-  hang_on_leaf $flop [inst_center $flop]
-}
 utl::info FLW 986 "ECO: new flip-flops on [dict size $::added_on_leaf] clock leaves, $::leaves_over of them beyond the room of any leaf"
 
 # ------------------------------------------------------------------------------
@@ -580,12 +574,14 @@ set chain_end [dict create]
 set chain_port [dict create]
 set chain_leaves [dict create]
 set chain_last [dict create]
+set chain_flops [dict create]
 set length [dict create]
 for { set k 0 } { $k < $chain_count } { incr k } {
   lassign [trace_chain $k] flops out
   if { $out eq "" } { utl::error FLW 988 "ECO: scan chain $k does not reach its scan output" }
   dict set chain_end $k $out
   dict set chain_last $k [lindex $flops end]
+  dict set chain_flops $k $flops
   dict set length $k [llength $flops]
   dict set chain_port $k [clock_port [lindex $flops 0]]
   dict set chain_leaves $k [dict create]
@@ -623,6 +619,7 @@ dict for { port added } $by_port {
 }
 
 # Ahead of a flip-flop of a chain with quota on the same leaf
+set ::ahead_of [dict create]
 set appended {}
 foreach flop [lsort -command { apply {{ a b } { string compare [[[$a findITerm CLK] getNet] getName] [[[$b findITerm CLK] getNet] getName] }} } $::eco_flops] {
   set leaf [[$flop findITerm CLK] getNet]
@@ -640,6 +637,7 @@ foreach flop [lsort -command { apply {{ a b } { string compare [[[$a findITerm C
   }
   if { $next eq "" } { lappend appended $flop; continue }
   set k [dict get $chain_of [$next getName]]
+  dict set ::ahead_of [$next getName] 1
   set si_net [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$flop findITerm SI] connect $si_net
@@ -647,6 +645,35 @@ foreach flop [lsort -command { apply {{ a b } { string compare [[[$a findITerm C
   [$flop findITerm SE] connect [[$next findITerm SE] getNet]
   dict set chain_of [$flop getName] $k
   dict incr quota $k -1
+}
+
+# The first clock gate above a flip-flop, or its leaf where none stands above
+proc clock_group { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  set leaf [$net getName]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } { break }
+    if { [string match ICG* [[$driver getMaster] getName]] } { return "gate [$driver getName]" }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } { break }
+  }
+  return "leaf $leaf"
+}
+
+# A group joins a chain at its last hop between two leaves and two clock
+# groups, so that the chain leaves neither and comes back.
+proc chain_entry { flops } {
+  for { set index [expr { [llength $flops] - 1 }] } { $index > 0 } { incr index -1 } {
+    set before [lindex $flops [expr { $index - 1 }]]
+    set after  [lindex $flops $index]
+    if { [dict exists $::ahead_of [$after getName]] } { continue }
+    if { [[[$before findITerm CLK] getNet] getName] ne [[[$after findITerm CLK] getNet] getName]
+         && [clock_group $before] ne [clock_group $after] } {
+      return $after
+    }
+  }
+  utl::error FLW 995 "ECO: a scan chain has no hop between clock groups"
 }
 
 set ::scan_buffers {}
@@ -692,13 +719,16 @@ for { set k 0 } { $k < $chain_count } { incr k } {
       }
     }
     set appended $rest
-    set out [dict get $chain_end $k]
-    set last_net [$out getNet]
-    $out disconnect
-    set se_net [[[dict get $chain_last $k] findITerm SE] getNet]
-    # The long hops to and from the group get a buffer at their source, so
-    # that the flip-flops' own outputs see a short wire.
-    set net [scan_hop_buffer $last_net [dict get $chain_last $k]]
+    # The group goes just ahead of the chain's last start flip-flop, which
+    # keeps driving the scan output as a port register. The long hops to and
+    # from the group get a buffer at their source, so that the flip-flops'
+    # own outputs see a short wire.
+    set last [chain_entry [dict get $chain_flops $k]]
+    set into [$last findITerm SI]
+    set before_net [$into getNet]
+    $into disconnect
+    set se_net [[$last findITerm SE] getNet]
+    set net [scan_hop_buffer $before_net [net_driver $before_net]]
     foreach flop $group {
       [$flop findITerm SI] connect $net
       [$flop findITerm SE] connect $se_net
@@ -706,7 +736,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
       dict set chain_of [$flop getName] $k
       incr inserted_at_end
     }
-    $out connect [scan_hop_buffer $net [lindex $group end]]
+    $into connect [scan_hop_buffer $net [lindex $group end]]
     dict set chain_leaves $k $leaf 1
     dict incr quota $k -[llength $group]
   }
