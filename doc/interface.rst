@@ -309,14 +309,15 @@ Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, with their ports on t
 shifted by one clock, and each flip-flop inverts, so a chain inverts when its length is odd. The order of the
 flip-flops follows the clock tree: the flip-flops on one leaf of the tree are consecutive, and so are the leaves below
 one clock gate, so that a shift hop seldom crosses between gates. The order therefore changes with every new tree, and
-test patterns must be generated from the netlist of the release they are applied to. The following table gives the
-chains of release 1.1, from the scan shift simulation (``make -f tools/checks.mk check-scan``).
+test patterns must be generated from the netlist of the release they are applied to. Release 1.2 keeps the chains of
+release 1.1 and adds its 140 flip-flops to the ``clk`` chains by quota (specification, section 10). The following
+table gives the chains of release 1.2, from the scan shift simulation (``make -f tools/checks.mk check-scan``).
 
 ==============================================  ========  ======  =========  =============
 Chains                                          Clock     Count   Length     Inverting
 ==============================================  ========  ======  =========  =============
-0, 2, 5, 10, 13, 15                             ``clk``   6       917        yes
-1, 3, 4, 6, 8, 9, 11, 12, 14                    ``clk``   9       918        no
+0 to 6 and 8 to 14                              ``clk``   14      927        yes
+15                                              ``clk``   1       926        no
 7                                               ``hclk``  1       101        yes
 ==============================================  ========  ======  =========  =============
 
@@ -436,3 +437,25 @@ The SRAMs have typical timing views only, which stand in at SS and FF with a 10%
 Liberty's plus the stated 3 mW. The following figures rest on them and are estimates: every timing path that starts
 or ends at an SRAM pin, the SRAM clock-pin insertion delays of section 5.2, the power of section 5.5 and the static drop
 computed from it.
+
+5.10 Release 1.2 in a chip
+--------------------------
+
+Release 1.2 is an ECO of release 1.1, made on its routed database, so a chip built around release 1.1 keeps its slot.
+The following table gives what the chip takes anew and what it keeps.
+
+=======================  ===================================================================================
+Item                     Release 1.2 against release 1.1
+=======================  ===================================================================================
+LEF abstract             kept: views/carillon.lef is equal byte for byte, so the outline, every pin and the
+                         pin order are the same
+Placement, SRAM places   kept: no start cell moved; 21 start gates were removed and 1,904 cells added
+Clock tree               kept: no tree cell changed; 140 new flip-flops hang on existing leaves, and the
+                         insertion delay at the registers stays within 3.5 ps at SS (268.9 ps mean, sign-off run 27p) of release 1.1
+Scan ports               kept; chains of 926 and 927 flip-flops on ``clk`` (were 917 and 918), so patterns
+                         come from the release 1.2 netlist (section 5.4)
+Netlist, SPEF, GDS       new: the ECO's cells and routes
+Liberty models, SDC      new: written from the ECO's layout, without the block's derate (section 5.8)
+Function                 revision 2: ``INFO`` reads 2 and the clip counters of section 3.4 answer at 0x040 to
+                         0x05C; every other register and sample is that of revision 1
+=======================  ===================================================================================
