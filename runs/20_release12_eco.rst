@@ -38,7 +38,7 @@ the ECO's own reading of setup at SS after extraction. Two trials were also read
 =====  ===================================================================  ===========  ==============
 Run    Change                                                               Setup (ps)   Sign-off
 =====  ===================================================================  ===========  ==============
-27a    first patch: cones rebuilt to register boundaries, 127 gates removed -128.5       --
+27a    first patch: cones rebuilt to register outputs, 127 gates removed    -128.5       --
 27b    a buffer of its own where the patch reads a start net at two pins    -49.3        --
 27c    new cells on failing paths take their SLVT twin                      -13.4        --
 27d    start cells locked during repair (repair had moved 48 of them)       +4.6         --
