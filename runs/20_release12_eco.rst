@@ -42,12 +42,12 @@ Run    Change                                                               Setu
 27b    a buffer of its own where the patch reads a start net at two pins    -49.3        --
 27c    new cells on failing paths take their SLVT twin                      -13.4        --
 27d    start cells locked during repair (repair had moved 48 of them)       +4.6         --
-27e    revision 1's read data and the counters' next values kept (20        -32.8        --
-       gates removed)
+27e    revision 1's read data and the counters' next values kept (20 gates  -32.8        --
+       removed)
 27f    new flip-flops on leaves by the setup and hold their registers keep  -12.2        +6.7 / +8.7
        (2.5 ps and 1.5 ps a sink), flops of the free clock placed by logic
-27g    a second repair round on the rerouted database                       3,399 router --
-                                                                            violations
+27g    a second repair round on the rerouted database                       3,399 DRC    --
+
 27h    chains kept within one flip-flop: quotas, appended groups behind     -24.3        +3.2 / +8.2
        buffered hops
 27i    each counter's 16 bits on one leaf                                   -34.9        --
