@@ -47,7 +47,6 @@ Run    Change                                                               Setu
 27f    new flip-flops on leaves by the setup and hold their registers keep  -12.2        +6.7 / +8.7
        (2.5 ps and 1.5 ps a sink), flops of the free clock placed by logic
 27g    a second repair round on the rerouted database                       3,399 DRC    --
-
 27h    chains kept within one flip-flop: quotas, appended groups behind     -24.3        +3.2 / +8.2
        buffered hops
 27i    each counter's 16 bits on one leaf                                   -34.9        --
