@@ -143,3 +143,9 @@ copy. Their timing comes from the stage report read as record 17 describes, and 
 
 Record 19 (runs/19_model_flat.rst) compares the committed Liberty models of releases 1.0 and 1.1 with a flat reading of
 their netlists and parasitics (``make model-flat``) on the databases of record 17 and run 26a. It ran no flow stage.
+
+Runs 27a to 27p (runs/20_release12_eco.rst) are trials of the functional ECO of release 1.2 on the routed database of
+release 1.1 rebuilt by ``make start``. Each ran the ECO's layout script on the same start; their setup figures are the
+ECO's own reading, and seven were also read by the sign-off command's slack check. Run 27p, the release's ECO at
+commit 33b79e5, passed the checks slack, frozen and clocks (setup +14.4 ps at SS, hold +8.6 ps at FF). The table has
+no rows for them, because none ran the whole sign-off. Runs 28 to 30 (runs/21_release12.rst) are the release runs.
