@@ -6,9 +6,12 @@ EQCHECK       := eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 900
 
-# The final netlist where the flow built it from the present synthesis
-# inputs, else the synthesized one. The stamps change with content alone.
-EQUIV_NETLIST ?= $(if $(shell test $(STAMPS)/eco.done -nt $(STAMPS)/synth.inputs && echo final),$(BUILD)/final.v,$(NETLIST))
+# The synthesized netlist, which the inner stages of its synthesis lead to.
+# The functional ECO's final netlist is not built from it: make equiv-final
+# carries the proof from this netlist on to the final one. eqcheck on the
+# final netlist against the RTL, with these stages as hints, stayed
+# inconclusive at 900 s, since the ECO keeps release 1.1's multipliers.
+EQUIV_NETLIST ?= $(NETLIST)
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.

@@ -23,10 +23,26 @@ define synthesize
 	SYNTH_RTL="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
 	SYNTH_NETLIST=$(abspath $(1)).tmp SYNTH_REPORTS=$(abspath $(2)) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) \
+	SYNTH_LIKE=$(if $(SYNTH_LIKE),$(abspath $(SYNTH_LIKE))) \
 	  $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -40 $(2)/synth.log; rm -f $(abspath $(1)).tmp; exit 1; }
-	grep -E 'FLOW-04[0-6]' $(2)/synth.log || true
+	grep -E 'FLOW-04[0-6]|FLOW-063' $(2)/synth.log || true
 	mv $(abspath $(1)).tmp $(1)
+endef
+
+# The choices of the start's synthesis: the start's own make synthesizes
+# again, in a folder of its own, through tools/synth_choices.tcl, which runs
+# the start's tools/synth.tcl and then report_choices. The same inputs give
+# gatesyn the same netlist byte for byte, so the netlist must equal the
+# start's, or the choices are not the start's.
+# $(1): the start's source folder, $(2): choices file, $(3): threads
+define start_choices
+	rm -rf $(1)/build/choices
+	$(MAKE) -C $(1) synth BUILD=build/choices NUM_CORES=$(3) \
+	  GATESYN="env SYNTH_CHOICES=$(abspath $(2)).tmp $(GATESYN) $(abspath tools/synth_choices.tcl)"
+	cmp $(1)/build/choices/synth/carillon.v $(1)/build/carillon/synth/carillon.v \
+	  || { echo "the start's synthesis did not repeat, so its choices are not recorded"; rm -f $(abspath $(2)).tmp; exit 1; }
+	mv $(abspath $(2)).tmp $(2)
 endef
 
 # ------------------------------------------------------------------------------
