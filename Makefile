@@ -30,6 +30,13 @@ STAMPS    := $(BUILD)/stamps
 NETLIST   := $(BUILD)/synth/carillon.v
 ORFS_HOME := $(BUILD)/orfs
 
+# Revision 2 is synthesized like release 1.1, the start of the functional ECO:
+# its operators are built as the start's synthesis built them wherever they
+# lead to the same registers and ports (see 'Start of the functional ECO').
+# SYNTH_LIKE= synthesizes without that record.
+START_CHOICES := $(BUILD)/start_choices.txt
+SYNTH_LIKE    ?= $(START_CHOICES)
+
 include tools/flow.mk
 include tools/equiv.mk
 
@@ -63,9 +70,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/synth.inputs: FORCE
+$(STAMPS)/synth.inputs: $(SYNTH_LIKE) FORCE
 	@test -n "$(RTL)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	@$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk,$(LAGS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM))
+	@$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk $(SYNTH_LIKE),$(LAGS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM))
 
 $(STAMPS)/floorplan.inputs: $(NETLIST) FORCE
 	@$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES) tools/flow.mk,$(NUM_CORES))
@@ -230,6 +237,15 @@ $(STAMPS)/start.done: $(STAMPS)/start.inputs
 	  || { echo "the rebuilt start differs from the final DEF of release 1.1"; exit 1; }
 	touch $@
 
+# The choices of the start's synthesis, for the synthesis of revision 2. The
+# start synthesizes once more, in build/choices of its own folder, and the
+# netlist must come out equal to the start's.
+$(STAMPS)/start_choices.inputs: $(STAMPS)/start.done FORCE
+	@$(call stamp,$(STAMPS)/start.inputs tools/synth_choices.tcl,$(START_CORES))
+
+$(START_CHOICES): $(STAMPS)/start_choices.inputs
+	$(call start_choices,$(START_SRC),$@,$(START_CORES))
+
 # ------------------------------------------------------------------------------
 # Functional ECO on the routed database (revision 2)
 # ------------------------------------------------------------------------------
@@ -297,6 +313,44 @@ check-frozen-except-selftest:
 	  > $(BUILD)/frozen_selftest.log; then cat $(BUILD)/frozen_selftest.log; echo "except check passed a stale list"; exit 1; fi
 	grep -q "the except list is stale" $(BUILD)/frozen_selftest.log
 	echo "except check refused tests/cases/frozen_stale.toml"
+
+# ------------------------------------------------------------------------------
+# The final netlist against the synthesized one
+# ------------------------------------------------------------------------------
+# The ECO's netlist is not built from the synthesized netlist of revision 2,
+# so make equiv proves the RTL against that netlist and this step carries the
+# proof on to the final netlist: registers, clock-gate enables, macro inputs
+# and outputs pair by name, every net of both goes into one AIG that ABC
+# fraigs, and a point that the sweep leaves apart is proved on its own
+# (iprove). A point that differs, has no partner or stays unsettled fails, as
+# does a register that one netlist lacks. Scan is compared with scan_en at 0,
+# and the scan outputs are left out. Clocks, resets and the scan paths are not
+# judged here.
+EQUIV_FINAL_DIR := $(BUILD)/equiv-final
+EQUIV_FINAL      = python3 scripts/eco_patch.py --check --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+                     --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES)
+
+.PHONY: equiv-final equiv-final-selftest
+equiv-final: $(STAMPS)/eco.done
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)
+	$(EQUIV_FINAL) --old $(BUILD)/final.v --new $(NETLIST) --work $(EQUIV_FINAL_DIR)/work \
+	  --report $(EQUIV_FINAL_DIR)/report.json | tee $(EQUIV_FINAL_DIR)/check.log
+
+# The check passes the self-test's golden built otherwise and refuses it with
+# one gate changed (tests/cases/equiv_points).
+equiv-final-selftest:
+	rm -rf $(EQUIV_FINAL_DIR)-selftest
+	mkdir -p $(EQUIV_FINAL_DIR)-selftest
+	$(EQUIV_FINAL) --old tests/cases/equiv_points/equal.v --new tests/cases/equiv_points/golden.v \
+	  --work $(EQUIV_FINAL_DIR)-selftest/equal --report $(EQUIV_FINAL_DIR)-selftest/equal.json
+	status=0; $(EQUIV_FINAL) --old tests/cases/equiv_points/bad.v --new tests/cases/equiv_points/golden.v \
+	  --work $(EQUIV_FINAL_DIR)-selftest/bad --report $(EQUIV_FINAL_DIR)-selftest/bad.json \
+	  > $(EQUIV_FINAL_DIR)-selftest/bad.log 2>&1 || status=$$?; \
+	cat $(EQUIV_FINAL_DIR)-selftest/bad.log; \
+	test $$status -eq 1 || { echo "the point proof gave exit $$status on a changed gate"; exit 1; }; \
+	grep -q '^not proved: D:r$$' $(EQUIV_FINAL_DIR)-selftest/bad.log
+	echo "point proof refused tests/cases/equiv_points/bad.v"
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -628,6 +682,7 @@ signoff: tools-present gds views
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \
 	$(MAKE) equiv || status=1; \
+	$(MAKE) equiv-final || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -61,6 +61,8 @@ step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step ci-gate make ci-gate
 step equiv make equiv
+step equiv-final make equiv-final NUM_CORES=8
+step equiv-final-selftest make equiv-final-selftest
 
 for name in "${failures[@]}"; do
   echo "failed step: $name (log: $log_dir/$name.log)"

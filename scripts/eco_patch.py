@@ -373,11 +373,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="netlist of the routed layout")
     parser.add_argument("--new", required=True, help="netlist synthesized from the new RTL")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
+    parser.add_argument("--def", dest="def_file", help="DEF of the routed layout (for a patch)")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--tcl", required=True, help="patch script to write")
+    parser.add_argument("--tcl", help="patch script to write")
+    parser.add_argument("--check", action="store_true",
+                        help="write no patch: prove every point of --old equal to --new, and exit 1 where one is not")
     parser.add_argument("--report", required=True, help="JSON summary to write")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--ignore-port", action="append", default=[],
@@ -385,6 +387,8 @@ def main():
     parser.add_argument("--prove-seconds", type=int, default=300)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    if not args.check and (args.def_file is None or args.tcl is None):
+        parser.error("a patch needs --def and --tcl")
     os.makedirs(args.work, exist_ok=True)
     started = time.time()
 
@@ -436,7 +440,7 @@ def main():
             continue
         by_literal[lit(old, net)].append(net)
 
-    locations = read_locations(args.def_file)
+    locations = read_locations(args.def_file) if args.def_file else {}
 
     # Observation points
     def points(design):
@@ -511,6 +515,30 @@ def main():
     with open(os.path.join(args.work, "changed.txt"), "w") as handle:
         handle.write("\n".join(changed) + "\n")
         handle.write("removed: " + " ".join(removed_registers) + "\n")
+
+    if args.check:
+        ignored = lambda key: key.startswith("O:") and any(re.fullmatch(p, key[2:]) for p in args.ignore_port)
+        only_old = sorted(k for k in old_points if k not in new_points and not ignored(k))
+        report = {"old_netlist": args.old, "new_netlist": args.new, "points": len(new_points),
+                  "points_swept": len(new_points) - len(changed) - len(proved),
+                  "points_proved_alone": proved, "points_differ": sorted(set(changed) - set(unsettled)),
+                  "points_unsettled": unsettled, "points_only_old": only_old,
+                  "registers_only_new": added_registers, "registers_only_old": removed_registers,
+                  "seconds": round(time.time() - started, 1)}
+        with open(args.report, "w") as handle:
+            json.dump(report, handle, indent=1, sort_keys=True)
+        faults = report["points_differ"] + unsettled + only_old
+        print(f"{len(new_points)} points: {report['points_swept']} equal by the sweep, {len(proved)} proved "
+              f"one by one, {len(report['points_differ'])} differ or have no partner, {len(unsettled)} "
+              f"unsettled; {len(only_old)} points and {len(removed_registers)} registers only in {args.old}")
+        for key in faults[:20]:
+            print(f"not proved: {key}")
+        if faults or added_registers or removed_registers:
+            print(f"NOT EQUAL: {args.old} against {args.new}")
+            return 1
+        print(f"EQUAL: every register, clock-gate enable, macro input and output of {args.old} "
+              f"is proved equal to {args.new}")
+        return 0
 
     # Anchor of each changed point: its own place, or that of its unit's registers
     def anchor_of(key):
@@ -714,4 +742,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -128,7 +128,7 @@ needs   = ["build/carillon/final.def"]
 start  = "build/start/src/build/carillon/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # begin of the ECO's exceptions, written by make frozen-except
-# 21 start gates that the patch left without a load and removed,
+# 20 start gates that the patch left without a load and removed,
 # and 140 new flip-flops on leaves of the clock tree (4 patterns)
 except = [
   "g_chain*.u_farrow.clip_q*",
@@ -155,7 +155,6 @@ except = [
   "_160878_",
   "_163094_",
   "_163095_",
-  "rebuffer2312",
 ]
 # end of the ECO's exceptions
 reason = "the patch of revision 2 removes the start gates whose loads moved to new logic, and hangs the clip flags, strobes and counters on leaves of the existing tree"
