@@ -178,4 +178,4 @@ figures: setup +14.6 ps, hold +8.8 ps, 121.8 mW and 14,108 um2 of cells. Its las
    SIGNOFF PASS carillon: 31 passed; not applicable: frozen, antenna, levels
    SLVT PASS
    SCAN PASS 16 chains, 982 cycles
-   eqcheck exit 0
+   (make equiv: the equivalence prover exits 0)

@@ -35,7 +35,7 @@ The figures of run 28 renew runs/signoff.csv: setup +14.45 ps at SS, hold +8.59 
 interval 4, hold response 1, power 121.6 mW (leakage 1.59 mW at TT, clock 8.74 mW), IR drop 1.99%, die 31,650.7 um2,
 cell area 14,311 um2, wire 488,131 um.
 
-Run 29 passed 17 of its 18 steps. Its equivalence step (``make equiv``, eqcheck of the ECO's netlist against the RTL)
+Run 29 passed 17 of its 18 steps. Its equivalence step (``make equiv``, the equivalence prover on the ECO's netlist against the RTL)
 ended INCONCLUSIVE at its 900 s budget ("no relation between the registers was found"), exit 2, which fails the step.
 
 3 Cause

@@ -54,6 +54,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 26e    727cc5d*    final, grt 5 ps     +31.6      0          +6.1     0         0      31,651 (14,104)
 26f    727cc5d*    final, grt -0.01    +31.4      0          +4.8     0         0      31,651 (14,052)
 26g    727cc5d*    final, joint        +20.1      0          +8.5     1         0      31,651 (14,177)
+28     212d512     make signoff, FAIL  +14.5      0          +8.6     0         0      31,651 (14,311)
+33     1c9fba6     make signoff, OPEN  +14.6      0          +8.8     0         0      31,651 (14,339)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -83,6 +85,9 @@ Record                         Decision
 17_stage_timing.rst            stage reports read the parasitics first and time joint inputs as sign-off
 18_hold_buffers.rst            hold buffers off the scan hops of releases 1.0 and 1.1, by kind and unit
 19_model_flat.rst              Liberty models against a flat reading, and the derate taken out of them
+20_release12_eco.rst           release 1.2: the functional ECO and its trials (runs 27a to 27p)
+21_release12.rst               release 1.2: make signoff and CI on the first ECO (runs 28 and 29)
+22_release12_equiv.rst         release 1.2: synthesis like release 1.1, the equivalence proofs (runs 31 to 34)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -148,4 +153,7 @@ Runs 27a to 27p (runs/20_release12_eco.rst) are trials of the functional ECO of 
 release 1.1 rebuilt by ``make start``. Each ran the ECO's layout script on the same start; their setup figures are the
 ECO's own reading, and seven were also read by the sign-off command's slack check. Run 27p, the release's ECO at
 commit 33b79e5, passed the checks slack, frozen and clocks (setup +14.4 ps at SS, hold +8.6 ps at FF). The table has
-no rows for them, because none ran the whole sign-off. Runs 28 to 30 (runs/21_release12.rst) are the release runs.
+no rows for them, because none ran the whole sign-off. Runs 28 to 30 (runs/21_release12.rst) are the first release runs. Run 31 (runs/22_release12_equiv.rst) synthesized
+copies of the RTL like release 1.1 and ran no layout; run 32 is the ECO on that synthesis, judged by the slack and
+frozen checks; run 33 is ``make signoff`` on it, whose equiv check stays open as a limit of the check, with the own
+proofs ``make equiv`` and ``make equiv-final`` passing; run 34 is ``.ci/run`` in a fresh clone.
