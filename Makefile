@@ -330,6 +330,10 @@ EQUIV_FINAL_DIR := $(BUILD)/equiv-final
 EQUIV_FINAL      = python3 scripts/eco_patch.py --check --lib-dir $(PLATFORM_DIR)/lib/NLDM \
                      --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES)
 
+# make equiv proves the final netlist against the RTL in the two steps: its
+# own recipe (tools/equiv.mk) the synthesized netlist, and this one the rest.
+equiv: equiv-final
+
 .PHONY: equiv-final equiv-final-selftest
 equiv-final: $(STAMPS)/eco.done
 	rm -rf $(EQUIV_FINAL_DIR)
@@ -682,7 +686,6 @@ signoff: tools-present gds views
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \
 	$(MAKE) equiv || status=1; \
-	$(MAKE) equiv-final || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -60,8 +60,7 @@ step early signoff run signoff/carillon.toml --early build/start/src/build/caril
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step ci-gate make ci-gate
-step equiv make equiv
-step equiv-final make equiv-final NUM_CORES=8
+step equiv make equiv NUM_CORES=8
 step equiv-final-selftest make equiv-final-selftest
 
 for name in "${failures[@]}"; do
