@@ -328,9 +328,11 @@ module regs #(
   // Read data
   // ----------------------------------------------------------------------------
   // The counters join the read data at the register, after the read data of
-  // revision 1, which is kept as one net a bit so that a layout of revision 1
-  // can serve it unchanged.
-  (* keep *) logic [31:0] rdata_base;
+  // revision 1. No net here is kept through synthesis: kept nets changed how
+  // synthesis builds the precoder's products, whose weights the matrix
+  // read-back returns, away from the build of revision 1 that a layout of it
+  // carries.
+  logic [31:0] rdata_base;
 
   always_comb begin
     rdata_base = rdata_q;
@@ -362,8 +364,8 @@ module regs #(
 
   // The counter word is formed ahead of the late base, so that only one gate
   // follows the base into the register.
-  (* keep *) logic        clip_read;
-  (* keep *) logic [15:0] clip_word;
+  logic        clip_read;
+  logic [15:0] clip_word;
 
   assign clip_read = start & in_clip;
   assign clip_word = clip_read ? clip_count[access_addr[4:2]] : 16'd0;
@@ -536,10 +538,10 @@ module regs #(
     assign clip_clear[k] = clip_write && access_addr[4:2] == 3'(k);
 
     // The increment looks ahead by groups of four bits: a bit toggles when
-    // every bit below it is one. Synthesis keeps the group terms, so the carry
-    // is no longer a ripple through all sixteen bits.
-    (* keep *) logic [3:0] group_full;
-    (* keep *) logic [3:0] group_carry;
+    // every bit below it is one, so the carry is written as no ripple through
+    // all sixteen bits.
+    logic [3:0] group_full;
+    logic [3:0] group_carry;
     logic [15:0] incremented;
 
     for (genvar g = 0; g < 4; g++) begin : g_group
@@ -557,8 +559,8 @@ module regs #(
 
     // The event, which comes late with the hold, selects between next values
     // that are ready before it.
-    (* keep *) logic [15:0] count_up;
-    (* keep *) logic [15:0] count_kept;
+    logic [15:0] count_up;
+    logic [15:0] count_kept;
 
     assign count_up   = clip_clear[k] ? 16'd1 : (&group_full ? count_q : incremented);
     assign count_kept = clip_clear[k] ? 16'd0 : count_q;
