@@ -655,9 +655,9 @@ model-test:
 ci: tools-present
 	scripts/ci.sh
 
-# The README's layout picture, drawn from the final DEF at a small width.
+# The README's layout picture, drawn from the final DEF (the ECO's layout) at a small width.
 .PHONY: picture
-picture: $(STAMPS)/final.done
+picture: $(STAMPS)/eco.done
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
