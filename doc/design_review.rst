@@ -113,6 +113,6 @@ ER-2    A result registered at the last unheld edge       medium    It counts at
                                                                                                                   +test=clip_sources
 ER-3    A functional ECO on the routed database could     high      Every start cell is locked around each        sign-off check frozen (pins,
         move start cells, retime the tree or change the             placement, new flip-flops hang on existing    pin_order, outline, placement,
-        pins and outline that a chip has built around.              leaves, and [frozen] lists only the removed   clock_tree), run 28
-                                                                    gates and the new sinks.                      (runs/20_release12.rst)
+        pins and outline that a chip has built around.              leaves, and [frozen] lists only the removed   clock_tree), run 36
+                                                                    gates and the new sinks.                      (runs/22_release12_equiv.rst)
 ======  ================================================  ========  ============================================  ==============================

@@ -449,9 +449,9 @@ Item                     Release 1.2 against release 1.1
 =======================  ===================================================================================
 LEF abstract             kept: views/carillon.lef is equal byte for byte, so the outline, every pin and the
                          pin order are the same
-Placement, SRAM places   kept: no start cell moved; 20 start gates were removed and 2,030 cells added
+Placement, SRAM places   kept: no start cell moved; 179 start gates were removed and 2,017 cells added
 Clock tree               kept: no tree cell changed; 140 new flip-flops hang on existing leaves, and the
-                         insertion delay at the registers stays within 2.4 ps at SS (267.8 ps mean, sign-off run 33) of release 1.1
+                         insertion delay at the registers stays within 3.0 ps at SS (268.4 ps mean, sign-off run 36) of release 1.1
 Scan ports               kept; chains of 926 and 927 flip-flops on ``clk`` (were 917 and 918), so patterns
                          come from the release 1.2 netlist (section 5.4)
 Netlist, SPEF, GDS       new: the ECO's cells and routes

@@ -93,8 +93,8 @@ doc/interface.rst (section 5.8) now says so. The models of the next ``make views
 changes the input slacks of ``make views-check``. Until the views are committed again (``make release-views``), the
 committed models no longer equal those of a fresh ``make views``, which the sign-off's rebuilt check compares.
 
-The committed views of release 1.2, written from the layout of run 33 (commit 1c9fba6), follow the flat reading of
-that layout's netlist and SPEF within 1.69 ps over the 60 paths at SS and FF (``make model-flat``, MODEL FLAT PASS
+The committed views of release 1.2, written from the layout of run 36 (commit 2f68795), follow the flat reading of
+that layout's netlist and SPEF within 1.69 ps over the 60 paths at SS and FF (the layout of run 33 gave the same) (``make model-flat``, MODEL FLAT PASS
 against the 6 ps limit).
 
 5 Not Done or Not Checked

@@ -56,6 +56,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 26g    727cc5d*    final, joint        +20.1      0          +8.5     1         0      31,651 (14,177)
 28     212d512     make signoff, FAIL  +14.5      0          +8.6     0         0      31,651 (14,311)
 33     1c9fba6     make signoff, OPEN  +14.6      0          +8.8     0         0      31,651 (14,339)
+36     2f68795     make signoff, PASS  +10.9      0          +8.8     0         0      31,651 (14,330)
+37     2f68795     release, PASS       +10.9      0          +8.8     0         0      31,651 (14,330)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -156,4 +158,7 @@ commit 33b79e5, passed the checks slack, frozen and clocks (setup +14.4 ps at SS
 no rows for them, because none ran the whole sign-off. Runs 28 to 30 (runs/21_release12.rst) are the first release runs. Run 31 (runs/22_release12_equiv.rst) synthesized
 copies of the RTL like release 1.1 and ran no layout; run 32 is the ECO on that synthesis, judged by the slack and
 frozen checks; run 33 is ``make signoff`` on it, whose equiv check stays open as a limit of the check, with the own
-proofs ``make equiv`` and ``make equiv-final`` passing; run 34 is ``.ci/run`` in a fresh clone.
+proofs ``make equiv`` and ``make equiv-final`` passing; run 34 is ``.ci/run`` in a fresh clone. Run 35 is the ECO on
+the RTL without kept nets in a clone, judged by the slack, frozen and equiv checks. Runs 36 and 37 are release 1.2:
+``make signoff`` in a fresh clone of 2f68795 gave SIGNOFF PASS with 31 checks, and the release bars on that build
+passed 32 with nothing open. Run 38 is ``.ci/run`` in a fresh clone of the records commit.
