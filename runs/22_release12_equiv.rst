@@ -31,7 +31,7 @@ Run    Commit      What ran
 36     2f68795     ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty HOME and build folder, eight
                    threads (the release run)
 37     2f68795     ``signoff run signoff/carillon.toml --release`` on the build of run 36
-38     (records)   ``.ci/run`` in a fresh clone of the commit that records runs 36 and 37, with an empty HOME and
+38     a2c5d12     ``.ci/run`` in a fresh clone of the commit that records runs 36 and 37, with an empty HOME and
                    build folder
 =====  ==========  ==============================================================================================
 
@@ -142,7 +142,9 @@ chains, 991 cycles), reset, floorplan (15 chains of 926 and 927 on ``clk``, one 
 8.75 mW), IR drop 1.99% (14.0 mV), die 31,650.7 um2, cell area 14,330 um2, wire 488,941 um, 95,880 placed cells,
 coverage 99.18% of lines and 99.08% of branches, mutants 96.7% (control 100%). Frozen: 2,017 cells added, 179 removed,
 none resized or moved, 3,023 nets routed again. Clocks: slew 44.0 ps, port-register skew 9.9 ps, skew 25.8 ps, mean
-``clk`` arrival 268.4 ps at SS (release 1.1: 265.4 ps).
+``clk`` arrival 268.4 ps at SS (release 1.1: 265.4 ps). ``make hold-classes`` on the final DEF against the start's
+counts 2,578 hold buffers in both: the ECO adds none (its repair ran for setup and slew; hold stood at +9.0 ps in its
+own reading before and after).
 
 Run 37, ``signoff run signoff/carillon.toml --release`` on the build of run 36, passed the release bars with
 nothing open, in 18 minutes:
@@ -156,4 +158,6 @@ nothing open, in 18 minutes:
 ====
 
 Run 34 (``.ci/run`` in a fresh clone of 1c9fba6) passed its 20 steps in 36 minutes, the equivalence step, the point
-proof and its self-test among them. Run 38 follows in the next record.
+proof and its self-test among them. Run 38 (``.ci/run`` in a fresh clone of a2c5d12) passed its 19 steps in 13
+minutes: the start rebuilt with its DEF checked, patch and ECO in 377 s, ``make equiv`` (both steps) in 112 s and the
+point proof's self-test.

@@ -161,4 +161,5 @@ frozen checks; run 33 is ``make signoff`` on it, whose equiv check stays open as
 proofs ``make equiv`` and ``make equiv-final`` passing; run 34 is ``.ci/run`` in a fresh clone. Run 35 is the ECO on
 the RTL without kept nets in a clone, judged by the slack, frozen and equiv checks. Runs 36 and 37 are release 1.2:
 ``make signoff`` in a fresh clone of 2f68795 gave SIGNOFF PASS with 31 checks, and the release bars on that build
-passed 32 with nothing open. Run 38 is ``.ci/run`` in a fresh clone of the records commit.
+passed 32 with nothing open. Run 38, ``.ci/run`` in a fresh clone of a2c5d12, passed
+its 19 steps.
