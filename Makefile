@@ -30,13 +30,6 @@ STAMPS    := $(BUILD)/stamps
 NETLIST   := $(BUILD)/synth/carillon.v
 ORFS_HOME := $(BUILD)/orfs
 
-# Revision 2 is synthesized like release 1.1, the start of the functional ECO:
-# its operators are built as the start's synthesis built them wherever they
-# lead to the same registers and ports (see 'Start of the functional ECO').
-# SYNTH_LIKE= synthesizes without that record.
-START_CHOICES := $(BUILD)/start_choices.txt
-SYNTH_LIKE    ?= $(START_CHOICES)
-
 include tools/flow.mk
 include tools/equiv.mk
 
@@ -70,9 +63,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/synth.inputs: $(SYNTH_LIKE) FORCE
+$(STAMPS)/synth.inputs: FORCE
 	@test -n "$(RTL)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	@$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk $(SYNTH_LIKE),$(LAGS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM))
+	@$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk,$(LAGS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM))
 
 $(STAMPS)/floorplan.inputs: $(NETLIST) FORCE
 	@$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES) tools/flow.mk,$(NUM_CORES))
@@ -207,15 +200,16 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Start of the functional ECO: the routed database of release 1.1
+# Start of the slot check: the routed layout of release 1.1
 # ------------------------------------------------------------------------------
-# Release 1.1 is rebuilt from this checkout's own history, in a folder of its
-# own, and its final DEF must equal the signed-off one.
+# The [frozen] table of the sign-off holds pins, pin order and outline to
+# release 1.1's final layout, whose slot release 1.2 kept. Release 1.1 is
+# rebuilt from this checkout's own history, in a folder of its own, and its
+# final DEF must equal the signed-off one.
 START_COMMIT  ?= 727cc5db1cfe894d1aa8b52ec03fd74e3fae40c4
 START_DEF_SHA ?= bc0a0b3ca86362fa9f56f8e626125761a1e03fabd77000c5ad778e83a42c2bdf
 START_SRC     := build/start/src
 START_BUILD   := $(START_SRC)/build/carillon
-START_RESULTS  = $(abspath $(START_BUILD))/orfs/results/asap7/carillon/leakage
 # The router repeats exactly at a fixed thread count, and release 1.1 was
 # signed off at eight.
 START_CORES   := 8
@@ -228,7 +222,7 @@ $(STAMPS)/start.inputs: FORCE
 
 $(STAMPS)/start.done: $(STAMPS)/start.inputs
 	git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "release 1.1 (commit $(START_COMMIT)) is not in this checkout's history, so the ECO has no start"; exit 1; }
+	  echo "release 1.1 (commit $(START_COMMIT)) is not in this checkout's history, so the slot has no start"; exit 1; }
 	rm -rf $(START_SRC)
 	mkdir -p $(START_SRC)
 	git archive $(START_COMMIT) | tar -x -C $(START_SRC)
@@ -237,134 +231,15 @@ $(STAMPS)/start.done: $(STAMPS)/start.inputs
 	  || { echo "the rebuilt start differs from the final DEF of release 1.1"; exit 1; }
 	touch $@
 
-# The choices of the start's synthesis, for the synthesis of revision 2. The
-# start synthesizes once more, in build/choices of its own folder, and the
-# netlist must come out equal to the start's.
-$(STAMPS)/start_choices.inputs: $(STAMPS)/start.done FORCE
-	@$(call stamp,$(STAMPS)/start.inputs tools/synth_choices.tcl,$(START_CORES))
-
-$(START_CHOICES): $(STAMPS)/start_choices.inputs
-	$(call start_choices,$(START_SRC),$@,$(START_CORES))
-
-# ------------------------------------------------------------------------------
-# Functional ECO on the routed database (revision 2)
-# ------------------------------------------------------------------------------
-# The patch compares the start's netlist with the netlist of the current RTL
-# and rebuilds what changed; flow/eco_function.tcl writes it into the start
-# database. Its result stands in for the final database, DEF, netlist and
-# parasitics, and the GDS is streamed from it.
-ECO_DIR        := $(BUILD)/eco
-ECO_PATCH_DIR  := $(BUILD)/eco_patch
-ECO_PATCH_FILES := scripts/eco_patch.py scripts/netlist.py
-ECO_FILES      := flow/eco_function.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
-
-.PHONY: eco eco-patch
-eco: $(STAMPS)/eco.done
-eco-patch: $(STAMPS)/eco_patch.done
-
-$(STAMPS)/eco_patch.inputs: $(STAMPS)/start.done $(NETLIST) FORCE
-	@$(call stamp,$(STAMPS)/start.inputs $(NETLIST) $(ECO_PATCH_FILES),$(NUM_CORES))
-
-$(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.inputs
-	rm -rf $(ECO_PATCH_DIR)
-	mkdir -p $(ECO_PATCH_DIR)
-	date +%s > $(ECO_PATCH_DIR)/started
-	python3 scripts/eco_patch.py --old $(START_BUILD)/final.v --new $(NETLIST) --def $(START_BUILD)/final.def \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --work $(ECO_PATCH_DIR)/work --tcl $(ECO_PATCH_DIR)/patch.tcl \
-	  --report $(ECO_PATCH_DIR)/patch.json --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES) \
-	  | tee $(ECO_PATCH_DIR)/patch.log
-	echo $$(( $$(date +%s) - $$(cat $(ECO_PATCH_DIR)/started) )) > $(ECO_PATCH_DIR)/seconds
-	touch $@
-
-$(STAMPS)/eco.inputs: $(STAMPS)/eco_patch.done FORCE
-	@$(call stamp,$(STAMPS)/eco_patch.inputs $(ECO_FILES),$(ECO_SETTINGS))
-
-$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	rm -rf $(ECO_DIR) $(ECO_RESULTS)
-	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	date +%s > $(ECO_DIR)/started
-	$(call eco_function,$(START_RESULTS)/6_final.odb,$(START_RESULTS)/6_final.spef,$(ECO_PATCH_DIR)/patch.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR))
-	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call eco_layout,do-6_report)
-	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(ECO_RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
-	cp $(NETLIST) $(BUILD)/synth.v
-	echo $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) > $(ECO_DIR)/seconds
-	$(call stage_timing,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(ECO_RESULTS)/6_final.spef)
-	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
-	touch $@
-
-# The [frozen] table lists the removed start gates and the new flip-flops,
-# which the ECO's cell list gives.
-FROZEN_EXCEPT = python3 scripts/frozen_except.py $(ECO_DIR)/eco_cells.txt
-
-.PHONY: frozen-except check-frozen-except check-frozen-except-selftest
-frozen-except: $(STAMPS)/eco.done
-	$(FROZEN_EXCEPT) signoff/carillon.toml --write
-
-check-frozen-except: $(STAMPS)/eco.done
-	$(FROZEN_EXCEPT) signoff/carillon.toml --check
-
-check-frozen-except-selftest:
-	mkdir -p $(BUILD)
-	if python3 scripts/frozen_except.py tests/cases/frozen_cells.txt tests/cases/frozen_stale.toml --check \
-	  > $(BUILD)/frozen_selftest.log; then cat $(BUILD)/frozen_selftest.log; echo "except check passed a stale list"; exit 1; fi
-	grep -q "the except list is stale" $(BUILD)/frozen_selftest.log
-	echo "except check refused tests/cases/frozen_stale.toml"
-
-# ------------------------------------------------------------------------------
-# The final netlist against the synthesized one
-# ------------------------------------------------------------------------------
-# The ECO's netlist is not built from the synthesized netlist of revision 2,
-# so make equiv proves the RTL against that netlist and this step carries the
-# proof on to the final netlist: registers, clock-gate enables, macro inputs
-# and outputs pair by name, every net of both goes into one AIG that ABC
-# fraigs, and a point that the sweep leaves apart is proved on its own
-# (iprove). A point that differs, has no partner or stays unsettled fails, as
-# does a register that one netlist lacks. Scan is compared with scan_en at 0,
-# and the scan outputs are left out. Clocks, resets and the scan paths are not
-# judged here.
-EQUIV_FINAL_DIR := $(BUILD)/equiv-final
-EQUIV_FINAL      = python3 scripts/eco_patch.py --check --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-                     --ignore-port 'scan_out\[\d+\]' --jobs $(NUM_CORES)
-
-# make equiv proves the final netlist against the RTL in the two steps: its
-# own recipe (tools/equiv.mk) the synthesized netlist, and this one the rest.
-equiv: equiv-final
-
-.PHONY: equiv-final equiv-final-selftest
-equiv-final: $(STAMPS)/eco.done
-	rm -rf $(EQUIV_FINAL_DIR)
-	mkdir -p $(EQUIV_FINAL_DIR)
-	$(EQUIV_FINAL) --old $(BUILD)/final.v --new $(NETLIST) --work $(EQUIV_FINAL_DIR)/work \
-	  --report $(EQUIV_FINAL_DIR)/report.json | tee $(EQUIV_FINAL_DIR)/check.log
-
-# The check passes the self-test's golden built otherwise and refuses it with
-# one gate changed (tests/cases/equiv_points).
-equiv-final-selftest:
-	rm -rf $(EQUIV_FINAL_DIR)-selftest
-	mkdir -p $(EQUIV_FINAL_DIR)-selftest
-	$(EQUIV_FINAL) --old tests/cases/equiv_points/equal.v --new tests/cases/equiv_points/golden.v \
-	  --work $(EQUIV_FINAL_DIR)-selftest/equal --report $(EQUIV_FINAL_DIR)-selftest/equal.json
-	status=0; $(EQUIV_FINAL) --old tests/cases/equiv_points/bad.v --new tests/cases/equiv_points/golden.v \
-	  --work $(EQUIV_FINAL_DIR)-selftest/bad --report $(EQUIV_FINAL_DIR)-selftest/bad.json \
-	  > $(EQUIV_FINAL_DIR)-selftest/bad.log 2>&1 || status=$$?; \
-	cat $(EQUIV_FINAL_DIR)-selftest/bad.log; \
-	test $$status -eq 1 || { echo "the point proof gave exit $$status on a changed gate"; exit 1; }; \
-	grep -q '^not proved: D:r$$' $(EQUIV_FINAL_DIR)-selftest/bad.log
-	echo "point proof refused tests/cases/equiv_points/bad.v"
-
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(STAMPS)/eco.done
-	$(call eco_layout,do-gds)
-	cp $(ECO_RESULTS)/6_final.gds $@
+$(BUILD)/final.gds: $(STAMPS)/leakage.done
+	$(call final_layout,do-gds)
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # ECO round on the routed database
@@ -501,27 +376,25 @@ model-flat-selftest:
 # Checks
 # ------------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-selftest
-# The floorplan, placement and tree are the start's; the final layout is the
-# ECO's, whose new flip-flops join the chains on their own clock leaves.
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(START_BUILD)/floorplan.def \
-                  --placed $(START_BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
+                  --placed $(BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
 
 # The chains are ordered again once the tree stands, so the clock-tree and
 # final layouts are held to the tree order as well.
-check-floorplan: $(STAMPS)/eco.done
-	$(FLOORPLAN_CHECK) --ordered $(START_BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
+check-floorplan: $(STAMPS)/leakage.done
+	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
 
 # The check must refuse settings that route signals above M7, and chains in
 # the placement order, which leave clock gates and come back to them.
-check-floorplan-selftest: $(STAMPS)/start.done
+check-floorplan-selftest: $(STAMPS)/place.done
 	if $(FLOORPLAN_CHECK) --config tests/cases/floorplan_settings_bad.mk > $(BUILD)/check_selftest.log; then \
 	  cat $(BUILD)/check_selftest.log; echo "floorplan check passed a bad input"; exit 1; fi
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_selftest.log
 	echo "floorplan check refused tests/cases/floorplan_settings_bad.mk"
-	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(START_BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
+	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
 	  cat $(BUILD)/check_selftest_order.log; echo "floorplan check passed chains out of tree order"; exit 1; fi
 	grep -q "comes back to the flip-flops of gate" $(BUILD)/check_selftest_order.log
-	echo "floorplan check refused the placement order of $(START_BUILD)/place.def"
+	echo "floorplan check refused the placement order of $(BUILD)/place.def"
 
 # Drop maps of one or more sign-off runs, side by side on one colour scale
 .PHONY: drop-map
@@ -552,13 +425,9 @@ check-power-sources-selftest:
 CI_GATE     = python3 scripts/ci_gate.py --messages tools/flow_messages.tsv
 CI_GATE_DIR = build/ci-gate
 
-# The flow through routing is the start's, rebuilt by make start.
-START_ORFS = $(abspath $(START_BUILD))/orfs
-
 ci-gate:
 	mkdir -p $(CI_GATE_DIR)
-	$(CI_GATE) --logs $(START_ORFS)/logs/asap7/carillon/base --reports $(START_ORFS)/reports/asap7/carillon/base \
-	  --results $(START_ORFS)/results/asap7/carillon/base \
+	$(CI_GATE) --logs $(ORFS_LOGS) --reports $(ORFS_REPORTS) --results $(ORFS_RESULTS) \
 	  --pending signoff/pending | tee $(CI_GATE_DIR)/ci_gate.log
 
 # Each fault of the bad case must be named, and the listed one held open.
@@ -655,18 +524,12 @@ model-test:
 ci: tools-present
 	scripts/ci.sh
 
-# The README's layout picture, drawn from the final DEF (the ECO's layout) at a small width.
+# The README's layout picture, drawn from the final DEF at a small width
 .PHONY: picture
-picture: $(STAMPS)/eco.done
+picture: $(STAMPS)/leakage.done
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
-
-# The ECO's cells, coloured by the unit they serve, over the start layout.
-.PHONY: eco-picture
-eco-picture: $(STAMPS)/eco.done
-	python3 scripts/eco_picture.py $(BUILD)/final.def $(START_BUILD)/final.def $(ECO_DIR)/eco_cells.txt doc/eco.png \
-	  --lef-dir $(PLATFORM_DIR)/lef | tee $(BUILD)/eco_picture.log
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture
@@ -679,9 +542,9 @@ placement-picture: $(STAMPS)/final.done
 .PHONY: signoff
 # Every step runs even after one fails, so one run shows all that is open,
 # and the target fails at the end.
-signoff: tools-present gds views
+signoff: tools-present gds views $(STAMPS)/start.done
 	status=0; \
-	for step in check-power-sources check-frozen-except views-check; do $(MAKE) $$step || status=1; done; \
+	for step in check-power-sources views-check; do $(MAKE) $$step || status=1; done; \
 	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \

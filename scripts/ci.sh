@@ -38,11 +38,8 @@ step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/check
 step ci-gate-selftest make ci-gate-selftest
 step hold-classes-selftest make hold-classes-selftest
 
-# Release 1.1 rebuilt from history through detailed routing, then the
-# functional ECO of revision 2 on its routed database
-step flow make eco NUM_CORES=8
-step frozen-except make check-frozen-except
-step frozen-except-selftest make check-frozen-except-selftest
+# The full flow through detailed routing and the routed layout's own steps
+step flow make leakage NUM_CORES=8
 
 # Feed points of the drop analysis against the routed layout
 step power-sources make check-power-sources
@@ -54,14 +51,13 @@ step views-check-selftest make views-check-selftest
 step model-flat-selftest make model-flat-selftest
 
 # Constraints and taps on the placed design
-step early signoff run signoff/carillon.toml --early build/start/src/build/carillon/place.def --out build/ci/signoff-early
+step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
 
 # Floorplan and scan targets, flow reports, equivalence
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step ci-gate make ci-gate
 step equiv make equiv NUM_CORES=8
-step equiv-final-selftest make equiv-final-selftest
 
 for name in "${failures[@]}"; do
   echo "failed step: $name (log: $log_dir/$name.log)"

@@ -117,206 +117,15 @@ says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
 # ------------------------------------------------------------------------------
-# Functional ECO
+# Slot
 # ------------------------------------------------------------------------------
-# Revision 2 is an ECO on the routed database of release 1.1, which make
-# start rebuilds from the checkout's history. Pins, outline, placement and the
-# clock tree stay; only the start gates that the patch left without a load go,
-# and only the new flip-flops join the tree, each on a leaf it shares with
-# start registers.
+# Revision 2 is built anew in the slot of releases 1.1 and 1.2. make start
+# rebuilds release 1.1's final layout from the checkout's history, and
+# release 1.2 kept its pins, pin order and outline.
 [frozen]
 start  = "build/start/src/build/carillon/final.def"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# begin of the ECO's exceptions, written by make frozen-except
-# 179 start gates that the patch left without a load and removed,
-# and 140 new flip-flops on leaves of the clock tree (4 patterns)
-except = [
-  "g_chain*.u_farrow.clip_q*",
-  "g_chain*.u_farrow.loaded_q*",
-  "u_precoder.g_antenna*.clip_q*",
-  "u_regs.g_clip*.count_q*",
-  "_106100_",
-  "_107783_",
-  "_107784_",
-  "_107785_",
-  "_119509_",
-  "_119510_",
-  "_119511_",
-  "_119512_",
-  "_119623_",
-  "_119624_",
-  "_120424_",
-  "_120425_",
-  "_120426_",
-  "_120427_",
-  "_120428_",
-  "_120433_",
-  "_120568_",
-  "_120569_",
-  "_120722_",
-  "_120723_",
-  "_124381_",
-  "_124385_",
-  "_124386_",
-  "_124387_",
-  "_131792_",
-  "_131793_",
-  "_131794_",
-  "_131924_",
-  "_131925_",
-  "_131926_",
-  "_132128_",
-  "_132129_",
-  "_132132_",
-  "_132133_",
-  "_132134_",
-  "_132135_",
-  "_132329_",
-  "_132341_",
-  "_132471_",
-  "_132751_",
-  "_132774_",
-  "_133238_",
-  "_133239_",
-  "_133330_",
-  "_133331_",
-  "_133343_",
-  "_133344_",
-  "_133573_",
-  "_133802_",
-  "_133868_",
-  "_133869_",
-  "_133870_",
-  "_135763_",
-  "_135764_",
-  "_135765_",
-  "_136628_",
-  "_136629_",
-  "_136630_",
-  "_136631_",
-  "_136632_",
-  "_136633_",
-  "_136634_",
-  "_136635_",
-  "_143049_",
-  "_143050_",
-  "_143110_",
-  "_143111_",
-  "_143112_",
-  "_143113_",
-  "_143172_",
-  "_143173_",
-  "_143485_",
-  "_143486_",
-  "_143487_",
-  "_143488_",
-  "_143489_",
-  "_143490_",
-  "_143530_",
-  "_143550_",
-  "_143551_",
-  "_143686_",
-  "_143687_",
-  "_144071_",
-  "_144145_",
-  "_144146_",
-  "_144147_",
-  "_144148_",
-  "_144149_",
-  "_144150_",
-  "_144151_",
-  "_144152_",
-  "_144153_",
-  "_144154_",
-  "_144155_",
-  "_144156_",
-  "_144157_",
-  "_144158_",
-  "_144159_",
-  "_147518_",
-  "_147887_",
-  "_148244_",
-  "_148266_",
-  "_148694_",
-  "_148695_",
-  "_148696_",
-  "_148697_",
-  "_148698_",
-  "_148699_",
-  "_152940_",
-  "_152942_",
-  "_152943_",
-  "_153009_",
-  "_153010_",
-  "_153011_",
-  "_153027_",
-  "_153028_",
-  "_153029_",
-  "_153030_",
-  "_153031_",
-  "_153037_",
-  "_153109_",
-  "_153134_",
-  "_153135_",
-  "_153195_",
-  "_153196_",
-  "_153197_",
-  "_153198_",
-  "_153199_",
-  "_153200_",
-  "_153201_",
-  "_153218_",
-  "_153219_",
-  "_153220_",
-  "_153237_",
-  "_153238_",
-  "_153746_",
-  "_153747_",
-  "_153930_",
-  "_153931_",
-  "_153942_",
-  "_156204_",
-  "_156207_",
-  "_156209_",
-  "_156379_",
-  "_156478_",
-  "_156479_",
-  "_156752_",
-  "_156755_",
-  "_156756_",
-  "_157447_",
-  "_157448_",
-  "_160868_",
-  "_160869_",
-  "_160878_",
-  "_161000_",
-  "_161001_",
-  "_161065_",
-  "_161066_",
-  "_162247_",
-  "_162248_",
-  "_162452_",
-  "_162453_",
-  "_162691_",
-  "_162692_",
-  "_162936_",
-  "_163037_",
-  "_163039_",
-  "_163040_",
-  "_163094_",
-  "_163095_",
-  "_163096_",
-  "_163135_",
-  "_163136_",
-  "_163138_",
-  "_163139_",
-  "_166249_",
-  "_166250_",
-  "_166382_",
-  "rebuffer1112",
-]
-# end of the ECO's exceptions
-reason = "the patch of revision 2 removes the start gates whose loads moved to new logic, and hangs the clip flags, strobes and counters on leaves of the existing tree"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.3 takes the chip's slot of release 1.2: the same outline, pin shapes and pin order"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
