@@ -6,12 +6,9 @@ EQCHECK       := eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 900
 
-# The synthesized netlist, which the inner stages of its synthesis lead to.
-# The functional ECO's final netlist is not built from it: make equiv-final
-# carries the proof from this netlist on to the final one. eqcheck on the
-# final netlist against the RTL, with these stages as hints, stayed
-# inconclusive at 900 s, since the ECO keeps release 1.1's multipliers.
-EQUIV_NETLIST ?= $(NETLIST)
+# The final netlist of the layout, scan chains, tree, repair buffers and
+# spare cells included, against the RTL, with the synthesis stages as hints.
+EQUIV_NETLIST ?= $(BUILD)/final.v
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.
@@ -68,7 +65,7 @@ endef
 # Proof
 # ------------------------------------------------------------------------------
 .PHONY: equiv
-equiv: $(NETLIST)
+equiv: $(STAMPS)/leakage.done
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, LAGS=$(LAGS)"
 	$(call equiv_prepare,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	$(call equiv_run,$(EQUIV_DIR),0)

@@ -23,26 +23,10 @@ define synthesize
 	SYNTH_RTL="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
 	SYNTH_NETLIST=$(abspath $(1)).tmp SYNTH_REPORTS=$(abspath $(2)) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) \
-	SYNTH_LIKE=$(if $(SYNTH_LIKE),$(abspath $(SYNTH_LIKE))) \
 	  $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -40 $(2)/synth.log; rm -f $(abspath $(1)).tmp; exit 1; }
 	grep -E 'FLOW-04[0-6]|FLOW-063' $(2)/synth.log || true
 	mv $(abspath $(1)).tmp $(1)
-endef
-
-# The choices of the start's synthesis: the start's own make synthesizes
-# again, in a folder of its own, through tools/synth_choices.tcl, which runs
-# the start's tools/synth.tcl and then report_choices. The same inputs give
-# gatesyn the same netlist byte for byte, so the netlist must equal the
-# start's, or the choices are not the start's.
-# $(1): the start's source folder, $(2): choices file, $(3): threads
-define start_choices
-	rm -rf $(1)/build/choices
-	$(MAKE) -C $(1) synth BUILD=build/choices NUM_CORES=$(3) \
-	  GATESYN="env SYNTH_CHOICES=$(abspath $(2)).tmp $(GATESYN) $(abspath tools/synth_choices.tcl)"
-	cmp $(1)/build/choices/synth/carillon.v $(1)/build/carillon/synth/carillon.v \
-	  || { echo "the start's synthesis did not repeat, so its choices are not recorded"; rm -f $(abspath $(2)).tmp; exit 1; }
-	mv $(abspath $(2)).tmp $(2)
 endef
 
 # ------------------------------------------------------------------------------
@@ -126,7 +110,7 @@ endef
 # a session for each corner.
 define views
 	mkdir -p $(2)
-	cp $(ECO_RESULTS)/6_final.spef $(2)/carillon.spef
+	cp $(FINAL_RESULTS)/6_final.spef $(2)/carillon.spef
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
 	VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF=$(abspath $(2))/carillon.spef \
 	VIEW_MODEL_SDC=$(abspath $(2))/model.sdc \
@@ -183,64 +167,6 @@ define eco_round
 	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(LAYPNR) -exit -no_init -no_splash flow/eco.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
 	grep 'FLW-095' $(5)/eco.log
-endef
-
-# ------------------------------------------------------------------------------
-# Functional ECO
-# ------------------------------------------------------------------------------
-# The patch is written into the start database by the router's Tcl. Its
-# result is the routed database of the eco variant, from which ORFS writes the
-# final database, DEF, netlist and SPEF, and streams the GDS.
-ECO_VARIANT = eco
-ECO_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(ECO_VARIANT)
-
-# A leaf takes at most eight new flip-flops, and fewer where the registers on
-# it would keep under 20 ps of setup on what they launch, at 2.5 ps a new sink
-# at SS, or under 10 ps of hold at their inputs, at 1.5 ps a sink. Start nets
-# that the patch reads at two pins and four others, at three pins, or from a
-# driver with under 30 ps of setup get a buffer of their own. Repair holds the
-# new logic to a fanout of 10 and a slew of 80 ps. One round of repair follows
-# the patch: a second, on the rerouted database, left the
-# router with thousands of violations.
-ECO_LEAF_CAP          ?= 8
-ECO_LEAF_SETUP_SLACK  ?= 20
-ECO_LEAF_SETUP_COST   ?= 2.5
-ECO_LEAF_HOLD_SLACK   ?= 10
-ECO_LEAF_HOLD_COST    ?= 1.5
-ECO_ISOLATION_FANOUT  ?= 4
-ECO_ISOLATION_SLACK   ?= 30
-ECO_ISOLATION_BUFFER  ?= BUFx2_ASAP7_75t_L
-ECO_SETUP_MARGIN      ?= 12
-ECO_HOLD_MARGIN       ?= 5
-ECO_AREA_PER_PERIOD   ?= 30
-ECO_MAX_FANOUT        ?= 10
-ECO_MAX_TRANSITION    ?= 80
-ECO_REPAIR_ROUNDS     ?= 1
-ECO_SETTINGS = $(NUM_CORES) $(ECO_LEAF_CAP) $(ECO_LEAF_SETUP_SLACK) $(ECO_LEAF_SETUP_COST) $(ECO_LEAF_HOLD_SLACK) \
-               $(ECO_LEAF_HOLD_COST) $(ECO_ISOLATION_FANOUT) $(ECO_ISOLATION_SLACK) $(ECO_ISOLATION_BUFFER) \
-               $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_AREA_PER_PERIOD) $(ECO_MAX_FANOUT) $(ECO_MAX_TRANSITION) \
-               $(ECO_REPAIR_ROUNDS)
-
-# $(1): start database, $(2): its parasitics, $(3): patch, $(4): database to
-# write, $(5): folder of the log and reports
-define eco_function
-	mkdir -p $(dir $(4)) $(5)
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) ECO_START_ODB=$(abspath $(1)) \
-	ECO_START_SPEF=$(abspath $(2)) ECO_PATCH=$(abspath $(3)) ECO_RESULT=$(abspath $(4)) ECO_DIR=$(abspath $(5)) \
-	ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
-	ECO_LEAF_CAP=$(ECO_LEAF_CAP) ECO_LEAF_SETUP_SLACK=$(ECO_LEAF_SETUP_SLACK) ECO_LEAF_SETUP_COST=$(ECO_LEAF_SETUP_COST) \
-	ECO_LEAF_HOLD_SLACK=$(ECO_LEAF_HOLD_SLACK) ECO_LEAF_HOLD_COST=$(ECO_LEAF_HOLD_COST) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
-	ECO_ISOLATION_FANOUT=$(ECO_ISOLATION_FANOUT) ECO_ISOLATION_SLACK=$(ECO_ISOLATION_SLACK) \
-	ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_SCAN_CHAINS=$(SCAN_CHAINS) \
-	ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) \
-	  $(LAYPNR) -exit -no_init -no_splash flow/eco_function.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
-	grep 'FLW-09[78]' $(5)/eco.log
-endef
-
-# $(1): ORFS do- targets of the eco variant
-define eco_layout
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(1)
 endef
 
 # ------------------------------------------------------------------------------

@@ -96,15 +96,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE] aim [setting SYNTH_AIM]]
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
-# After a change of function SYNTH_LIKE names the choices of the start's
-# synthesis (tools/synth_choices.tcl): operators that lead to the same
-# registers and ports are built as there, so the new netlist stays near the
-# start's layout and the two can be proved against each other.
-set like {}
-if { [info exists ::env(SYNTH_LIKE)] && [string trim $::env(SYNTH_LIKE)] ne "" } {
-  set like [list -like [string trim $::env(SYNTH_LIKE)]]
-}
-synthesize -effort [setting SYNTH_EFFORT] -stages $reports/stages {*}$like
+synthesize -effort [setting SYNTH_EFFORT] -stages $reports/stages
 
 write_netlist $netlist
 report_results                > $reports/synth_results.txt
