@@ -21,7 +21,10 @@ estimate_parasitics -placement
 # macro. The early clock covers the macros' 50 ps input hold without delay
 # cells, and the read path gains the same time. The clock pin loads 25 fF, so
 # the buffer is a large one, and it stands where it taps the net, so that it
-# drives the long wire and the tree keeps its own.
+# drives the long wire and the tree keeps its own. The routed layout reads
+# the lead about 14 ps larger than this placement estimate, which hold at FF
+# can use, because there the lead shrinks with the tree while the macros'
+# 50 ps stays.
 set early      50.0
 set radius     20.0
 set reach      120.0
@@ -94,8 +97,12 @@ foreach entry $::sram_clock_pins {
   set input [$inst findITerm A]
   incr index
 
-  # Nets near the pin, ranked by their driver's arrival, then timed in turn
-  set ranked {}
+  # Nets near the pin, ranked by the arrival that they would give, then
+  # timed in turn. The buffer and its wire to the pin were first taken as a
+  # fixed 30 ps, which put only leaf nets among the tries and left the pins
+  # 20 to 30 ps later than the aim, so the estimate now learns that delay
+  # from the nets already timed.
+  set candidates {}
   foreach candidate [tree_nets [$block findNet $root]] {
     set source [driver $candidate]
     if { $source eq "" } { continue }
@@ -108,19 +115,32 @@ foreach entry $::sram_clock_pins {
       }
     }
     if { $distance > $reach } { continue }
-    set cost [expr { abs([arrival $source] + 30.0 - $target) + $ps_per_um * $distance }]
-    lappend ranked [list $cost $candidate $tap]
+    lappend candidates [list [arrival $source] $distance $candidate $tap]
   }
-  if { [llength $ranked] == 0 } { utl::error FLW 942 "No clock net within $reach um of $name" }
+  if { [llength $candidates] == 0 } { utl::error FLW 942 "No clock net within $reach um of $name" }
 
   set best ""
   set best_error 1e9
-  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr { $tries - 1 }]] {
-    lassign $item cost candidate tap
+  set offsets {}
+  set offset 30.0
+  for { set try 0 } { $try < $tries && [llength $candidates] > 0 } { incr try } {
+    set ranked {}
+    set position 0
+    foreach item $candidates {
+      lassign $item start distance
+      lappend ranked [list [expr { abs($start + $offset + $ps_per_um * $distance - $target) }] $position]
+      incr position
+    }
+    set position [lindex [lsort -real -index 0 $ranked] 0 1]
+    lassign [lindex $candidates $position] start distance candidate tap
+    set candidates [lreplace $candidates $position $position]
     $inst setLocation {*}$tap
     $input connect $candidate
     estimate_parasitics -placement
-    set error [expr { abs([arrival $pin] - $target) }]
+    set reached [arrival $pin]
+    lappend offsets [expr { $reached - $start - $ps_per_um * $distance }]
+    set offset [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
+    set error [expr { abs($reached - $target) }]
     if { $error < $best_error } {
       set best $candidate
       set best_tap $tap
