@@ -86,6 +86,23 @@ define report_timing
 	head -1 $(2)
 endef
 
+# The final stage reports read parasitics that OpenROAD's extractor takes
+# from the routed DEF with the platform's rules and via resistances. laypnr's
+# extractor gives the same layout 10.5% more capacitance (14% on the median
+# net), and on the layout of release 1.2 its SPEF read the 20 worst setup
+# endpoints at SS 1.0 to 6.9 ps below sign-off (runs/23_final_extraction.rst).
+# The flow's repairs and the hand-off SPEF keep laypnr's extraction.
+OPENROAD := openroad
+
+# $(1): routed DEF, $(2): SPEF
+define extract_final
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)).tmp \
+	  $(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) -exit flow/extract.tcl \
+	  > $(2).log 2>&1 || { tail -20 $(2).log; rm -f $(2).tmp; exit 1; }
+	grep -q 'RCX-0443' $(2).log || { tail -20 $(2).log; rm -f $(2).tmp; exit 1; }
+	mv $(2).tmp $(2)
+endef
+
 # $(1): database, $(2): report, $(3): parasitics (placement, global_routing
 # or a SPEF file)
 define stage_timing
