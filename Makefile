@@ -173,7 +173,8 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(NETLIST) $(BUILD)/synth.v
-	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final_timing.rpt,$(ORFS_RESULTS)/6_final.spef)
+	$(call extract_final,$(ORFS_RESULTS)/6_final.def,$(ORFS_RESULTS)/6_final_rcx.spef)
+	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final_timing.rpt,$(ORFS_RESULTS)/6_final_rcx.spef)
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
 	touch $@
 
@@ -195,7 +196,8 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
-	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/leakage_timing.rpt,$(FINAL_RESULTS)/6_final.spef)
+	$(call extract_final,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final_rcx.spef)
+	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/leakage_timing.rpt,$(FINAL_RESULTS)/6_final_rcx.spef)
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
 	touch $@
 
@@ -261,7 +263,8 @@ eco-round: $(STAMPS)/leakage.done
 	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
-	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(FINAL_RESULTS)/6_final.spef)
+	$(call extract_final,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final_rcx.spef)
+	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(FINAL_RESULTS)/6_final_rcx.spef)
 	$(call final_layout,do-gds)
 	cp $(FINAL_RESULTS)/6_final.gds $(BUILD)/final.gds
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)

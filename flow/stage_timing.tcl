@@ -81,12 +81,13 @@ foreach corner { slow fast } {
 puts $report ""
 
 # ------------------------------------------------------------------------------
-# Port budget references
+# Port budget references and parasitics
 # ------------------------------------------------------------------------------
 foreach clock { clk hclk } {
   set pin [lindex [at_mean_arrival $clock] end]
   puts $report [format "%-5s reference %s" $clock [get_full_name $pin]]
 }
+puts $report "parasitics $parasitics"
 puts $report ""
 close $report
 
