@@ -163,3 +163,7 @@ the RTL without kept nets in a clone, judged by the slack, frozen and equiv chec
 ``make signoff`` in a fresh clone of 2f68795 gave SIGNOFF PASS with 31 checks, and the release bars on that build
 passed 32 with nothing open. Run 38, ``.ci/run`` in a fresh clone of a2c5d12, passed
 its 19 steps.
+
+Record 23 (runs/23_final_extraction.rst) reads the final database of release 1.2 with the stage report and with
+sign-off's session settings, swapping the parasitics and the timer one at a time, and times the stage report on the
+flow's new extraction. It ran no flow stage and no sign-off, so the table has no row for it.
