@@ -36,7 +36,7 @@ include tools/equiv.mk
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/release_halos.tcl flow/report_timing.tcl
 CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl $(wildcard constraints/*.sdc)
-GRT_FILES       := flow/config.mk flow/global_route.tcl
+GRT_FILES       := flow/config.mk flow/global_route.tcl flow/downsize.tcl
 ROUTE_FILES     := flow/config.mk
 LEAKAGE_FILES   := flow/leakage_eco.tcl $(wildcard constraints/*.sdc)
 VIEW_FILES      := flow/views.tcl flow/timing_model.tcl
@@ -74,10 +74,10 @@ $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 	@$(call stamp,$(STAMPS)/floorplan.inputs $(PLACE_FILES),$(SCAN_CHAINS))
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
-	@$(call stamp,$(STAMPS)/place.inputs $(CTS_FILES),$(CTS_ARGS))
+	@$(call stamp,$(STAMPS)/place.inputs $(CTS_FILES),$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
-	@$(call stamp,$(STAMPS)/cts.inputs $(GRT_FILES),)
+	@$(call stamp,$(STAMPS)/cts.inputs $(GRT_FILES),$(HOLD_REPAIR_ARGS))
 
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	@$(call stamp,$(STAMPS)/grt.inputs $(ROUTE_FILES),)
@@ -189,7 +189,7 @@ leakage: $(STAMPS)/leakage.done
 
 $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 	rm -rf $(FINAL_RESULTS)
-	$(call leakage_eco,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,$(FINAL_RESULTS)/6_1_fill.odb,$(BUILD)/leakage.rpt)
+	$(call leakage_eco,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final_rcx.spef,$(FINAL_RESULTS)/6_1_fill.odb,$(BUILD)/leakage.rpt)
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
 	$(call final_layout,do-6_report)
@@ -239,35 +239,40 @@ $(STAMPS)/start.done: $(STAMPS)/start.inputs
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(STAMPS)/leakage.done
-	$(call final_layout,do-gds)
-	cp $(FINAL_RESULTS)/6_final.gds $@
+$(BUILD)/final.gds: $(STAMPS)/eco.done
+	$(call eco_layout,do-gds)
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # ECO round on the routed database
 # ------------------------------------------------------------------------------
-# The round reads the final database with the flow's parasitics, or the
-# sign-off's (ECO_SPEF_SLOW=build/be/RUN/parasitics/SLOW.spef and so on),
-# repairs what is left and routes the changes. Its results then stand in for
-# the final ones, and the GDS is streamed again.
-ECO_SPEF_SLOW ?= $(FINAL_RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
+# The swapped database is read with the final extraction, which times as the
+# sign-off does, and what is left of slew, setup and hold is repaired and
+# routed again. ORFS then writes the final database, DEF, netlist and SPEF of
+# the eco variant, which stand in for the leakage stage's.
+ECO_DIR   := $(BUILD)/eco
+ECO_FILES := flow/eco.tcl flow/global_route.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: eco-round
-eco-round: $(STAMPS)/leakage.done
-	$(call eco_round,$(FINAL_RESULTS)/6_final.odb,$(ECO_SPEF_SLOW),$(ECO_SPEF_FAST),$(FINAL_RESULTS)/7_eco.odb,$(BUILD)/eco_round)
-	cp $(FINAL_RESULTS)/7_eco.odb $(FINAL_RESULTS)/6_final.odb
-	cp $(BUILD)/eco_round/eco.def $(FINAL_RESULTS)/6_final.def
-	cp $(BUILD)/eco_round/eco.spef $(FINAL_RESULTS)/6_final.spef
-	cp $(BUILD)/eco_round/eco.v $(FINAL_RESULTS)/6_final.v
-	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
-	$(call extract_final,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final_rcx.spef)
-	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(FINAL_RESULTS)/6_final_rcx.spef)
-	$(call final_layout,do-gds)
-	cp $(FINAL_RESULTS)/6_final.gds $(BUILD)/final.gds
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.inputs: $(STAMPS)/leakage.done FORCE
+	@$(call stamp,$(STAMPS)/leakage.inputs $(ECO_FILES),$(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	$(call eco_round,$(FINAL_RESULTS)/6_final.odb,$(FINAL_RESULTS)/6_final_rcx.spef,$(FINAL_RESULTS)/6_final_rcx.spef,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR))
+	cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_layout,do-6_report)
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
+	$(call extract_final,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final_rcx.spef)
+	$(call stage_timing,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(ECO_RESULTS)/6_final_rcx.spef)
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -384,7 +389,7 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorp
 
 # The chains are ordered again once the tree stands, so the clock-tree and
 # final layouts are held to the tree order as well.
-check-floorplan: $(STAMPS)/leakage.done
+check-floorplan: $(STAMPS)/eco.done
 	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
 
 # The check must refuse settings that route signals above M7, and chains in
@@ -529,7 +534,7 @@ ci: tools-present
 
 # The README's layout picture, drawn from the final DEF at a small width
 .PHONY: picture
-picture: $(STAMPS)/leakage.done
+picture: $(STAMPS)/eco.done
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }

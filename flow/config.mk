@@ -112,6 +112,11 @@ export CAP_MARGIN  = 20
 # the placer's routability estimate reads them too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 
+# Cells above their smallest size are downsized after the global-route repair
+# while setup keeps this margin, in ps, on global-route parasitics. The
+# leakage ECO after routing then works down to its own guard.
+export CARILLON_DOWNSIZE_MARGIN = 20
+
 # ASAP7 has no antenna rules, so repair finds nothing, but it stays in the
 # flow for the nets of a later ECO.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

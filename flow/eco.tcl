@@ -64,16 +64,17 @@ foreach inst [$block getInsts] { set before([$inst getName]) [cell_state $inst] 
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 
-# Repair runs only where a check fails, because hold repair also pads ends
-# that meet the margin narrowly, which a routed block can do without.
+# Repair runs only where a check fails, and hold repair takes the options of
+# the make include, which leave ends that meet the margin as they are.
 set margin $::env(HOLD_SLACK_MARGIN)
+set hold_options $::env(CARILLON_HOLD_REPAIR_ARGS)
 repair_design
 if { [sta::worst_slack -max] < 0 } { repair_timing -setup }
-if { [sta::worst_slack -min] < $margin } { repair_timing -hold -hold_margin $margin }
+if { [sta::worst_slack -min] < $margin } { repair_timing -hold -hold_margin $margin {*}$hold_options }
 
 # Hold under the shift constraints too, as after the tree
 source $::env(ECO_SHIFT_SDC)
-if { [sta::worst_slack -min] < $margin } { repair_timing -hold -hold_margin $margin }
+if { [sta::worst_slack -min] < $margin } { repair_timing -hold -hold_margin $margin {*}$hold_options }
 source $::env(ECO_SDC)
 
 # Only new and resized cells move in legalization.

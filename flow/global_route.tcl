@@ -14,3 +14,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6    0.10
 set_global_routing_layer_adjustment M7    0.25
+
+# ------------------------------------------------------------------------------
+# Repair at global route
+# ------------------------------------------------------------------------------
+# The repair takes the hold options of the make include, which keep it from
+# padding ends that already meet the hold margin.
+proc repair_timing_helper { args } {
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) {*}$::env(CARILLON_HOLD_REPAIR_ARGS) {*}$args -verbose
+}
+
+# ------------------------------------------------------------------------------
+# Downsizing before detailed routing
+# ------------------------------------------------------------------------------
+# The flow calls its power recovery between two incremental global routes, so
+# the downsizing takes its place there. The router's own recovery resized no
+# cell on this design.
+proc recover_power_helper { } {
+  source [file join $::env(CARILLON_FLOW_DIR) downsize.tcl]
+}
+set ::env(CARILLON_FLOW_DIR) [file dirname [info script]]

@@ -179,12 +179,12 @@ if { [info exists ::env(CARILLON_PRE_HOLD_ODB)] && $::env(CARILLON_PRE_HOLD_ODB)
   write_db $::env(CARILLON_PRE_HOLD_ODB)
 }
 
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(CARILLON_HOLD_REPAIR_ARGS)
 
 # Hold is repaired again under the shift constraints, which hold scan_en at 1
 # and time the chains and clock gates as they shift.
 source $::env(CARILLON_SHIFT_SDC)
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(CARILLON_HOLD_REPAIR_ARGS)
 source $::env(CARILLON_SDC)
 
 detailed_placement

@@ -39,7 +39,7 @@ step ci-gate-selftest make ci-gate-selftest
 step hold-classes-selftest make hold-classes-selftest
 
 # The full flow through detailed routing and the routed layout's own steps
-step flow make leakage NUM_CORES=8
+step flow make eco NUM_CORES=8
 
 # Feed points of the drop analysis against the routed layout
 step power-sources make check-power-sources
