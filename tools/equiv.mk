@@ -65,7 +65,7 @@ endef
 # Proof
 # ------------------------------------------------------------------------------
 .PHONY: equiv
-equiv: $(STAMPS)/leakage.done
+equiv: $(STAMPS)/eco.done
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, LAGS=$(LAGS)"
 	$(call equiv_prepare,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	$(call equiv_run,$(EQUIV_DIR),0)

@@ -45,6 +45,13 @@ ORFS_REPORTS = $(abspath $(ORFS_HOME))/reports/asap7/carillon/base
 # that limit and needs 40% fewer leaves.
 CTS_ARGS ?= -max_skew 30 -max_slew 62 -repair_clock_nets
 
+# laypnr's hold repair before detailed routing also pads ends that meet the
+# hold margin narrowly. -hold_missed_only leaves those as they are, behind the
+# tree, at global route and in the ECO round: on revision 2 that took the
+# hold buffers from 2,756 to 1,558, and sign-off's reading of hold at FF from
+# +3.4 to +8.3 ps once the ECO round had repaired the few ends under its margin.
+HOLD_REPAIR_ARGS ?= -hold_missed_only
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(ORFS_HOME)) FLOW_VARIANT=base \
@@ -54,6 +61,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        CARILLON_SDC=$(abspath $(FLOW_SDC)) CARILLON_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
        CARILLON_SCAN_CHAINS=$(SCAN_CHAINS) \
        CTS_ARGS='$(CTS_ARGS)' \
+       CARILLON_HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # $(1): ORFS do- targets, run unconditionally; the stamps decide when
@@ -127,7 +135,7 @@ endef
 # a session for each corner.
 define views
 	mkdir -p $(2)
-	cp $(FINAL_RESULTS)/6_final.spef $(2)/carillon.spef
+	cp $(ECO_RESULTS)/6_final.spef $(2)/carillon.spef
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
 	VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF=$(abspath $(2))/carillon.spef \
 	VIEW_MODEL_SDC=$(abspath $(2))/model.sdc \
@@ -149,11 +157,11 @@ endef
 FINAL_VARIANT = leakage
 FINAL_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(FINAL_VARIANT)
 
-# The flow's final report reads 2.8 to 7.2 ps less setup slack at SS than the
-# sign-off did at the sign-off's ten worst endpoints of release 1.0. The guard
-# takes no credit for that and keeps 2 ps more than the 10 ps that sign-off
-# must show, because the swaps leave many endpoints at the guard.
-LEAKAGE_SETUP_GUARD ?= 12
+# The swaps read the final extraction, which times as sign-off does, and
+# leave many endpoints at the guard, so the guard is the setup slack that
+# sign-off will read. At 20 ps it keeps 10 ps over the target for the chip's
+# flat reading and a later metal-only change.
+LEAKAGE_SETUP_GUARD ?= 20
 LEAKAGE_HOLD_GUARD  ?= 0
 
 # $(1): routed database, $(2): its parasitics, $(3): database to write,
@@ -174,16 +182,25 @@ define final_layout
 endef
 
 # $(1): routed database, $(2) and $(3): parasitics at SS and FF, $(4):
-# database to write, $(5): folder of the round's DEF, netlist and SPEF
-ECO_HOLD_MARGIN ?= 5
+# database to write, $(5): folder of the round's DEF, netlist and SPEF. The
+# round reads sign-off's extraction, so its hold margin keeps 8 ps for the
+# chip's flat reading, which reads hold a few ps worse than the block's.
+ECO_HOLD_MARGIN ?= 8
 define eco_round
 	mkdir -p $(5)
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) ECO_ODB=$(abspath $(1)) \
 	ECO_SPEF_SLOW=$(abspath $(2)) ECO_SPEF_FAST=$(abspath $(3)) ECO_RESULT=$(abspath $(4)) \
 	ECO_DIR=$(abspath $(5)) ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
-	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) CARILLON_HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
 	  $(LAYPNR) -exit -no_init -no_splash flow/eco.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
 	grep 'FLW-095' $(5)/eco.log
+endef
+
+# $(1): ORFS do- targets of the ECO round's variant
+ECO_VARIANT = eco
+ECO_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(ECO_VARIANT)
+define eco_layout
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(1)
 endef
 
 # ------------------------------------------------------------------------------
