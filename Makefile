@@ -34,7 +34,8 @@ include tools/flow.mk
 include tools/equiv.mk
 
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/release_halos.tcl flow/report_timing.tcl
+PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/release_halos.tcl \
+                   flow/report_timing.tcl
 CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl $(wildcard constraints/*.sdc)
 GRT_FILES       := flow/config.mk flow/global_route.tcl flow/downsize.tcl
 ROUTE_FILES     := flow/config.mk

@@ -62,8 +62,10 @@ proc tree_nets { net } {
   return $nets
 }
 
+# Spare flip-flops have their clock pins tied low and are left out.
 set clock_pins {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } { continue }
   set iterm [$inst findITerm CLK]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { continue }
   if { ![string match *DFF* [[$inst getMaster] getName]] && \

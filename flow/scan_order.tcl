@@ -173,8 +173,10 @@ proc mean_point { items } {
 # ------------------------------------------------------------------------------
 # Chains as stitched
 # ------------------------------------------------------------------------------
+# Spare flip-flops (spare_*) have their inputs tied and join no chain.
 set flops {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } { continue }
   if { [string match SDFH* [[$inst getMaster] getName]] } { lappend flops $inst }
 }
 set before [chain_figures $flops $chains]

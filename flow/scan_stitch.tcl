@@ -181,3 +181,9 @@ foreach port $ports entry $ordered {
 }
 
 utl::info FLW 921 "Scan chains: $clk_chains on clk ($clk_flops flip-flops), $hclk_chains on hclk ($hclk_flops), lengths $lengths"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The field comes after the stitch, so its flip-flops are in no chain.
+source [file join [file dirname [info script]] spares.tcl]
