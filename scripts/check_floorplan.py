@@ -25,6 +25,7 @@ HALO_DENSITY = 30.0
 CHAINS = 16
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 SYNCHRONIZER = re.compile(r"(^|\.)(meta_q|sync_q)(\$|\[|$)|^(u_clk_rst|u_hclk_rst)\.")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -376,7 +377,9 @@ def check_scan(design, chains, label="placed", ordered=False):
         return found
 
     problems = []
-    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    # Spare flip-flops have tied inputs and belong to no chain.
+    flops = {name for name, (master, _) in components.items()
+             if master.startswith("SDFH") and not SPARE.match(name)}
     plain = [name for name, (master, _) in components.items()
              if master.startswith("DFF") and not SYNCHRONIZER.search(name)]
     if plain:

@@ -41,6 +41,7 @@ UNITS = [
 FLOW_CLASSES = [
     ("Clock tree",                       "#6e6e6e", r"^(clkbuf_|clkload|sram_clock_buffer_)"),
     ("Hold, repair and port buffers",    "#bdbdbd", r"^((hold|rebuffer|input|output)\d+|scan_(in|out)_buffer_\d+)$"),
+    ("Spare cells",                      "#7fff00", r"^spare_"),
 ]
 OTHER = ("Other (no class)", "#ff00ff", None)
 # Timing repair names the logic that it rebuilds remap<N>, and such cells take
