@@ -203,6 +203,46 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# flow/spares.tcl places the field after the scan stitch. The committed list
+# holds every spare of the final layout; check-spares writes the list afresh
+# and fails on any difference, on a missing, moved or resized spare, on an
+# input off its tie net and on an output that drives anything.
+SPARE_DEF    ?= $(BUILD)/final.def
+SPARE_CSV    := views/carillon_spares.csv
+SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
+
+.PHONY: spare-list check-spares check-spares-selftest spare-reach
+spare-list: $(STAMPS)/eco.done
+	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV)
+
+check-spares: $(STAMPS)/eco.done
+	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --fresh $(BUILD)/spares.csv --placed $(BUILD)/place.def
+
+# The check passes the small layout of its list and refuses the bad one, in
+# which one spare is missing, one moved by 7 um, one resized, one input is on
+# a logic net and one output drives a gate.
+check-spares-selftest:
+	mkdir -p $(BUILD)
+	$(SPARE_LIST) check tests/cases/spares_good.def --list tests/cases/spares_good.csv
+	status=0; $(SPARE_LIST) check tests/cases/spares_bad.def --list tests/cases/spares_good.csv \
+	  --placed tests/cases/spares_good.def > $(BUILD)/spares_selftest.log 2>&1 || status=$$?; \
+	cat $(BUILD)/spares_selftest.log; \
+	test $$status -eq 1 || { echo "the spare check gave exit $$status on a bad layout"; exit 1; }
+	grep -q '^FAIL spare_d000_xor2_0 is missing' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_nand2_0 moved from' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_nand2_0 moved 7.02 um since placement' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_inv_0 is resized' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_sdfh_0/D is on n1, not on a tie net' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_nor2_0/Y drives _8_/B' $(BUILD)/spares_selftest.log
+	echo "spare check refused tests/cases/spares_bad.def"
+
+# Reach of each kind and the share of the standard-cell area
+spare-reach: $(STAMPS)/eco.done
+	$(SPARE_LIST) reach $(SPARE_DEF)
+
+# ------------------------------------------------------------------------------
 # Start of the slot check: the routed layout of release 1.1
 # ------------------------------------------------------------------------------
 # The [frozen] table of the sign-off holds pins, pin order and outline to
