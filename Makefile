@@ -212,8 +212,9 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 SPARE_DEF    ?= $(BUILD)/final.def
 SPARE_CSV    := views/carillon_spares.csv
 SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
+SPARE_RECORD  = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: spare-list check-spares check-spares-selftest spare-reach
+.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-picture spare-table
 spare-list: $(STAMPS)/eco.done
 	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV)
 
@@ -241,6 +242,13 @@ check-spares-selftest:
 # Reach of each kind and the share of the standard-cell area
 spare-reach: $(STAMPS)/eco.done
 	$(SPARE_LIST) reach $(SPARE_DEF)
+
+# doc/spares.png, and the table by master and unit region at TT
+spare-picture: $(STAMPS)/eco.done
+	$(SPARE_RECORD) picture $(SPARE_DEF) --png doc/spares.png
+
+spare-table: $(STAMPS)/eco.done
+	$(SPARE_RECORD) table $(SPARE_DEF) --rst doc/spare_table.rst
 
 # ------------------------------------------------------------------------------
 # Start of the slot check: the routed layout of release 1.1
