@@ -516,3 +516,129 @@ Figure line                                     Meaning                         
 ``FIGURE hold_response_cycles N``               edges from the one that registers ``tx_hold`` to the first   exactly 1
                                                 at which the outputs stand still, worst case
 ==============================================  ===========================================================  ========
+
+11 Spare cells
+==============
+
+The block carries a field of spare cells for a later change in metal alone, with the base layers frozen.
+flow/spares.tcl inserts it after global placement and the scan stitch. Every spare is named
+``spare_<group>_<kind>_<n>``, where the group is ``d<NNN>`` for a datapath group or ``c<NNN>`` for a control group, and
+every later step finds the spares by that prefix. The committed list views/carillon_spares.csv holds each spare of the
+final layout with its master, place, orientation and the tie net of each input.
+
+11.1 Groups
+-----------
+
+Every master is an LVT cell that DONT_USE_CELLS leaves free. The library has no MUX2 cell, so AO22x1 with one of the
+group's inverters on its select serves as a mux. XOR2x2 and XNOR2x2 are smaller than the x1 cells and drive twice as
+much. The table below gives the cells of each group.
+
+=========  ====================  =========  =========  ==================================================
+Kind       Master                Datapath   Control    Use
+=========  ====================  =========  =========  ==================================================
+inv        INVx2_ASAP7_75t_L     3          2          inversion, the select of a mux
+buf        BUFx2_ASAP7_75t_L     1          1          a long wire, a split load
+nand2      NAND2x1_ASAP7_75t_L   2          2          enables, decodes
+nor2       NOR2x1_ASAP7_75t_L    2          2          enables, decodes
+aoi21      AOI21x1_ASAP7_75t_L   1          1          a set or clear term, a gated enable
+oai21      OAI21x1_ASAP7_75t_L   1          1          a set or clear term, a gated enable
+aoi22      AOI22x1_ASAP7_75t_L   1          1          an inverting mux, a two-term select
+oai22      OAI22x1_ASAP7_75t_L   1          1          an inverting mux, a two-term select
+xor2       XOR2x2_ASAP7_75t_L    1          0          a sign or parity fix
+xnor2      XNOR2x2_ASAP7_75t_L   1          1          a compare bit
+ao22       AO22x1_ASAP7_75t_L    2          2          a mux with an inverter, the read-back mux
+sdfh       SDFHx1_ASAP7_75t_L    1          3          a pipeline bit, a register or state bit
+tielo      TIELOx1_ASAP7_75t_L   1          1          holds every input of the group low
+Cells                            18         18
+Area                             2.11 um2   2.62 um2
+=========  ====================  =========  =========  ==================================================
+
+A datapath change is most often an enable or a select, so those gates make up most of a datapath group. The
+register block, the sequencer, the bridge and the AHB slave change by register bits and state, so a control group
+holds three flip-flops and two read-back muxes, and a compare bit in place of the XOR2.
+
+11.2 Placement
+--------------
+
+Datapath groups stand on a checkerboard over the core: rows 12 um apart, groups 24 um apart in a row, and every other
+row shifted by 12 um. In Manhattan distance its cells tile the plane, so no point lies more than 12 um from a group,
+with half the groups that a square grid of the same reach needs. Control groups are added on the checkerboard of half
+that pitch at every site where at least six registers of ``u_regs``, ``u_cal_seq``, ``u_reg_bridge`` or
+``u_ahb_slave`` lie within 6 um of it on the global placement, so the field is four times as dense there. A group
+keeps 3 um from every SRAM and stays out of the pin-edge halos, and a site that falls there moves by up to half its
+pitch. The channels between SRAMs and the rows along their edges can still lie beyond the pitch, so every point of a
+2 um grid over the core outside the SRAMs that lies more than 13.5 um from a datapath group gets a datapath group of
+its own. Detailed placement then legalizes the groups with the other cells.
+
+11.3 Ties, clocks and scan
+--------------------------
+
+Each group has one tie-low cell, and its net holds every input of the group, the clock, data, scan-in and scan-enable
+pins of the flip-flops included. Outputs are left open. The combinational spares, the tie cells and the tie nets are
+dont_touch, so that repair, resizing and buffering leave them alone. The flip-flops are not, because a dont_touch
+flip-flop stops the tree builder. Their pins are all on the dont_touch tie nets, so no repair reaches them either.
+
+A spare flip-flop's clock is tied low rather than hung on the tree. It then draws no clock power, loads no leaf and
+takes no part in the tree's skew, and the tree builder never sees it. A change moves its ``CLK`` pin from the tie net
+onto the nearest leaf net of its clock (a leaf serves registers within about 20 um) and routes the stub on M4 to M7
+as the tree's own wires are. The spare flip-flops are in no scan chain. The re-stitch behind the tree
+(flow/scan_order.tcl), the SRAM clock placement (flow/post_cts.tcl), the floorplan check and the scan shift
+simulation leave out every flip-flop named ``spare_``. A flip-flop that a change puts to use is stitched into a chain
+on its leaf by that change, as the functional ECO of release 1.2 did, or stays out of scan.
+
+11.4 Reach
+----------
+
+The pitch follows from what a change can afford in wire. A change through a spare cuts a net near its load, takes the
+driver's wire out to the spare and brings the spare's output back, so it adds the spare's delay and twice the distance
+to the spare in wire. The flow estimates a signal wire at 32.3 ohm/um and 0.173 fF/um (set_wire_rc of the platform),
+between M7 at 12.5 ohm/um and 0.147 fF/um and M2 at 46.2 ohm/um and 0.185 fF/um. At SS an x1 LVT cell adds about
+5.1 ps/fF of load (2.6 ps/fF for an x2), so a wire costs 0.89 ps/um behind an x1 driver and 0.45 ps/um behind an x2.
+The distributed term (0.5 rcL^2) is 0.4 ps over 12 um and stays below 3 ps up to 30 um, so the load on the drivers
+sets the cost. A change that adds one NAND2x1 at distance d adds about 27 ps at 6 um, 38 ps at 12 um and 53 ps at
+20 um, and a mux (INVx2 into AO22x1) 51, 62 and 76 ps. A tenth of the 678 ps period (68 ps) is taken as the most that
+one change on a path may cost, so a mux must lie within about 15 um, and a single gate within about 27 um. The field
+keeps every placed cell within 15 um of a spare of each kind (section 11.5), and the control groups halve the pitch
+around the control units.
+
+11.5 Figures
+------------
+
+The figures below were measured on the final layout of the full flow (``make leakage SYNTH_LIKE=``, run 39b) with
+``make spare-reach`` and ``make spare-table``. The share counts the spares against every placed standard cell, spares
+included, and leaves out taps, fill and decap cells. doc/spares.png (``make spare-picture``) shows the field, and
+doc/spare_table.rst gives it by master and by the unit around each group.
+
+=======================  ========================================================
+Figure                   Value
+=======================  ========================================================
+Groups                   171: 134 datapath, 38 of them in gaps, and 37 control
+Spare cells              3,078, 245 of them flip-flops
+Area                     380.4 um2, 2.66% of 14,298.9 um2 of standard cells
+Leakage at TT            3.99 uW, 2.7% of the standard cells' 147.8 uW
+Move since placement     at most 3.24 um (918 of 3,078 spares, legalized at the tree)
+=======================  ========================================================
+
+The reach of each kind is the largest Manhattan distance from a placed cell to the nearest spare of that kind, as the
+table below gives with the mean distance.
+
+=======  ======  ==========  =========
+Kind     Spares  Reach (um)  Mean (um)
+=======  ======  ==========  =========
+inv      476     13.0        6.2
+buf      171     13.7        6.5
+nand2    342     13.5        6.2
+nor2     342     13.9        6.3
+aoi21    171     14.6        6.5
+oai21    171     15.0        6.6
+aoi22    171     13.9        6.6
+oai22    171     14.5        6.5
+xor2     134     13.9        7.0
+xnor2    171     14.6        6.5
+ao22     342     14.7        6.2
+sdfh     245     14.0        6.4
+=======  ======  ==========  =========
+
+``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
+resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net
+and when an output drives anything.

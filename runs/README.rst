@@ -58,6 +58,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 33     1c9fba6     make signoff, OPEN  +14.6      0          +8.8     0         0      31,651 (14,339)
 36     2f68795     make signoff, PASS  +10.9      0          +8.8     0         0      31,651 (14,330)
 37     2f68795     release, PASS       +10.9      0          +8.8     0         0      31,651 (14,330)
+39a    342f06e     leakage, no spares  +12.0      0          +8.0     0         0      31,651 (13,984)
+39b    spares      leakage, spares     +12.0      0          +9.2     0         0      31,651 (14,299)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -90,6 +92,7 @@ Record                         Decision
 20_release12_eco.rst           release 1.2: the functional ECO and its trials (runs 27a to 27p)
 21_release12.rst               release 1.2: make signoff and CI on the first ECO (runs 28 and 29)
 22_release12_equiv.rst         release 1.2: synthesis like release 1.1, the equivalence proofs (runs 31 to 34)
+23_spares.rst                  release 1.3: the spare-cell field, its pitch and checks (runs 39a and 39b)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -167,3 +170,7 @@ its 19 steps.
 Record 23 (runs/23_final_extraction.rst) reads the final database of release 1.2 with the stage report and with
 sign-off's session settings, swapping the parasitics and the timer one at a time, and times the stage report on the
 flow's new extraction. It ran no flow stage and no sign-off, so the table has no row for it.
+
+Runs 39a and 39b (runs/24_spares.rst) took the full flow of revision 2, synthesized afresh, to the leakage stage on
+four threads, without and with the spare-cell field. Run 39a is commit 342f06e, and run 39b the commit that adds
+runs/24_spares.rst. Their figures come from the flow's reports, and no sign-off run was made on them.
