@@ -14,7 +14,7 @@ Release 1.3 builds revision 2 of the RTL by the full flow, synthesized afresh (`
 NUM_CORES=4``), and adds the spare-cell field of specification section 11. Run 39a is that flow without the field and
 run 39b the same flow with it, on the same synthesized netlist and on four threads. Both reached the leakage stage.
 Their figures come from the flow's own reports (5_2_route.log, final_timing.rpt of the routed database,
-leakage_timing.rpt and the leakage stage's log); the sign-off command was not run on either.
+leakage_timing.rpt and the leakage stage's log). The sign-off command judged the slack of run 39b alone (section 2).
 
 The table below gives both runs.
 
@@ -64,6 +64,14 @@ the 16 chains at 926 to 927 and 101 flip-flops, and the scan shift simulation of
 tools/checks.mk check-scan``) passed all 16 chains. Before the spare flip-flops were left out by name, the floorplan
 check failed with "215 scan flip-flops on no chain" on an earlier field.
 
+The sign-off command's slack check (``signoff run signoff/carillon.toml --only slack``) on the final layout of run
+39b passed, with the paths through the SRAMs marked as estimates.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 176 s
+   figures: period_ns=0.678 setup_slack_ns=0.014891 hold_slack_ns=0.009079
+
 The equivalence prover's job of tools/equiv.mk, given the final netlist of run 39b in place of the synthesized one,
 proved it equal to the RTL in about a minute (``Verdict: EQUIVALENT (exit 0)``, mode replace with free registers and
 ``scan_en`` at 0). The spares need no entry there, since their open outputs leave them outside every compare point.
@@ -77,5 +85,5 @@ layout of the netlist synthesized like release 1.1: the spare targets then depen
 without ``SYNTH_LIKE=`` rebuilt the start of the functional ECO (at its own eight threads) and the whole flow on that
 netlist. The targets now read the layout as it stands and build nothing.
 
-The following were not run: the sign-off command, ``make equiv-final`` (which pairs registers by name and would miss
+The following were not run: the rest of the sign-off command, ``make equiv-final`` (which pairs registers by name and would miss
 the spare flip-flops in a synthesized netlist), and any metal-only change through a spare.

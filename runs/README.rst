@@ -92,7 +92,7 @@ Record                         Decision
 20_release12_eco.rst           release 1.2: the functional ECO and its trials (runs 27a to 27p)
 21_release12.rst               release 1.2: make signoff and CI on the first ECO (runs 28 and 29)
 22_release12_equiv.rst         release 1.2: synthesis like release 1.1, the equivalence proofs (runs 31 to 34)
-23_spares.rst                  release 1.3: the spare-cell field, its pitch and checks (runs 39a and 39b)
+24_spares.rst                  release 1.3: the spare-cell field, its pitch and checks (runs 39a and 39b)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -173,4 +173,5 @@ flow's new extraction. It ran no flow stage and no sign-off, so the table has no
 
 Runs 39a and 39b (runs/24_spares.rst) took the full flow of revision 2, synthesized afresh, to the leakage stage on
 four threads, without and with the spare-cell field. Run 39a is commit 342f06e, and run 39b the commit that adds
-runs/24_spares.rst. Their figures come from the flow's reports, and no sign-off run was made on them.
+runs/24_spares.rst. Their figures come from the flow's reports. The sign-off command's slack check alone judged run
+39b and passed with setup +14.9 ps at SS and hold +9.1 ps.
