@@ -113,7 +113,8 @@ export CAP_MARGIN  = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 
 # Cells above their smallest size are downsized after the global-route repair
-# while setup keeps this margin, in ps, on global-route parasitics. The
+# while setup keeps this margin, in ps, on global-route parasitics (or the
+# worst slack before, where that is less). The
 # leakage ECO after routing then works down to its own guard.
 export CARILLON_DOWNSIZE_MARGIN = 20
 

@@ -65,10 +65,11 @@ utl::info FLW 951 "Downsizing: [llength $candidates] cells above their smallest 
 # ------------------------------------------------------------------------------
 # Swaps in slack bands
 # ------------------------------------------------------------------------------
-# A band is swapped at once and kept if setup stays at the margin, hold gets
-# no worse and no slew or load limit breaks anew; else it is halved and tried
-# again, down to single cells.
-set margin $::env(CARILLON_DOWNSIZE_MARGIN)
+# A band is swapped at once and kept if setup stays at the margin (or at the
+# worst slack before, where that is less), hold gets no worse and no slew or
+# load limit breaks anew; else it is halved and tried again, down to single
+# cells.
+set margin [expr { min($::env(CARILLON_DOWNSIZE_MARGIN), [sta::worst_slack -max]) }]
 set hold_floor [expr { min([sta::worst_slack -min], $::env(HOLD_SLACK_MARGIN)) }]
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
@@ -96,17 +97,18 @@ proc try_cells { cells margin hold_floor slew_before cap_before } {
 
 set area_start [rsz::design_area]
 set swapped 0
+set band_base $::env(CARILLON_DOWNSIZE_MARGIN)
 foreach band { 200 100 60 40 30 } {
   set cells {}
   set rest {}
   foreach cell $candidates {
-    if { [lindex $cell 3] >= $margin + $band } { lappend cells $cell } else { lappend rest $cell }
+    if { [lindex $cell 3] >= $band_base + $band } { lappend cells $cell } else { lappend rest $cell }
   }
   set candidates $rest
   set kept [try_cells $cells $margin $hold_floor $slew_before $cap_before]
   incr swapped $kept
   utl::info FLW 952 [format "Downsizing: slack over %.0f ps, %d of %d cells take the smallest master" \
-    [expr { $margin + $band }] $kept [llength $cells]]
+    [expr { $band_base + $band }] $kept [llength $cells]]
 }
 estimate_parasitics -global_routing
 set area_end [rsz::design_area]
