@@ -68,7 +68,9 @@ utl::info FLW 951 "Downsizing: [llength $candidates] cells above their smallest 
 # A band is swapped at once and kept if setup stays at the margin (or at the
 # worst slack before, where that is less), hold gets no worse and no slew or
 # load limit breaks anew; else it is halved and tried again, down to single
-# cells.
+# cells. The parasitics are estimated afresh first, because the incremental
+# route that the flow opens around this step changes their reading.
+estimate_parasitics -global_routing
 set margin [expr { min($::env(CARILLON_DOWNSIZE_MARGIN), [sta::worst_slack -max]) }]
 set hold_floor [expr { min([sta::worst_slack -min], $::env(HOLD_SLACK_MARGIN)) }]
 set slew_before [sta::max_slew_violation_count]
