@@ -601,7 +601,7 @@ placement-picture: $(STAMPS)/final.done
 # and the target fails at the end.
 signoff: tools-present gds views $(STAMPS)/start.done
 	status=0; \
-	for step in check-power-sources views-check; do $(MAKE) $$step || status=1; done; \
+	for step in check-power-sources check-spares views-check; do $(MAKE) $$step || status=1; done; \
 	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \

@@ -41,6 +41,10 @@ step hold-classes-selftest make hold-classes-selftest
 # The full flow through detailed routing and the routed layout's own steps
 step flow make eco NUM_CORES=8
 
+# Spare cells of the routed layout against the committed list
+step spares make check-spares
+step spares-selftest make check-spares-selftest
+
 # Feed points of the drop analysis against the routed layout
 step power-sources make check-power-sources
 step power-sources-selftest make check-power-sources-selftest
