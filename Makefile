@@ -33,7 +33,7 @@ ORFS_HOME := $(BUILD)/orfs
 include tools/flow.mk
 include tools/equiv.mk
 
-FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_slot.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/release_halos.tcl \
                    flow/report_timing.tcl
 CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl $(wildcard constraints/*.sdc)
@@ -249,6 +249,20 @@ spare-picture: $(STAMPS)/eco.done
 
 spare-table: $(STAMPS)/eco.done
 	$(SPARE_RECORD) table $(SPARE_DEF) --rst doc/spare_table.rst
+
+# ------------------------------------------------------------------------------
+# Port shapes of the slot
+# ------------------------------------------------------------------------------
+# flow/pin_slot.tcl is written from release 1.2's committed abstract, whose
+# SIZE and pins releases 1.0 to 1.2 share.
+SLOT_COMMIT ?= 2f68795
+
+.PHONY: pin-slot
+pin-slot:
+	mkdir -p $(BUILD)
+	git show $(SLOT_COMMIT):views/carillon.lef > $(BUILD)/slot.lef
+	python3 scripts/pin_slot.py $(BUILD)/slot.lef --out flow/pin_slot.tcl \
+	  --source "views/carillon.lef of release 1.2 (commit $(SLOT_COMMIT))"
 
 # ------------------------------------------------------------------------------
 # Start of the slot check: the routed layout of release 1.1

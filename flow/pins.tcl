@@ -84,3 +84,11 @@ set_io_pin_constraint -pin_names $west -region [span bottom [expr { $core_x0 + 2
 set_io_pin_constraint -pin_names $east -region [span bottom [expr { $cal_x1 + 2 }] [expr { $capture_x0 - 2 }]]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# ------------------------------------------------------------------------------
+# Slot in the chip
+# ------------------------------------------------------------------------------
+# The regions above only order the ports within their edge. The chip keeps its
+# wiring to the block from release to release, so every port then takes the
+# exact shape that pin_slot.tcl gives, read off release 1.2's abstract.
+source [file join [file dirname [info script]] pin_slot.tcl]
