@@ -90,5 +90,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 # ------------------------------------------------------------------------------
 # The regions above only order the ports within their edge. The chip keeps its
 # wiring to the block from release to release, so every port then takes the
-# exact shape that pin_slot.tcl gives, read off release 1.2's abstract.
+# exact shape that pin_slot.tcl gives, read off release 1.2's abstract, and
+# stays fixed, since the flow places the pins again after global placement.
 source [file join [file dirname [info script]] pin_slot.tcl]

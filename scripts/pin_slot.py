@@ -42,7 +42,7 @@ def main():
         out.write(f"# Written by scripts/pin_slot.py (make pin-slot) from {args.source}.\n\n")
         for name, layer, x, y, width, height in sorted(pins):
             out.write(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                      f"-location {{{x:.4f} {y:.4f}}} -pin_size {{{width:.4f} {height:.4f}}} -placed_status\n")
+                      f"-location {{{x:.4f} {y:.4f}}} -pin_size {{{width:.4f} {height:.4f}}}\n")
     print(f"{len(pins)} ports written to {args.out}")
 
 
