@@ -58,7 +58,11 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } { set on_clock 1 }
   }
   if { $on_clock } { continue }
-  lappend candidates [list [$inst getName] $name $smallest [output_slack $inst]]
+  # Cells on no timed path keep their size: scan_en is a constant in func, so
+  # its buffer tree has no slack here, yet its slew is judged in every mode.
+  set slack [output_slack $inst]
+  if { $slack >= 1e29 } { continue }
+  lappend candidates [list [$inst getName] $name $smallest $slack]
 }
 utl::info FLW 951 "Downsizing: [llength $candidates] cells above their smallest master"
 
