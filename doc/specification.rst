@@ -452,7 +452,11 @@ South, centre and east     the correlator around its broadcast root, the calibra
 
 The placement of the signed-off layout (README picture) keeps this order, with two departures chosen by the timing-driven
 placer. The correlator fills the south-west quadrant under the layer buffers and the south centre, and the Farrow units
-fill the east half to the north and south of the calibration sequencer.
+fill the east half to the north and south of the calibration sequencer. A trial on revision 2 that held the 4,846
+correlator cells to the south half east of x = 70 um by a placement region left the placed layout 403.9 ps short of the
+period at SS, 387.6 ps after global routing, with 296 global-route overflows, because the Farrow units and the delay
+lines then lost their room beside the ``dac_`` pins (runs/25_release13.rst). The correlator therefore stays where the
+placer puts it.
 
 Every macro faces its pins (left edge, M4) toward the logic that uses them. It lies flush with a core edge, or at least
 14 um from the core edge and from its neighbours so that every row gets taps, or abuts a neighbour back to back with both
@@ -468,9 +472,166 @@ The ``clk`` pin is at the centre of the south edge, and its tree is balanced acr
 estimated on M5. Each clock gate is placed at the mean position of the registers that it clocks before the tree is
 built, so that the gated branch is short. The tree is built of BUFx4, BUFx8 and BUFx12 cells sized by their load, and
 its leaves aim at 62 ps of slew at SS, about 44 ps at TT against the limit of 60 ps there. The SRAM clock pins hang on
-the register tree about 50 ps earlier than their neighbouring registers, which meets the macros' 50 ps input hold
-without delay chains. Registers at the ports are kept near the mean clock arrival. The ``hclk`` tree serves only the
-north strip.
+the register tree at least 50 ps earlier than their neighbouring registers at SS, which meets the macros' 50 ps input
+hold without delay chains. The macros' view is typical only, so their hold stays 50 ps at FF while the lead shrinks
+with the tree to about half. The flow aims at 50 ps on the placement estimate, which the routed layout reads about
+14 ps larger (63.7 ps at SS and 32.6 ps at FF in a trial on revision 2). Registers at the ports are kept near the mean
+clock arrival. The ``hclk`` tree serves only the north strip.
+
+Synthesis gives each enable of the RTL one clock gate, so a gate serves the registers of one enable group, 5 to 68 of
+them (42.6 on average, 295 gates), rather than at most 32. Splitting every gate over 32 registers in two, each copy at
+the mean place of its half, was tried on revision 2: 543 gates, 49 ps more insertion delay, 8 ps more spread, 747 more
+hold buffers and 5 ps less setup slack. The transmit hold's tree has fewer endpoints with the larger groups, so the
+gates stay one to an enable group.
+
+The worst setup paths cross two clock gates, and their launch clocks read 11 to 35 ps after the capture clocks. The
+real skew between the two registers is only -12 to +13 ps. The rest is the 5% derate on the part of the clock paths
+that the two registers do not share, because the tree builder hangs gates that trade data on branches that part 67 to
+128 ps down a tree of about 290 ps. Giving each group of gates that share the worst paths a driver of its own regained
+9 ps of setup but added 31 ps of insertion delay and 218 hold buffers, so the tree keeps the builder's grouping
+(runs/25_release13.rst).
+
+8.1 Spare-cell field
+--------------------
+
+The block carries a field of spare cells for a later change in metal alone, with the base layers frozen.
+flow/spares.tcl inserts it after global placement and the scan stitch. Every spare is named
+``spare_<group>_<kind>_<n>``, where the group is ``d<NNN>`` for a datapath group or ``c<NNN>`` for a control group, and
+every later step finds the spares by that prefix. The committed list views/carillon_spares.csv holds each spare of the
+final layout with its master, place, orientation and the tie net of each input.
+
+8.1.1 Groups
+~~~~~~~~~~~~
+
+Every master is an LVT cell that DONT_USE_CELLS leaves free. The library has no MUX2 cell, so AO22x1 with one of the
+group's inverters on its select serves as a mux. XOR2x2 and XNOR2x2 are smaller than the x1 cells and drive twice as
+much. The table below gives the cells of each group.
+
+=========  ====================  =========  =========  ==================================================
+Kind       Master                Datapath   Control    Use
+=========  ====================  =========  =========  ==================================================
+inv        INVx2_ASAP7_75t_L     3          2          inversion, the select of a mux
+buf        BUFx2_ASAP7_75t_L     1          1          a long wire, a split load
+nand2      NAND2x1_ASAP7_75t_L   2          2          enables, decodes
+nor2       NOR2x1_ASAP7_75t_L    2          2          enables, decodes
+aoi21      AOI21x1_ASAP7_75t_L   1          1          a set or clear term, a gated enable
+oai21      OAI21x1_ASAP7_75t_L   1          1          a set or clear term, a gated enable
+aoi22      AOI22x1_ASAP7_75t_L   1          1          an inverting mux, a two-term select
+oai22      OAI22x1_ASAP7_75t_L   1          1          an inverting mux, a two-term select
+xor2       XOR2x2_ASAP7_75t_L    1          0          a sign or parity fix
+xnor2      XNOR2x2_ASAP7_75t_L   1          1          a compare bit
+ao22       AO22x1_ASAP7_75t_L    2          2          a mux with an inverter, the read-back mux
+sdfh       SDFHx1_ASAP7_75t_L    1          3          a pipeline bit, a register or state bit
+tielo      TIELOx1_ASAP7_75t_L   1          1          holds every input of the group low
+Cells                            18         18
+Area                             2.11 um2   2.62 um2
+=========  ====================  =========  =========  ==================================================
+
+A datapath change is most often an enable or a select, so those gates make up most of a datapath group. The
+register block, the sequencer, the bridge and the AHB slave change by register bits and state, so a control group
+holds three flip-flops and two read-back muxes, and a compare bit in place of the XOR2.
+
+8.1.2 Placement
+~~~~~~~~~~~~~~~
+
+Datapath groups stand on a checkerboard over the core: rows 12 um apart, groups 24 um apart in a row, and every other
+row shifted by 12 um. In Manhattan distance its cells tile the plane, so no point lies more than 12 um from a group,
+with half the groups that a square grid of the same reach needs. Control groups are added on the checkerboard of half
+that pitch at every site where at least six registers of ``u_regs``, ``u_cal_seq``, ``u_reg_bridge`` or
+``u_ahb_slave`` lie within 6 um of it on the global placement, so the field is four times as dense there. A group
+keeps 3 um from every SRAM and stays out of the pin-edge halos, and a site that falls there moves by up to half its
+pitch. The channels between SRAMs and the rows along their edges can still lie beyond the pitch, so every point of a
+2 um grid over the core outside the SRAMs that lies more than 13.5 um from a datapath group gets a datapath group of
+its own. Detailed placement then legalizes the groups with the other cells.
+
+8.1.3 Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has one tie-low cell, and its net holds every input of the group, the clock, data, scan-in and scan-enable
+pins of the flip-flops included. Outputs are left open. The combinational spares, the tie cells and the tie nets are
+dont_touch, so that repair, resizing and buffering leave them alone. The flip-flops are not, because a dont_touch
+flip-flop stops the tree builder. Their pins are all on the dont_touch tie nets, so no repair reaches them either.
+
+A spare flip-flop's clock is tied low rather than hung on the tree. It then draws no clock power, loads no leaf and
+takes no part in the tree's skew, and the tree builder never sees it. A change moves its ``CLK`` pin from the tie net
+onto the nearest leaf net of its clock (a leaf serves registers within about 20 um) and routes the stub on M4 to M7
+as the tree's own wires are. The spare flip-flops are in no scan chain. The re-stitch behind the tree
+(flow/scan_order.tcl), the SRAM clock placement (flow/post_cts.tcl), the floorplan check and the scan shift
+simulation leave out every flip-flop named ``spare_``. A flip-flop that a change puts to use is stitched into a chain
+on its leaf by that change, as the functional ECO of release 1.2 did, or stays out of scan.
+
+8.1.4 Reach
+~~~~~~~~~~~
+
+The pitch follows from what a change can afford in wire. A change through a spare cuts a net near its load, takes the
+driver's wire out to the spare and brings the spare's output back, so it adds the spare's delay and twice the distance
+to the spare in wire. The flow estimates a signal wire at 32.3 ohm/um and 0.173 fF/um (set_wire_rc of the platform),
+between M7 at 12.5 ohm/um and 0.147 fF/um and M2 at 46.2 ohm/um and 0.185 fF/um. At SS an x1 LVT cell adds about
+5.1 ps/fF of load (2.6 ps/fF for an x2), so a wire costs 0.89 ps/um behind an x1 driver and 0.45 ps/um behind an x2.
+The distributed term (0.5 rcL^2) is 0.4 ps over 12 um and stays below 3 ps up to 30 um, so the load on the drivers
+sets the cost. A change that adds one NAND2x1 at distance d adds about 27 ps at 6 um, 38 ps at 12 um and 53 ps at
+20 um, and a mux (INVx2 into AO22x1) 51, 62 and 76 ps. A tenth of the 678 ps period (68 ps) is taken as the most that
+one change on a path may cost, so a mux must lie within about 15 um, and a single gate within about 27 um. The field
+keeps every placed cell within about 15 um of a spare of each kind (section 8.1.5), and the control groups halve the pitch
+around the control units.
+
+8.1.5 Figures
+~~~~~~~~~~~~~
+
+The figures below were measured on the final layout of release 1.3 with ``make spare-reach`` and ``make spare-table``.
+The share counts the spares against every placed standard cell, spares included, and leaves out taps, fill and decap
+cells. doc/spares.png (``make spare-picture``) shows the field, and doc/spare_table.rst gives it by master and by the
+unit around each group, with leakage at TT.
+
+=======================  ========================================================
+Figure                   Value
+=======================  ========================================================
+Groups                   170: 134 datapath and 36 control
+Spare cells              3,060, 242 of them flip-flops
+Area                     377.8 um2, 2.67% of 14,169.8 um2 of standard cells
+Leakage at TT            3.96 uW
+=======================  ========================================================
+
+The reach of each kind is the largest Manhattan distance from a placed cell to the nearest spare of that kind, as the
+table below gives with the mean distance.
+
+=======  ======  ==========  =========
+Kind     Spares  Reach (um)  Mean (um)
+=======  ======  ==========  =========
+inv      474     14.3        6.2
+buf      170     13.9        6.6
+nand2    340     14.4        6.3
+nor2     340     13.9        6.3
+aoi21    170     14.6        6.6
+oai21    170     15.1        6.6
+aoi22    170     15.5        6.6
+oai22    170     14.0        6.6
+xor2     134     14.0        7.0
+xnor2    170     14.3        6.6
+ao22     340     14.4        6.3
+sdfh     242     13.7        6.4
+=======  ======  ==========  =========
+
+``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
+resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net
+and when an output drives anything.
+
+8.1.6 Changes in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later release that changes the function in metal alone keeps every cell of this layout where it stands, fill,
+decap and tap cells included, and its sign-off keeps ``base_layers`` with the pins, pin order and outline under
+[frozen]. Such a change may use the following:
+
+* any spare of views/carillon_spares.csv, with its inputs moved from the group's tie net to signal nets and its
+  output joined to the loads that it takes over,
+* the tie-low cell of each group for inputs that stay low, and a spare inverter for an input that must be high,
+* a spare flip-flop's ``CLK`` moved from its tie net to the nearest leaf net of its clock, and its ``SI`` and ``SE``
+  joined into the chain of that leaf or kept tied,
+* new wires and vias on M1 to M7 between existing pins, and cuts of existing nets.
+
+It may not add, remove, move, flip or resize a cell, swap a cell to another Vt (the implant is a base layer), or touch
+M8 and M9, which belong to the chip.
 
 9 Timing budgets
 ================
@@ -516,129 +677,3 @@ Figure line                                     Meaning                         
 ``FIGURE hold_response_cycles N``               edges from the one that registers ``tx_hold`` to the first   exactly 1
                                                 at which the outputs stand still, worst case
 ==============================================  ===========================================================  ========
-
-11 Spare cells
-==============
-
-The block carries a field of spare cells for a later change in metal alone, with the base layers frozen.
-flow/spares.tcl inserts it after global placement and the scan stitch. Every spare is named
-``spare_<group>_<kind>_<n>``, where the group is ``d<NNN>`` for a datapath group or ``c<NNN>`` for a control group, and
-every later step finds the spares by that prefix. The committed list views/carillon_spares.csv holds each spare of the
-final layout with its master, place, orientation and the tie net of each input.
-
-11.1 Groups
------------
-
-Every master is an LVT cell that DONT_USE_CELLS leaves free. The library has no MUX2 cell, so AO22x1 with one of the
-group's inverters on its select serves as a mux. XOR2x2 and XNOR2x2 are smaller than the x1 cells and drive twice as
-much. The table below gives the cells of each group.
-
-=========  ====================  =========  =========  ==================================================
-Kind       Master                Datapath   Control    Use
-=========  ====================  =========  =========  ==================================================
-inv        INVx2_ASAP7_75t_L     3          2          inversion, the select of a mux
-buf        BUFx2_ASAP7_75t_L     1          1          a long wire, a split load
-nand2      NAND2x1_ASAP7_75t_L   2          2          enables, decodes
-nor2       NOR2x1_ASAP7_75t_L    2          2          enables, decodes
-aoi21      AOI21x1_ASAP7_75t_L   1          1          a set or clear term, a gated enable
-oai21      OAI21x1_ASAP7_75t_L   1          1          a set or clear term, a gated enable
-aoi22      AOI22x1_ASAP7_75t_L   1          1          an inverting mux, a two-term select
-oai22      OAI22x1_ASAP7_75t_L   1          1          an inverting mux, a two-term select
-xor2       XOR2x2_ASAP7_75t_L    1          0          a sign or parity fix
-xnor2      XNOR2x2_ASAP7_75t_L   1          1          a compare bit
-ao22       AO22x1_ASAP7_75t_L    2          2          a mux with an inverter, the read-back mux
-sdfh       SDFHx1_ASAP7_75t_L    1          3          a pipeline bit, a register or state bit
-tielo      TIELOx1_ASAP7_75t_L   1          1          holds every input of the group low
-Cells                            18         18
-Area                             2.11 um2   2.62 um2
-=========  ====================  =========  =========  ==================================================
-
-A datapath change is most often an enable or a select, so those gates make up most of a datapath group. The
-register block, the sequencer, the bridge and the AHB slave change by register bits and state, so a control group
-holds three flip-flops and two read-back muxes, and a compare bit in place of the XOR2.
-
-11.2 Placement
---------------
-
-Datapath groups stand on a checkerboard over the core: rows 12 um apart, groups 24 um apart in a row, and every other
-row shifted by 12 um. In Manhattan distance its cells tile the plane, so no point lies more than 12 um from a group,
-with half the groups that a square grid of the same reach needs. Control groups are added on the checkerboard of half
-that pitch at every site where at least six registers of ``u_regs``, ``u_cal_seq``, ``u_reg_bridge`` or
-``u_ahb_slave`` lie within 6 um of it on the global placement, so the field is four times as dense there. A group
-keeps 3 um from every SRAM and stays out of the pin-edge halos, and a site that falls there moves by up to half its
-pitch. The channels between SRAMs and the rows along their edges can still lie beyond the pitch, so every point of a
-2 um grid over the core outside the SRAMs that lies more than 13.5 um from a datapath group gets a datapath group of
-its own. Detailed placement then legalizes the groups with the other cells.
-
-11.3 Ties, clocks and scan
---------------------------
-
-Each group has one tie-low cell, and its net holds every input of the group, the clock, data, scan-in and scan-enable
-pins of the flip-flops included. Outputs are left open. The combinational spares, the tie cells and the tie nets are
-dont_touch, so that repair, resizing and buffering leave them alone. The flip-flops are not, because a dont_touch
-flip-flop stops the tree builder. Their pins are all on the dont_touch tie nets, so no repair reaches them either.
-
-A spare flip-flop's clock is tied low rather than hung on the tree. It then draws no clock power, loads no leaf and
-takes no part in the tree's skew, and the tree builder never sees it. A change moves its ``CLK`` pin from the tie net
-onto the nearest leaf net of its clock (a leaf serves registers within about 20 um) and routes the stub on M4 to M7
-as the tree's own wires are. The spare flip-flops are in no scan chain. The re-stitch behind the tree
-(flow/scan_order.tcl), the SRAM clock placement (flow/post_cts.tcl), the floorplan check and the scan shift
-simulation leave out every flip-flop named ``spare_``. A flip-flop that a change puts to use is stitched into a chain
-on its leaf by that change, as the functional ECO of release 1.2 did, or stays out of scan.
-
-11.4 Reach
-----------
-
-The pitch follows from what a change can afford in wire. A change through a spare cuts a net near its load, takes the
-driver's wire out to the spare and brings the spare's output back, so it adds the spare's delay and twice the distance
-to the spare in wire. The flow estimates a signal wire at 32.3 ohm/um and 0.173 fF/um (set_wire_rc of the platform),
-between M7 at 12.5 ohm/um and 0.147 fF/um and M2 at 46.2 ohm/um and 0.185 fF/um. At SS an x1 LVT cell adds about
-5.1 ps/fF of load (2.6 ps/fF for an x2), so a wire costs 0.89 ps/um behind an x1 driver and 0.45 ps/um behind an x2.
-The distributed term (0.5 rcL^2) is 0.4 ps over 12 um and stays below 3 ps up to 30 um, so the load on the drivers
-sets the cost. A change that adds one NAND2x1 at distance d adds about 27 ps at 6 um, 38 ps at 12 um and 53 ps at
-20 um, and a mux (INVx2 into AO22x1) 51, 62 and 76 ps. A tenth of the 678 ps period (68 ps) is taken as the most that
-one change on a path may cost, so a mux must lie within about 15 um, and a single gate within about 27 um. The field
-keeps every placed cell within 15 um of a spare of each kind (section 11.5), and the control groups halve the pitch
-around the control units.
-
-11.5 Figures
-------------
-
-The figures below were measured on the final layout of the full flow (``make leakage SYNTH_LIKE=``, run 39b) with
-``make spare-reach`` and ``make spare-table``. The share counts the spares against every placed standard cell, spares
-included, and leaves out taps, fill and decap cells. doc/spares.png (``make spare-picture``) shows the field, and
-doc/spare_table.rst gives it by master and by the unit around each group.
-
-=======================  ========================================================
-Figure                   Value
-=======================  ========================================================
-Groups                   171: 134 datapath, 38 of them in gaps, and 37 control
-Spare cells              3,078, 245 of them flip-flops
-Area                     380.4 um2, 2.66% of 14,298.9 um2 of standard cells
-Leakage at TT            3.99 uW, 2.7% of the standard cells' 147.8 uW
-Move since placement     at most 3.24 um (918 of 3,078 spares, legalized at the tree)
-=======================  ========================================================
-
-The reach of each kind is the largest Manhattan distance from a placed cell to the nearest spare of that kind, as the
-table below gives with the mean distance.
-
-=======  ======  ==========  =========
-Kind     Spares  Reach (um)  Mean (um)
-=======  ======  ==========  =========
-inv      476     13.0        6.2
-buf      171     13.7        6.5
-nand2    342     13.5        6.2
-nor2     342     13.9        6.3
-aoi21    171     14.6        6.5
-oai21    171     15.0        6.6
-aoi22    171     13.9        6.6
-oai22    171     14.5        6.5
-xor2     134     13.9        7.0
-xnor2    171     14.6        6.5
-ao22     342     14.7        6.2
-sdfh     245     14.0        6.4
-=======  ======  ==========  =========
-
-``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
-resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net
-and when an output drives anything.

@@ -11,7 +11,7 @@ Run 39: Spare-Cell Field of Release 1.3
 ======
 
 Release 1.3 builds revision 2 of the RTL by the full flow, synthesized afresh (``make leakage SYNTH_LIKE=
-NUM_CORES=4``), and adds the spare-cell field of specification section 11. Run 39a is that flow without the field and
+NUM_CORES=4``), and adds the spare-cell field of specification section 8.1. Run 39a is that flow without the field and
 run 39b the same flow with it, on the same synthesized netlist and on four threads. Both reached the leakage stage.
 Their figures come from the flow's own reports (5_2_route.log, final_timing.rpt of the routed database,
 leakage_timing.rpt and the leakage stage's log). The sign-off command judged the slack of run 39b alone (section 2).
@@ -56,7 +56,7 @@ showed that nothing after placement removed, resized or re-tied a spare.
    SPARE CHECK PASS: 3078 spares in the layout, 3078 in views/carillon_spares.csv, 0 problems
 
 The moves are the legalization behind the tree's hold buffers (post_cts.tcl), which treats the spares as any other
-cell. The reach of each kind is 13.0 to 15.0 um, and the field is 2.66% of the standard-cell area (section 11.5 of the
+cell. The reach of each kind is 13.0 to 15.0 um, and the field is 2.66% of the standard-cell area (section 8.1.5 of the
 specification). doc/spare_table.rst gives the field by master and unit region.
 
 The floorplan check (scripts/check_floorplan.py on this build's floorplan, placed, tree and final DEFs) passed with
