@@ -14,7 +14,7 @@ The plan was reviewed against the customer's requirements before design work, by
 worked concrete cases through the plan (area and pin counts, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
 later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, and the
-change of revision 2 added ER-1 to ER-3. The table below gives each finding, its severity, the fix in the specification (or
+change of revision 2 added ER-1 to ER-3, and the new base layers of release 1.3 added NR-1 to NR-3. The table below gives each finding, its severity, the fix in the specification (or
 the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs
 (Carillon-ULP Verification, section 2).
 
@@ -115,4 +115,17 @@ ER-3    A functional ECO on the routed database could     high      Every start 
         move start cells, retime the tree or change the             placement, new flip-flops hang on existing    pin_order, outline, placement,
         pins and outline that a chip has built around.              leaves, and [frozen] lists only the removed   clock_tree), run 36
                                                                     gates and the new sinks.                      (runs/22_release12_equiv.rst)
+NR-1    A metal-only change may find no spare of the  medium    A field of 170 groups on a checkerboard of    make spare-reach, make check-
+        kind it needs within reach: a mux 20 um away                24 by 12 um, four times as dense at the       spares, run 40 (specification,
+        adds 76 ps to a path with 16 ps in hand.                    control units; every placed cell lies within  section 8.1.5;
+                                                                    15.5 um of each kind, where a mux costs 62    runs/24_spares.rst)
+                                                                    ps at 12 um.
+NR-2    The flow's own timer read up to 6.9 ps of setup   medium    Final reports, the leakage stage and the ECO  runs/23_final_extraction.rst,
+        below sign-off on the worst paths and 3 ps of               round read OpenROAD's extraction, as sign-    run 40 (flow +15.9 ps setup
+        hold at FF above it, so a metal-only release                off does; the 60 worst paths agree within     and +8.6 ps hold at FF,
+        timed by the flow could pass a hold miss.                   0.1 ps.                                       sign-off the same)
+NR-3    A new netlist moved 418 ports along their edges,  high      Ports take release 1.2's exact shapes from    sign-off check frozen (pins,
+        because the pin placement after global                      flow/pin_slot.tcl and are fixed; the          pin_order, outline) against
+        placement follows the netlist, and the chip's               abstract stays equal byte for byte.           release 1.1's rebuilt layout,
+        wiring to the block would break.                                                                          run 40
 ======  ================================================  ========  ============================================  ==============================

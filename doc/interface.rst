@@ -459,3 +459,29 @@ Liberty models, SDC      new: written from the ECO's layout, without the block's
 Function                 revision 2: ``INFO`` reads 2 and the clip counters of section 3.4 answer at 0x040 to
                          0x05C; every other register and sample is that of revision 1
 =======================  ===================================================================================
+
+5.11 Release 1.3 in a chip
+--------------------------
+
+Release 1.3 is a new base-layer build of revision 2 in the slot of release 1.2, so the chip keeps the outline, the
+pin shapes and the scan ports, and takes the netlist, SPEF, GDS, Liberty models, insertion delays, scan patterns and
+the spare list anew (doc/releases.rst, section 4). views/carillon.lef is equal byte for byte to release 1.2's. The
+following table gives the insertion delay of release 1.3 from each clock pin, measured as in section 5.2 on the
+layout of run 40, and the SRAM figures are estimates.
+
+=========  ======  ===============  =======  =====================================  ==========
+Clock      Corner  Sinks            Count    Insertion min / mean / max (ps)        Spread (ps)
+=========  ======  ===============  =======  =====================================  ==========
+``clk``    SS      registers        13,911   223.5 / 249.1 / 260.5                  37.0
+``clk``    SS      SRAM clock pins  11       170.8 / 191.7 / 203.6                  32.8
+``clk``    FF      registers        13,911   128.0 / 144.3 / 154.4                  26.3
+``clk``    FF      SRAM clock pins  11       106.8 / 115.3 / 121.7                  15.0
+``hclk``   SS      registers        107      88.7 / 89.7 / 90.4                     1.7
+``hclk``   FF      registers        107      50.0 / 51.2 / 52.2                     2.2
+=========  ======  ===============  =======  =====================================  ==========
+
+A chip balanced to release 1.2 (268.4 ps mean at SS for ``clk``) must take 19.3 ps out of its branch to the block's
+``clk`` pin at SS. The scan chains keep their ports, counts and lengths (926 to 927 on ``clk``, 101 on ``hclk``), but
+the order follows the new tree, so patterns must come from the 1.3 netlist. The 3,060 spare cells of
+views/carillon_spares.csv are tied off and drive nothing, and the chip's checks need no entry for them.
+

@@ -474,8 +474,8 @@ built, so that the gated branch is short. The tree is built of BUFx4, BUFx8 and 
 its leaves aim at 62 ps of slew at SS, about 44 ps at TT against the limit of 60 ps there. The SRAM clock pins hang on
 the register tree at least 50 ps earlier than their neighbouring registers at SS, which meets the macros' 50 ps input
 hold without delay chains. The macros' view is typical only, so their hold stays 50 ps at FF while the lead shrinks
-with the tree to about half. The flow aims at 50 ps on the placement estimate, which the routed layout reads about
-14 ps larger (63.7 ps at SS and 32.6 ps at FF in a trial on revision 2). Registers at the ports are kept near the mean
+with the tree to about half. The flow aims at 50 ps on the placement estimate, which the routed layout reads larger
+(57 ps at SS and 29 ps at FF against the mean register in release 1.3). Registers at the ports are kept near the mean
 clock arrival. The ``hclk`` tree serves only the north strip.
 
 Synthesis gives each enable of the RTL one clock gate, so a gate serves the registers of one enable group, 5 to 68 of

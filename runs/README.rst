@@ -60,6 +60,10 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 37     2f68795     release, PASS       +10.9      0          +8.8     0         0      31,651 (14,330)
 39a    342f06e     leakage, no spares  +12.0      0          +8.0     0         0      31,651 (13,984)
 39b    spares      leakage, spares     +12.0      0          +9.2     0         0      31,651 (14,299)
+39c    2541abe     sign-off, FAIL      +16.0      0          +8.4     0         0      31,651 (14,143)
+39d    9690794     sign-off, FAIL      +15.9      0          +8.6     0         0      31,651 (14,170)
+40     9006ee4     make signoff, PASS  +15.9      0          +8.6     0         0      31,651 (14,170)
+41     9006ee4     release, PASS       +15.9      0          +8.6     0         0      31,651 (14,170)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -92,7 +96,9 @@ Record                         Decision
 20_release12_eco.rst           release 1.2: the functional ECO and its trials (runs 27a to 27p)
 21_release12.rst               release 1.2: make signoff and CI on the first ECO (runs 28 and 29)
 22_release12_equiv.rst         release 1.2: synthesis like release 1.1, the equivalence proofs (runs 31 to 34)
+23_final_extraction.rst        the flow's final timing against sign-off's, cause in the extraction
 24_spares.rst                  release 1.3: the spare-cell field, its pitch and checks (runs 39a and 39b)
+25_release13.rst               release 1.3: full flow in the slot, hold repair, downsizing, sign-off (runs 39c to 42)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -175,3 +181,11 @@ Runs 39a and 39b (runs/24_spares.rst) took the full flow of revision 2, synthesi
 four threads, without and with the spare-cell field. Run 39a is commit 342f06e, and run 39b the commit that adds
 runs/24_spares.rst. Their figures come from the flow's reports. The sign-off command's slack check alone judged run
 39b and passed with setup +14.9 ps at SS and hold +9.1 ps.
+
+Runs 39c and 39d judged the full flow of release 1.3 with the whole sign-off command before the release commit. Run
+39c failed the electrical check: the downsizing had taken the drive of the scan_en tree, which is a constant in func
+and so had no slack to guard it (7,205 SE pins over the slew limit). Run 39d, after the fix, failed only the record,
+whose wire length the new layout changed. Run 40 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the
+release commit, run 41 the release bars on that build and run 42 ``.ci/run`` in a fresh clone
+(runs/25_release13.rst).
+

@@ -1,0 +1,178 @@
+..
+   ==========================================================================
+   releases.rst                     Releases of the carillon block
+   ==========================================================================
+
+##########################
+Carillon-ULP Releases
+##########################
+
+Each release of the block is a layout for the same slot of the chip: the outline, the pin shapes and the pin order of
+release 1.0 never changed. The sections below give, for each release, its commits, its sign-off runs and what the chip
+takes anew. The table of runs and their records is in runs/.
+
+1 Release 1.0
+=============
+
+Release 1.0 was the first signed-off block as chip integration takes it, and it stays buildable from commit b81cbf2,
+which its figures come from. Commit d99651b records its runs and changes only runs/ and this README. In a fresh clone
+of b81cbf2, ``make signoff`` (run 13) rebuilt the block to GDS with a final DEF equal to that of run 09, and gave
+SIGNOFF PASS with 31 checks passed, record included, and every own check passing. ``signoff run signoff/carillon.toml
+--release`` (run 14) on that build passed the same 31 checks with nothing open. Its figures, which the README gave until
+release 1.1, are kept in runs/10_release11_baseline.rst (run 17, which rebuilt it on this machine).
+
+The following table lists the hand-off views and the make target that builds each. The LEF, both Liberty models and
+the SDC are committed in views/, and the sign-off command's rebuilt check holds them equal to a fresh build. The GDS,
+netlist and SPEF are built and handed over but not committed.
+
+=====================  ================================  =========================================
+View                   Built by                          Where
+=====================  ================================  =========================================
+GDS                    ``make views``                    build/carillon/views/carillon.gds
+LEF abstract           ``make views``                    views/carillon.lef (committed)
+Liberty at SS          ``make views``                    views/carillon_ss.lib (committed)
+Liberty at FF          ``make views``                    views/carillon_ff.lib (committed)
+Netlist                ``make views``                    build/carillon/views/carillon.v
+SPEF                   ``make views``                    build/carillon/views/carillon.spef
+SDC (functional)       ``make views``                    views/carillon.sdc (committed)
+=====================  ================================  =========================================
+
+``make release-views`` copies the four text views into views/. doc/interface.rst (section 5) gives the integration
+notes, and ``make views-check`` reads the views inside a small chip top. Power, IR drop, the SRAM clock-pin insertion
+delays and every path through an SRAM are estimates, because the SRAMs have typical-only views and stated power. 
+
+2 Release 1.1
+=============
+
+Release 1.1 is the block of release 1.0 with less power and area, for the same slot in the chip. Its figures come from
+run 22 on the flow of commit fe3216f, and release commit 727cc5d holds the views and records of that run. In a fresh
+clone of 727cc5d, ``make signoff`` (run 23) rebuilt the final DEF of run 22 and gave SIGNOFF PASS with 31 checks passed,
+record included, and every own check passing, and ``signoff run signoff/carillon.toml --release`` (run 24) on that build
+passed the same 31 checks with nothing open (runs/16_release11.rst, section 7); commit be1a16e records those runs.
+Release 1.1 stays buildable from 727cc5d (``make start`` builds it), and the README of that commit gives its full
+table of targets and results, which the README gave until release 1.2. The following table lists what changed for the
+chip and what did not.
+
+====================  ================================================================================================
+Item                  Release 1.1 against release 1.0
+====================  ================================================================================================
+RTL and bench         unchanged
+Outline and pins      unchanged: views/carillon.lef is equal byte for byte, so SIZE and every PIN are the same
+SRAM places           unchanged
+Clock insertion       ``clk`` 265.4 ps mean at SS (was 217.7), 152.2 ps at FF (was 129.7); ``hclk`` 88.4 ps at SS
+                      (was 73.7); the chip's tree must be balanced again (doc/interface.rst, section 5.2)
+Scan chains           same ports, counts and lengths; the order follows the clock tree, so patterns must come from
+                      the 1.1 netlist (doc/interface.rst, section 5.4)
+Liberty models        new clock-tree arcs and port arcs at SS and FF (``rst_n`` hold 234 ps at SS, was 203)
+SDC                   same constraints; the port delays name other reference registers
+Power                 121.8 mW at the workload (was 126.1), leakage 1.58 mW at TT (was 1.68)
+Timing                setup +14.6 ps at SS (was +37.5), hold +8.8 ps at FF (was +4.8)
+====================  ================================================================================================
+
+The flow changes are the scan order behind the clock tree (runs/11_scan_order.rst), a clock tree built from the
+register groups (runs/12_clock_tree.rst) and a leakage stage on the routed database (runs/13_leakage_eco.rst).
+
+3 Release 1.2
+=============
+
+Release 1.2 adds revision 2 of the function, the per-chain clip counters ``PRE_CLIP[c]`` and ``OUT_CLIP[c]`` and
+``INFO`` revision 2 (doc/specification.rst, section 4.10; doc/interface.rst, sections 3.4 and 4), as a late change on
+the routed database of release 1.1, so that the chip keeps its placement, pins and tree. The release commit is
+2f68795; its figures come from run 36, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of it, and run 37, the
+release bars on that build (runs/22_release12_equiv.rst). The ECO's trials are in runs/20_release12_eco.rst.
+
+The ECO ran in two make stages of commit 2f68795, which keeps them; the checkout of release 1.3 has no ECO flow.
+``make eco-patch`` compares the start's netlist with the netlist that synthesis,
+with the release's script and settings, gives for the new RTL, built like release 1.1 from the record of the start's
+synthesis (368 of 370 operators follow it): ABC sweeps one AIG of both netlists with SAT, and each register, SRAM input
+or output whose function changed is rebuilt from the new netlist back to nets the layout already has. 157 points
+change: the 140 new registers, ``rdata_q[15:0]`` and ``error_q``; the patch adds 780 gates and 140 flip-flops, 837 of
+its 920 cells in the register block, 67 in the interpolators and 16 in the precoder. ``make eco`` writes the patch into
+the start database (flow/eco_function.tcl): it removes the start gates left without a load, hangs each new flip-flop
+on an existing clock leaf that the setup and hold of its registers can pay for, places the new cells beside what they
+connect to with every start cell locked, stitches them into the chains by quota, routes the changed nets again,
+repairs timing on the new logic only (start cells and untouched nets are dont_touch) and restores fill. [frozen] in
+signoff/carillon.toml names the start and keeps pins, pin order, outline, placement and the clock tree; its except
+list holds the 179 removed gates and the 140 new sinks (``make frozen-except``). doc/eco.png (``make eco-picture``,
+layout of run 36) shows the ECO's cells over the start layout: 837 for the counters and read data, 67 and 16 for the
+interpolators' and precoder's clip flags, 59 isolation buffers, 50 scan-hop buffers and 988 cells of timing repair.
+
+.. image:: doc/eco.png
+   :alt: Cells of the ECO coloured by unit over the release 1.1 layout
+
+The following table gives the ECO's figures against release 1.1 (run 22). Release 1.2's figures are from run 36.
+
+=================================  =====================  =====================================================
+Item                               Release 1.1            Release 1.2 (ECO)
+=================================  =====================  =====================================================
+Setup at SS, func                  +14.6 ps               +10.87 ps (target at least +10)
+Hold, worst corner                 +8.8 ps at FF          +8.83 ps at FF
+Mean ``clk`` arrival at SS         265.4 ps               268.4 ps
+Clock slew, port-register skew     44 ps, 12.3 ps         44.0 ps, 9.9 ps
+Cells added, removed, resized,     --                     2,017, 179, 0, 0 (sign-off frozen figures)
+moved
+Nets routed again                  --                     3,023
+Scan chains on ``clk``             917 and 918            926 and 927 (hclk 101)
+SLVT share                         3.68%                  4.03%
+Power at the workload              121.8 mW               121.6 mW (leakage 1.59 mW at TT)
+views/carillon.lef                 --                     equal byte for byte
+Time                               257 s for the whole    75 s for the patch and 37 s for the layout step, on
+                                   flow of the start      eight threads
+=================================  =====================  =====================================================
+
+Run 36 gives for release 1.2 IR drop 1.99%, latency 21, spread 0, interval 4 and hold response 1, all within their
+bounds, and 95,880 placed cells. The ECO adds no hold buffer: ``make hold-classes`` counts 2,578 in the start and in
+the final layout. Runs 28 and 33 (runs/21_release12.rst, runs/22_release12_equiv.rst), on forms of
+the RTL that kept seven nets of the register block through synthesis, failed the equiv check on the precoder's
+products that the ECO keeps from release 1.1; the release leaves those nets to synthesis.
+
+4 Release 1.3
+=============
+
+Release 1.3 builds revision 2 of the RTL (unchanged from release 1.2) anew by the full flow, on new base layers, in
+release 1.2's slot of the chip, and adds a field of spare cells for later changes in metal alone
+(doc/specification.rst, section 8.1). Its figures come from run 40, ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of the release commit 9006ee4, and run 41, the release bars on that build (runs/25_release13.rst).
+
+4.1 Slot
+--------
+
+The ports take release 1.2's shapes exactly (flow/pin_slot.tcl, which ``make pin-slot`` writes from the abstract of
+2f68795), and the macros stand where floorplan.tcl has always put them. views/carillon.lef is equal byte for byte to
+release 1.2's, so its SIZE and every PIN are the same, and ``git diff 2f68795 -- views/carillon.lef`` shows nothing.
+[frozen] in signoff/carillon.toml keeps pins, pin order and outline against the final DEF of release 1.1, which
+``make start`` rebuilds from 727cc5d and whose slot release 1.2 kept, with no except list.
+
+4.2 What the chip takes anew and keeps
+--------------------------------------
+
+The following table lists what the chip takes anew and what it keeps.
+
+====================  ================================================================================================
+Item                  Release 1.3 against release 1.2
+====================  ================================================================================================
+Outline and pins      kept: views/carillon.lef is equal byte for byte
+Scan ports            kept: the same 16 chains and ports; the order is new (lengths 926 to 927 on ``clk``, 101 on
+                      ``hclk``), so patterns must come from the 1.3 netlist
+SRAM places           kept
+Netlist, SPEF, GDS    new (base layers and metal)
+Liberty models        new at SS and FF
+SDC                   same constraints; the port delays name other reference registers
+Insertion delay       new: the chip's tree must be balanced to the 1.3 models (doc/interface.rst, section 5.11)
+Spare list            new: views/carillon_spares.csv, 3,060 spares in 170 groups
+====================  ================================================================================================
+
+4.3 Flow changes
+----------------
+
+The flow changes of release 1.3 are the following.
+
+* Ports in the slot's exact shapes, fixed before the pin placement after global placement could move them.
+* The spare-cell field after the scan stitch (flow/spares.tcl), left out of repair, the tree and the chains.
+* SRAM clock taps chosen with the buffer delay that the search learns (flow/post_cts.tcl).
+* Hold repair that leaves ends meeting the margin alone, behind the tree, at global route and in the ECO round.
+* Downsizing to the smallest master before detailed routing while setup keeps 20 ps (flow/downsize.tcl).
+* Final stage reports, the leakage stage and the ECO round on OpenROAD's extraction, which sign-off uses
+  (flow/extract.tcl, runs/23_final_extraction.rst).
+* An ECO round on the routed database as a make stage, which repairs the last hold and slew misses on that extraction.
+
