@@ -5,7 +5,7 @@
 
 #############################################
 Runs 39c to 42: Release 1.3 in Release 1.2's Slot
-#############################################
+#################################################
 
 1 Runs
 ======
@@ -27,7 +27,9 @@ corr    fec9ec3   correlator held to the south half east of x = 70 um by a place
 39d     9690794   whole sign-off: FAIL, record only (the new layout's wire length)
 40      9006ee4   ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build
 41      9006ee4   ``signoff run signoff/carillon.toml --release`` on the build of run 40
-42      (records) ``.ci/run`` in a fresh clone
+42a     7dc47d8   ``.ci/run`` in a fresh clone: 17 steps passed, the CI gate failed on two router warnings that
+                  its list lacked (GRT-1345 from the downsizing, RSZ-9918 on the spares' tie nets)
+42      fb0c697   ``.ci/run`` in a fresh clone, after both were listed
 ======  ========  ===============================================================================================
 
 2 Slot
@@ -108,8 +110,22 @@ The router's own power recovery resized no cell, so flow/downsize.tcl gives cell
 function and Vt that master in slack bands, while setup keeps 20 ps (or the worst slack before) on global-route
 parasitics. In run 40 it took 2,903 cells to their smallest master and recovered 58.0 um2 before detailed routing.
 Run 39c showed one fault: cells on no timed path had been downsized too, among them the scan_en tree, which is a
-constant in func, and sign-off found 7,205 SE pins over the slew limit. Such cells now keep their size. The power that
-the downsizing saves was not measured apart from the rest of the flow's changes.
+constant in func, and sign-off found 7,205 SE pins over the slew limit. Such cells now keep their size.
+
+``make power-record`` on run 39d counts what is left above the smallest masters against release 1.1 (run 22).
+
+=========================================  ===========  ===========
+Figure                                     Release 1.1  Release 1.3
+=========================================  ===========  ===========
+Cells above the smallest master            7,584        4,199
+Area above the smallest masters (um2)      212.7        122.0
+Power of those cells at the workload (mW)  5.26         3.07
+=========================================  ===========  ===========
+
+The power that the downsizing alone saves was not measured apart from the rest of the flow's changes. Standard-cell
+leakage at TT is 175.8 uW against 159.4 uW in release 1.1, because the leakage stage now stops at a guard of 20 ps on
+sign-off's extraction rather than 12 ps on the router's, and the spares add 4.0 uW; the block's leakage is 1.594 mW
+against 1.59 mW in release 1.2.
 
 4 Results
 =========
@@ -173,7 +189,15 @@ every path the two registers do not share a clock gate. With equal arrivals they
 Latency 21, spread 0, interval 4 and hold response 1 are unchanged. The spares add 3.96 uW of leakage at TT, so the
 block leaks about 1.590 mW without them.
 
-5 Not Run or Open
+5 Sign-off
+==========
+
+Run 40 gave SIGNOFF PASS with 30 checks passed (lock not applicable in the clone's folder, record renewed) and every
+own check passing, with ``make equiv`` proving the final netlist, spares included, equal to the RTL; its final DEF
+equals that of run 39d (SHA-256 ceb50a7ed5c3). Run 41 gave SIGNOFF PASS with 31 checks passed, record included, and
+nothing open. Run 42 passed its 18 steps in 19 minutes.
+
+6 Not Run or Open
 =================
 
 No eqcheck run compared a netlist with a clock gate cloned, because no clone was taken. The power saved by the

@@ -64,6 +64,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 39d    9690794     sign-off, FAIL      +15.9      0          +8.6     0         0      31,651 (14,170)
 40     9006ee4     make signoff, PASS  +15.9      0          +8.6     0         0      31,651 (14,170)
 41     9006ee4     release, PASS       +15.9      0          +8.6     0         0      31,651 (14,170)
+42a    7dc47d8     CI, FAIL (gate)     +15.9      0          +8.6     0         0      31,651 (14,170)
+42     fb0c697     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -186,6 +188,6 @@ Runs 39c and 39d judged the full flow of release 1.3 with the whole sign-off com
 39c failed the electrical check: the downsizing had taken the drive of the scan_en tree, which is a constant in func
 and so had no slack to guard it (7,205 SE pins over the slew limit). Run 39d, after the fix, failed only the record,
 whose wire length the new layout changed. Run 40 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the
-release commit, run 41 the release bars on that build and run 42 ``.ci/run`` in a fresh clone
-(runs/25_release13.rst).
+release commit, run 41 the release bars on that build and run 42 ``.ci/run`` in a fresh clone of fb0c697, after run
+42a had failed the CI gate on two router warnings that its list lacked (runs/25_release13.rst).
 

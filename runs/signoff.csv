@@ -3,16 +3,16 @@ carillon,bench_hold_response_cycles,1
 carillon,bench_latency_cycles,21
 carillon,bench_latency_spread_cycles,0
 carillon,bench_sample_interval_cycles,4
-carillon,cell_area_um2,14329.7
+carillon,cell_area_um2,14169.8
 carillon,core_area_um2,31181.8
 carillon,die_area_um2,31650.7
 carillon,excepted_endpoints,356
 carillon,exceptions,9
-carillon,hold_slack_ns,0.008832
+carillon,hold_slack_ns,0.008606
 carillon,max_delays_ns,0.678
 carillon,period_ns,0.678
-carillon,power_mw,121.64
-carillon,setup_slack_ns,0.010868
-carillon,synth_cells,89181
+carillon,power_mw,121.027
+carillon,setup_slack_ns,0.015919
+carillon,synth_cells,87732
 carillon,timed_endpoints,58298
-carillon,wire_length_um,488941
+carillon,wire_length_um,462347
