@@ -146,7 +146,10 @@ def read_signoff(folder, layout, synth):
     # Same layout and netlist as the run
     names = {}
     for path in (layout, synth):
-        keys = [key for key in inputs if os.path.basename(key) == os.path.basename(path)]
+        # The slot check's start is another final.def, so the path decides first
+        keys = [key for key in inputs if os.path.normpath(key) == os.path.normpath(path)]
+        if not keys:
+            keys = [key for key in inputs if os.path.basename(key) == os.path.basename(path)]
         if len(keys) != 1:
             raise RecordError(f"{report_path} lists no single input named {os.path.basename(path)}")
         if sha256(path) != inputs[keys[0]]:
