@@ -115,7 +115,7 @@ ER-3    A functional ECO on the routed database could     high      Every start 
         move start cells, retime the tree or change the             placement, new flip-flops hang on existing    pin_order, outline, placement,
         pins and outline that a chip has built around.              leaves, and [frozen] lists only the removed   clock_tree), run 36
                                                                     gates and the new sinks.                      (runs/22_release12_equiv.rst)
-NR-1    A metal-only change may find no spare of the  medium    A field of 170 groups on a checkerboard of    make spare-reach, make check-
+NR-1    A metal-only change may find no spare of the      medium    A field of 170 groups on a checkerboard of    make spare-reach, make check-
         kind it needs within reach: a mux 20 um away                24 by 12 um, four times as dense at the       spares, run 40 (specification,
         adds 76 ps to a path with 16 ps in hand.                    control units; every placed cell lies within  section 8.1.5;
                                                                     15.5 um of each kind, where a mux costs 62    runs/24_spares.rst)

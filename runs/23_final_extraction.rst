@@ -19,12 +19,12 @@ ingredient changed at a time.
 =====  ====================================================================  ==========================================
 Tag    Reading                                                               Parasitics
 =====  ====================================================================  ==========================================
-A      ``flow/stage_timing.tcl`` in laypnr, ``set_joint_inputs 0`` (before)  the ECO's ``6_final.spef`` (laypnr)
-C      ``flow/stage_timing.tcl`` in laypnr, ``set_joint_inputs 0``           sign-off's ``parasitics/SS.spef``
-F      ``flow/stage_timing.tcl`` in laypnr, ``set_joint_inputs 1``           the ECO's ``6_final.spef``
+A      ``stage_timing.tcl`` in the router, joint inputs apart (before)       the ECO's ``6_final.spef`` (router)
+C      ``stage_timing.tcl`` in the router, joint inputs apart                sign-off's ``parasitics/SS.spef``
+F      ``stage_timing.tcl`` in the router, joint inputs together             the ECO's ``6_final.spef``
 G      sign-off's session settings in openroad, one corner a session         the ECO's ``6_final.spef``
 S      sign-off's session settings in openroad, one corner a session         sign-off's ``parasitics/SS.spef``
-D      ``flow/stage_timing.tcl`` in laypnr, ``set_joint_inputs 0`` (after)   ``flow/extract.tcl`` on the final DEF
+D      ``stage_timing.tcl`` in the router, joint inputs apart (after)        ``flow/extract.tcl`` on the final DEF
 =====  ====================================================================  ==========================================
 
 Reading S repeats the sign-off command's slack of every one of the 29,149 setup and 29,143 hold endpoints at SS to
@@ -41,12 +41,12 @@ with CRPR and the port budgets against the mean clock arrival come from the same
 =====================  ===============================================  ===============================================
 Item                   Sign-off                                         Stage report
 =====================  ===============================================  ===============================================
-Timer                  openroad, one corner a session                   laypnr, slow and fast in one session,
+Timer                  openroad, one corner a session                   router, slow and fast in one session,
                                                                         inputs of a gate timed one at a time
 Libraries              RVT, LVT and SLVT of every family; SEQ copies    LVT and SLVT, RVT buffers and inverters; the
                        without the ``when`` of the ICG clock arcs       kit's SEQ files
 Checks                 recovery, removal and gating checks enabled      the timer's defaults
-Extraction             OpenROAD's ``extract_parasitics`` with the       laypnr's ``extract_parasitics`` with the same
+Extraction             OpenROAD's ``extract_parasitics`` with the       the router's ``extract_parasitics`` with the same
                        kit's ``rcx_patterns.rules``, cut layers V1 to   rules, in the ORFS final report step
                        V9 at the vias of ``setRC.tcl`` (17.2, 11.8,
                        8.2, 6.3 ohm)
@@ -69,18 +69,18 @@ With sign-off's SPEF the stage report follows sign-off on every register path, a
 flow's SPEF misses by as much as the stage report does, so the timers, libraries and settings account for under
 0.3 ps and the extraction for all the rest. Timing the inputs of a gate as switching together (F) leaves these 60
 endpoints as they are but reads other register paths as far as 27.9 ps below sign-off, against 15.7 ps, which is why
-the report keeps ``set_joint_inputs 0``. The flow's own 20 worst setup endpoints read 1.0 to 9.3 ps below
+the report keeps joint inputs apart (``READ_AS_SIGNOFF``, tools/README.rst). The flow's own 20 worst setup endpoints read 1.0 to 9.3 ps below
 sign-off before (WNS +8.3 against +10.87) and within 0.08 ps after.
 
 3 Cause
 =======
 
-laypnr's extractor, given the same rules file, puts 10.5% more capacitance on the layout than OpenROAD's, and 2% less
+The router's extractor, given the same rules file, puts 10.5% more capacitance on the layout than OpenROAD's, and 2% less
 resistance. The vias are not the cause: both give a V1 cut about 17.2 ohm. The following table gives the totals of the
 two SPEF files over 103,383 nets.
 
 =========================  ===============  ===============
-Figure                     laypnr           OpenROAD
+Figure                     Router           OpenROAD
 =========================  ===============  ===============
 Total capacitance          79.23 pF         71.73 pF
 Grounded part              64.27 pF         40.46 pF
@@ -222,9 +222,9 @@ Output ports (183)              -30.43 to -7.49    -30.31 to -7.30    -17.60 to 
 ==============================  =================  =================  =================
 
 At output ports the two timers treat the ``-reference_pin`` of an output delay differently. On ``dac_data[38]`` at
-SS, laypnr times the reference register's clock as a capturing clock, early (0.95) with 8.8 ps of CRPR against the
+SS, the router times the reference register's clock as a capturing clock, early (0.95) with 8.8 ps of CRPR against the
 launching register, and sign-off takes that register's late arrival (1.05) without CRPR, which gives the output 30.4
-ps more slack (131.4 against 161.8 ps). No option of laypnr's changes it, and the SDC is sign-off's, so the stage
+ps more slack (131.4 against 161.8 ps). No option of the router's changes it, and the SDC is sign-off's, so the stage
 report stays the more pessimistic one there. The smallest output slack in the stage report is 59.8 ps of setup at SS
 and 23.1 ps of hold at FF. The input
 ports differ by the reference register itself: sign-off picks the register nearest the mean arrival at each corner,
@@ -237,10 +237,10 @@ the stage report the one nearest it at both corners together (``u_correlator.g_l
 The new macro was run from a small makefile that includes ``tools/flow.mk``, on copies of the ECO's database and DEF,
 and not through ``make final``, ``make leakage``, ``make eco`` or ``make eco-round``, so the full flow of release 1.3
 has not been run with it. The leakage stage, the functional ECO's own timer, the ECO round (``flow/eco.tcl``, which
-extracts again after its edits) and the hand-off SPEF of ``make views`` keep laypnr's extraction, and so does every
+extracts again after its edits) and the hand-off SPEF of ``make views`` keep the router's extraction, and so does every
 repair of the flow. The leakage stage therefore still sees up to 9 ps less setup than sign-off on the worst paths, and
 a metal-only ECO round would too, until they read the same extraction. The 15 to 28 ps that the ECO's own timer read
-below sign-off (README, section 5) comes from that session, which also keeps ``set_joint_inputs`` at 1, and was not
+below sign-off (README, section 5) comes from that session, which also times joint inputs together, and was not
 measured again here. The stage report read 1.0 to 9.3 ps below sign-off on this layout. The libraries that only
 sign-off loads and its ICG copies changed no endpoint measurably, since reading C agrees within 0.3 ps on every
 register path, but they were not swapped into the stage report one by one.

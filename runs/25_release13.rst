@@ -3,7 +3,7 @@
    25_release13.rst                 Release 1.3: full flow in the slot
    ==========================================================================
 
-#############################################
+#################################################
 Runs 39c to 42: Release 1.3 in Release 1.2's Slot
 #################################################
 
@@ -51,7 +51,7 @@ is unchanged, so the SRAMs stand where they stood.
 ----------------
 
 Before detailed routing the router's hold repair pads ends that meet the margin narrowly (runs/18_hold_buffers.rst).
-``-hold_missed_only`` ends that, behind the tree and at global route. Ends then come out of routing a little under the
+Repair that leaves such ends alone (``HOLD_REPAIR_ARGS``, tools/README.rst) ends that, behind the tree and at global route. Ends then come out of routing a little under the
 margin, so a stamped ECO round on the routed database, which reads sign-off's extraction, repairs the few under 8 ps
 (10 in run 40, with 9 buffers).
 
@@ -200,5 +200,5 @@ nothing open. Run 42 passed its 18 steps in 19 minutes.
 6 Not Run or Open
 =================
 
-No eqcheck run compared a netlist with a clock gate cloned, because no clone was taken. The power saved by the
+No equivalence run compared a netlist with a clock gate cloned, because no clone was taken. The power saved by the
 downsizing alone was not measured. The launch-clock derate of section 3.2 stays, and so do the items of the README.
