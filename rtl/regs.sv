@@ -106,7 +106,7 @@ module regs #(
   localparam logic [15:0] ADDR_PRE_CLIP    = 16'h0040;
   localparam logic [15:0] ADDR_OUT_CLIP    = 16'h0050;
 
-  localparam logic [7:0]  REVISION         = 8'd2;
+  localparam logic [7:0]  REVISION         = 8'd3;
   localparam logic [8:0]  START_LEVEL_INIT = 9'd32;
 
   typedef enum logic [2:0] {
@@ -140,6 +140,7 @@ module regs #(
   logic         capture_pending_q;
   logic         pass_pending_q;
   logic [4:0]   sticky_q;
+  logic         hold_seen_q;
 
   logic [7:0]   acc_staged_q;
   logic [39:0]  acc_value_q;
@@ -183,6 +184,7 @@ module regs #(
   logic         register_error;
   logic [4:0]   sticky_set;
   logic [4:0]   sticky_clear;
+  logic         hold_seen_clear;
 
   assign start = access_req & ~done_q & (state_q == R_IDLE);
 
@@ -219,7 +221,8 @@ module regs #(
                         pass_busy,
                         capture_busy,
                         running,
-                        3'd0,
+                        2'd0,
+                        hold_seen_q,
                         sticky_q};
 
   always_comb begin
@@ -521,6 +524,17 @@ module regs #(
       sticky_q <= 5'd0;
     else
       sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
+  end
+
+  // Every held edge sets HOLD_SEEN, the first edge of a hold and the
+  // realignment edges after it alike.
+  assign hold_seen_clear = write_strobe && access_addr[5:2] == ADDR_STATUS[5:2] && access_wdata[5];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_seen_q <= 1'b0;
+    else
+      hold_seen_q <= (hold_seen_q & ~hold_seen_clear) | ~run;
   end
 
   // ----------------------------------------------------------------------------
