@@ -124,6 +124,20 @@ capture or pass start, an accumulator write) is kept pending in the register blo
 accepts it at an unheld edge, and the register block clears the pending flag at that same edge. Every command therefore
 takes effect exactly once, after the release when written during a hold. Status bits show each pending command.
 
+3.4 Hold flag
+-------------
+
+Revision 3 adds the sticky flag ``STATUS.HOLD_SEEN``, so that firmware learns whether a hold struck between the start
+of a capture, a pass or a delay measurement and the read of its result. ``STATUS.CAPTURE_HELD`` (section 4.7) covers
+captures only. Nothing else in the function changes: every sample, count, latency, register and collision outcome is
+that of revision 2.
+
+Every held edge (section 3.2) sets the flag. A hold registered at edge h therefore sets it at edge h+1, where the data
+path first stands still, and again at every later held edge of that hold, the realignment extension edges included.
+The flag is set whether or not transmission is enabled and whether or not a capture or pass runs. Its clearing, its
+reading and its outcome against a clear or a compute reset are given in the interface description (Carillon-ULP
+Interface, sections 3.5 and 4).
+
 4 Data path
 ===========
 
