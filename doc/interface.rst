@@ -102,11 +102,12 @@ Offset        Name              Access  Reset       Fields
 0x024         ``PASS_CFG``      RW      0           8:1: base lag L / 2 (L = bits 8:0, bit 0 reads 0); 16: CLEAR
 0x028         ``CAL_CMD``       W       0           0: START_CAPTURE, 1: START_PASS; reads zero
 0x02C         ``STATUS``        RW1C    0           sticky, write 1 to clear: 0 UNDERRUN, 1 TA_CLAMPED,
-                                                    2 CAPTURE_DONE, 3 PASS_DONE, 4 CAPTURE_HELD.
+                                                    2 CAPTURE_DONE, 3 PASS_DONE, 4 CAPTURE_HELD,
+                                                    5 HOLD_SEEN (3.5).
                                                     Read only: 8 RUNNING, 9 CAPTURE_BUSY, 10 PASS_BUSY,
                                                     11 MATRIX_PENDING, 12 STATE_PENDING, 13 TA_PENDING,
                                                     14 ACC_PENDING, 15 CMD_PENDING (capture or pass start)
-0x030         ``INFO``          R       LAGS        7:0: LAGS, 15:8: 2 (revision)
+0x030         ``INFO``          R       LAGS        7:0: LAGS, 15:8: 3 (revision, 3.6)
 0x034         ``ACTIVE``        R       0           5:0: active matrix, 13:8: active calibration state
 0x040 + 4c    ``PRE_CLIP[c]``   RWC     0           15:0: saturated precoder results of chain c (3.4)
 0x050 + 4c    ``OUT_CLIP[c]``   RWC     0           15:0: saturated interpolator outputs of chain c (3.4)
@@ -122,7 +123,7 @@ Offset        Name              Access  Reset       Fields
 
 Accumulators exist for j = 0 to LAGS-1, clip counters for c = 0 to 3, and ``CAL``, ``CAPTURE`` and ``MATRIX`` for e up
 to 255 and n up to 511. RWC is read, and cleared by a write of any data. Offsets 0x038, 0x03C and 0x060 to 0x3FC are
-outside the map. Revision 1 had no clip counters, and ``INFO`` bits 15:8 tell the two apart.
+outside the map.
 
 3.1 Commands
 ------------
@@ -162,6 +163,33 @@ outputs of chain c that did, one count a sample (specification, section 4.10). E
 65,535, and is cleared by the compute reset and by any write to it, whatever the data. A counter increments at the first
 unheld edge after the edge that registers the saturated result. A read returns the count as it stands in the cycle in
 which the register block takes the access, so an increment at that edge shows in the next read.
+
+3.5 Hold flag
+-------------
+
+``STATUS.HOLD_SEEN`` is set at every held edge (specification, section 3.4). It is cleared by a write of 1 to bit 5,
+like bits 4:0, and by the compute reset. A read returns the flag as it stands in the cycle in which the
+register block takes the access, and never clears it. Firmware clears the flag before it starts a capture, a pass or a
+delay measurement and reads it with the result, so a 1 shows that a hold struck in between.
+
+3.6 Revisions
+-------------
+
+Firmware tells the revisions apart by ``INFO`` bits 15:8. Releases 1.0 and 1.1 carry revision 1, and releases 1.2 and
+1.3 carry revision 2. The following table gives what each revision reads there and how its registers differ.
+
+========  ==============  ====================================================================================
+Revision  ``INFO`` 15:8   Registers
+========  ==============  ====================================================================================
+1         1               no clip counters: 0x040 to 0x05C lie outside the map and are answered with ERROR;
+                          ``STATUS`` bit 5 reads 0 and ignores writes
+2         2               adds ``PRE_CLIP[c]`` and ``OUT_CLIP[c]`` (3.4); ``STATUS`` bit 5 reads 0 and ignores
+                          writes
+3         3               adds ``STATUS.HOLD_SEEN`` (3.5); every other register is that of revision 2
+========  ==============  ====================================================================================
+
+A ``STATUS`` bit 5 of 0 on revision 1 or 2 says nothing about holds, so firmware checks the revision before it relies
+on the flag.
 
 4 Requests that meet on one resource
 ====================================
@@ -204,6 +232,18 @@ Clip counter write or read during a hold            Completes as usual: the writ
 Compute reset while counting                        Every counter is 0 from the first edge of the reset; the first
                                                     access after the reset reads 0 unless a saturated result was
                                                     registered since.
+``HOLD_SEEN`` clear during a hold                   The flag stays set, because a clear and a held edge at one
+                                                    edge leave it set. The clear is not kept, so the flag reads 1
+                                                    after the release until a clear is taken at an unheld edge.
+``STATUS`` read during a hold                       Returns ``HOLD_SEEN`` as 1 once the first held edge has passed,
+                                                    and leaves it set. A read taken at the first held edge returns
+                                                    the flag as it was before that edge.
+Compute reset and ``HOLD_SEEN``                     The flag is 0 from the first edge of the reset.
+Hold during a compute reset                         The hold registers are held clear during the reset
+                                                    (specification, section 2.2), so no edge of the reset is held
+                                                    and ``HOLD_SEEN`` stays 0. With ``tx_hold`` still high, the
+                                                    first edge after the reset registers the hold, and the next
+                                                    edge, the first held edge, sets the flag.
 ==================================================  ==============================================================
 
 5 Integration notes
