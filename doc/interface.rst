@@ -232,9 +232,11 @@ Clip counter write or read during a hold            Completes as usual: the writ
 Compute reset while counting                        Every counter is 0 from the first edge of the reset; the first
                                                     access after the reset reads 0 unless a saturated result was
                                                     registered since.
-``HOLD_SEEN`` clear during a hold                   The flag stays set, because a clear and a held edge at one
-                                                    edge leave it set. The clear is not kept, so the flag reads 1
-                                                    after the release until a clear is taken at an unheld edge.
+Write of 1 to a sticky ``STATUS`` bit (5:0) at the  The bit stays set.
+edge that sets it
+``HOLD_SEEN`` clear during a hold                   The flag stays set, because each held edge sets it (row
+                                                    above). The clear is not kept, so the flag reads 1 after the
+                                                    release until a clear is taken at an unheld edge.
 ``STATUS`` read during a hold                       Returns ``HOLD_SEEN`` as 1 once the first held edge has passed,
                                                     and leaves it set. A read taken at the first held edge returns
                                                     the flag as it was before that edge.
