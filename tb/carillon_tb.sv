@@ -19,6 +19,7 @@ module carillon_tb;
   localparam int MAX_EVENTS  = 96;
   localparam int MAX_ALIGN   = 24;
   localparam int FAR         = 32'h3FFF_FFFF;
+  localparam int REVISION    = 3;
 
   localparam logic [15:0] REG_CTRL        = 16'h000;
   localparam logic [15:0] REG_START_LEVEL = 16'h004;
@@ -650,7 +651,7 @@ module carillon_tb;
     logic [31:0] info;
     reg_read(REG_INFO, info);
     lags = int'(info[7:0]);
-    if (info[15:8] != 8'd2 || info[31:16] != 0) fail($sformatf("INFO reads %h", info));
+    if (info[15:8] != 8'(REVISION) || info[31:16] != 0) fail($sformatf("INFO reads %h", info));
     if (lags < 8 || lags > 40 || lags % 2 != 0) begin
       fail($sformatf("INFO gives LAGS = %0d", lags));
       lags = 32;
