@@ -47,6 +47,7 @@ module carillon_tb;
   localparam int STATUS_CAPTURE_DONE   = 2;
   localparam int STATUS_PASS_DONE      = 3;
   localparam int STATUS_CAPTURE_HELD   = 4;
+  localparam int STATUS_HOLD_SEEN      = 5;
   localparam int STATUS_CAPTURE_BUSY   = 9;
   localparam int STATUS_PASS_BUSY      = 10;
   localparam int STATUS_MATRIX_PENDING = 11;
@@ -187,6 +188,7 @@ module carillon_tb;
   // ---------------------------------------------------------------------------
 
   bit           held_edge      [MAX_EDGES];
+  bit           hold_pin_edge  [MAX_EDGES];
   bit           valid_history  [MAX_EDGES];
   int           unheld_total   [MAX_EDGES];
   int           bound_edge     [MAX_FRAMES];
@@ -198,6 +200,7 @@ module carillon_tb;
   int           frame_phase = 0;
   int           held_count = 0;
   logic         hold_registered = 1'b0;
+  logic         reset_released = 1'b0;
   logic [127:0] dac_before = '0;
   logic [3:0]   ready_before = '0;
   int           segment_first = 0;
@@ -316,10 +319,13 @@ module carillon_tb;
     held = hold_registered || (locked && (held_count % 4) != 0);
     if (!rst_n) held = 1'b0;
     held_edge[e] = held;
+    hold_pin_edge[e] = held && hold_registered;
     unheld_total[e] = ((e > 0) ? unheld_total[e-1] : 0) + (held ? 0 : 1);
     valid_history[e] = (dac_valid === 1'b1);
 
     if (!rst_n) locked = 0;
+    if (rst_n && !reset_released) seen_note_reset(e);
+    reset_released = rst_n;
 
     // frame boundaries and converter output
     boundary = 0;
@@ -517,6 +523,8 @@ module carillon_tb;
     wait (!request_pending);
     rdata = result_rdata;
     error = result_error;
+    if (address == REG_STATUS && size == 3'd2 && trans == TRANS_NONSEQ && !ahb_cut && !error)
+      seen_note(write, wdata, rdata);
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -1957,13 +1965,283 @@ module carillon_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // HOLD_SEEN: model
+  // ---------------------------------------------------------------------------
+
+  // Every held edge sets the flag and a clear keeps the held edge at its own edge, so a read taken at edge T after
+  // a clear taken at edge W returns 1 exactly when a held edge lies in W to T-1. A compute reset counts as a clear
+  // at the first edge that can be held again, the fifth after the pin's release is sampled: the internal reset
+  // ends at the third and the hold register takes the pin at the fourth.
+  localparam int MAX_SEEN_LOG = 4096;
+  localparam int SEEN_READ    = 0;
+  localparam int SEEN_CLEAR   = 1;
+  localparam int SEEN_RESET   = 2;
+
+  int seen_kind   [MAX_SEEN_LOG];
+  int seen_first  [MAX_SEEN_LOG];
+  int seen_offset [MAX_SEEN_LOG];
+  int seen_last   [MAX_SEEN_LOG];
+  bit seen_value  [MAX_SEEN_LOG];
+  bit seen_timed  [MAX_SEEN_LOG];
+  int seen_low    [MAX_SEEN_LOG];
+  int seen_high   [MAX_SEEN_LOG];
+  int seen_total = 0;
+  int seen_fit_from = 0;
+
+  function automatic void seen_add(int kind, int first, int offset, int last, bit value, bit timed, int low,
+                                   int high);
+    if (seen_total >= MAX_SEEN_LOG) return;
+    seen_kind[seen_total] = kind;
+    seen_first[seen_total] = first;
+    seen_offset[seen_total] = offset;
+    seen_last[seen_total] = last;
+    seen_value[seen_total] = value;
+    seen_timed[seen_total] = timed;
+    seen_low[seen_total] = low;
+    seen_high[seen_total] = high;
+    seen_total++;
+  endfunction
+
+  // STATUS accesses answered OKAY; a write without bit 5 leaves the flag alone
+  function automatic void seen_note(bit write, logic [31:0] wdata, logic [31:0] rdata);
+    int offset;
+    bit timed;
+    if (!write && (rdata[7:6] !== 2'b00 || rdata[31:16] !== 16'h0))
+      fail($sformatf("STATUS reads %h, with unused bits set", rdata));
+    if (write && !wdata[STATUS_HOLD_SEEN]) return;
+    offset = int'(ahb_start_offset * 1000.0);
+    timed = ahb_idle_hclk >= CLIP_IDLE && offset >= 3 && offset <= int'(clk_period * 1000.0) - 3;
+    seen_add(write ? SEEN_CLEAR : SEEN_READ, ahb_start_edge, offset, ahb_end_edge, rdata[STATUS_HOLD_SEEN], timed,
+             ahb_start_edge + 1, ahb_end_edge);
+  endfunction
+
+  // Called at the first falling clk edge that finds rst_n high, so the pin's release was sampled at this edge's
+  // rising edge or at the next.
+  function automatic void seen_note_reset(int e);
+    seen_add(SEEN_RESET, e, 0, e, 0, 0, e + 3, e + 5);
+  endfunction
+
+  function automatic bit held_any(int from_edge, int to_edge);
+    int unheld_before;
+    if (from_edge < 0) from_edge = 0;
+    if (to_edge < from_edge) return 0;
+    unheld_before = (from_edge > 0) ? unheld_total[from_edge - 1] : 0;
+    return unheld_total[to_edge] - unheld_before < to_edge - from_edge + 1;
+  endfunction
+
+  // Each read is checked against the range that its own take edges and its clear's allow. Judging stops once
+  // more reads than limit are wrong. Reads past the bench's edge records are not judged.
+  function automatic int seen_judge(int from, int to, bit report, int limit);
+    int clear_low;
+    int clear_high;
+    int wrong;
+    bit low;
+    bit high;
+    wrong = 0;
+    clear_low = 0;
+    clear_high = 0;
+    for (int i = 0; i < to; i++) begin
+      if (seen_kind[i] != SEEN_READ) begin
+        clear_low = seen_low[i];
+        clear_high = seen_high[i];
+        continue;
+      end
+      if (i < from || seen_high[i] >= MAX_EDGES) continue;
+      low = held_any(clear_high, seen_low[i] - 1);
+      high = held_any(clear_low, seen_high[i] - 1);
+      if (seen_value[i] < low || seen_value[i] > high) begin
+        wrong++;
+        if (wrong > limit) return wrong;
+        if (report)
+          fail($sformatf("STATUS.HOLD_SEEN read at edges %0d to %0d gave %0d, the model %0d to %0d", seen_first[i],
+                         seen_last[i], seen_value[i], low, high));
+      end
+    end
+    return wrong;
+  endfunction
+
+  task automatic seen_expect(input bit expected, input string what);
+    read_status();
+    if (status_value[STATUS_HOLD_SEEN] !== expected)
+      fail($sformatf("STATUS.HOLD_SEEN reads %b %s, expected %b", status_value[STATUS_HOLD_SEEN], what, expected));
+  endtask
+
+  // no hold planned or registered, and realignment over
+  task automatic wait_released();
+    int guard;
+    guard = 0;
+    while ((plan_earliest.size() > 0 || plan_remaining > 0 || hold_manual || tx_hold || held_count % 4 != 0)
+           && guard < 40000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 40000) fail("the planned holds did not end");
+    repeat (4) @(negedge clk);
+  endtask
+
+  // every read not judged by a fit of take edges
+  function automatic void seen_check();
+    int reads;
+    int late;
+    reads = 0;
+    late = 0;
+    void'(seen_judge(seen_fit_from, seen_total, 1, FAR));
+    for (int i = seen_fit_from; i < seen_total; i++) begin
+      if (seen_kind[i] != SEEN_READ) continue;
+      reads++;
+      if (seen_high[i] >= MAX_EDGES) late++;
+    end
+    $display("STATUS.HOLD_SEEN: %0d reads judged against the held edges, %0d past the edge records, %0d records",
+             reads - late, late, seen_total);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // HOLD_SEEN: take edges of the fit
+  // ---------------------------------------------------------------------------
+
+  // The fit of clip_edges places timed STATUS accesses by the same K and theta as the clip counter accesses. Under
+  // every kept pair, a read may be taken at the first held edge after its clear (it must read 0) or at the edge
+  // after it (1), and a clear at a realignment edge (the flag stays set) or at the first unheld edge after a hold
+  // (cleared).
+  bit seen_at_entry    [MAX_SEEN_LOG];
+  bit seen_after_entry [MAX_SEEN_LOG];
+  bit seen_at_realign  [MAX_SEEN_LOG];
+  bit seen_after_hold  [MAX_SEEN_LOG];
+  int seen_fit_low     [MAX_SEEN_LOG];
+  int seen_fit_high    [MAX_SEEN_LOG];
+  int seen_entry_reads = 0;
+  int seen_next_reads = 0;
+  int seen_realign_clears = 0;
+  int seen_release_clears = 0;
+
+  function automatic bit seen_fitted(int i);
+    return i >= seen_fit_from && seen_timed[i] && seen_kind[i] != SEEN_RESET;
+  endfunction
+
+  function automatic void seen_fit_begin();
+    for (int i = seen_fit_from; i < seen_total; i++) begin
+      seen_at_entry[i] = seen_kind[i] == SEEN_READ;
+      seen_after_entry[i] = seen_kind[i] == SEEN_READ;
+      seen_at_realign[i] = seen_kind[i] == SEEN_CLEAR;
+      seen_after_hold[i] = seen_kind[i] == SEEN_CLEAR;
+      seen_fit_low[i] = FAR;
+      seen_fit_high[i] = -1;
+    end
+  endfunction
+
+  function automatic void seen_place(int k, int threshold);
+    for (int i = seen_fit_from; i < seen_total; i++)
+      if (seen_fitted(i)) begin
+        seen_low[i] = seen_first[i] + k + ((seen_offset[i] >= threshold) ? 1 : 0);
+        seen_high[i] = seen_low[i];
+      end
+  endfunction
+
+  function automatic void seen_keep();
+    int clear_low;
+    int clear_high;
+    int t;
+    int entry;
+    clear_low = 0;
+    clear_high = 0;
+    for (int i = 0; i < seen_total; i++) begin
+      if (seen_fitted(i)) begin
+        t = seen_low[i];
+        if (t < seen_fit_low[i]) seen_fit_low[i] = t;
+        if (t > seen_fit_high[i]) seen_fit_high[i] = t;
+        if (seen_kind[i] == SEEN_CLEAR) begin
+          if (!held_edge[t] || hold_pin_edge[t]) seen_at_realign[i] = 0;
+          if (held_edge[t] || !held_edge[t - 1]) seen_after_hold[i] = 0;
+        end else begin
+          entry = clear_low;
+          while (entry <= t && !held_edge[entry]) entry++;
+          if (entry < clear_high || t != entry) seen_at_entry[i] = 0;
+          if (entry < clear_high || t != entry + 1) seen_after_entry[i] = 0;
+        end
+      end
+      if (seen_kind[i] != SEEN_READ) begin
+        clear_low = seen_low[i];
+        clear_high = seen_high[i];
+      end
+    end
+  endfunction
+
+  function automatic void seen_fit_end(bit kept);
+    for (int i = seen_fit_from; i < seen_total; i++) begin
+      if (!seen_fitted(i)) continue;
+      if (kept) begin
+        seen_low[i] = seen_fit_low[i];
+        seen_high[i] = seen_fit_high[i];
+      end else begin
+        seen_at_entry[i] = 0;
+        seen_after_entry[i] = 0;
+        seen_at_realign[i] = 0;
+        seen_after_hold[i] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void seen_fit_report();
+    void'(seen_judge(seen_fit_from, seen_total, 1, FAR));
+    for (int i = seen_fit_from; i < seen_total; i++) begin
+      if (!seen_fitted(i)) continue;
+      seen_entry_reads += seen_at_entry[i];
+      seen_next_reads += seen_after_entry[i];
+      seen_realign_clears += seen_at_realign[i];
+      seen_release_clears += seen_after_hold[i];
+    end
+    $display("  STATUS.HOLD_SEEN: records %0d to %0d; reads at a first held edge %0d, at the edge after it %0d; clears at a realignment edge %0d, at the first unheld edge after a hold %0d",
+             seen_fit_from, seen_total - 1, seen_entry_reads, seen_next_reads, seen_realign_clears,
+             seen_release_clears);
+    seen_fit_from = seen_total;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // HOLD_SEEN: timed trials
+  // ---------------------------------------------------------------------------
+
+  // tx_hold high for the given number of edges, from the given number of edges after an address phase
+  task automatic hold_after_address(input int lead, input int length);
+    @(ahb_address_phase);
+    repeat (lead) @(posedge clk);
+    #(clk_period * 0.25);
+    hold_manual = 1;
+    repeat (length) @(posedge clk);
+    #(clk_period * 0.25);
+    hold_manual = 0;
+  endtask
+
+  // The take edge lies about eleven edges after the address phase and the first held edge two after the lead, so
+  // the leads move a hold's first held edge over a read's take edge, and the realignment edges of a one-edge hold
+  // over a clear's.
+  task automatic hold_seen_trials(input int count);
+    logic [31:0] value;
+    for (int i = 0; i < count; i++) begin
+      rest_hclk(CLIP_IDLE);
+      reg_write(REG_STATUS, 32'h20);
+      rest_hclk(CLIP_IDLE + i % 3);
+      fork
+        reg_read(REG_STATUS, value);
+        hold_after_address(5 + (i * 4) % 9, 1 + i % 2);
+      join
+      rest_hclk(CLIP_IDLE + i % 4);
+      fork
+        reg_write(REG_STATUS, 32'h20);
+        hold_after_address(3 + (i * 7) % 10, 1);
+      join
+      rest_hclk(CLIP_IDLE);
+      reg_read(REG_STATUS, value);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clip counters: take edge of an access
   // ---------------------------------------------------------------------------
 
   // The interface gives no edge at which the register block takes an access. The bench takes it as a fixed number K
   // of compute edges after the address phase, plus one where the address phase lies at least theta after the
   // last compute edge, since the request crosses a fixed time later on the fabric clock. Every pair of K and theta is
-  // tried against every read of a timed access, and those that explain all reads are kept.
+  // tried against every clip counter and STATUS read of a timed access, and those that explain all reads are kept.
   bit clip_fit_on = 0;
   int clip_fit_pairs = 0;
   int clip_fit_k_low = 0;
@@ -1995,6 +2273,14 @@ module carillon_tb;
       clip_fit_low[i] = FAR;
       clip_fit_high[i] = -1;
     end
+    for (int i = seen_fit_from; i < seen_total; i++) begin
+      if (!seen_fitted(i)) continue;
+      if (seen_last[i] - seen_first[i] > longest) longest = seen_last[i] - seen_first[i];
+      known = 0;
+      foreach (offsets[n]) if (offsets[n] == seen_offset[i]) known = 1;
+      if (!known) offsets.push_back(seen_offset[i]);
+    end
+    seen_fit_begin();
     offsets.sort();
     clip_fit_pairs = 0;
     clip_fit_k_low = FAR;
@@ -2013,7 +2299,9 @@ module carillon_tb;
             clip_low[i] = clip_first[i] + k + ((clip_offset[i] >= threshold) ? 1 : 0);
             clip_high[i] = clip_low[i];
           end
+        seen_place(k, threshold);
         wrong = clip_judge(from, to, 0, best_wrong);
+        if (wrong <= best_wrong) wrong += seen_judge(seen_fit_from, seen_total, 0, best_wrong - wrong);
         if (wrong < best_wrong) begin
           best_wrong = wrong;
           best_k = k;
@@ -2031,12 +2319,13 @@ module carillon_tb;
             if (clip_low[i] > clip_fit_high[i]) clip_fit_high[i] = clip_low[i];
             if (!clip_at(clip_counter[i], clip_low[i])) clip_edge_always[i] = 0;
           end
+        seen_keep();
       end
     end
 
     // kept pairs, or the best one for the report
     if (clip_fit_pairs == 0) begin
-      fail($sformatf("no take edge explains every clip counter read: the best, K = %0d, leaves %0d reads unexplained",
+      fail($sformatf("no take edge explains every clip counter and STATUS read: the best, K = %0d, leaves %0d reads unexplained",
                      best_k, best_wrong));
       threshold = (best_j < offsets.size()) ? offsets[best_j] : FAR;
       for (int i = from; i < to; i++)
@@ -2045,12 +2334,15 @@ module carillon_tb;
           clip_high[i] = clip_low[i];
           clip_edge_always[i] = 0;
         end
+      seen_place(best_k, threshold);
+      seen_fit_end(0);
     end else begin
       for (int i = from; i < to; i++)
         if (clip_timed[i] && clip_kind[i] != CLIP_RESET) begin
           clip_low[i] = clip_fit_low[i];
           clip_high[i] = clip_fit_high[i];
         end
+      seen_fit_end(1);
     end
   endfunction
 
@@ -2118,6 +2410,7 @@ module carillon_tb;
                clip_edge_writes[0], clip_edge_writes[1], clip_edge_reads[0], clip_edge_reads[1]);
     $display("  inside a hold before a pending increment: %0d %0d reads, %0d %0d writes", clip_held_reads[0],
              clip_held_reads[1], clip_held_writes[0], clip_held_writes[1]);
+    if (clip_fit_on) seen_fit_report();
     clip_log_done = to;
   endtask
 
@@ -2363,6 +2656,11 @@ module carillon_tb;
         hold_manual = 1;
         repeat (8) @(negedge clk);
       end
+      if (r == 0) begin
+        hold_for(3);
+        repeat (12) @(negedge clk);
+        seen_expect(1, "before compute reset 0");
+      end
       check_segment($sformatf("segment before compute reset %0d", r));
 
       // access cut by the reset
@@ -2388,9 +2686,11 @@ module carillon_tb;
           rst_n = 1'b0;
           watch = (layer_ready != 0);
 
-          // layer_ready and outputs
+          // layer_ready and outputs; in reset 3 a hold only while the reset acts
           for (int e = 0; e < 60; e++) begin
             @(negedge clk);
+            if (r == 3 && e == 6) hold_manual = 1;
+            if (r == 3 && e == 40) hold_manual = 0;
             if (watch && fall == 0 && layer_ready == 0) fall = e;
             if ((fall != 0 || !watch) && layer_ready != 0)
               fail($sformatf("reset %0d: layer_ready high during the reset", r));
@@ -2419,6 +2719,11 @@ module carillon_tb;
       else if (!cut_error && data !== new_value) fail($sformatf("reset %0d: write answered OKAY but not performed", r));
       else if (data !== new_value && data !== old_value) fail($sformatf("reset %0d: cut write left %h", r, data));
       cal_table[entry] = data;
+
+      // HOLD_SEEN cleared by the reset, and set again only by a hold that outlasts it
+      if (r == 0) seen_expect(0, "after compute reset 0");
+      if (r == 1) seen_expect(1, "after compute reset 1, with tx_hold high through it");
+      if (r == 3) seen_expect(0, "after compute reset 3, with tx_hold high only while it acted");
       if (r == 1) begin
         repeat (30) @(negedge clk);
         hold_manual = 0;
@@ -2560,6 +2865,7 @@ module carillon_tb;
     load_case("workload");
     load_case_tables();
     own_state(5, 3, 100, 17, 0, 100, 1023, 1, 511);
+    seen_expect(0, "before any hold");
     wait_lock();
     configure(37, 5, 32);
     loop_chain = 2;
@@ -2574,6 +2880,17 @@ module carillon_tb;
     plan_holds(edge_count, 48, 48, 1, lengths);
     wait_frames(700);
 
+    // HOLD_SEEN kept after the holds, against writes of 0 and of bits 4:0
+    wait_released();
+    seen_expect(1, "after the holds");
+    reg_write(REG_STATUS, 32'h0);
+    seen_expect(1, "after a write of 0");
+    clear_status(32'h1F);
+    seen_expect(1, "after a write of 1 to bits 4:0");
+    reg_write(REG_STATUS, 32'h20);
+    seen_expect(0, "after a write of 1 with no hold");
+    seen_expect(0, "in a second read after the clear");
+
     // holds in capture and pass
     lengths = '{1, 2, 3, 1, 3, 2, 5};
     plan_holds(edge_count, 29, 400, 1, lengths);
@@ -2586,6 +2903,17 @@ module carillon_tb;
     plan_phase.delete();
     plan_length.delete();
     check_capture(2, capture_edge, "capture with holds");
+
+    // HOLD_SEEN cleared alone, the capture flags kept
+    wait_released();
+    read_status();
+    if (!status_value[STATUS_HOLD_SEEN] || !status_value[STATUS_CAPTURE_DONE] || !status_value[STATUS_CAPTURE_HELD])
+      fail($sformatf("STATUS reads %h after a capture with holds", status_value));
+    reg_write(REG_STATUS, 32'h20);
+    read_status();
+    if (status_value[STATUS_HOLD_SEEN] || !status_value[STATUS_CAPTURE_DONE] || !status_value[STATUS_CAPTURE_HELD])
+      fail($sformatf("STATUS reads %h after a write of 1 to bit 5 alone", status_value));
+
     for (int j = 0; j < lags; j++) begin
       preset_real[j] = 64'(j * 12345 - 100000);
       preset_imag[j] = 64'(55555 - j * 999);
@@ -2601,6 +2929,21 @@ module carillon_tb;
     read_accumulators();
     check_pass(6, 0, preset_real, preset_imag, "pass with holds");
     wait_frames(30);
+
+    // HOLD_SEEN in a hold: reads return it set and leave it, and a clear there meets a held edge
+    wait_released();
+    reg_write(REG_STATUS, 32'h20);
+    seen_expect(0, "cleared before the hold");
+    freeze();
+    seen_expect(1, "read in a hold");
+    seen_expect(1, "read again in the hold");
+    reg_write(REG_STATUS, 32'h20);
+    seen_expect(1, "after a clear in the hold");
+    unfreeze();
+    seen_expect(1, "after the hold that took the clear");
+    reg_write(REG_STATUS, 32'h20);
+    seen_expect(0, "cleared after that hold");
+    wait_frames(10);
 
     check_segment("holds");
     report_figures(data_first_frame + 8, check_last_frame - 40, 0);
@@ -3325,12 +3668,18 @@ module carillon_tb;
       rest_hclk(CLIP_IDLE);
       clip_read(counter, value);
     end
+
+    // HOLD_SEEN at the edges of holds, judged under the same take edges
+    hold_seen_trials(36);
     wait_frames(20);
 
     check_segment("clip edges");
     clip_fit_on = 1;
     clip_check();
     clip_fit_on = 0;
+    if (seen_entry_reads < 2 || seen_next_reads < 2 || seen_realign_clears < 2 || seen_release_clears < 2)
+      fail($sformatf("STATUS.HOLD_SEEN: %0d and %0d reads at and after a first held edge, %0d and %0d clears at a realignment edge and after a hold, at least 2 each wanted",
+                     seen_entry_reads, seen_next_reads, seen_realign_clears, seen_release_clears));
     for (int kind = 0; kind < 2; kind++) begin
       if (clip_edge_writes[kind] < 2 || clip_edge_reads[kind] < 2)
         fail($sformatf("%s: %0d writes and %0d reads at the edge of an increment, at least 2 each wanted",
@@ -3467,6 +3816,7 @@ module carillon_tb;
       "clip_limit":    run_clip_limit();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    seen_check();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     $finish;
