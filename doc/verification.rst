@@ -13,7 +13,7 @@ Carillon-ULP Verification
 The self-checking testbench ``carillon_tb`` (``tb/carillon_tb.sv``) holds one instance of ``carillon`` named ``dut``
 and drives every port. It is written from the Carillon-ULP Uplink Precoder Specification and the Carillon-ULP
 Interface alone. The bench sees the design only through its ports, overrides no parameter and reads ``LAGS`` from
-``INFO``, whose revision it expects to be 2. The bit-exact functions of the data path (precoder, Farrow interpolator,
+``INFO``, whose revision it expects to be 3. The bit-exact functions of the data path (precoder, Farrow interpolator,
 their saturation flags, probe, capture rounding) are in the package ``carillon_tb_pkg`` (``tb/carillon_tb_pkg.sv``).
 The case vectors of the reference model and its clip counts are read from ``tests/cases/`` with ``$readmemh``.
 
@@ -33,8 +33,8 @@ simulated time.
 2 Runs
 ======
 
-The twelve runs are listed below. Together they take about 18 seconds in the sign-off command's simulator build, which
-itself takes about 30 seconds (sign-off run ``so-bench2``, ``--only lock,design,bench,coverage,mutants``). On a netlist
+The twelve runs are listed below. Together they take 16.5 seconds in the sign-off command's simulator build (sign-off
+run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3). On a netlist
 the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535 saturated
 results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That netlist has no
 clip counters, so these runs failed there and gave their time alone.
@@ -55,8 +55,11 @@ Run                         Checks
                             edges and before the outputs clear, and stays low. An access during the reset gets a
                             two-cycle ERROR without crossing. The first access after each reset is retried until
                             OKAY and the cut access is found performed once or not at all. One reset is taken with
-                            ``tx_hold`` high from before the reset until after it. Every segment between resets is
-                            compared bit-exactly from its first frame.
+                            ``tx_hold`` high from before the reset until after it, and one with ``tx_hold`` high
+                            only while the reset acts. Every segment between resets is compared bit-exactly from
+                            its first frame. ``HOLD_SEEN`` must read 1 before the first reset and 0 after it, 1
+                            after the reset that the hold outlasts, and 0 after the reset whose hold ended inside
+                            it.
 ``+test=reset_fabric``      Seven fabric resets cutting table writes and reads at every fabric cycle of the
                             crossing, an address phase during the reset, the first access two ``hclk`` edges after
                             the release, and a pass start cut by the reset, which must add to the accumulators once
@@ -65,6 +68,10 @@ Run                         Checks
                             pair, with ``layer_valid`` high on varying subsets of layers, then holds every 29 cycles
                             inside a capture and every 13 cycles inside a pass without clear over preset
                             accumulators. Output, capture pairs and accumulators compared bit-exactly.
+                            ``HOLD_SEEN`` must read 0 before any hold and 1 after the holds. It must survive writes
+                            of 0 and of 1 to bits 4:0, and a write of 1 to bit 5 alone must clear it and leave
+                            ``CAPTURE_DONE`` and ``CAPTURE_HELD`` set. In a hold, two reads must return 1, and a
+                            clear taken there must leave it set after the hold.
 ``+test=ahb``               Wrong size, unaligned, unmapped and read-only accesses, zero-wait IDLE and BUSY, field
                             widths, both start bits, table reads and writes during a matrix switch, a state
                             change, and holds that land inside both. Matrix switch, state change, step,
@@ -103,9 +110,11 @@ Run                         Checks
                             data, at every offset of the two clocks, so that some are taken at the very edge of an
                             increment (section 3.5). A capture lets the probe replace chain 2 meanwhile. Then holds
                             registered at each phase of the frame pair, each with a read, a clear and two more
-                            reads inside, and reads after it. Then a compute reset while counting, an access from
-                            the first cycle after it until one is answered OKAY, which must read 0, every counter 0,
-                            a write answered OKAY, and counting again from zero.
+                            reads inside, and reads after it. Then 36 trials of timed ``STATUS`` accesses, each a
+                            clear and a read that a hold entry meets, then a clear that meets the end of a one-edge
+                            hold and a read (section 3.6). Then a compute reset while counting, an access from the first
+                            cycle after it until one is answered OKAY, which must read 0, every counter 0, a write
+                            answered OKAY, and counting again from zero.
 ``+test=clip_limit``        A stream whose every result saturates, for about 65,650 frames. Each counter reads 65,533
                             just below the limit, 65,535 four frames later and again 50 frames later, and after a
                             clear at the limit counts from zero. The first 9,000 frames are judged by the bench
@@ -238,6 +247,50 @@ precoder flag from the real part only                       ``clip_sources``, ``
 interpolator flag from the real part only                   all five
 ==========================================================  ================================================
 
+3.6 Hold flag
+-------------
+
+``STATUS.HOLD_SEEN`` is judged in every run against the bench's held edges of section 3.1, which include the
+realignment edges. A read taken at edge T after its last clear at edge W must return 1 exactly when a held edge lies
+between W and T-1, both included, so a clear and a held edge at one edge leave the flag set. A compute reset is a
+clear at the first edge that can be held after it (section 6). As for the
+clip counters, each read is checked against the range that its own window and its clear's window allow. Every
+``STATUS`` read must also return 0 in bits 7:6 and 31:16.
+
+In ``clip_edges`` the timed ``STATUS`` accesses join the fit of take edges of section 3.5, so K and theta must
+explain the clip counter and ``STATUS`` reads together. Each of the 36 trials clears the flag, then starts a read
+and raises ``tx_hold`` 5 to 13 edges after its address phase, so that the hold's first held edge falls before, at or
+after the read's take edge. It then starts a clear and raises ``tx_hold`` for one edge 3 to 12 edges after its
+address phase, so that the clear's take edge falls on the first held edge, on one of the three realignment edges or
+after them, and reads the flag after the hold. Under every kept pair the run must have at least two reads taken at
+a hold's first held edge, which read 0, two taken at the edge after it, which read 1, two clears taken at a
+realignment edge and two at the first unheld edge after a hold. The run prints 4, 3, 9 and 4 of them.
+
+The hold flag checks were seen to fail on faulty copies of the design (local runs of the bench on edited copies,
+outside the sign-off). The following table gives each fault and the runs that failed on it.
+
+==========================================================  ================================================
+Fault                                                       Failing runs
+==========================================================  ================================================
+set one edge late, from a register of the held state        ``clip_edges``
+set one edge early, at the edge that registers the hold     ``clip_edges``
+set by the hold register alone, not by realignment          ``clip_edges``
+a clear wins over a held edge at the same edge              ``clip_edges``
+flag stuck at 1 in ``STATUS``                               eight runs
+flag inverted in ``STATUS``, or set at unheld edges         nine and eight runs
+flag not reset by the compute reset                         ``reset_compute``
+set by a hold while the compute reset acts                  ``reset_compute``
+never cleared                                               ``hold``, ``clip_edges``
+cleared at every edge                                       five runs
+cleared by a read                                           ``workload``, ``hold``, ``ahb``, ``clip_edges``
+cleared by any ``STATUS`` write                             ``hold``, ``ahb``, ``clip_edges``
+cleared by a write of 1 to any of bits 5:0                  ``hold``, ``ahb``, ``clip_edges``
+cleared by a write to ``CAL_CMD``, not to ``STATUS``        ``hold``, ``clip_edges``
+a write of 1 to bit 5 also clears bits 4:0                  ``hold``
+flag in bit 6 instead of bit 5                              six runs
+``INFO`` revision 2                                         all twelve
+==========================================================  ================================================
+
 4 Figures
 =========
 
@@ -320,6 +373,10 @@ different reading would change the result.
   and a write both taken one edge later than stated cannot be told from a longer crossing, which the interface allows.
 * A result registered at the last unheld edge before a hold is one whose register edge is followed by held edges
   only, up to its increment at the first unheld edge after the hold.
+* The compute reset ends at the third edge that samples ``rst_n`` high, as it begins at the third that samples it
+  low (interface, section 5.3), and the hold register takes the pin again at the next edge. The first edge that can
+  set ``HOLD_SEEN`` after a reset is therefore the fifth. The bench allows the third to the fifth edge after the
+  rising edge that precedes the falling edge at which it first sees ``rst_n`` high.
 * The workload and saturation runs go on past their cases with the bench's own frames, so only the counts of the
   case's lines are the reference model's, and the rest are the bench model's.
 
@@ -352,12 +409,18 @@ The bench does not check the following.
 
 The mutation check leaves two changes that no sequence of legal inputs can bring to a port, so no test catches them.
 
-Bit 6 of a delay line's write address inverted at the register output. The inverted bit also feeds the register's
-own hold path, so it toggles at every unheld edge without a write. Writes are exactly four unheld edges apart, so the
-three toggles between two writes leave each write address one above the last, as in the design. What remains is a
-constant offset of 0 or 64, fixed by the unheld edges between the end of a compute reset and the first write. Reads
-use the same addresses less D, and every word read was written since that reset, so the ring returns the same
-samples.
+Bit 6 of a delay line's write address inverted at the register output (mutant 6 of the release 1.3 draw). The
+inverted bit also feeds the register's own hold path, so the stored bit toggles at every unheld edge without a write,
+and a held edge clocks nothing. The delay line writes when the precoder's valid leaves its nine-stage pipeline, whose
+input register takes frame phase 1. Both registers and the frame phase count only unheld edges from the end of a
+compute reset, and none of them depends on an input, so the first write comes at the twelfth unheld edge after the
+reset and every later write exactly four unheld edges after the one before. The eleven toggles before the first
+write leave the output at address 0, and the three toggles between two writes leave each write address one above
+the last. Every write address, and so every read address (the write address less D), is the design's own, and the
+memory's pins see the same values in every cycle. Only a rising ``scan_en`` clocks the register at a held edge, and
+the sign-off holds it at 0. A local run of all twelve tests on a copy of the design with this change in every delay
+line and an assertion against a register of the design's address passed with no difference, and the same copy with
+the changed register reset to 64 stopped every run at its first write.
 
 The sum stage of a Farrow part clocked at every unheld edge except its own. The partial sums load once every four
 unheld edges and the output register three unheld edges after them, so the sum register, now loaded at the edge
@@ -366,7 +429,23 @@ before the output instead of the edge after the partial sums, holds the same val
 9 Open results
 ==============
 
-Every run passes on the revision 2 design. The clip counter runs found no fault in it.
+Every run passes on the revision 3 design, and the hold flag checks found no fault in it. The following table gives
+the function checks of sign-off run ``so-function`` on revision 3.
+
+==============================  ==============================================================================
+Check                           Result
+==============================  ==============================================================================
+bench                           12 of 12 runs pass
+coverage                        lines 99.33% (1,333 of 1,342), branches 99.21% (757 of 763)
+mutants, all                    29 of 30 caught, survivor mutant 6 (section 8)
+mutants, control                20 of 20 caught
+==============================  ==============================================================================
+
+One mutant proved equivalent and one set aside by rule were redrawn. The draw holds one mutant of the hold flag's
+logic, a bit of the ``STATUS`` address constant in its clear, which ``hold`` catches. Mutant 6 survives as in release
+1.3, because no input can bring it to a port (section 8).
+
+Every run of the bench before the hold flag checks passed on revision 2. The clip counter runs found no fault in it.
 
 Every run passed on revision 1 as well. ``+test=reset_fabric`` first showed that the first access after a fabric reset, started at the third
 ``hclk`` edge after ``hresetn`` rises, was answered OKAY without being performed (a read returned zero, and a write left
