@@ -117,15 +117,17 @@ says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
 # ------------------------------------------------------------------------------
-# Slot
+# Base layers
 # ------------------------------------------------------------------------------
-# Revision 2 is built anew in the slot of releases 1.1 and 1.2. make start
-# rebuilds release 1.1's final layout from the checkout's history, and
-# release 1.2 kept its pins, pin order and outline.
+# Revision 3 goes into release 1.3's layout on the metal masks alone. make
+# start rebuilds release 1.3's final layout from the checkout's history, and
+# the change reroutes nothing on V3 and above: its nets and the cut pins
+# use M1 to M3 and the vias between them (specification 8.1.7).
 [frozen]
 start  = "build/start/src/build/carillon/final.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.3 takes the chip's slot of release 1.2: the same outline, pin shapes and pin order"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.4 is a metal-only change on release 1.3's base layers, in the slot of releases 1.1 to 1.3"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
