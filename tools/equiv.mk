@@ -13,7 +13,7 @@ EQUIV_NETLIST ?= $(BUILD)/final.v
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.
 EQUIV_DIR    := $(abspath $(shell realpath -m build))/equiv
-EQUIV_STAGES := $(BUILD)/synth/stages
+EQUIV_STAGES  = $(START_BUILD)/synth/stages
 
 EQUIV_LIBERTY := $(foreach vt,LVT SLVT, \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -65,7 +65,7 @@ endef
 # Proof
 # ------------------------------------------------------------------------------
 .PHONY: equiv
-equiv: $(STAMPS)/eco.done
+equiv: $(STAMPS)/metal.done
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, LAGS=$(LAGS)"
 	$(call equiv_prepare,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	$(call equiv_run,$(EQUIV_DIR),0)
