@@ -223,21 +223,61 @@ check-spares: $(STAMPS)/eco.done
 
 # The check passes the small layout of its list and refuses the bad one, in
 # which one spare is missing, one moved by 7 um, one resized, one input is on
-# a logic net and one output drives a gate.
+# a logic net and one output drives a gate. With a plan it passes a layout
+# with two used spares. It refuses a layout in which a used input is on the
+# wrong net, a spare that the plan uses is still tied and open and a free spare
+# is off its tie net, and it refuses a list that marks a free spare used. The
+# used step fails once its limit is below the reach of the good layout.
+SPARE_SELFTEST = $(BUILD)/spares_selftest
 check-spares-selftest:
 	mkdir -p $(BUILD)
 	$(SPARE_LIST) check tests/cases/spares_good.def --list tests/cases/spares_good.csv
 	status=0; $(SPARE_LIST) check tests/cases/spares_bad.def --list tests/cases/spares_good.csv \
-	  --placed tests/cases/spares_good.def > $(BUILD)/spares_selftest.log 2>&1 || status=$$?; \
-	cat $(BUILD)/spares_selftest.log; \
+	  --placed tests/cases/spares_good.def > $(SPARE_SELFTEST).log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST).log; \
 	test $$status -eq 1 || { echo "the spare check gave exit $$status on a bad layout"; exit 1; }
-	grep -q '^FAIL spare_d000_xor2_0 is missing' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_nand2_0 moved from' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_nand2_0 moved 7.02 um since placement' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_inv_0 is resized' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_sdfh_0/D is on n1, not on a tie net' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_nor2_0/Y drives _8_/B' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_xor2_0 is missing' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_nand2_0 moved from' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_nand2_0 moved 7.02 um since placement' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_inv_0 is resized' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_sdfh_0/D is on n1, not on a tie net' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_nor2_0/Y drives _8_/B' $(SPARE_SELFTEST).log
 	echo "spare check refused tests/cases/spares_bad.def"
+
+	$(SPARE_LIST) check tests/cases/spares_used_good.def --list tests/cases/spares_used_good.csv \
+	  --plan tests/cases/spares_used_good.json --placed tests/cases/spares_good.def
+	status=0; $(SPARE_LIST) check tests/cases/spares_used_bad.def --list tests/cases/spares_used_bad.csv \
+	  --plan tests/cases/spares_used_bad.json > $(SPARE_SELFTEST)_plan.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_plan.log; \
+	test $$status -eq 1 || { echo "the spare check gave exit $$status on a layout that lacks its plan"; exit 1; }
+	grep -q '^FAIL spare_d000_nand2_0/B is on n1, the plan gives n2 for ctrl_gate' $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_inv_0/A is on spare_d000_tie, the plan gives eco_ctrl for ctrl_true' \
+	  $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_inv_0/A of ctrl_true is still on the tie net spare_d000_tie' $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_inv_0/Y of ctrl_true drives nothing' $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_nor2_0/A is on n2, not on a tie net' $(SPARE_SELFTEST)_plan.log
+	status=0; $(SPARE_LIST) check tests/cases/spares_used_good.def --list tests/cases/spares_used_bad.csv \
+	  --plan tests/cases/spares_used_good.json > $(SPARE_SELFTEST)_list.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_list.log; \
+	test $$status -eq 1 || { echo "the spare check gave exit $$status on a list that the plan contradicts"; exit 1; }
+	grep -q '^FAIL spare_d000_inv_0 is used by ctrl_true in the list and free by the plan' $(SPARE_SELFTEST)_list.log
+	echo "spare check refused tests/cases/spares_used_bad.def and tests/cases/spares_used_bad.csv"
+
+	$(SPARE_LIST) reach tests/cases/spares_used_good.def --plan tests/cases/spares_used_good.json \
+	  > $(SPARE_SELFTEST)_reach.log
+	cat $(SPARE_SELFTEST)_reach.log
+	grep -Eq '^nand2 +0 +1 +- +-$$' $(SPARE_SELFTEST)_reach.log
+	grep -Eq '^inv +1 +0 ' $(SPARE_SELFTEST)_reach.log
+	$(SPARE_LIST) used tests/cases/spares_used_good.def --plan tests/cases/spares_used_good.json --limit 15
+	status=0; $(SPARE_LIST) used tests/cases/spares_used_good.def --plan tests/cases/spares_used_good.json \
+	  --limit 2 > $(SPARE_SELFTEST)_use.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_use.log; \
+	test $$status -eq 1 || { echo "the spare use step gave exit $$status over its limit"; exit 1; }
+	grep -q '^FAIL ctrl_bit (spare_d000_sdfh_0) reaches 2.82 um on QN (eco_ctrl_q), more than 2 um' \
+	  $(SPARE_SELFTEST)_use.log
+	grep -q '^FAIL ctrl_gate (spare_d000_nand2_0) reaches 2.63 um on Y (eco_ctrl), more than 2 um' \
+	  $(SPARE_SELFTEST)_use.log
+	echo "spare use step refused a reach over its limit"
 
 # Reach of each kind and the share of the standard-cell area
 spare-reach: $(STAMPS)/eco.done
