@@ -208,18 +208,22 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 # flow/spares.tcl places the field after the scan stitch. The committed list
 # holds every spare of the final layout; check-spares writes the list afresh
 # and fails on any difference, on a missing, moved or resized spare, on an
-# input off its tie net and on an output that drives anything.
+# input off its tie net and on an output that drives anything. The spares that
+# the metal change's plan names are used instead, and their pins must be on the
+# plan's nets.
 SPARE_DEF    ?= $(BUILD)/final.def
 SPARE_CSV    := views/carillon_spares.csv
+SPARE_PLAN    = $(METAL_DIR)/plan.json
 SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
 SPARE_RECORD  = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-picture spare-table
+.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-use spare-picture spare-table
 spare-list: $(STAMPS)/eco.done
-	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV)
+	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN)
 
 check-spares: $(STAMPS)/eco.done
-	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --fresh $(BUILD)/spares.csv --placed $(BUILD)/place.def
+	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN) --fresh $(BUILD)/spares.csv \
+	  --placed $(BUILD)/place.def
 
 # The check passes the small layout of its list and refuses the bad one, in
 # which one spare is missing, one moved by 7 um, one resized, one input is on
@@ -279,9 +283,14 @@ check-spares-selftest:
 	  $(SPARE_SELFTEST)_use.log
 	echo "spare use step refused a reach over its limit"
 
-# Reach of each kind and the share of the standard-cell area
+# Reach of each kind from the free spares, and the share of the standard-cell area
 spare-reach: $(STAMPS)/eco.done
-	$(SPARE_LIST) reach $(SPARE_DEF)
+	$(SPARE_LIST) reach $(SPARE_DEF) --plan $(SPARE_PLAN)
+
+# Distance from each used spare to the other pins of its nets, against the
+# reach of a mux
+spare-use: $(STAMPS)/eco.done
+	$(SPARE_LIST) used $(SPARE_DEF) --plan $(SPARE_PLAN) --limit 15
 
 # doc/spares.png, and the table by master and unit region at TT
 spare-picture: $(STAMPS)/eco.done
