@@ -212,40 +212,89 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 # flow/spares.tcl places the field after the scan stitch. The committed list
 # holds every spare of the final layout; check-spares writes the list afresh
 # and fails on any difference, on a missing, moved or resized spare, on an
-# input off its tie net and on an output that drives anything.
+# input off its tie net and on an output that drives anything. The spares that
+# the metal change's plan names are used instead, and their pins must be on the
+# plan's nets.
 SPARE_DEF    ?= $(BUILD)/final.def
 SPARE_CSV    := views/carillon_spares.csv
+SPARE_PLAN    = $(METAL_DIR)/plan.json
 SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
 SPARE_RECORD  = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-picture spare-table
+.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-use spare-picture spare-table
 spare-list: $(STAMPS)/metal.done
-	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV)
+	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN)
 
 check-spares: $(STAMPS)/metal.done
-	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --fresh $(BUILD)/spares.csv --placed $(START_BUILD)/place.def
+	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN) --fresh $(BUILD)/spares.csv \
+	  --placed $(START_BUILD)/place.def
 
 # The check passes the small layout of its list and refuses the bad one, in
 # which one spare is missing, one moved by 7 um, one resized, one input is on
-# a logic net and one output drives a gate.
+# a logic net and one output drives a gate. With a plan it passes a layout
+# with two used spares. It refuses a layout in which a used input is on the
+# wrong net, a spare that the plan uses is still tied and open and a free spare
+# is off its tie net, and it refuses a list that marks a free spare used. The
+# used step fails once its limit is below the reach of the good layout.
+SPARE_SELFTEST = $(BUILD)/spares_selftest
 check-spares-selftest:
 	mkdir -p $(BUILD)
 	$(SPARE_LIST) check tests/cases/spares_good.def --list tests/cases/spares_good.csv
 	status=0; $(SPARE_LIST) check tests/cases/spares_bad.def --list tests/cases/spares_good.csv \
-	  --placed tests/cases/spares_good.def > $(BUILD)/spares_selftest.log 2>&1 || status=$$?; \
-	cat $(BUILD)/spares_selftest.log; \
+	  --placed tests/cases/spares_good.def > $(SPARE_SELFTEST).log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST).log; \
 	test $$status -eq 1 || { echo "the spare check gave exit $$status on a bad layout"; exit 1; }
-	grep -q '^FAIL spare_d000_xor2_0 is missing' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_nand2_0 moved from' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_nand2_0 moved 7.02 um since placement' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_inv_0 is resized' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_sdfh_0/D is on n1, not on a tie net' $(BUILD)/spares_selftest.log
-	grep -q '^FAIL spare_d000_nor2_0/Y drives _8_/B' $(BUILD)/spares_selftest.log
+	grep -q '^FAIL spare_d000_xor2_0 is missing' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_nand2_0 moved from' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_nand2_0 moved 7.02 um since placement' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_inv_0 is resized' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_sdfh_0/D is on n1, not on a tie net' $(SPARE_SELFTEST).log
+	grep -q '^FAIL spare_d000_nor2_0/Y drives _8_/B' $(SPARE_SELFTEST).log
 	echo "spare check refused tests/cases/spares_bad.def"
 
-# Reach of each kind and the share of the standard-cell area
+	$(SPARE_LIST) check tests/cases/spares_used_good.def --list tests/cases/spares_used_good.csv \
+	  --plan tests/cases/spares_used_good.json --placed tests/cases/spares_good.def
+	status=0; $(SPARE_LIST) check tests/cases/spares_used_bad.def --list tests/cases/spares_used_bad.csv \
+	  --plan tests/cases/spares_used_bad.json > $(SPARE_SELFTEST)_plan.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_plan.log; \
+	test $$status -eq 1 || { echo "the spare check gave exit $$status on a layout that lacks its plan"; exit 1; }
+	grep -q '^FAIL spare_d000_nand2_0/B is on n1, the plan gives n2 for ctrl_gate' $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_inv_0/A is on spare_d000_tie, the plan gives eco_ctrl for ctrl_true' \
+	  $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_inv_0/A of ctrl_true is still on the tie net spare_d000_tie' $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_inv_0/Y of ctrl_true drives nothing' $(SPARE_SELFTEST)_plan.log
+	grep -q '^FAIL spare_d000_nor2_0/A is on n2, not on a tie net' $(SPARE_SELFTEST)_plan.log
+	status=0; $(SPARE_LIST) check tests/cases/spares_used_good.def --list tests/cases/spares_used_bad.csv \
+	  --plan tests/cases/spares_used_good.json > $(SPARE_SELFTEST)_list.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_list.log; \
+	test $$status -eq 1 || { echo "the spare check gave exit $$status on a list that the plan contradicts"; exit 1; }
+	grep -q '^FAIL spare_d000_inv_0 is used by ctrl_true in the list and free by the plan' $(SPARE_SELFTEST)_list.log
+	echo "spare check refused tests/cases/spares_used_bad.def and tests/cases/spares_used_bad.csv"
+
+	$(SPARE_LIST) reach tests/cases/spares_used_good.def --plan tests/cases/spares_used_good.json \
+	  > $(SPARE_SELFTEST)_reach.log
+	cat $(SPARE_SELFTEST)_reach.log
+	grep -Eq '^nand2 +0 +1 +- +-$$' $(SPARE_SELFTEST)_reach.log
+	grep -Eq '^inv +1 +0 ' $(SPARE_SELFTEST)_reach.log
+	$(SPARE_LIST) used tests/cases/spares_used_good.def --plan tests/cases/spares_used_good.json --limit 15
+	status=0; $(SPARE_LIST) used tests/cases/spares_used_good.def --plan tests/cases/spares_used_good.json \
+	  --limit 2 > $(SPARE_SELFTEST)_use.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_use.log; \
+	test $$status -eq 1 || { echo "the spare use step gave exit $$status over its limit"; exit 1; }
+	grep -q '^FAIL ctrl_bit (spare_d000_sdfh_0) reaches 2.82 um on QN (eco_ctrl_q), more than 2 um' \
+	  $(SPARE_SELFTEST)_use.log
+	grep -q '^FAIL ctrl_gate (spare_d000_nand2_0) reaches 2.63 um on Y (eco_ctrl), more than 2 um' \
+	  $(SPARE_SELFTEST)_use.log
+	echo "spare use step refused a reach over its limit"
+
+# Reach of each kind from the free spares, and the share of the standard-cell area
 spare-reach: $(STAMPS)/metal.done
-	$(SPARE_LIST) reach $(SPARE_DEF)
+	$(SPARE_LIST) reach $(SPARE_DEF) --plan $(SPARE_PLAN)
+
+# Distance from each used spare to the other pins of its nets, against the
+# reach of a mux
+spare-use: $(STAMPS)/metal.done
+	$(SPARE_LIST) used $(SPARE_DEF) --plan $(SPARE_PLAN) --limit 15
 
 # doc/spares.png, and the table by master and unit region at TT
 spare-picture: $(STAMPS)/metal.done
@@ -377,8 +426,8 @@ $(STAMPS)/metal.done: $(STAMPS)/metal.inputs
 	  --dir $(METAL_DIR) --router '$(call metal_router,$(BASE_DEF),$(METAL_DIR))' | tee $(METAL_DIR)/route.txt
 	$(METAL_SCRIPT) splice --plan $(METAL_DIR)/plan.json --def $(BASE_DEF) --pins $(METAL_DIR)/pins.txt \
 	  --branches $(METAL_DIR)/branches.json --routed $(METAL_DIR)/routed.def --out $(METAL_DIR)/final.def \
-	  --report $(METAL_DIR)/splice.json | tee $(METAL_DIR)/splice.txt
-	$(call metal_db,$(METAL_DIR)/final.def,$(METAL_RESULTS)/6_1_fill.odb)
+	  --report $(METAL_DIR)/splice.json --apply $(METAL_DIR)/apply.tcl | tee $(METAL_DIR)/splice.txt
+	$(call metal_db,$(START_RESULTS)/6_final.odb,$(METAL_DIR)/apply.tcl,$(METAL_RESULTS)/6_1_fill.odb)
 	cp $(START_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	cp $(START_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
 	$(call metal_layout,do-6_report)
