@@ -746,6 +746,28 @@ def route(args):
 # ------------------------------------------------------------------------------
 # Splice
 # ------------------------------------------------------------------------------
+def write_apply(plan, wiring, path):
+    """The change as commands on the base database: the pin moves, then the
+    whole wiring of every net that the change touches."""
+    lines = ["# Written by scripts/metal_change.py splice"]
+    for inst, pin, net in connections(plan):
+        lines.append(f"move_pin {{{escaped(inst)}}} {pin} {{{escaped(net)}}}")
+    for name, pieces in sorted(wiring.items()):
+        items = []
+        for piece in pieces:
+            x, y, ext = piece["pts"][0]
+            if piece["via"]:
+                items.append(f"v {piece['layer']} {x} {y} {piece['via']}")
+            elif piece["rect"]:
+                items.append(f"r {piece['layer']} {x} {y} " + " ".join(str(v) for v in piece["rect"]))
+            else:
+                (x1, y1, e1), (x2, y2, e2) = piece["pts"]
+                items.append(f"s {piece['layer']} {x1} {y1} {x2} {y2} "
+                             f"{'-' if e1 is None else e1} {'-' if e2 is None else e2}")
+        lines.append(f"set_wiring {{{escaped(name)}}} {{{' ; '.join(items)}}}")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
 def splice(args):
     plan = json.load(open(args.plan))
     geometry = Geometry(args.pins)
@@ -755,6 +777,7 @@ def splice(args):
     pins, leaving, joining = edited_pins(plan, nets)
     report = []
     failures = 0
+    nets_wiring = {}
     for name in sorted(pins):
         block = nets.get(name)
         if block is not None:
@@ -780,6 +803,8 @@ def splice(args):
         report.append({"net": name, "pins": len(pins[name]), "removed": [p["text"] for p in removed],
                        "added": [p["text"] for p in added], "opens": opens})
         nets[name] = join_block(net_name, pins[name], properties, pieces, trail)
+        nets_wiring[name] = pieces
+    write_apply(plan, nets_wiring, args.apply)
     body = header + "".join("\n    - " + block for block in nets.values())
     count = len(nets)
     body = re.sub(r"^\nNETS \d+ ;", f"\nNETS {count} ;", body)
@@ -830,6 +855,7 @@ def main():
     command.add_argument("--routed", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--report", required=True)
+    command.add_argument("--apply", required=True)
     args = parser.parse_args()
     {"resolve": resolve, "pins": iterm_list, "prepare": prepare, "route": route,
      "splice": splice}[args.command](args)
