@@ -224,11 +224,11 @@ metal_router = PLATFORM_DIR=$(PLATFORM_DIR) METAL_BASE_DEF=$(abspath $(1)) METAL
                METAL_DRC_REPORT=$(abspath $(2))/route_drc.rpt METAL_ROUTED_DEF=$(abspath $(2))/routed.def \
                $(LAYPNR) -exit -no_init -no_splash -threads $(NUM_CORES) flow/metal_route.tcl
 
-# $(1): spliced DEF, $(2): database to write
+# $(1): base database, $(2): the splice's commands, $(3): database to write
 define metal_db
-	mkdir -p $(dir $(2))
-	PLATFORM_DIR=$(PLATFORM_DIR) METAL_DEF=$(abspath $(1)) METAL_RESULT=$(abspath $(2)) \
-	  $(LAYPNR) -exit -no_init -no_splash flow/metal_db.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	mkdir -p $(dir $(3))
+	PLATFORM_DIR=$(PLATFORM_DIR) METAL_BASE_ODB=$(abspath $(1)) METAL_APPLY=$(abspath $(2)) METAL_RESULT=$(abspath $(3)) \
+	  $(LAYPNR) -exit -no_init -no_splash flow/metal_db.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
 
 # $(1): ORFS do- targets of the change's variant
