@@ -291,8 +291,8 @@ check-spares-selftest:
 spare-reach: $(STAMPS)/metal.done
 	$(SPARE_LIST) reach $(SPARE_DEF) --plan $(SPARE_PLAN)
 
-# Distance from each used spare to the other pins of its nets, against the
-# reach of a mux
+# Distance from each used spare to the driver of each input and the farthest
+# load of each output, against the reach of a mux (specification 8.1.4)
 spare-use: $(STAMPS)/metal.done
 	$(SPARE_LIST) used $(SPARE_DEF) --plan $(SPARE_PLAN) --limit 15
 

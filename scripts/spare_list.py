@@ -362,9 +362,11 @@ def reach(design, masters, used):
 
 
 def report_used(design, masters, used, limit):
-    """Farthest other pin of each net on a used spare, from placement origins."""
+    """Distance from each used spare to the driver of each input's net and to
+    the farthest load of each output's net, from placement origins."""
     problems = []
-    print(f"distances in um between placement origins; limit {limit:g} um on the largest of each spare")
+    print(f"distances in um between placement origins; limit {limit:g} um on the driver of each input "
+          "and the farthest load of each output")
     print(f"{'gate':16s} {'kind':6s} {'group':5s} {'spare':22s} {'x um':>8s} {'y um':>8s} {'orient':6s}")
     for name, gate in sorted(used.items(), key=lambda item: item[1]["name"]):
         entry = design["components"].get(name)
@@ -401,8 +403,9 @@ def report_used(design, masters, used, limit):
             source = "-" if driver is None else f"{driver:.2f}"
             print(f"  {pin:4s} {net:28s} pins {len(others) + 1:4d}  driver {source:>6s}  "
                   f"farthest {far:6.2f}  {member}")
-            if far > largest[0]:
-                largest = (far, pin, net)
+            judged = far if pin in masters[master]["outputs"] else (driver if driver is not None else far)
+            if judged > largest[0]:
+                largest = (judged, pin, net)
         if largest[0] > limit:
             problems.append(f"{gate['name']} ({name}) reaches {largest[0]:.2f} um on {largest[1]} ({largest[2]}), "
                             f"more than {limit:g} um")
