@@ -568,8 +568,8 @@ flip-flop stops the tree builder. Their pins are all on the dont_touch tie nets,
 
 A spare flip-flop's clock is tied low rather than hung on the tree. It then draws no clock power, loads no leaf and
 takes no part in the tree's skew, and the tree builder never sees it. A change moves its ``CLK`` pin from the tie net
-onto the nearest leaf net of its clock (a leaf serves registers within about 20 um) and routes the stub on M4 to M7
-as the tree's own wires are. The spare flip-flops are in no scan chain. The re-stitch behind the tree
+onto the nearest leaf net of its clock (a leaf serves registers within about 20 um) and routes the stub from the
+leaf's nearest pin on the layers of the change's other nets (section 8.1.7). The spare flip-flops are in no scan chain. The re-stitch behind the tree
 (flow/scan_order.tcl), the SRAM clock placement (flow/post_cts.tcl), the floorplan check and the scan shift
 simulation leave out every flip-flop named ``spare_``. A flip-flop that a change puts to use is stitched into a chain
 on its leaf by that change, as the functional ECO of release 1.2 did, or stays out of scan.
@@ -646,6 +646,84 @@ decap and tap cells included, and its sign-off keeps ``base_layers`` with the pi
 
 It may not add, remove, move, flip or resize a cell, swap a cell to another Vt (the implant is a base layer), or touch
 M8 and M9, which belong to the chip.
+
+8.1.7 Revision 3 in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 carries revision 3 (section 3.4) on the base layers of release 1.3. ``make start`` rebuilds release 1.3
+from commit 9006ee4 and checks its final DEF against the signed-off one, and ``make metal`` puts the change of
+flow/revision3.change into that layout. The change reads as a netlist of spare gates. Each pin of a gate joins a new
+net, a net of release 1.3 that carries a named function of its registers, the net that a cut pin leaves, or a leaf of
+a clock. scripts/metal_change.py takes as each signal the net that carries its function on 8,192 random patterns of
+the register outputs, biased so that every function is often true, and of those nets the one nearest the gate. It
+takes the free spares nearest the cut pins and the nearest leaf that the clock reaches through buffers alone, and
+writes the resolved change to build/carillon/metal/change.txt. The equivalence proof of the final netlist against
+the RTL is what shows that the nets carry their functions.
+
+The table below gives the gates as the flow resolved them on release 1.3. All nine spares belong to control group
+c069 at (117.8, 81.5) um, which lies among the register block's registers.
+
+================  ======  ====================  ========================================================================
+Gate              Kind    Spare                 Pins
+================  ======  ====================  ========================================================================
+hold_seen         sdfh    spare_c069_sdfh_1     CLK = clk leaf, D = hold_seen_next, QN = hold_seen_n (``HOLD_SEEN``)
+hold_seen_true    inv     spare_c069_inv_0      A = hold_seen_n, Y = hold_seen
+hold_kept         aoi21   spare_c069_aoi21_0    A1 = status_write, A2 = wdata5, B = hold_seen_n, Y = hold_kept
+hold_next_n       oai21   spare_c069_oai21_0    A1 = held, A2 = hold_kept, B = compute_run_n, Y = hold_seen_next_n
+hold_next         inv     spare_c069_inv_1      A = hold_seen_next_n, Y = hold_seen_next
+status_read       nor2    spare_c069_nor2_1     A = start_base_n, B = status_addr_n, Y = status_read
+read_bit5         ao22    spare_c069_ao22_0     A1 = status_read, A2 = hold_seen, B1 = B2 = old ``rdata_q[5]`` input
+info_read_high    nor2    spare_c069_nor2_0     A = start_base_n, B = high_pair_n, Y = info_read_high
+read_bit8         ao22    spare_c069_ao22_1     A1 = info_read_high, A2 = low_pair_zero, B1 = B2 = old ``rdata_q[8]`` input
+================  ======  ====================  ========================================================================
+
+The register takes ``(hold_seen & ~clear | held) & ~rst`` at every edge, where the clear is a write of 1 to
+``STATUS`` bit 5. ``read_bit5`` adds ``HOLD_SEEN`` to the read data of ``STATUS``, and ``read_bit8`` sets bit 8 of
+``INFO``, which turns its revision field from 2 into 3. The data pins of ``u_regs.rdata_q[5]`` and
+``u_regs.rdata_q[8]`` are cut from their nets and joined to the outputs of ``read_bit5`` and ``read_bit8``.
+The next table gives each signal that the gates read, as the RTL of revision 2 forms it, and the net of release 1.3
+that carries it.
+
+================  ==============================================================  ===============
+Signal            Function                                                        Net
+================  ==============================================================  ===============
+start_base_n      not (``start`` and ``in_base``)                                  ``_041648_``
+status_addr_n     not (address bits 5:2 = 0xB)                                     ``_041647_``
+high_pair_n       not (address bits 5 and 4)                                       ``_041335_``
+low_pair_zero     address bits 3 and 2 both 0                                      ``_041632_``
+status_write      a register write to ``STATUS``                                   ``_062370_``
+wdata5            write data bit 5                                                 ``net1151``
+held              ``hold_q[1]`` or ``realign_q`` (the held edge of the register   ``net2443``
+                  block's quadrant)
+compute_run_n     not the compute reset                                            ``net3099``
+================  ==============================================================  ===============
+
+The clock of ``HOLD_SEEN`` is ``clknet_leaf_167_clk``. Its BUFx4 stands 1.7 um from the flip-flop, and the path
+from the ``clk`` pin to it holds five more buffers and no clock gate, so no hold closes the leaf. The leaf also
+clocks registers of the register block, which run at every edge because they clear pending commands at held edges. Its
+driver's delay rose from 39.4 to 40.6 ps at SS with the added load. The bench's ``HOLD_SEEN`` tests pass in the
+sign-off's gate simulation of the final netlist, which shows the bit set during a hold at gate level.
+
+``HOLD_SEEN`` stays out of scan, and its ``SI`` and ``SE`` stay on the group's tie net. Joining a chain would have
+moved the scan-in pin of a chain register and added a load to the ``scan_en`` tree, and scan still observes the read
+gates through ``rdata_q[5]`` and ``rdata_q[8]``, which are in chains. The block keeps its 16 chains, 15 on ``clk``
+with 926 or 927 registers and one on ``hclk`` with 101. Scan can't set ``HOLD_SEEN``, so the stuck-at faults of the
+flip-flop, of ``hold_kept``, ``hold_next_n``, ``hold_next`` and ``hold_seen_true``, and of ``read_bit5``'s ``A2``
+pin are left to the functional test. No ATPG was run on either release.
+
+The router routes the change's nets in a scratch design in which every other wire and via of the block is held as a
+fixed shape (flow/metal_route.tcl). A net of release 1.3 that the change taps gets a branch from its pin nearest the
+new loads, and the wiring around that pin is cleared for the branch's access and put back at the splice, which judges
+a wire of another routed net near it as a violation and starts that branch from the next pin. Wiring that only served
+a pin that leaves its net goes, together with the dead ends that it leaves on M1 to M3. The change uses M2 and M3
+(``METAL_LAYERS``), so the masks of M1 (the enclosures of the new vias on the pins), V1, M2, V2 and M3 change. Every
+other layer and every base layer is held by the sign-off's [frozen] table. The 21 nets that the change touches are
+rerouted (9 new, 11 tapped and the group's tie net), and no other net is.
+
+The reach of section 8.1.4 is taken from each used spare to the driver of each of its input nets and to the farthest
+load of each output net. All lie within 15 um but one: ``hold_kept`` takes the write data bit from a driver 16.8 um
+away, the nearest net that carries it, and its path has 142.6 ps of setup slack at SS. The 3,051 free spares keep the
+reach of each kind within 0.1 um of section 8.1.5. Figures of the release are in runs/26_release14.rst.
 
 9 Timing budgets
 ================
