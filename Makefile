@@ -218,7 +218,7 @@ SPARE_CSV    := views/carillon_spares.csv
 SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
 SPARE_RECORD  = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-picture spare-table
+.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-picture change-picture spare-table
 spare-list: $(STAMPS)/metal.done
 	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV)
 
@@ -253,6 +253,12 @@ spare-picture: $(STAMPS)/metal.done
 
 spare-table: $(STAMPS)/metal.done
 	$(SPARE_RECORD) table $(SPARE_DEF) --rst doc/spare_table.rst
+
+# doc/change.png: the spares of the metal change and its wiring, new and removed
+change-picture: $(STAMPS)/metal.done
+	python3 scripts/change_picture.py $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --plan $(BUILD)/metal/plan.json --splice $(BUILD)/metal/splice.json \
+	  --source "$(BUILD)/final.def of make metal" --png doc/change.png
 
 # ------------------------------------------------------------------------------
 # Port shapes of the slot

@@ -227,7 +227,7 @@ def new_view(layout):
     return view
 
 
-def add_layer(view, layout, number, fill, frame=None, pattern=0, width=1):
+def add_layer(view, layout, number, fill, frame=None, pattern=0, width=1, style=None):
     properties = lay.LayerPropertiesNode()
     properties.source_layer = number
     properties.source_datatype = 0
@@ -236,6 +236,8 @@ def add_layer(view, layout, number, fill, frame=None, pattern=0, width=1):
     properties.frame_color = int((frame or fill).lstrip("#"), 16)
     properties.dither_pattern = pattern
     properties.width = width
+    if style is not None:
+        properties.line_style = style
     view.insert_layer(view.end_layers(), properties)
     return layout.layer(number, 0)
 
