@@ -655,12 +655,19 @@ model-test:
 ci: tools-present
 	scripts/ci.sh
 
-# The README's layout picture, drawn from the final DEF at a small width
+# The README's layout picture, drawn from the final DEF at a small width, then
+# given a box round the metal change and a legend strip below
+LAYOUT_LEGEND = python3 scripts/layout_legend.py
+
 .PHONY: picture
 picture: $(STAMPS)/metal.done
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
-	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
+	area=$$($(LAYOUT_LEGEND) area $(BUILD)/final.def); \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 IMAGE_AREA="$$area" \
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_plain.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	$(LAYOUT_LEGEND) draw $(BUILD)/final.def --image $(BUILD)/layout_plain.png \
+	  --plan $(BUILD)/metal/plan.json --splice $(BUILD)/metal/splice.json \
+	  --title "Release 1.4: release 1.3 with revision 3 in metal (make metal)" --png doc/layout.png
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture

@@ -15,7 +15,12 @@ read_def $::env(IMAGE_DEF)
 # Fill and taps hide the cells, and the supply straps hide the signal wires.
 set width 1600
 if { [info exists ::env(IMAGE_WIDTH)] } { set width $::env(IMAGE_WIDTH) }
-save_image -width $width \
+
+# IMAGE_AREA (x0 y0 x1 y1 in um) fixes the frame, so that marks can be
+# drawn on the picture later at known places.
+set area {}
+if { [info exists ::env(IMAGE_AREA)] } { set area [list -area $::env(IMAGE_AREA)] }
+save_image -width $width {*}$area \
   -display_option {Instances/Physical/Fill\ cell false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
