@@ -221,7 +221,7 @@ SPARE_PLAN    = $(METAL_DIR)/plan.json
 SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
 SPARE_RECORD  = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-use spare-picture spare-table
+.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-use spare-picture change-picture spare-table
 spare-list: $(STAMPS)/metal.done
 	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN)
 
@@ -302,6 +302,12 @@ spare-picture: $(STAMPS)/metal.done
 
 spare-table: $(STAMPS)/metal.done
 	$(SPARE_RECORD) table $(SPARE_DEF) --rst doc/spare_table.rst
+
+# doc/change.png: the spares of the metal change and its wiring, new and removed
+change-picture: $(STAMPS)/metal.done
+	python3 scripts/change_picture.py $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --plan $(BUILD)/metal/plan.json --splice $(BUILD)/metal/splice.json \
+	  --source "$(BUILD)/final.def of make metal" --png doc/change.png
 
 # ------------------------------------------------------------------------------
 # Port shapes of the slot
@@ -698,12 +704,19 @@ model-test:
 ci: tools-present
 	scripts/ci.sh
 
-# The README's layout picture, drawn from the final DEF at a small width
+# The README's layout picture, drawn from the final DEF at a small width, then
+# given a box round the metal change and a legend strip below
+LAYOUT_LEGEND = python3 scripts/layout_legend.py
+
 .PHONY: picture
 picture: $(STAMPS)/metal.done
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 \
-	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=doc/layout.png \
+	area=$$($(LAYOUT_LEGEND) area $(BUILD)/final.def); \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 IMAGE_AREA="$$area" \
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_plain.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	$(LAYOUT_LEGEND) draw $(BUILD)/final.def --image $(BUILD)/layout_plain.png \
+	  --plan $(BUILD)/metal/plan.json --splice $(BUILD)/metal/splice.json \
+	  --title "Release 1.4: release 1.3 with revision 3 in metal (make metal)" --png doc/layout.png
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture
