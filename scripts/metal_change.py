@@ -484,6 +484,54 @@ def cut_and_prune(geometry, pieces, leaving, kept):
     return [kept_pieces[i] for i in sorted(alive)], removed
 
 
+def split_at_nodes(geometry, pieces):
+    """Splits each segment at the points where other pieces of the net end on
+    it. The extractor joins wiring only at shared points, so a branch that ends
+    inside a segment of the base wiring would stay apart from it."""
+    nodes = collections.defaultdict(set)
+    for piece in pieces:
+        if piece["via"]:
+            x, y, _ = piece["pts"][0]
+            for layer, _ in geometry.vias[piece["via"]]:
+                nodes[layer].add((x, y))
+        elif not piece["rect"]:
+            for x, y, _ in piece["pts"]:
+                nodes[piece["layer"]].add((x, y))
+    result = []
+    for piece in pieces:
+        if piece["via"] or piece["rect"]:
+            result.append(piece)
+            continue
+        (x1, y1, e1), (x2, y2, e2) = piece["pts"]
+        if y1 == y2:
+            inner = sorted(x for x, y in nodes[piece["layer"]] if y == y1 and min(x1, x2) < x < max(x1, x2))
+            points = [(x, y1) for x in inner]
+        else:
+            inner = sorted(y for x, y in nodes[piece["layer"]] if x == x1 and min(y1, y2) < y < max(y1, y2))
+            points = [(x1, y) for y in inner]
+        if not points:
+            result.append(piece)
+            continue
+        if (x1, y1) > (x2, y2):
+            (x1, y1, e1), (x2, y2, e2) = (x2, y2, e2), (x1, y1, e1)
+        chain = [(x1, y1, e1)] + [(x, y, None) for x, y in points] + [(x2, y2, e2)]
+        for (ax, ay, ae), (bx, by, be) in zip(chain, chain[1:]):
+            first = f"( {ax} {ay}{'' if ae is None else ' ' + str(ae)} )"
+            second = f"( {bx if bx != ax else '*'} {by if by != ay else '*'}{'' if be is None else ' ' + str(be)} )"
+            result.append({"layer": piece["layer"], "pts": [(ax, ay, ae), (bx, by, be)], "via": None, "rect": None,
+                           "text": f"{piece['layer']} {first} {second}"})
+    # A branch that starts on the base wiring's own via repeats some of its
+    # pieces, and the extractor takes a repeated piece as a second path.
+    unique, seen = [], set()
+    for piece in result:
+        points = tuple(sorted(piece["pts"], key=lambda p: (p[0], p[1])))
+        key = (piece["layer"], piece["via"], tuple(piece["rect"] or ()), points)
+        if key not in seen:
+            seen.add(key)
+            unique.append(piece)
+    return unique
+
+
 def open_pins(geometry, pieces, pins):
     """Pins that the wiring leaves apart from the rest of the net."""
     items = [geometry.rects(piece) for piece in pieces] + [shapes for _, shapes in pins]
@@ -796,7 +844,7 @@ def splice(args):
             if source not in routed or not split_block(routed[source])[3]:
                 die(f"the router left {source} unrouted")
             added = parse_pieces(split_block(routed[source])[3])
-        pieces = pieces + added
+        pieces = split_at_nodes(geometry, pieces + added)
         opens = open_pins(geometry, pieces, [(f"{i}/{p}", geometry.pin(i, p)) for i, p in pins[name]])
         if opens:
             failures += 1
