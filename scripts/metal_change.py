@@ -474,10 +474,15 @@ def cut_and_prune(geometry, pieces, leaving, kept):
         i = frontier.pop()
         if i not in alive or not {layer for layer, _ in rects[i]} <= PRUNE_LAYERS:
             continue
-        if meets(rects[i], kept):
-            continue
         neighbours = [j for j in alive if j != i and meets(rects[i], rects[j])]
-        if len(neighbours) <= 1:
+        if kept_pieces[i]["via"]:
+            # A via needs wiring or a pin on both of its metals
+            metals = [(layer, rect) for layer, rect in rects[i] if layer.startswith("M")]
+            dead = any(not meets([shape], kept) and not any(meets([shape], rects[j]) for j in neighbours)
+                       for shape in metals)
+        else:
+            dead = not meets(rects[i], kept) and len(neighbours) <= 1
+        if dead:
             alive.discard(i)
             frontier.extend(neighbours)
     removed += [kept_pieces[i] for i in range(len(kept_pieces)) if i not in alive]
