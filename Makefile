@@ -553,6 +553,58 @@ model-flat-selftest:
 	echo "model reading refused tests/cases/chip_block_no_layer.lib and the comparison a missing report"
 
 # ------------------------------------------------------------------------------
+# Views against release 1.3
+# ------------------------------------------------------------------------------
+# Each Liberty model of views/ is compared arc by arc with the one committed at
+# START_COMMIT, and the SDC line by line. LIB_COMPARE_VIEWS names another
+# folder of views, such as a fresh make views.
+LIB_COMPARE_OUT   ?= build/lib-compare
+LIB_COMPARE_VIEWS ?= views
+LIB_COMPARE        = python3 scripts/lib_compare.py
+
+.PHONY: lib-compare lib-compare-selftest
+lib-compare:
+	mkdir -p $(LIB_COMPARE_OUT)
+	for corner in ss ff; do \
+	  git show $(START_COMMIT):views/carillon_$$corner.lib > $(LIB_COMPARE_OUT)/release13_$$corner.lib; \
+	  $(LIB_COMPARE) $(LIB_COMPARE_OUT)/release13_$$corner.lib $(LIB_COMPARE_VIEWS)/carillon_$$corner.lib \
+	    --names "release 1.3" "$(LIB_COMPARE_VIEWS)" > $(LIB_COMPARE_OUT)/$$corner.txt \
+	    || { cat $(LIB_COMPARE_OUT)/$$corner.txt; exit 1; }; \
+	  echo "$$corner: $$(grep -m1 '^Largest change' $(LIB_COMPARE_OUT)/$$corner.txt)"; \
+	done
+	git show $(START_COMMIT):views/carillon.sdc > $(LIB_COMPARE_OUT)/release13.sdc
+	status=0; diff $(LIB_COMPARE_OUT)/release13.sdc $(LIB_COMPARE_VIEWS)/carillon.sdc \
+	  > $(LIB_COMPARE_OUT)/sdc.diff || status=$$?; \
+	test $$status -le 1 || exit 1; \
+	echo "sdc: $$(grep -c '^<' $(LIB_COMPARE_OUT)/sdc.diff || true) lines of release 1.3 differ" \
+	  | tee $(LIB_COMPARE_OUT)/sdc.txt
+
+# The two small models differ by 3.25 ps in one cell_rise value, by 0.5 ps in
+# one bus bit, by a pin that only the new one has and by an arc that only the
+# old one has. A model cut short inside its cell must stop the comparison.
+lib-compare-selftest:
+	mkdir -p $(LIB_COMPARE_OUT)
+	$(LIB_COMPARE) tests/cases/lib_compare_old.lib tests/cases/lib_compare_new.lib \
+	  > $(LIB_COMPARE_OUT)/selftest.txt || { cat $(LIB_COMPARE_OUT)/selftest.txt; exit 1; }
+	grep -qx 'Largest change: 3.25 ps, dout rising_edge from clk, cell_rise\[0,1\] 226.25 -> 229.5' \
+	  $(LIB_COMPARE_OUT)/selftest.txt
+	grep -qx 'Arcs changed: 2 of 7 compared' $(LIB_COMPARE_OUT)/selftest.txt
+	grep -Eq '^ +2 +0\.5 +cell_fall +1,2 +233 +233\.5 +dbus\[0\] rising_edge from clk$$' $(LIB_COMPARE_OUT)/selftest.txt
+	grep -qx 'Pins only in the new model: 1' $(LIB_COMPARE_OUT)/selftest.txt
+	grep -qx '  ready (1 arc)' $(LIB_COMPARE_OUT)/selftest.txt
+	grep -qx '  din hold_rising from clk' $(LIB_COMPARE_OUT)/selftest.txt
+	$(LIB_COMPARE) tests/cases/lib_compare_old.lib tests/cases/lib_compare_old.lib \
+	  > $(LIB_COMPARE_OUT)/selftest_same.txt
+	grep -qx 'Largest change: 0 ps, .*' $(LIB_COMPARE_OUT)/selftest_same.txt
+	head -n 100 tests/cases/lib_compare_new.lib > $(LIB_COMPARE_OUT)/selftest_truncated.lib
+	status=0; $(LIB_COMPARE) tests/cases/lib_compare_old.lib $(LIB_COMPARE_OUT)/selftest_truncated.lib \
+	  > $(LIB_COMPARE_OUT)/selftest_truncated.txt || status=$$?; \
+	cat $(LIB_COMPARE_OUT)/selftest_truncated.txt; \
+	test $$status -eq 1 || { echo "the comparison gave exit $$status on a truncated model"; exit 1; }
+	grep -q '^LIB COMPARE ERROR: .*selftest_truncated.lib: file ends inside ' $(LIB_COMPARE_OUT)/selftest_truncated.txt
+	echo "comparison found 3.25 ps in tests/cases/lib_compare_new.lib and refused a truncated model"
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-selftest
