@@ -13,10 +13,11 @@ Carillon-ULP Design Review
 The plan was reviewed against the customer's requirements before design work, by readers who had no part in it. They
 worked concrete cases through the plan (area and pin counts, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
-later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, and the
-change of revision 2 added ER-1 to ER-3, and the new base layers of release 1.3 added NR-1 to NR-3. The table below gives each finding, its severity, the fix in the specification (or
-the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs
-(Carillon-ULP Verification, section 2).
+later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the
+change of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, and the change of
+revision 3 in metal alone added NR-4 to NR-6. The table below gives each finding, its severity, the fix in the
+specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their
+plusargs (Carillon-ULP Verification, section 2).
 
 2 Findings
 ==========
@@ -128,4 +129,24 @@ NR-3    A new netlist moved 418 ports along their edges,  high      Ports take r
         because the pin placement after global                      flow/pin_slot.tcl and are fixed; the          pin_order, outline) against
         placement follows the netlist, and the chip's               abstract stays equal byte for byte.           release 1.1's rebuilt layout,
         wiring to the block would break.                                                                          run 40
+NR-4    A HOLD_SEEN flip-flop on a leaf behind a clock    high      The change's resolver takes the nearest leaf  make metal (the resolver of
+        gate that the transmit hold closes gets no edge             that reaches clk through buffers alone:       scripts/metal_change.py),
+        while the hold lasts, so it never sees the hold             clknet_leaf_167_clk, with six buffers and no  +test=hold,
+        that it must flag. The bench on the RTL, in                 clock gate on its path (specification,        +test=reset_compute and
+        which the flag's register runs on clk itself,               section 8.1.7).                               +test=clip_edges in sign-off's
+        still passes.                                                                                             gate simulation of the final
+                                                                                                                  netlist, sign-off run of
+                                                                                                                  release 1.4
+NR-5    A change in metal alone could touch more masks    high      The change routes on M2 and M3 alone          sign-off check frozen
+        than the chip is told. A via on a cell pin                  (METAL_LAYERS), so five masks change: M1,     (base_layers, layers, pins,
+        changes M1 as well as V1, and a wire that the               V1, M2, V2 and M3. Sign-off's [frozen] table  pin_order, outline) against
+        router lays above M3, or a repair that resizes a            keeps base_layers and holds V0, V3 to V9, M4  the layout of make start,
+        cell, changes a mask that the chip takes as                 to M9 and Pad to release 1.3's layout.        sign-off run of release 1.4
+        kept.
+NR-6    A used spare reads the nearest nets that carry    medium    Each used spare is measured to its drivers    make spare-reach,
+        its signals, which can lie beyond the 15 um                 and loads. All lie within 15 um but           make spare-use (fails on
+        reach of a mux (specification, section 8.1.4),              hold_kept A2, 16.8 um from its driver, whose  hold_kept A2 alone),
+        and the used spares leave fewer free ones for               path keeps +142.6 ps of setup at SS, so it    sign-off run of release 1.4
+        the next change. A path could then take more                stays. The 3,051 free spares keep each
+        than the 68 ps that one change may cost.                    kind's reach within 0.1 um of release 1.3.
 ======  ================================================  ========  ============================================  ==============================

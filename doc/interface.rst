@@ -175,8 +175,9 @@ delay measurement and reads it with the result, so a 1 shows that a hold struck 
 3.6 Revisions
 -------------
 
-Firmware tells the revisions apart by ``INFO`` bits 15:8. Releases 1.0 and 1.1 carry revision 1, and releases 1.2 and
-1.3 carry revision 2. The following table gives what each revision reads there and how its registers differ.
+Firmware tells the revisions apart by ``INFO`` bits 15:8. Releases 1.0 and 1.1 carry revision 1, releases 1.2 and 1.3
+carry revision 2, and release 1.4 carries revision 3. The following table gives what each revision reads there and how
+its registers differ.
 
 ========  ==============  ====================================================================================
 Revision  ``INFO`` 15:8   Registers
@@ -527,3 +528,70 @@ A chip balanced to release 1.2 (268.4 ps mean at SS for ``clk``) must take 19.3 
 the order follows the new tree, so patterns must come from the 1.3 netlist. The 3,060 spare cells of
 views/carillon_spares.csv are tied off and drive nothing, and the chip's checks need no entry for them.
 
+5.12 Release 1.4 in a chip
+--------------------------
+
+Release 1.4 carries revision 3 (sections 3.5 and 3.6) as a change in metal alone on the routed layout of release 1.3
+(specification, section 8.1.7). The chip keeps the slot, every base-layer mask and the scan chains of release 1.3.
+Nine spare cells of group c069 form the new logic, and 21 nets are routed again on M2 and M3. The following table
+gives what the chip takes anew and what it keeps.
+
+=======================  =====================================================================================
+Item                     Release 1.4 against release 1.3
+=======================  =====================================================================================
+Masks M1, V1, M2, V2     new: the change's wires on M2 and M3, its vias on V1 and V2, and the M1 enclosures of
+and M3                   the new vias on cell pins
+Base-layer masks         kept: every well, implant, active and gate layer and every layer up to and including
+                         V0, which sign-off's [frozen] table holds as ``base_layers``
+Masks V3 to V9, M4 to    kept: held to release 1.3's layout by the same table, as is Pad
+M9
+GDS, netlist, SPEF       new: the nine used spares on their nets and the 21 nets routed again
+Liberty at SS and FF     new files: no pin or arc is added or removed, and no table value moves by more than
+                         0.01 ps (see below)
+SDC                      new: the same constraints and values, with another reference register for the
+                         ``clk`` port budgets (see below)
+Spare list               new: views/carillon_spares.csv marks the nine spares of group c069 used, each with the
+                         gate that it forms, and 3,051 spares stay free
+LEF abstract             kept: views/carillon.lef is equal byte for byte to release 1.3's
+Outline and pins         kept: the same SIZE, pin shapes and pin order
+Placement, SRAM places   kept: no cell is added, removed, moved, flipped or resized
+Clock tree               kept: the ``HOLD_SEEN`` flip-flop hangs on the ungated leaf ``clknet_leaf_167_clk``,
+                         and the clock-tree arcs of both models equal release 1.3's
+Scan ports and chains    kept: the 16 chains keep their order and lengths, and ``HOLD_SEEN`` is in none
+Function                 revision 3: ``INFO`` bits 15:8 read 3, and ``STATUS`` bit 5 is ``HOLD_SEEN``
+=======================  =====================================================================================
+
+Because no chain changed, patterns made for release 1.3 shift in and out as before, but their capture differs.
+``u_regs.rdata_q[5]`` and ``u_regs.rdata_q[8]`` now capture through the new read gates, and scan can neither set nor
+observe ``HOLD_SEEN``, whose value at capture is therefore unknown. The expected responses must come from the 1.4
+netlist (section 5.4), with ``HOLD_SEEN`` taken as unknown.
+
+``make lib-compare`` compares each Liberty model of views/ with the one of release 1.3 (commit 9006ee4) arc by arc.
+An arc is a timing group of a pin, named by its related pin, timing type, timing sense and condition. The following
+table gives its result for the models that ``make views`` wrote from the layout of ``make metal``.
+
+=======================================  ======================  ======================
+Figure                                   SS                      FF
+=======================================  ======================  ======================
+Pins, arcs and tables in each model      418, 836, 2,404         418, 836, 2,404
+Pins, arcs or tables in one model only   none                    none
+Arcs with a changed value                9                       21
+Table values changed                     98 of 82,351            86 of 85,162
+Largest change of a table value          0.01 ps                 0.01 ps
+Largest change of a table index          0.003 ps                0.003 ps
+Largest change of a pin capacitance      0.001 fF                0.001 fF
+=======================================  ======================  ======================
+
+Every value change is one step of the models' last written digit (0.01 ps), on setup and hold arcs of ``layer_data``,
+``layer_valid[0]`` and ``tx_hold`` and on arcs of ``scan_in`` and ``scan_out`` ports. The index and capacitance
+changes fall on ``scan_in[7]`` and ``scan_out[7]``. The clock-tree arcs of ``clk`` and ``hclk`` did not change, and a
+chip's tree balanced to release 1.3 needs no change.
+
+views/carillon.sdc differs from release 1.3's in 645 of its 1,470 lines, which are the ``set_input_delay`` (349) and
+``set_output_delay`` (296) lines of the ports timed against ``clk``. Each now names
+``g_chain[2].u_farrow.g_part[0].sum_q[23]`` as its ``-reference_pin`` register, where release 1.3 named
+``u_precoder.g_weights[2].g_half[0].shadow_part_q[24]``. The delays and every other line are unchanged, the 187
+lines against ``hclk`` included. The constraints take as reference the register nearest the mean clock arrival at
+the block's registers, and the ``HOLD_SEEN`` flip-flop with its load on ``clknet_leaf_167_clk`` moved that mean
+enough to make another register the nearest. The budgets still count from the mean arrival (section 5.2), and the
+chip's own constraints need no change.

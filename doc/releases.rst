@@ -49,7 +49,7 @@ run 22 on the flow of commit fe3216f, and release commit 727cc5d holds the views
 clone of 727cc5d, ``make signoff`` (run 23) rebuilt the final DEF of run 22 and gave SIGNOFF PASS with 31 checks passed,
 record included, and every own check passing, and ``signoff run signoff/carillon.toml --release`` (run 24) on that build
 passed the same 31 checks with nothing open (runs/16_release11.rst, section 7); commit be1a16e records those runs.
-Release 1.1 stays buildable from 727cc5d (``make start`` builds it), and the README of that commit gives its full
+Release 1.1 stays buildable from 727cc5d (``make start`` of commit 9006ee4 builds it), and the README of that commit gives its full
 table of targets and results, which the README gave until release 1.2. The following table lists what changed for the
 chip and what did not.
 
@@ -140,8 +140,9 @@ clone of the release commit 9006ee4, and run 41, the release bars on that build 
 The ports take release 1.2's shapes exactly (flow/pin_slot.tcl, which ``make pin-slot`` writes from the abstract of
 2f68795), and the macros stand where floorplan.tcl has always put them. views/carillon.lef is equal byte for byte to
 release 1.2's, so its SIZE and every PIN are the same, and ``git diff 2f68795 -- views/carillon.lef`` shows nothing.
-[frozen] in signoff/carillon.toml keeps pins, pin order and outline against the final DEF of release 1.1, which
-``make start`` rebuilds from 727cc5d and whose slot release 1.2 kept, with no except list.
+[frozen] in signoff/carillon.toml of commit 9006ee4 keeps pins, pin order and outline against the final DEF of
+release 1.1, which ``make start`` of that commit rebuilds from 727cc5d and whose slot release 1.2 kept, with no except
+list.
 
 4.2 What the chip takes anew and keeps
 --------------------------------------
@@ -176,3 +177,105 @@ The flow changes of release 1.3 are the following.
   (flow/extract.tcl, runs/23_final_extraction.rst).
 * An ECO round on the routed database as a make stage, which repairs the last hold and slew misses on that extraction.
 
+5 Release 1.4
+=============
+
+Release 1.4 carries revision 3 of the function, the sticky hold flag ``STATUS.HOLD_SEEN`` and ``INFO`` revision 3
+(doc/specification.rst, section 3.4; doc/interface.rst, sections 3.5 and 3.6), as a change in metal alone on the
+routed layout of release 1.3. The chip keeps every base-layer mask, the outline, the pins and the scan chains of
+release 1.3. Its figures come from the sign-off run of release 1.4 (runs/26_release14.rst).
+
+5.1 Change
+----------
+
+flow/revision3.change gives revision 3 as nine gates: the ``HOLD_SEEN`` flip-flop with its output inverter and
+next-state gates, the decodes of the ``STATUS`` read and the ``INFO`` read, and the read gates of ``STATUS`` bit 5 and
+``INFO`` bit 8 (doc/specification.rst, section 8.1.7). scripts/metal_change.py finds each signal that the gates read
+among the nets of release 1.3 by its function, and takes the free spares nearest the cut pins and the nearest leaf of
+``clk`` that reaches the pin through buffers alone. The router then lays the new wiring on M2 and M3 with every other
+wire of the block held. All nine spares belong to control group c069, among the register block's registers. The change
+routes 21 nets (9 new, 11 tapped and the group's tie net), moves the D pins of ``u_regs.rdata_q[5]`` and
+``u_regs.rdata_q[8]`` to the new read gates and takes out 40 pieces of release 1.3's wiring that served only pins that
+left their nets, 32 of them on the group's tie net. doc/change.png (``make change-picture``, layout of ``make metal``)
+shows the change.
+
+.. image:: doc/change.png
+   :alt: Spare group c069 of release 1.3 with the nine used spares named by gate, the new M2 and M3 wiring and vias,
+         and the wiring taken out of the base
+
+5.2 Slot and masks
+------------------
+
+[frozen] in signoff/carillon.toml names the final DEF of release 1.3 that ``make start`` rebuilds, keeps
+``base_layers``, pins, pin order and outline, and holds the layers V0, V3 to V9, M4 to M9 and Pad as well. Only the
+masks of M1, V1, M2, V2 and M3 may therefore differ from release 1.3's. views/carillon.lef is equal byte for byte to
+release 1.3's, and ``git diff 9006ee4 -- views/carillon.lef`` shows nothing. The sign-off run of release 1.4 judges
+the layout against that table.
+
+5.3 What the chip takes anew and keeps
+--------------------------------------
+
+The following table lists what the chip takes anew and what it keeps. doc/interface.rst, section 5.12, gives each
+item in full.
+
+====================  ================================================================================================
+Item                  Release 1.4 against release 1.3
+====================  ================================================================================================
+Masks                 M1, V1, M2, V2 and M3 new, every base layer, V3 to V9 and M4 to M9 kept
+Outline and pins      kept: views/carillon.lef is equal byte for byte
+Placement             kept: no cell added, removed, moved, flipped or resized
+Scan chains           kept (ports, order and lengths), with expected responses of patterns from the 1.4 netlist
+Netlist, SPEF, GDS    new
+Liberty models        new at SS and FF, no table value more than 0.01 ps from release 1.3's (``make lib-compare``)
+SDC                   same constraints; the ``clk`` port delays name another reference register
+Spare list            new: views/carillon_spares.csv with the nine used spares marked, 3,051 free
+Function              revision 3: ``INFO`` reads 3 and ``STATUS`` bit 5 is ``HOLD_SEEN``
+====================  ================================================================================================
+
+5.4 Figures
+-----------
+
+The following table gives the change's own figures against release 1.3 (run 40). The reach figures come from
+``make spare-reach`` and ``make spare-use`` and the view figures from ``make lib-compare``, on the layout and views of
+``make metal``, and the slack and the driver delay from doc/specification.rst, section 8.1.7.
+
+=======================================  =====================  ======================================================
+Item                                     Release 1.3            Release 1.4
+=======================================  =====================  ======================================================
+Spares used                              none                   9, all of control group c069
+Free spares                              3,060                  3,051, each kind's reach within 0.1 um of release 1.3
+Largest reach of a used spare            --                     16.8 um, ``hold_kept`` input A2 to its driver, the
+                                                                only one over 15 um (+142.6 ps of setup at SS)
+Nets routed again                        --                     21
+Clock leaf of ``HOLD_SEEN``              --                     ``clknet_leaf_167_clk``, driver 40.6 ps at SS (was 39.4)
+Liberty, largest table change            --                     0.01 ps at SS and at FF
+SDC lines changed                        --                     645 of 1,470, the reference register alone
+=======================================  =====================  ======================================================
+
+``make spare-use`` fails on that input, the only one over its limit, because the nearest net that carries the write
+data bit lies 16.8 um away. Setup and hold at SS and FF, static IR drop, power at the workload and the workload's
+latency, spread, interval and hold response come from the sign-off run of release 1.4, which runs/26_release14.rst
+records.
+
+5.5 Building
+------------
+
+Release 1.4 builds from this checkout. ``make start`` rebuilds release 1.3 from commit 9006ee4 in build/start, on the
+eight threads at which the router repeats that layout exactly, and fails unless its final DEF equals the signed-off
+one. ``make metal`` then puts the change into that layout and writes build/carillon/final.def, and ``make views``
+writes the hand-off views. ``make`` runs both stages, because the GDS depends on them. Release 1.3 builds from commit
+9006ee4, release 1.2 from 2f68795 and release 1.1 from 727cc5d: check out the commit into a fresh folder and run
+``make`` there (``git worktree add ../carillon-1.3 9006ee4``, then ``make -C ../carillon-1.3``).
+
+5.6 Flow changes
+----------------
+
+The flow changes of release 1.4 are the following.
+
+* ``make start`` rebuilds release 1.3 as the base of the change and checks its final DEF by its hash.
+* A metal-only stage (``make metal``): the change as a list of spare gates whose signals are found by function, the
+  router on the change's nets alone with every other wire held, and a splice into the base layout.
+* The spare list marks used spares with their gate, ``make check-spares`` holds them to the change's plan,
+  ``make spare-reach`` counts only the free spares and ``make spare-use`` gives each used spare's distances.
+* doc/change.png (``make change-picture``) and a box round the change in the README's layout picture.
+* ``make lib-compare``, which compares the Liberty models and the SDC of views/ with release 1.3's.
