@@ -9,7 +9,10 @@ import glob
 import gzip
 import json
 import math
+import os
 import random
+import subprocess
+import tempfile
 import re
 import sys
 
@@ -159,6 +162,109 @@ def simulate(instances, functions, bias):
     for net in list(driver):
         value_of(net)
     return values, registers, mask
+
+
+_cone_cache = {}
+
+
+def exact_match(net, expression, definitions, instances, functions):
+    """Proves the net equal to the function of the registers, or not, by the
+    SAT solver on the net's cone back to registers and ports. A net that
+    matched on every random pattern can still differ on a rare input: compute_run_n
+    first took net3099, which also falls at some clip-counter writes."""
+    if "drivers" not in _cone_cache:
+        drivers, register_of = {}, {}
+        for cell, name, pins in instances:
+            kind = base_cell(cell)
+            if kind.startswith(SEQUENTIAL) or kind not in functions:
+                for pin, other in pins.items():
+                    if pin in ("QN", "Q"):
+                        register_of[other] = (name.split("$", 1)[0], pin)
+                continue
+            for pin in functions[kind]:
+                if pin in pins:
+                    drivers[pins[pin]] = (kind, pins)
+        _cone_cache["drivers"], _cone_cache["registers"] = drivers, register_of
+    drivers, register_of = _cone_cache["drivers"], _cone_cache["registers"]
+    leaves, order, seen = [], [], set()
+    stack = [(net, False)]
+    while stack:
+        item, done = stack.pop()
+        if done:
+            order.append(item)
+            continue
+        if item in seen:
+            continue
+        seen.add(item)
+        if item not in drivers:
+            leaves.append(item)
+            continue
+        kind, pins = drivers[item]
+        stack.append((item, True))
+        for pin, other in pins.items():
+            if pin not in functions[kind]:
+                stack.append((other, False))
+    registers = {}
+    for leaf in leaves:
+        if leaf in register_of:
+            registers.setdefault(register_of[leaf][0], []).append(leaf)
+    others = [leaf for leaf in leaves if leaf not in register_of]
+    used = set(re.findall(r"[A-Za-z_][\w.]*(?:\[\d+\])?", expand(expression, definitions)))
+    missing = sorted(used - set(registers))
+    if missing:
+        return f"differs: its cone lacks {missing[0]}"
+
+    # The cone and the function as one module, and a proof by the SAT solver that they agree
+    ident = {}
+
+    def wire(name):
+        if name not in ident:
+            ident[name] = f"w{len(ident)}"
+        return ident[name]
+
+    lines = []
+    inputs = []
+    for register, nets in registers.items():
+        port = wire("reg:" + register)
+        inputs.append(port)
+        for leaf in nets:
+            lines.append(f"assign {wire(leaf)} = {'~' if register_of[leaf][1] == 'QN' else ''}{port};")
+    for leaf in others:
+        inputs.append(wire(leaf))
+    for item in order:
+        kind, pins = drivers[item]
+        for pin, function in functions[kind].items():
+            if pin in pins:
+                text = re.sub(r"\b([A-Z]\w*)\b", lambda m: wire(pins[m.group(1)]), function)
+                lines.append(f"assign {wire(pins[pin])} = {python_function(text)};")
+    target = re.sub(r"[A-Za-z_][\w.]*(?:\[\d+\])?", lambda m: wire("reg:" + m.group(0)),
+                    expand(expression, definitions))
+    declared = sorted(set(ident.values()))
+    body = [f"module cone({', '.join(inputs)}, ok);"]
+    body += [f"  input {port};" for port in inputs]
+    body += ["  output ok;"]
+    body += [f"  wire {name};" for name in declared if name not in inputs]
+    body += ["  " + line for line in lines]
+    body += [f"  assign ok = ({wire(net)}) == ({target});", "endmodule"]
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "cone.v")
+        open(path, "w").write("\n".join(body) + "\n")
+        run = subprocess.run(["yosys", "-q", "-p", f"read_verilog {path}; proc; sat -prove ok 1 -verify"],
+                             capture_output=True, text=True)
+    if run.returncode == 0:
+        return "equal"
+    if "proof did fail" in run.stdout + run.stderr:
+        return "differs"
+    return "not decided: " + (run.stderr.strip().splitlines() or ["the solver gave no answer"])[-1]
+
+
+def expand(expression, definitions):
+    """The expression with every defined term written out."""
+    for _ in range(10):
+        expression = re.sub(r"[A-Za-z_][\w.]*(?:\[\d+\])?",
+                            lambda m: f"({definitions[m.group(0)]})" if m.group(0) in definitions else m.group(0),
+                            expression)
+    return expression
 
 
 class Signal:
@@ -314,9 +420,19 @@ def resolve(args):
         pins = {}
         for pin, value in gate["pins"].items():
             if value.startswith("="):
-                nets = candidates[value[1:]]
-                best = min(nets, key=lambda net: min([distance(point, p) for p in net_points(net)] or [math.inf]))
-                pins[pin] = {"net": best, "tap": True, "signal": value[1:]}
+                name = value[1:]
+                nets = sorted(candidates[name],
+                              key=lambda net: min([distance(point, p) for p in net_points(net)] or [math.inf]))
+                best = None
+                for net in nets:
+                    verdict = exact_match(net, change["signal"][name], change["define"], instances, functions)
+                    print(f"signal {name}: {net} {verdict}")
+                    if verdict == "equal":
+                        best = net
+                        break
+                if best is None:
+                    die(f"no net of release 1.3 carries signal {name} on every input")
+                pins[pin] = {"net": best, "tap": True, "signal": name}
             elif value.startswith("^"):
                 inst, cut_pin = value[1:].rsplit("/", 1)
                 key = next((name for name in pins_of if name.split("$", 1)[0] == inst), None)
