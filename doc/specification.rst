@@ -654,11 +654,13 @@ Release 1.4 carries revision 3 (section 3.4) on the base layers of release 1.3. 
 from commit 9006ee4 and checks its final DEF against the signed-off one, and ``make metal`` puts the change of
 flow/revision3.change into that layout. The change reads as a netlist of spare gates. Each pin of a gate joins a new
 net, a net of release 1.3 that carries a named function of its registers, the net that a cut pin leaves, or a leaf of
-a clock. scripts/metal_change.py takes as each signal the net that carries its function on 8,192 random patterns of
-the register outputs, biased so that every function is often true, and of those nets the one nearest the gate. It
-takes the free spares nearest the cut pins and the nearest leaf that the clock reaches through buffers alone, and
-writes the resolved change to build/carillon/metal/change.txt. The equivalence proof of the final netlist against
-the RTL is what shows that the nets carry their functions.
+a clock. scripts/metal_change.py finds the nets that carry a signal's function on 8,192 random patterns of the
+register outputs, biased so that every function is often true, and takes the nearest to the gate of those that the
+SAT solver proves equal to the function on the net's whole cone. A pattern match alone is not enough: the first net
+that matched the inverse of the compute reset also falls at some clip-counter writes, and in the gate simulation it
+cleared ``HOLD_SEEN`` (runs/26_release14.rst). The script takes the free spares nearest the cut pins and the nearest
+leaf that the clock reaches through buffers alone, and writes the resolved change to
+build/carillon/metal/change.txt.
 
 The table below gives the gates as the flow resolved them on release 1.3. All nine spares belong to control group
 c069 at (117.8, 81.5) um, which lies among the register block's registers.
@@ -695,7 +697,7 @@ status_write      a register write to ``STATUS``                                
 wdata5            write data bit 5                                                 ``net1151``
 held              ``hold_q[1]`` or ``realign_q`` (the held edge of the register   ``net2443``
                   block's quadrant)
-compute_run_n     not the compute reset                                            ``net3099``
+compute_run_n     not the compute reset                                            ``net3485``
 ================  ==============================================================  ===============
 
 The clock of ``HOLD_SEEN`` is ``clknet_leaf_167_clk``. Its BUFx4 stands 1.7 um from the flip-flop, and the path
