@@ -141,12 +141,12 @@ NR-5    A change in metal alone could touch more masks    high      The change r
         than the chip is told. A via on a cell pin                  (METAL_LAYERS), so five masks change: M1,     (base_layers, layers, pins,
         changes M1 as well as V1, and a wire that the               V1, M2, V2 and M3. Sign-off's [frozen] table  pin_order, outline) against
         router lays above M3, or a repair that resizes a            keeps base_layers and holds V0, V3 to V9, M4  the layout of make start,
-        cell, changes a mask that the chip takes as                 to M9 and Pad to release 1.3's layout.        sign-off run of release 1.4
+        cell, changes a mask that the chip takes as                 to M9 and Pad to release 1.3's layout.        run 44 (runs/26)        
         kept.
 NR-6    A used spare reads the nearest nets that carry    medium    Each used spare is measured to its drivers    make spare-reach,
         its signals, which can lie beyond the 15 um                 and loads. All lie within 15 um but           make spare-use (fails on
         reach of a mux (specification, section 8.1.4),              hold_kept A2, 16.8 um from its driver, whose  hold_kept A2 alone),
-        and the used spares leave fewer free ones for               path keeps +142.6 ps of setup at SS, so it    sign-off run of release 1.4
+        and the used spares leave fewer free ones for               path keeps +142.6 ps of setup at SS, so it    run 44 (runs/26)        
         the next change. A path could then take more                stays. The 3,051 free spares keep each
         than the 68 ps that one change may cost.                    kind's reach within 0.1 um of release 1.3.
 ======  ================================================  ========  ============================================  ==============================

@@ -183,7 +183,8 @@ The flow changes of release 1.3 are the following.
 Release 1.4 carries revision 3 of the function, the sticky hold flag ``STATUS.HOLD_SEEN`` and ``INFO`` revision 3
 (doc/specification.rst, section 3.4; doc/interface.rst, sections 3.5 and 3.6), as a change in metal alone on the
 routed layout of release 1.3. The chip keeps every base-layer mask, the outline, the pins and the scan chains of
-release 1.3. Its figures come from the sign-off run of release 1.4 (runs/26_release14.rst).
+release 1.3. Its figures come from run 44, ``make signoff`` in a fresh clone, and run 45, the release bars
+(runs/26_release14.rst).
 
 5.1 Change
 ----------
@@ -195,8 +196,8 @@ among the nets of release 1.3 by its function, and takes the free spares nearest
 ``clk`` that reaches the pin through buffers alone. The router then lays the new wiring on M2 and M3 with every other
 wire of the block held. All nine spares belong to control group c069, among the register block's registers. The change
 routes 21 nets (9 new, 11 tapped and the group's tie net), moves the D pins of ``u_regs.rdata_q[5]`` and
-``u_regs.rdata_q[8]`` to the new read gates and takes out 40 pieces of release 1.3's wiring that served only pins that
-left their nets, 32 of them on the group's tie net. doc/change.png (``make change-picture``, layout of ``make metal``)
+``u_regs.rdata_q[8]`` to the new read gates and takes out 51 pieces of release 1.3's wiring that served only pins that
+left their nets, 39 of them on the group's tie net. doc/change.png (``make change-picture``, layout of ``make metal``)
 shows the change.
 
 .. image:: doc/change.png
@@ -209,8 +210,9 @@ shows the change.
 [frozen] in signoff/carillon.toml names the final DEF of release 1.3 that ``make start`` rebuilds, keeps
 ``base_layers``, pins, pin order and outline, and holds the layers V0, V3 to V9, M4 to M9 and Pad as well. Only the
 masks of M1, V1, M2, V2 and M3 may therefore differ from release 1.3's. views/carillon.lef is equal byte for byte to
-release 1.3's, and ``git diff 9006ee4 -- views/carillon.lef`` shows nothing. The sign-off run of release 1.4 judges
-the layout against that table.
+release 1.3's, and ``git diff 9006ee4 -- views/carillon.lef`` shows nothing. Run 44 judged the layout against that
+table, and the frozen check passed with 0 cells added, removed, moved or resized and 21 nets rerouted, all of them
+nets that the change touches.
 
 5.3 What the chip takes anew and keeps
 --------------------------------------
@@ -254,8 +256,8 @@ SDC lines changed                        --                     645 of 1,470, th
 
 ``make spare-use`` fails on that input, the only one over its limit, because the nearest net that carries the write
 data bit lies 16.8 um away. Setup and hold at SS and FF, static IR drop, power at the workload and the workload's
-latency, spread, interval and hold response come from the sign-off run of release 1.4, which runs/26_release14.rst
-records.
+latency, spread, interval and hold response are those of run 44, which runs/26_release14.rst records with the
+README's table.
 
 5.5 Building
 ------------

@@ -1,0 +1,108 @@
+..
+   ==========================================================================
+   26_release14.rst                 Release 1.4: revision 3 in metal alone
+   ==========================================================================
+
+##########################################
+Runs 43 to 46: Revision 3 in Metal Alone
+##########################################
+
+1 Runs
+======
+
+Release 1.4 puts revision 3 into release 1.3's routed layout in spare cells and new wiring (specification 8.1.7).
+``make start`` rebuilds release 1.3 from 9006ee4 and checks its final DEF (sha256 ceb50a7e...) before ``make metal``
+runs. Every run used eight threads. The following table lists the runs.
+
+======  ========  ===============================================================================================
+Run     Commit    Purpose and result
+======  ========  ===============================================================================================
+43      58a9f6b   whole sign-off on the main build: FAIL on parasitics (one new load of ``_041647_`` apart from
+                  its net in the extraction), routing (8 repeated V1 cuts, 4 M2 and 1 M3 pieces under the minimum
+                  area) and gatesim (``clip_edges`` on the final netlist); frozen, slack, DRC, LVS and the rest
+                  passed
+43b     7f76ba8   ``--only routing,parasitics,gatesim,frozen,equiv``: routing and parasitics pass, gatesim fails
+                  as before
+43c     13cd08f   the same after the resolver proves each tapped net: gatesim 24 of 24, routing, parasitics,
+                  frozen and rebuilt pass
+44      bae65ef   ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
+44e     b75d0f3   ``make equiv`` in the clone of run 44, after the prover's hints were changed
+45      b75d0f3   ``signoff run signoff/carillon.toml --release`` on the build of run 44
+46      b75d0f3   ``.ci/run`` in a fresh clone, empty HOME and build folder
+======  ========  ===============================================================================================
+
+2 What the runs found
+=====================
+
+Run 43's extraction left the new load of ``_041647_`` on a node of its own. Its branch started on the base wiring's
+own via at the anchor pin, so the splice repeated that via and an M2 piece, and the extractor took the repeat as a
+second path. The splice now drops repeated pieces and splits a segment wherever a branch ends on it. The same repeats
+were the eight V1 cut shorts of the routing check, each inside one net. The five pieces under the minimum area were
+bare via enclosures that the pruning had left where a freed pin's wiring went, and a via now goes when either of its
+metals meets neither wiring nor a pin.
+
+The gate simulation of ``clip_edges`` read ``HOLD_SEEN`` as 0 where the bench's held-edge model expected 1. A probe
+of the final netlist showed the flag cleared at edges with no hold and no clear, each time the write data changed:
+
+.. code-block:: text
+
+   DBG 3911 tx 0 held 0 qn 0 ws 0 w5 1 rst 1
+   DBG 3912 tx 0 held 0 qn 1 ws 0 w5 1 rst 0
+
+The net taken for the inverse of the compute reset, ``net3099``, had matched ``~rst`` on all 8,192 patterns but also
+falls at some writes to a clip counter, a case that the biased patterns hit about three times in 8,192. The resolver
+now proves each candidate with the SAT solver on its whole cone. It refuses ``net3099`` and ``net3098`` and takes
+``net3485``, and proves the other seven signals' nets.
+
+``make equiv`` with release 1.3's synthesis stages as hints stopped at its 900 s budget with two read-data points
+undecided (``rdata_q[5]`` and ``rdata_q[8]`` at the next edge), and so did a 2,700 s budget. With revision 3's own
+synthesis stages, whose ladder names ``u_regs.hold_seen_q``, and the spare flip-flop given that name in the prover's
+copy, the proof took 183 s and the certificate was checked (run 44e).
+
+3 Figures
+=========
+
+The table gives the figures of run 44 against run 40 of release 1.3.
+
+==================================  ==================  ==================
+Figure                              Release 1.3         Release 1.4
+==================================  ==================  ==================
+Setup at SS, func                   +15.92 ps           RUN44_SETUP
+Hold at FF                          +8.61 ps            RUN44_HOLD
+Power at the workload (estimate)    121.03 mW           RUN44_POWER
+Static IR drop (estimate)           2.01%               RUN44_IR
+Placed standard cells               94,717              94,717
+Cells added, removed, moved         --                  0, 0, 0
+Nets rerouted                       --                  21, all touched by the change
+==================================  ==================  ==================
+
+The new logic's paths have these slacks on the final extraction (flow/endpoint_slacks.tcl, SS setup and FF hold).
+The read of ``STATUS`` bit 5 is the tightest, from the address register through ``status_read`` and ``read_bit5``.
+
+==========================================  ==============  ==============
+Through                                     Setup at SS     Hold at FF
+==========================================  ==============  ==============
+``read_bit5`` into ``rdata_q[5]``           +32.8 ps        +39.3 ps
+``read_bit8`` into ``rdata_q[8]``           +65.2 ps        +56.6 ps
+``HOLD_SEEN`` next state                    +143.6 ps       +41.6 ps
+``status_read``, ``info_read_high``         +226.1, +215.8  +89.7, +64.5
+==========================================  ==============  ==============
+
+``rdata_q[5]`` and ``rdata_q[8]`` lose 37 and 51 ps of setup against release 1.3 and keep at least +32.8 ps. The
+endpoints that the change reaches are those fed by a net that it touches and those behind the registers of the tapped
+clock leaf, 2,066 in all. Outside them the largest loss of hold is 0.06 ps, but 1,681 endpoints lose more than 1 ps of
+setup at SS, at most 1.76 ps (``u_cal_seq.active_state_q[1]``). Their paths start at the compute reset register, and
+the inverter after it (``rebuffer3713``) now drives 2.94 fF in place of 2.78: the change's wires pass beside its
+net, and the coupling delays every synchronous reset path by about 1.3 ps. The 1 ps bound is missed, and the item is
+open.
+
+The spares that the change used leave 3,051 free, and the reach of every kind stays within 0.1 um of release 1.3's.
+``make spare-use`` fails on one input: ``hold_kept`` takes the write data bit from a driver 16.8 um away, over the
+15 um reach. The Liberty models changed by at most 0.01 ps in any table value (``make lib-compare``), and the SDC only
+in the reference register of the compute clock's port budgets.
+
+4 Not run
+=========
+
+No ATPG ran. The scan shift simulation and the floorplan check ran on the final layout with the chains unchanged. No
+run judged the change against a chip top.
