@@ -407,7 +407,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # (change.txt). The router then routes the change's nets in a scratch design
 # in which every other wire is held, and the script splices that wiring into
 # the base DEF. ORFS writes the final database, netlist and SPEF of the metal
-# variant from the result, and streams its GDS.
+# variant from the result, and streams its GDS. The sign-off's files.synth is
+# release 1.3's synthesized netlist with the same gates (synth.v), because a
+# fresh synthesis of revision 3 builds 86 precoder product registers otherwise,
+# which the sign-off's equivalence check left undecided against the layout.
+# make equiv proves the final netlist against revision 3's RTL itself.
 METAL_DIR    := $(BUILD)/metal
 METAL_CHANGE ?= flow/revision3.change
 METAL_FILES  := $(METAL_CHANGE) scripts/metal_change.py scripts/netlist.py flow/metal_pins.tcl \
@@ -440,7 +444,8 @@ $(STAMPS)/metal.done: $(STAMPS)/metal.inputs
 	cp $(METAL_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(METAL_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(METAL_RESULTS)/6_final.v $(BUILD)/final.v
-	cp $(NETLIST) $(BUILD)/synth.v
+	$(METAL_SCRIPT) synth --change $(METAL_CHANGE) --plan $(METAL_DIR)/plan.json --netlist $(START_BUILD)/synth.v \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(BUILD)/synth.v | tee $(METAL_DIR)/synth.txt
 	$(call extract_final,$(METAL_RESULTS)/6_final.def,$(METAL_RESULTS)/6_final_rcx.spef)
 	$(call stage_timing,$(METAL_RESULTS)/6_final.odb,$(BUILD)/metal_timing.rpt,$(METAL_RESULTS)/6_final_rcx.spef)
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)

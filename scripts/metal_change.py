@@ -987,6 +987,99 @@ def splice(args):
         die(f"{failures} nets are not joined")
 
 
+# ------------------------------------------------------------------------------
+# The change on the base synthesis
+# ------------------------------------------------------------------------------
+SYNTH_MASTERS = {"sdfh": "DFFHQNx1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_L",
+                 "nand2": "NAND2x1_ASAP7_75t_L", "aoi21": "AOI21x1_ASAP7_75t_L", "oai21": "OAI21x1_ASAP7_75t_L",
+                 "ao22": "AO22x1_ASAP7_75t_L", "aoi22": "AOI22x1_ASAP7_75t_L", "oai22": "OAI22x1_ASAP7_75t_L",
+                 "buf": "BUFx2_ASAP7_75t_L", "xor2": "XOR2x2_ASAP7_75t_L", "xnor2": "XNOR2x2_ASAP7_75t_L"}
+
+
+def synth_patch(args):
+    """Release 1.3's synthesized netlist with the change's gates, each named after
+    the spare that carries it, as the netlist that the layout implements."""
+    change = read_change(args.change)
+    plan = json.load(open(args.plan))
+    text = open(args.netlist).read()
+    top = netlist.read_modules(args.netlist).get("carillon") or die("no module carillon in the synthesis")
+    instances = top.instances
+    functions = cell_functions(args.lib_dir)
+    pins_of = {name: (cell, pins) for cell, name, pins in instances}
+    nets = set()
+    for _, _, pins in instances:
+        nets |= set(pins.values())
+    values, registers, mask = simulate(instances, functions, change["bias"])
+    by_value = collections.defaultdict(list)
+    for net, value in values.items():
+        by_value[value].append(net)
+
+    def instance(register):
+        key = next((name for name in pins_of if name.split("$", 1)[0] == register), None)
+        return key or die(f"no instance {register} in the synthesis")
+
+    chosen = {}
+    for name, expression in change["signal"].items():
+        target = evaluate(expression, change["define"], registers, mask).value
+        for net in sorted(by_value.get(target, [])):
+            verdict = exact_match(net, expression, change["define"], instances, functions)
+            if verdict == "equal":
+                chosen[name] = net
+                break
+        if name not in chosen:
+            die(f"no net of the synthesis carries signal {name}")
+        print(f"signal {name}: {chosen[name]}")
+    cut_instances = {cut["pin"].rsplit("/", 1)[0] for cut in change["cut"]}
+    clock = pins_of[instance(sorted(cut_instances)[0])][1]["CLK"]
+
+    lines, new_nets = [], set()
+    for gate in plan["gates"]:
+        connections = []
+        for pin, value in gate["pins"].items():
+            source = change_pin_value(change, gate["name"], pin)
+            if source.startswith("="):
+                net = chosen[source[1:]]
+            elif source.startswith("^"):
+                inst, cut_pin = source[1:].rsplit("/", 1)
+                net = pins_of[instance(inst)][1][cut_pin]
+            elif source.startswith("@"):
+                net = clock
+            else:
+                net = "eco_" + source
+                new_nets.add(net)
+            connections.append(f".{pin}({escaped_verilog(net)})")
+        master = SYNTH_MASTERS.get(gate["kind"]) or die(f"no master for kind {gate['kind']}")
+        lines.append(f"  {master} {gate['spare']} ({', '.join(connections)});")
+    for cut in change["cut"]:
+        inst, pin = cut["pin"].rsplit("/", 1)
+        key = instance(inst)
+        old = pins_of[key][1][pin]
+        pattern = re.compile(r"(\\?" + re.escape(key) + r"\s*\((?:[^;]*?))\." + pin + r"\(\s*" +
+                             re.escape(escaped_verilog(old).strip()) + r"\s*\)", re.S)
+        text, count = pattern.subn(lambda m: m.group(1) + f".{pin}(eco_{cut['net']})", text, count=1)
+        if count != 1:
+            die(f"cannot cut {key}/{pin} in the synthesis")
+        new_nets.add("eco_" + cut["net"])
+    declarations = "".join(f"  wire {net};\n" for net in sorted(new_nets - nets))
+    at = text.index("\n  wire ") + 1
+    text = text[:at] + declarations + text[at:]
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    open(args.out, "w").write(text)
+    print(f"wrote {args.out}: {len(lines)} gates of the change on the synthesis")
+
+
+def change_pin_value(change, gate_name, pin):
+    for gate in change["gate"]:
+        if gate["name"] == gate_name:
+            return gate["pins"][pin]
+    die(f"no gate {gate_name} in the change")
+
+
+def escaped_verilog(name):
+    return name if re.match(r"^[A-Za-z_][\w$]*$", name) else "\\" + name + " "
+
+
 def main():
     parser = argparse.ArgumentParser(description="a change in spare cells and metal alone")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1016,6 +1109,12 @@ def main():
     command.add_argument("--dir", required=True)
     command.add_argument("--router", required=True)
     command.add_argument("--attempts", type=int, default=5)
+    command = commands.add_parser("synth")
+    command.add_argument("--change", required=True)
+    command.add_argument("--plan", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--lib-dir", required=True)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("splice")
     command.add_argument("--plan", required=True)
     command.add_argument("--def", dest="defile", required=True)
@@ -1027,7 +1126,7 @@ def main():
     command.add_argument("--apply", required=True)
     args = parser.parse_args()
     {"resolve": resolve, "pins": iterm_list, "prepare": prepare, "route": route,
-     "splice": splice}[args.command](args)
+     "splice": splice, "synth": synth_patch}[args.command](args)
 
 
 if __name__ == "__main__":
