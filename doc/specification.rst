@@ -722,6 +722,11 @@ a pin that leaves its net goes, together with the dead ends that it leaves on M1
 other layer and every base layer is held by the sign-off's [frozen] table. The 21 nets that the change touches are
 rerouted (9 new, 11 tapped and the group's tie net), and no other net is.
 
+The sign-off's equivalence check compares the final netlist with release 1.3's synthesized netlist carrying the same
+nine gates (build/carillon/synth.v, which ``make metal`` writes), because a fresh synthesis of revision 3 builds the
+precoder's products otherwise. ``make equiv`` proves the final netlist equal to revision 3's RTL, with the stages of
+revision 3's synthesis as hints and the ``HOLD_SEEN`` spare named after ``u_regs.hold_seen_q`` in the prover's copy.
+
 The reach of section 8.1.4 is taken from each used spare to the driver of each of its input nets and to the farthest
 load of each output net. All lie within 15 um but one: ``hold_kept`` takes the write data bit from a driver 16.8 um
 away, the nearest net that carries it, and its path has 142.6 ps of setup slack at SS. The 3,051 free spares keep the

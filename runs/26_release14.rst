@@ -25,10 +25,15 @@ Run     Commit    Purpose and result
                   as before
 43c     13cd08f   the same after the resolver proves each tapped net: gatesim 24 of 24, routing, parasitics,
                   frozen and rebuilt pass
-44      bae65ef   ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
-44e     b75d0f3   ``make equiv`` in the clone of run 44, after the prover's hints were changed
-45      b75d0f3   ``signoff run signoff/carillon.toml --release`` on the build of run 44
-46      b75d0f3   ``.ci/run`` in a fresh clone, empty HOME and build folder
+44a     bae65ef   ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder: SIGNOFF
+                  FAIL on equiv alone, 86 precoder product registers undecided against the fresh synthesis of
+                  revision 3; every own check passed but ``make equiv``, inconclusive with release 1.3's hints
+46a     b75d0f3   ``.ci/run`` in a fresh clone, empty HOME and build folder: 18 of 18 steps passed, ``make equiv``
+                  proved the final netlist in 133 s
+44      44dd718   ``make signoff SIGNOFF_ARGS=--record`` in the clone of run 44a, brought to 44dd718, whose
+                  files.synth is release 1.3's synthesis with the change's gates
+45      44dd718   ``signoff run signoff/carillon.toml --release`` on the build of run 44
+46      44dd718   ``.ci/run`` in a fresh clone, empty HOME and build folder
 ======  ========  ===============================================================================================
 
 2 What the runs found
@@ -57,7 +62,14 @@ now proves each candidate with the SAT solver on its whole cone. It refuses ``ne
 ``make equiv`` with release 1.3's synthesis stages as hints stopped at its 900 s budget with two read-data points
 undecided (``rdata_q[5]`` and ``rdata_q[8]`` at the next edge), and so did a 2,700 s budget. With revision 3's own
 synthesis stages, whose ladder names ``u_regs.hold_seen_q``, and the spare flip-flop given that name in the prover's
-copy, the proof took 183 s and the certificate was checked (run 44e).
+copy, the proof took 183 s on four threads and the certificate was checked (a trial on the main build), and 133 s in
+run 46a.
+
+Run 44a's sign-off equivalence check compares the final netlist with files.synth, which was then a fresh synthesis of
+revision 3. That synthesis builds the precoder's products otherwise than release 1.3's, and 86 of their registers
+stayed undecided, as in release 1.2's ECO (runs/22_release12_equiv.rst). files.synth is now release 1.3's synthesized
+netlist with the nine gates of the change, each named after its spare (``make metal``, ``metal_change.py synth``).
+The proof of the final netlist against revision 3's RTL is ``make equiv``.
 
 3 Figures
 =========
@@ -67,10 +79,10 @@ The table gives the figures of run 44 against run 40 of release 1.3.
 ==================================  ==================  ==================
 Figure                              Release 1.3         Release 1.4
 ==================================  ==================  ==================
-Setup at SS, func                   +15.92 ps           RUN44_SETUP
-Hold at FF                          +8.61 ps            RUN44_HOLD
-Power at the workload (estimate)    121.03 mW           RUN44_POWER
-Static IR drop (estimate)           2.01%               RUN44_IR
+Setup at SS, func                   +15.92 ps           +15.92 ps
+Hold at FF                          +8.61 ps            +8.61 ps
+Power at the workload (estimate)    121.03 mW           121.03 mW
+Static IR drop (estimate)           2.01%               2.01%
 Placed standard cells               94,717              94,717
 Cells added, removed, moved         --                  0, 0, 0
 Nets rerouted                       --                  21, all touched by the change
@@ -101,7 +113,29 @@ The spares that the change used leave 3,051 free, and the reach of every kind st
 15 um reach. The Liberty models changed by at most 0.01 ps in any table value (``make lib-compare``), and the SDC only
 in the reference register of the compute clock's port budgets.
 
-4 Not run
+4 Sign-off
+==========
+
+Run 44 gave SIGNOFF PASS with 30 checks passed, and every own check of ``make signoff`` passed. The lines below are
+from its log:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 425 s
+   PASS  frozen       19 of 19 items passed, 483 s
+   PASS  routing      6 of 6 items passed, 786 s
+   PASS  drc          3 of 3 items passed, 1028 s
+   PASS  gatesim      24 of 24 items passed, 1318 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS carillon: 30 passed; not applicable: lock, antenna, levels, record
+   SCAN PASS 16 chains, 991 cycles
+   FLOORPLAN CHECK PASS
+   SPARE CHECK PASS: 3060 spares in the layout (9 used), 3060 in views/carillon_spares.csv, 0 problems
+
+The lock check has nothing to compare in the clone's folder, and ``signoff lock`` passes in the project's own. Run 46
+passed its 18 steps.
+
+5 Not run
 =========
 
 No ATPG ran. The scan shift simulation and the floorplan check ran on the final layout with the chains unchanged. No

@@ -66,6 +66,13 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 41     9006ee4     release, PASS       +15.9      0          +8.6     0         0      31,651 (14,170)
 42a    7dc47d8     CI, FAIL (gate)     +15.9      0          +8.6     0         0      31,651 (14,170)
 42     fb0c697     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
+43     58a9f6b     sign-off, FAIL      +15.9      0          +8.6     0         13     31,651 (14,170)
+43b    7f76ba8     --only, FAIL        +15.9      0          +8.6     0         0      31,651 (14,170)
+43c    13cd08f     --only, PASS        +15.9      0          +8.6     0         0      31,651 (14,170)
+44a    bae65ef     make signoff, FAIL  +15.9      0          +8.6     0         0      31,651 (14,170)
+46a    b75d0f3     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
+44     44dd718     make signoff, PASS  +15.9      0          +8.6     0         0      31,651 (14,170)
+46     44dd718     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -190,4 +197,10 @@ and so had no slack to guard it (7,205 SE pins over the slew limit). Run 39d, af
 whose wire length the new layout changed. Run 40 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the
 release commit, run 41 the release bars on that build and run 42 ``.ci/run`` in a fresh clone of fb0c697, after run
 42a had failed the CI gate on two router warnings that its list lacked (runs/25_release13.rst).
+
+Runs 43 to 46 (runs/26_release14.rst) put revision 3 into release 1.3's layout in metal alone. Run 43, the whole
+sign-off on the main build, failed parasitics, routing (13 router-check markers, all on the change's nets) and the
+gate simulation of one bench run. Runs 43b and 43c judged the fixes with ``--only``. Run 44a, ``make signoff`` in a
+fresh clone, failed the equivalence check alone, and runs 44 and 45 are the release's sign-off after files.synth was
+changed. Runs 46a and 46 are ``.ci/run`` in fresh clones.
 

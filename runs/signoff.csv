@@ -11,8 +11,8 @@ carillon,exceptions,9
 carillon,hold_slack_ns,0.008606
 carillon,max_delays_ns,0.678
 carillon,period_ns,0.678
-carillon,power_mw,121.027
-carillon,setup_slack_ns,0.015919
-carillon,synth_cells,87732
-carillon,timed_endpoints,58298
-carillon,wire_length_um,462347
+carillon,power_mw,121.03
+carillon,setup_slack_ns,0.015918
+carillon,synth_cells,87741
+carillon,timed_endpoints,58300
+carillon,wire_length_um,462431

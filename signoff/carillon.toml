@@ -10,6 +10,8 @@ design  = "design.json"
 [vars]
 layout = "final"
 
+# synth.v is release 1.3's synthesized netlist with the metal change's gates
+# (make metal), the netlist that the layout implements.
 [files]
 synth = "build/carillon/synth.v"
 def   = "build/carillon/$layout.def"
