@@ -132,8 +132,9 @@ from its log:
    FLOORPLAN CHECK PASS
    SPARE CHECK PASS: 3060 spares in the layout (9 used), 3060 in views/carillon_spares.csv, 0 problems
 
-The lock check has nothing to compare in the clone's folder, and ``signoff lock`` passes in the project's own. Run 46
-passed its 18 steps.
+Run 45, the release bars on the same build, gave ``SIGNOFF PASS carillon: 31 passed; not applicable: lock, antenna,
+levels``, with ``PASS  record       19 of 19 items passed``. The lock check has nothing to compare in the clone's
+folder, and ``signoff lock`` passes in the project's own. Run 46 passed its 18 steps.
 
 5 Not run
 =========

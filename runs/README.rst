@@ -72,6 +72,7 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 44a    bae65ef     make signoff, FAIL  +15.9      0          +8.6     0         0      31,651 (14,170)
 46a    b75d0f3     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
 44     44dd718     make signoff, PASS  +15.9      0          +8.6     0         0      31,651 (14,170)
+45     44dd718     release, PASS       +15.9      0          +8.6     0         0      31,651 (14,170)
 46     44dd718     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
