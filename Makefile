@@ -27,9 +27,6 @@ FLOW_SDC  ?= $(SDC_FUNC)
 # ------------------------------------------------------------------------------
 BUILD     ?= build/carillon
 STAMPS    := $(BUILD)/stamps
-# The full flow builds the current RTL into a layout of its own, apart from
-# the release's, which is release 1.3's with the metal-only change.
-FULL      := $(BUILD)/full
 NETLIST   := $(BUILD)/synth/carillon.v
 ORFS_HOME := $(BUILD)/orfs
 
@@ -172,15 +169,14 @@ final: $(STAMPS)/final.done
 
 $(STAMPS)/final.done: $(STAMPS)/route.done
 	rm -f $(ORFS_RESULTS)/6_*
-	mkdir -p $(FULL)
 	$(call layout,do-finish)
-	cp $(ORFS_RESULTS)/6_final.odb $(FULL)/final.odb
-	cp $(ORFS_RESULTS)/6_final.def $(FULL)/final.def
-	cp $(ORFS_RESULTS)/6_final.v $(FULL)/final.v
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(NETLIST) $(BUILD)/synth.v
 	$(call extract_final,$(ORFS_RESULTS)/6_final.def,$(ORFS_RESULTS)/6_final_rcx.spef)
-	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(FULL)/final_timing.rpt,$(ORFS_RESULTS)/6_final_rcx.spef)
-	$(call picture,$(FULL)/final.def,$(FULL)/final.png)
+	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final_timing.rpt,$(ORFS_RESULTS)/6_final_rcx.spef)
+	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -198,12 +194,12 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
 	$(call final_layout,do-6_report)
-	cp $(FINAL_RESULTS)/6_final.odb $(FULL)/final.odb
-	cp $(FINAL_RESULTS)/6_final.def $(FULL)/final.def
-	cp $(FINAL_RESULTS)/6_final.v $(FULL)/final.v
+	cp $(FINAL_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(FINAL_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(FINAL_RESULTS)/6_final.v $(BUILD)/final.v
 	$(call extract_final,$(FINAL_RESULTS)/6_final.def,$(FINAL_RESULTS)/6_final_rcx.spef)
-	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(FULL)/leakage_timing.rpt,$(FINAL_RESULTS)/6_final_rcx.spef)
-	$(call picture,$(FULL)/final.def,$(FULL)/final.png)
+	$(call stage_timing,$(FINAL_RESULTS)/6_final.odb,$(BUILD)/leakage_timing.rpt,$(FINAL_RESULTS)/6_final_rcx.spef)
+	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -212,22 +208,21 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 # flow/spares.tcl places the field after the scan stitch. The committed list
 # holds every spare of the final layout; check-spares writes the list afresh
 # and fails on any difference, on a missing, moved or resized spare, on an
-# input off its tie net and on an output that drives anything. The spares that
-# the metal change's plan names are used instead, and their pins must be on the
-# plan's nets.
-SPARE_DEF    ?= $(BUILD)/final.def
-SPARE_CSV    := views/carillon_spares.csv
-SPARE_PLAN    = $(METAL_DIR)/plan.json
-SPARE_LIST    = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
-SPARE_RECORD  = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
+# input off its tie net, on an output that drives anything, and on a kind
+# whose reach from the layout's cells passes SPARE_REACH_LIMIT um.
+SPARE_DEF         ?= $(BUILD)/final.def
+SPARE_CSV         := views/carillon_spares.csv
+SPARE_REACH_LIMIT ?= 15.5
+SPARE_LIST         = python3 scripts/spare_list.py --lef-dir $(PLATFORM_DIR)/lef
+SPARE_RECORD       = python3 scripts/spare_record.py --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-use spare-picture change-picture spare-table
-spare-list: $(STAMPS)/metal.done
-	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN)
+.PHONY: spare-list check-spares check-spares-selftest spare-reach spare-picture spare-table
+spare-list: $(STAMPS)/eco.done
+	$(SPARE_LIST) write $(SPARE_DEF) --list $(SPARE_CSV)
 
-check-spares: $(STAMPS)/metal.done
-	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --plan $(SPARE_PLAN) --fresh $(BUILD)/spares.csv \
-	  --placed $(START_BUILD)/place.def
+check-spares: $(STAMPS)/eco.done
+	$(SPARE_LIST) check $(SPARE_DEF) --list $(SPARE_CSV) --fresh $(BUILD)/spares.csv --placed $(BUILD)/place.def
+	$(SPARE_LIST) reach $(SPARE_DEF) --reach-limit $(SPARE_REACH_LIMIT)
 
 # The check passes the small layout of its list and refuses the bad one, in
 # which one spare is missing, one moved by 7 um, one resized, one input is on
@@ -286,28 +281,25 @@ check-spares-selftest:
 	grep -q '^FAIL ctrl_gate (spare_d000_nand2_0) reaches 2.63 um on Y (eco_ctrl), more than 2 um' \
 	  $(SPARE_SELFTEST)_use.log
 	echo "spare use step refused a reach over its limit"
+	$(SPARE_LIST) reach tests/cases/spares_good.def --reach-limit 15.5
+	status=0; $(SPARE_LIST) reach tests/cases/spares_good.def --reach-limit 2.1 \
+	  > $(SPARE_SELFTEST)_reach_limit.log 2>&1 || status=$$?; \
+	cat $(SPARE_SELFTEST)_reach_limit.log; \
+	test $$status -eq 1 || { echo "the reach step gave exit $$status over its limit"; exit 1; }
+	grep -q '^FAIL nand2 reaches 2.6 um, more than 2.1 um' $(SPARE_SELFTEST)_reach_limit.log
+	grep -q '^SPARE REACH FAIL: 3 kinds over 2.1 um' $(SPARE_SELFTEST)_reach_limit.log
+	echo "spare reach step refused a reach over its limit"
 
 # Reach of each kind from the free spares, and the share of the standard-cell area
-spare-reach: $(STAMPS)/metal.done
-	$(SPARE_LIST) reach $(SPARE_DEF) --plan $(SPARE_PLAN)
-
-# Distance from each used spare to the driver of each input and the farthest
-# load of each output, against the reach of a mux (specification 8.1.4)
-spare-use: $(STAMPS)/metal.done
-	$(SPARE_LIST) used $(SPARE_DEF) --plan $(SPARE_PLAN) --limit 15
+spare-reach: $(STAMPS)/eco.done
+	$(SPARE_LIST) reach $(SPARE_DEF)
 
 # doc/spares.png, and the table by master and unit region at TT
-spare-picture: $(STAMPS)/metal.done
+spare-picture: $(STAMPS)/eco.done
 	$(SPARE_RECORD) picture $(SPARE_DEF) --png doc/spares.png
 
-spare-table: $(STAMPS)/metal.done
+spare-table: $(STAMPS)/eco.done
 	$(SPARE_RECORD) table $(SPARE_DEF) --rst doc/spare_table.rst
-
-# doc/change.png: the spares of the metal change and its wiring, new and removed
-change-picture: $(STAMPS)/metal.done
-	python3 scripts/change_picture.py $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef \
-	  --plan $(BUILD)/metal/plan.json --splice $(BUILD)/metal/splice.json \
-	  --source "$(BUILD)/final.def of make metal" --png doc/change.png
 
 # ------------------------------------------------------------------------------
 # Port shapes of the slot
@@ -324,17 +316,17 @@ pin-slot:
 	  --source "views/carillon.lef of release 1.2 (commit $(SLOT_COMMIT))"
 
 # ------------------------------------------------------------------------------
-# Base layers: the routed layout of release 1.3
+# Slot: the routed layout of release 1.3
 # ------------------------------------------------------------------------------
-# Revision 3 goes in on the metal masks alone, on the base layers of release
-# 1.3. That release is rebuilt from this checkout's own history, in a folder of
-# its own, and its final DEF must equal the signed-off one. The [frozen] table
-# of the sign-off holds the base layers, pins, pin order and outline to it.
+# Release 2.0 takes the slot of releases 1.1 to 1.4. Release 1.3, whose pins,
+# pin order and outline release 1.4 kept, is rebuilt from this checkout's own
+# history, in a folder of its own, and its final DEF must equal the signed-off
+# one. The [frozen] table of the sign-off holds pins, pin order and outline
+# to it.
 START_COMMIT  ?= 9006ee404f4ffce0c00829414eb31ed08de83b91
 START_DEF_SHA ?= ceb50a7ed5c3704b1b2398aaa3556ba832e70d52da538de3c67fa59378a22c3c
 START_SRC     := build/start/src
 START_BUILD   := $(START_SRC)/build/carillon
-START_RESULTS  = $(abspath $(START_BUILD))/orfs/results/asap7/carillon/eco
 # The router repeats exactly at a fixed thread count, and release 1.3 was
 # signed off at eight.
 START_CORES   := 8
@@ -347,13 +339,13 @@ $(STAMPS)/start.inputs: FORCE
 
 $(STAMPS)/start.done: $(STAMPS)/start.inputs
 	git cat-file -e $(START_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "release 1.3 (commit $(START_COMMIT)) is not in this checkout's history, so the change has no base"; exit 1; }
+	  echo "release 1.3 (commit $(START_COMMIT)) is not in this checkout's history, so the slot has no start"; exit 1; }
 	rm -rf $(START_SRC)
 	mkdir -p $(START_SRC)
 	git archive $(START_COMMIT) | tar -x -C $(START_SRC)
 	$(MAKE) -C $(START_SRC) eco NUM_CORES=$(START_CORES)
 	echo "$(START_DEF_SHA)  $(START_BUILD)/final.def" | sha256sum --check --strict \
-	  || { echo "the rebuilt base differs from the final DEF of release 1.3"; exit 1; }
+	  || { echo "the rebuilt start differs from the final DEF of release 1.3"; exit 1; }
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -362,9 +354,9 @@ $(STAMPS)/start.done: $(STAMPS)/start.inputs
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(STAMPS)/metal.done
-	$(call metal_layout,do-gds)
-	cp $(METAL_RESULTS)/6_final.gds $@
+$(BUILD)/final.gds: $(STAMPS)/eco.done
+	$(call eco_layout,do-gds)
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # ECO round on the routed database
@@ -389,65 +381,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call eco_layout,do-6_report)
-	cp $(ECO_RESULTS)/6_final.odb $(FULL)/final.odb
-	cp $(ECO_RESULTS)/6_final.def $(FULL)/final.def
-	cp $(ECO_RESULTS)/6_final.v $(FULL)/final.v
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
 	$(call extract_final,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final_rcx.spef)
-	$(call stage_timing,$(ECO_RESULTS)/6_final.odb,$(FULL)/eco_timing.rpt,$(ECO_RESULTS)/6_final_rcx.spef)
-	$(call picture,$(FULL)/final.def,$(FULL)/final.png)
-	touch $@
-
-# ------------------------------------------------------------------------------
-# Revision 3 in metal alone
-# ------------------------------------------------------------------------------
-# The change of flow/revision3.change goes into release 1.3's routed layout in
-# spare cells and new wires. scripts/metal_change.py finds each signal that it
-# reads by its function, the spares nearest the cut pins and the nearest
-# ungated leaf of the clock, and writes the change as a list of gates
-# (change.txt). The router then routes the change's nets in a scratch design
-# in which every other wire is held, and the script splices that wiring into
-# the base DEF. ORFS writes the final database, netlist and SPEF of the metal
-# variant from the result, and streams its GDS. The sign-off's files.synth is
-# release 1.3's synthesized netlist with the same gates (synth.v), because a
-# fresh synthesis of revision 3 builds 86 precoder product registers otherwise,
-# which the sign-off's equivalence check left undecided against the layout.
-# make equiv proves the final netlist against revision 3's RTL itself.
-METAL_DIR    := $(BUILD)/metal
-METAL_CHANGE ?= flow/revision3.change
-METAL_FILES  := $(METAL_CHANGE) scripts/metal_change.py scripts/netlist.py flow/metal_pins.tcl \
-                flow/metal_route.tcl flow/metal_db.tcl flow/extract.tcl
-METAL_SCRIPT  = python3 scripts/metal_change.py
-BASE_DEF     := $(START_BUILD)/final.def
-
-.PHONY: metal
-metal: $(STAMPS)/metal.done
-
-$(STAMPS)/metal.inputs: $(STAMPS)/start.done $(NETLIST) FORCE
-	@$(call stamp,$(BASE_DEF) $(NETLIST) $(METAL_FILES) tools/flow.mk,$(METAL_LAYERS) $(METAL_ROUTE_ITERATIONS) $(NUM_CORES))
-
-$(STAMPS)/metal.done: $(STAMPS)/metal.inputs
-	rm -rf $(METAL_DIR) $(METAL_RESULTS)
-	mkdir -p $(METAL_DIR) $(METAL_RESULTS)
-	$(METAL_SCRIPT) resolve --change $(METAL_CHANGE) --netlist $(START_BUILD)/final.v --def $(BASE_DEF) \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(METAL_DIR)/plan.json | tee $(METAL_DIR)/change.txt
-	$(METAL_SCRIPT) pins --plan $(METAL_DIR)/plan.json --def $(BASE_DEF) --out $(METAL_DIR)/iterms.txt
-	$(call metal_pins,$(BASE_DEF),$(METAL_DIR))
-	$(METAL_SCRIPT) route --plan $(METAL_DIR)/plan.json --def $(BASE_DEF) --pins $(METAL_DIR)/pins.txt \
-	  --dir $(METAL_DIR) --router '$(call metal_router,$(BASE_DEF),$(METAL_DIR))' | tee $(METAL_DIR)/route.txt
-	$(METAL_SCRIPT) splice --plan $(METAL_DIR)/plan.json --def $(BASE_DEF) --pins $(METAL_DIR)/pins.txt \
-	  --branches $(METAL_DIR)/branches.json --routed $(METAL_DIR)/routed.def --out $(METAL_DIR)/final.def \
-	  --report $(METAL_DIR)/splice.json --apply $(METAL_DIR)/apply.tcl | tee $(METAL_DIR)/splice.txt
-	$(call metal_db,$(START_RESULTS)/6_final.odb,$(METAL_DIR)/apply.tcl,$(METAL_RESULTS)/6_1_fill.odb)
-	cp $(START_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(START_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
-	$(call metal_layout,do-6_report)
-	cp $(METAL_RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(METAL_RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(METAL_RESULTS)/6_final.v $(BUILD)/final.v
-	$(METAL_SCRIPT) synth --change $(METAL_CHANGE) --plan $(METAL_DIR)/plan.json --netlist $(START_BUILD)/synth.v \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(BUILD)/synth.v | tee $(METAL_DIR)/synth.txt
-	$(call extract_final,$(METAL_RESULTS)/6_final.def,$(METAL_RESULTS)/6_final_rcx.spef)
-	$(call stage_timing,$(METAL_RESULTS)/6_final.odb,$(BUILD)/metal_timing.rpt,$(METAL_RESULTS)/6_final_rcx.spef)
+	$(call stage_timing,$(ECO_RESULTS)/6_final.odb,$(BUILD)/eco_timing.rpt,$(ECO_RESULTS)/6_final_rcx.spef)
 	$(call picture,$(BUILD)/final.def,$(BUILD)/final.png)
 	touch $@
 
@@ -558,30 +496,32 @@ model-flat-selftest:
 	echo "model reading refused tests/cases/chip_block_no_layer.lib and the comparison a missing report"
 
 # ------------------------------------------------------------------------------
-# Views against release 1.3
+# Views against release 1.4
 # ------------------------------------------------------------------------------
 # Each Liberty model of views/ is compared arc by arc with the one committed at
-# START_COMMIT, and the SDC line by line. LIB_COMPARE_VIEWS names another
-# folder of views, such as a fresh make views.
-LIB_COMPARE_OUT   ?= build/lib-compare
-LIB_COMPARE_VIEWS ?= views
-LIB_COMPARE        = python3 scripts/lib_compare.py
+# LIB_COMPARE_COMMIT (release 1.4, the 1,474.56 MHz grade), and the SDC line
+# by line. LIB_COMPARE_VIEWS names another folder of views, such as a fresh
+# make views.
+LIB_COMPARE_COMMIT ?= 44dd718
+LIB_COMPARE_OUT    ?= build/lib-compare
+LIB_COMPARE_VIEWS  ?= views
+LIB_COMPARE         = python3 scripts/lib_compare.py
 
 .PHONY: lib-compare lib-compare-selftest
 lib-compare:
 	mkdir -p $(LIB_COMPARE_OUT)
 	for corner in ss ff; do \
-	  git show $(START_COMMIT):views/carillon_$$corner.lib > $(LIB_COMPARE_OUT)/release13_$$corner.lib; \
-	  $(LIB_COMPARE) $(LIB_COMPARE_OUT)/release13_$$corner.lib $(LIB_COMPARE_VIEWS)/carillon_$$corner.lib \
-	    --names "release 1.3" "$(LIB_COMPARE_VIEWS)" > $(LIB_COMPARE_OUT)/$$corner.txt \
+	  git show $(LIB_COMPARE_COMMIT):views/carillon_$$corner.lib > $(LIB_COMPARE_OUT)/release14_$$corner.lib; \
+	  $(LIB_COMPARE) $(LIB_COMPARE_OUT)/release14_$$corner.lib $(LIB_COMPARE_VIEWS)/carillon_$$corner.lib \
+	    --names "release 1.4" "$(LIB_COMPARE_VIEWS)" > $(LIB_COMPARE_OUT)/$$corner.txt \
 	    || { cat $(LIB_COMPARE_OUT)/$$corner.txt; exit 1; }; \
 	  echo "$$corner: $$(grep -m1 '^Largest change' $(LIB_COMPARE_OUT)/$$corner.txt)"; \
 	done
-	git show $(START_COMMIT):views/carillon.sdc > $(LIB_COMPARE_OUT)/release13.sdc
-	status=0; diff $(LIB_COMPARE_OUT)/release13.sdc $(LIB_COMPARE_VIEWS)/carillon.sdc \
+	git show $(LIB_COMPARE_COMMIT):views/carillon.sdc > $(LIB_COMPARE_OUT)/release14.sdc
+	status=0; diff $(LIB_COMPARE_OUT)/release14.sdc $(LIB_COMPARE_VIEWS)/carillon.sdc \
 	  > $(LIB_COMPARE_OUT)/sdc.diff || status=$$?; \
 	test $$status -le 1 || exit 1; \
-	echo "sdc: $$(grep -c '^<' $(LIB_COMPARE_OUT)/sdc.diff || true) lines of release 1.3 differ" \
+	echo "sdc: $$(grep -c '^<' $(LIB_COMPARE_OUT)/sdc.diff || true) lines of release 1.4 differ" \
 	  | tee $(LIB_COMPARE_OUT)/sdc.txt
 
 # The two small models differ by 3.25 ps in one cell_rise value, by 0.5 ps in
@@ -613,25 +553,25 @@ lib-compare-selftest:
 # Checks
 # ------------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-selftest
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(START_BUILD)/floorplan.def \
-                  --placed $(START_BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def \
+                  --placed $(BUILD)/place.def --lef $(PLATFORM_DIR)/lef --chains $(SCAN_CHAINS)
 
 # The chains are ordered again once the tree stands, so the clock-tree and
 # final layouts are held to the tree order as well.
-check-floorplan: $(STAMPS)/metal.done
-	$(FLOORPLAN_CHECK) --ordered $(START_BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
+check-floorplan: $(STAMPS)/eco.done
+	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
 
 # The check must refuse settings that route signals above M7, and chains in
 # the placement order, which leave clock gates and come back to them.
-check-floorplan-selftest: $(STAMPS)/start.done
+check-floorplan-selftest: $(STAMPS)/place.done
 	if $(FLOORPLAN_CHECK) --config tests/cases/floorplan_settings_bad.mk > $(BUILD)/check_selftest.log; then \
 	  cat $(BUILD)/check_selftest.log; echo "floorplan check passed a bad input"; exit 1; fi
 	grep -q "MAX_ROUTING_LAYER is M9" $(BUILD)/check_selftest.log
 	echo "floorplan check refused tests/cases/floorplan_settings_bad.mk"
-	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(START_BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
+	if $(FLOORPLAN_CHECK) --config flow/config.mk --ordered $(BUILD)/place.def > $(BUILD)/check_selftest_order.log; then \
 	  cat $(BUILD)/check_selftest_order.log; echo "floorplan check passed chains out of tree order"; exit 1; fi
 	grep -q "comes back to the flip-flops of gate" $(BUILD)/check_selftest_order.log
-	echo "floorplan check refused the placement order of $(START_BUILD)/place.def"
+	echo "floorplan check refused the placement order of $(BUILD)/place.def"
 
 # Drop maps of one or more sign-off runs, side by side on one colour scale
 .PHONY: drop-map
@@ -762,18 +702,17 @@ ci: tools-present
 	scripts/ci.sh
 
 # The README's layout picture, drawn from the final DEF at a small width, then
-# given a box round the metal change and a legend strip below
+# given a legend strip below
 LAYOUT_LEGEND = python3 scripts/layout_legend.py
 
 .PHONY: picture
-picture: $(STAMPS)/metal.done
+picture: $(STAMPS)/eco.done
 	area=$$($(LAYOUT_LEGEND) area $(BUILD)/final.def); \
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 IMAGE_AREA="$$area" \
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_plain.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	$(LAYOUT_LEGEND) draw $(BUILD)/final.def --image $(BUILD)/layout_plain.png \
-	  --plan $(BUILD)/metal/plan.json --splice $(BUILD)/metal/splice.json \
-	  --title "Release 1.4: release 1.3 with revision 3 in metal (make metal)" --png doc/layout.png
+	  --title "Release 2.0: revision 3 at 1,597.44 MHz (make)" --png doc/layout.png
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture
@@ -786,7 +725,7 @@ placement-picture: $(STAMPS)/final.done
 .PHONY: signoff
 # Every step runs even after one fails, so one run shows all that is open,
 # and the target fails at the end.
-signoff: tools-present gds views
+signoff: tools-present gds views $(STAMPS)/start.done
 	status=0; \
 	for step in check-power-sources check-spares views-check; do $(MAKE) $$step || status=1; done; \
 	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \

@@ -38,8 +38,8 @@ step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/check
 step ci-gate-selftest make ci-gate-selftest
 step hold-classes-selftest make hold-classes-selftest
 
-# Release 1.3 rebuilt from the history, and revision 3 put into it in metal
-step flow make metal NUM_CORES=8
+# The full flow through detailed routing and the routed layout's own steps
+step flow make eco NUM_CORES=8
 
 # Spare cells of the routed layout against the committed list
 step spares make check-spares
@@ -55,12 +55,12 @@ step views-check-selftest make views-check-selftest
 step model-flat-selftest make model-flat-selftest
 
 # Constraints and taps on the placed design
-step early signoff run signoff/carillon.toml --early build/start/src/build/carillon/place.def --out build/ci/signoff-early
+step early signoff run signoff/carillon.toml --early build/carillon/place.def --out build/ci/signoff-early
 
 # Floorplan and scan targets, flow reports, equivalence
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
-step ci-gate make ci-gate ORFS_HOME=build/start/src/build/carillon/orfs
+step ci-gate make ci-gate
 step equiv make equiv NUM_CORES=8
 
 for name in "${failures[@]}"; do

@@ -234,8 +234,10 @@ def main():
     if args.step == "area":
         print(" ".join(f"{value:.3f}" for value in frame))
         return 0
-    if not (args.image and args.plan and args.splice and args.png):
-        fail("draw needs --image, --plan, --splice and --png")
+    if not (args.image and args.png):
+        fail("draw needs --image and --png")
+    if bool(args.plan) != bool(args.splice):
+        fail("a change box needs both --plan and --splice")
 
     # The picture must be of the frame, or the mark lands elsewhere.
     pixels = read_pixels(args.image)
@@ -244,21 +246,27 @@ def main():
     if abs(height - expected) > 1.5:
         fail(f"{args.image} is {width} x {height}, not of the frame {frame} (height {expected:.1f})")
 
-    box, groups, gates, nets = change_box(args.plan, args.splice)
-    placed = mark(pixels, frame, box)
-
     entries = [
         ("box", MACRO_COLOUR, MACRO_COLOUR, f"SRAM macro ({macros})"),
         ("box", "#000000", CELL_COLOUR, "Standard cells, grey outlines"),
-        ("mark", None, None, f"Metal change, spares of {' '.join(groups)}"),
+    ]
+    placed = None
+    if args.plan:
+        box, groups, gates, nets = change_box(args.plan, args.splice)
+        placed = mark(pixels, frame, box)
+        entries.append(("mark", None, None, f"Metal change, spares of {' '.join(groups)}"))
+    entries += [
         ("none", None, None, "Fill cells, power and ground hidden"),
         ("none", None, None, "Ports: triangles at the die edge"),
         ("none", None, None, f"Die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um"),
     ]
     strip = legend_strip(width, args.title, entries, "Signal routing:")
     write_pixels(np.vstack([pixels, strip]), args.png)
-    print(f"wrote {args.png} ({width} x {height + strip.shape[0]}): change box at pixels {placed}, "
-          f"{nets} nets of group {' '.join(groups)}")
+    if placed is None:
+        print(f"wrote {args.png} ({width} x {height + strip.shape[0]}), no change box")
+    else:
+        print(f"wrote {args.png} ({width} x {height + strip.shape[0]}): change box at pixels {placed}, "
+              f"{nets} nets of group {' '.join(groups)}")
     return 0
 
 

@@ -307,7 +307,7 @@ def check(design, masters, list_path, source, fresh, placed, move_limit, used):
     return 1 if problems else 0
 
 
-def reach(design, masters, used):
+def reach(design, masters, used, limit=None):
     dbu = design["dbu"]
     planned = used or {}
     centres, spares, counts, spare_area, cell_area = [], {}, {}, 0.0, 0.0
@@ -338,6 +338,7 @@ def reach(design, masters, used):
     if not spares:
         fail("the layout holds no free spare cell")
     cells = np.array(centres)
+    over = []
     print(f"{'kind':8s} {'free':>6s} {'used':>6s} {'reach um':>9s} {'mean um':>8s}")
     for kind in sorted(counts):
         if kind.startswith("tie"):
@@ -353,12 +354,20 @@ def reach(design, masters, used):
                         np.abs(cells[:, None, 1] - block[None, :, 1])).min(axis=1)
             nearest = np.minimum(nearest, distance)
         print(f"{kind:8s} {len(points):6d} {counts[kind]['used']:6d} {nearest.max():9.1f} {nearest.mean():8.1f}")
+        if limit is not None and nearest.max() > limit:
+            over.append(f"{kind} reaches {nearest.max():.1f} um, more than {limit:g} um")
     free = sum(len(v) for v in spares.values())
     taken = sum(tally["used"] for tally in counts.values())
     print(f"spare cells {free + taken}, {free} free and {taken} used; free spares {spare_area:.1f} um2 of "
           f"{cell_area:.1f} um2 of standard cells ({100 * spare_area / cell_area:.2f}%), "
           f"over {len(cells)} placed cells that are no free spare")
-    return 0
+    if limit is None:
+        return 0
+    for problem in over:
+        print("FAIL " + problem)
+    verdict = "FAIL" if over else "PASS"
+    print(f"SPARE REACH {verdict}: {len(over)} kinds over {limit:g} um")
+    return 1 if over else 0
 
 
 def report_used(design, masters, used, limit):
@@ -426,6 +435,7 @@ def main():
     parser.add_argument("--placed", help="check: the placed DEF, from which no spare may move far")
     parser.add_argument("--move-limit", type=float, default=5.0, help="check: um of Manhattan distance")
     parser.add_argument("--limit", type=float, default=15.0, help="used: um from a used spare to its nets' pins")
+    parser.add_argument("--reach-limit", type=float, help="reach: fail when a kind reaches farther, in um")
     parser.add_argument("--lef-dir", required=True)
     args = parser.parse_args()
 
@@ -447,7 +457,7 @@ def main():
                      placed, args.move_limit, used)
     if args.step == "used":
         return report_used(design, masters, used, args.limit)
-    return reach(design, masters, used)
+    return reach(design, masters, used, args.reach_limit)
 
 
 if __name__ == "__main__":

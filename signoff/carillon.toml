@@ -10,8 +10,7 @@ design  = "design.json"
 [vars]
 layout = "final"
 
-# synth.v is release 1.3's synthesized netlist with the metal change's gates
-# (make metal), the netlist that the layout implements.
+# synth.v is the synthesized netlist from which the flow built the layout.
 [files]
 synth = "build/carillon/synth.v"
 def   = "build/carillon/$layout.def"
@@ -119,17 +118,15 @@ says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
 # ------------------------------------------------------------------------------
-# Base layers
+# Slot
 # ------------------------------------------------------------------------------
-# Revision 3 goes into release 1.3's layout on the metal masks alone. make
-# start rebuilds release 1.3's final layout from the checkout's history, and
-# the change reroutes nothing on V3 and above: its nets and the cut pins
-# use M1 to M3 and the vias between them (specification 8.1.7).
+# Release 2.0 is built anew in the slot of releases 1.1 to 1.4. make start
+# rebuilds release 1.3's final layout from the checkout's history; release 1.4
+# kept its pins, pin order and outline.
 [frozen]
 start  = "build/start/src/build/carillon/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.4 is a metal-only change on release 1.3's base layers, in the slot of releases 1.1 to 1.3"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 2.0 takes the chip's slot of releases 1.1 to 1.4: the same outline, pin shapes and pin order"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
