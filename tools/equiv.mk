@@ -13,13 +13,9 @@ EQUIV_NETLIST ?= $(BUILD)/final.v
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/.
 EQUIV_DIR    := $(abspath $(shell realpath -m build))/equiv
-# The hints are the stages of revision 3's own synthesis. Its ladder names
-# each register of the RTL, and the spare flip-flop that the metal change puts
-# to use takes the name of the one register that the netlist lacks, in the
-# prover's copy only. With release 1.3's stages two read-data points stayed
-# undecided after 900 s; with these the proof took 183 s.
+# The hints are the stages of the layout's own synthesis, whose ladder names
+# each register of the RTL.
 EQUIV_STAGES := $(BUILD)/synth/stages
-EQUIV_PLAN    = $(METAL_DIR)/plan.json
 
 EQUIV_LIBERTY := $(foreach vt,LVT SLVT, \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -49,7 +45,6 @@ define equiv_prepare
 	  > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
 	python3 tools/remove_ports.py --top carillon --port scan_out $(2) $(1)/in/netlist.v
 	test -f $(EQUIV_STAGES)/ladder.txt || { echo "no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
-	$(if $(3),python3 tools/name_registers.py --plan $(3) --ladder $(EQUIV_STAGES)/ladder.txt $(1)/in/netlist.v)
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	libraries=$$(printf "'%s', " $(EQUIV_LIBERTY)); \
 	sed -e '/^#/d' -e 's|@TOP@|carillon|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
@@ -72,9 +67,9 @@ endef
 # Proof
 # ------------------------------------------------------------------------------
 .PHONY: equiv
-equiv: $(STAMPS)/metal.done
+equiv: $(STAMPS)/eco.done
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, LAGS=$(LAGS)"
-	$(call equiv_prepare,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_PLAN))
+	$(call equiv_prepare,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	$(call equiv_run,$(EQUIV_DIR),0)
 
 # ------------------------------------------------------------------------------

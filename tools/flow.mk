@@ -99,7 +99,9 @@ endef
 # extractor gives the same layout 10.5% more capacitance (14% on the median
 # net), and on the layout of release 1.2 its SPEF read the 20 worst setup
 # endpoints at SS 1.0 to 6.9 ps below sign-off (runs/23_final_extraction.rst).
-# The flow's repairs and the hand-off SPEF keep laypnr's extraction.
+# The flow's repairs keep laypnr's extraction. The hand-off SPEF and the
+# Liberty models come from OpenROAD's, on which the final timing and sign-off
+# agree.
 OPENROAD := openroad
 
 # $(1): routed DEF, $(2): SPEF
@@ -135,7 +137,7 @@ endef
 # a session for each corner.
 define views
 	mkdir -p $(2)
-	cp $(METAL_RESULTS)/6_final.spef $(2)/carillon.spef
+	cp $(ECO_RESULTS)/6_final_rcx.spef $(2)/carillon.spef
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) VIEW_ODB=$(abspath $(1)) VIEW_DIR=$(abspath $(2)) \
 	VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF=$(abspath $(2))/carillon.spef \
 	VIEW_MODEL_SDC=$(abspath $(2))/model.sdc \
@@ -201,41 +203,6 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(ECO_VARIANT)
 define eco_layout
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(1)
-endef
-
-# ------------------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------------------
-# laypnr runs the three sessions of the change: the pin shapes, the routing
-# of the change's nets in a scratch design, and the database of the spliced
-# DEF. The rounds of routing stop at the first without a violation on the
-# change's nets. $(1): base DEF, $(2): folder
-METAL_LAYERS           ?= M2-M3
-METAL_ROUTE_ITERATIONS ?= 32
-
-define metal_pins
-	PLATFORM_DIR=$(PLATFORM_DIR) METAL_BASE_DEF=$(abspath $(1)) METAL_ITERMS=$(abspath $(2))/iterms.txt \
-	METAL_PINS=$(abspath $(2))/pins.txt \
-	  $(LAYPNR) -exit -no_init -no_splash flow/metal_pins.tcl > $(2)/pins.log 2>&1 || { tail -20 $(2)/pins.log; exit 1; }
-endef
-
-metal_router = PLATFORM_DIR=$(PLATFORM_DIR) METAL_BASE_DEF=$(abspath $(1)) METAL_SCRATCH=$(abspath $(2))/scratch.tcl \
-               METAL_LAYERS=$(METAL_LAYERS) METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS) \
-               METAL_DRC_REPORT=$(abspath $(2))/route_drc.rpt METAL_ROUTED_DEF=$(abspath $(2))/routed.def \
-               $(LAYPNR) -exit -no_init -no_splash -threads $(NUM_CORES) flow/metal_route.tcl
-
-# $(1): base database, $(2): the splice's commands, $(3): database to write
-define metal_db
-	mkdir -p $(dir $(3))
-	PLATFORM_DIR=$(PLATFORM_DIR) METAL_BASE_ODB=$(abspath $(1)) METAL_APPLY=$(abspath $(2)) METAL_RESULT=$(abspath $(3)) \
-	  $(LAYPNR) -exit -no_init -no_splash flow/metal_db.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
-endef
-
-# $(1): ORFS do- targets of the change's variant
-METAL_VARIANT = metal
-METAL_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(METAL_VARIANT)
-define metal_layout
-	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) $(1)
 endef
 
 # ------------------------------------------------------------------------------
