@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# bench_periods.py: testbench runs on the RTL at several clk periods
+# ==============================================================================
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shlex
+import signal
+import subprocess
+import sys
+import time
+import tomllib
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_(?:L|SL|SRAM))\b")
+
+
+class SetupError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Pass rule
+# ------------------------------------------------------------------------------
+# A run passes when it exits with 0, prints no BENCH FAIL and ends with
+# BENCH PASS. ERROR marks a run that gave no verdict of its own: it did not
+# build, crashed or timed out.
+def verdict(text, status):
+    lines = [line.rstrip() for line in text.splitlines()]
+    while lines and not lines[-1]:
+        lines.pop()
+    bench_lines = [line for line in lines if line.startswith("BENCH ")]
+    failures = [line for line in lines if "BENCH FAIL" in line]
+    if failures:
+        return "FAIL", failures[0]
+    if status is None:
+        return "ERROR", "timed out"
+    if not bench_lines:
+        return "ERROR", f"exit status {status} and no BENCH line"
+    if lines[-1] != "BENCH PASS":
+        return "FAIL", f"last line is not BENCH PASS: {lines[-1][:80]}"
+    if status != 0:
+        reports = [line for line in lines if line.startswith("ERROR")]
+        return "FAIL", f"exit status {status} after BENCH PASS" + (f": {reports[0][:100]}" if reports else "")
+    return "PASS", ""
+
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+def load_toml(path, seen=None):
+    """A sign-off configuration with its includes, as one list of tables."""
+    seen = seen if seen is not None else set()
+    if path in seen:
+        return []
+    seen.add(path)
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    included = data.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    tables = [data]
+    for name in included:
+        tables += load_toml(name, seen)
+    return tables
+
+
+def macro_models(config):
+    models = []
+    for table in load_toml(config):
+        for macro in table.get("macro", []):
+            models += macro.get("model", [])
+    return models
+
+
+def source_list(design, config, rtl_root, work):
+    bench = design["bench"]
+    rtl = [os.path.join(rtl_root, path) for path in design["files"]]
+    models = macro_models(config)
+    for path in rtl + models + bench["files"]:
+        if not os.path.isfile(path):
+            raise SetupError(f"missing file {path}")
+    for folder in bench.get("data") or []:
+        if not os.path.isdir(folder):
+            raise SetupError(f"missing data folder {folder}")
+
+    # Kit cells instantiated in the RTL, such as the clock gate
+    used = set()
+    for path in rtl:
+        used |= set(KIT_CELL.findall(open(path).read()))
+    kit_files = []
+    aliases = ""
+    if used:
+        kit_files = netlist.kit_model_files(netlist.kit_model_dir())
+        aliases = netlist.alias_text(used, netlist.cell_ports(kit_files))
+    alias_file = os.path.join(work, "cell_aliases.v")
+    with open(alias_file, "w") as handle:
+        handle.write(aliases)
+
+    options = [f"+incdir+{os.path.abspath(folder)}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
+    defines = {**(design.get("defines") or {}), **(bench.get("defines") or {})}
+    options += [f"+define+{name}" if value is None else f"+define+{name}={value}" for name, value in defines.items()]
+    sources = kit_files + [alias_file] + models + rtl + bench["files"]
+    list_file = os.path.join(work, "files.f")
+    with open(list_file, "w") as handle:
+        handle.write("\n".join(options + [os.path.abspath(path) for path in sources]) + "\n")
+    return list_file
+
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in shlex.split(plusargs))
+
+
+def simulate(command, log_file, timeout):
+    start = time.monotonic()
+    with open(log_file + ".cmd", "w") as handle:
+        handle.write(shlex.join(command) + "\n")
+    with open(log_file, "w") as log:
+        try:
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        except OSError as error:
+            return "ERROR", f"cannot start the simulator: {error}", 0.0
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            status = None
+    seconds = time.monotonic() - start
+    result, reason = verdict(open(log_file, errors="replace").read(), status)
+    return result, reason, seconds
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description="Testbench runs on the RTL at several clk periods.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    run = commands.add_parser("run", help="every bench run at every period")
+    run.add_argument("--design", required=True, help="design.json")
+    run.add_argument("--config", required=True, help="sign-off configuration that lists the macro models")
+    run.add_argument("--periods", nargs="+", required=True, help="clk periods in ns, one table column each")
+    run.add_argument("--sim", required=True,
+                     help="simulator command; {files} is the file list, {top} the bench, {timescale} its default")
+    run.add_argument("--out", required=True, help="folder of the logs, one subfolder a period")
+    run.add_argument("--jobs", type=int, default=3)
+    run.add_argument("--timeout", type=float, default=300.0, help="seconds a run")
+    run.add_argument("--rtl-root", default=".", help="folder that holds a copy of the RTL")
+    run.add_argument("--only", nargs="+", help="run names to keep")
+
+    judge = commands.add_parser("judge", help="the pass rule on one log")
+    judge.add_argument("log")
+    judge.add_argument("--status", type=int, required=True, help="exit status of the run")
+    return parser.parse_args()
+
+
+def judge_log(args):
+    try:
+        text = open(args.log, errors="replace").read()
+    except OSError as error:
+        print(f"BENCH PERIODS ERROR: {error}", file=sys.stderr)
+        return 2
+    result, reason = verdict(text, args.status)
+    print(f"{result} {args.log}" + (f": {reason}" if reason else ""))
+    return 0 if result == "PASS" else 1
+
+
+def run_all(args):
+    try:
+        design = json.load(open(args.design))
+        first_period = float(design["clocks"][0]["period_ns"])
+        if not any(abs(float(period) - first_period) < 1e-9 for period in args.periods):
+            raise SetupError(f"the periods {' '.join(args.periods)} leave out design.json's {first_period:g} ns")
+        os.makedirs(args.out, exist_ok=True)
+        list_file = source_list(design, args.config, args.rtl_root, args.out)
+        entries = [(run_name(plusargs), plusargs) for plusargs in design["bench"]["plusargs"]]
+        if args.only:
+            unknown = set(args.only) - {name for name, _ in entries}
+            if unknown:
+                raise SetupError(f"no run named {', '.join(sorted(unknown))}")
+            entries = [entry for entry in entries if entry[0] in args.only]
+        template = shlex.split(args.sim.format(files=list_file, top=design["bench"]["top"],
+                                               timescale=design["bench"].get("timescale") or "1ns/1ps"))
+    except (SetupError, netlist.NetlistError, OSError, ValueError, KeyError, IndexError,
+            tomllib.TOMLDecodeError) as error:
+        print(f"BENCH PERIODS ERROR: {error}", file=sys.stderr)
+        return 2
+
+    # The sign-off adds the period last, after the entry's own plusargs.
+    jobs = {}
+    start = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for period in args.periods:
+            os.makedirs(os.path.join(args.out, period), exist_ok=True)
+            for name, plusargs in entries:
+                command = template + shlex.split(plusargs) + [f"+period_ns={period}"]
+                log_file = os.path.join(args.out, period, f"{name}.log")
+                jobs[(name, period)] = pool.submit(simulate, command, log_file, args.timeout)
+        results = {key: job.result() for key, job in jobs.items()}
+    total = time.monotonic() - start
+
+    # Summary table
+    width = max(len("run"), *(len(name) for name, _ in entries))
+    column = 14
+    lines = [f"{'run':<{width}}  " + "  ".join(f"{period:<{column}}" for period in args.periods).rstrip()]
+    lines.append("-" * len(lines[0]))
+    for name, _ in entries:
+        cells = [f"{results[(name, period)][0]:<5} {results[(name, period)][2]:5.1f} s" for period in args.periods]
+        lines.append(f"{name:<{width}}  " + "  ".join(f"{cell:<{column}}" for cell in cells).rstrip())
+    lines.append("")
+    for period in args.periods:
+        passed = sum(results[(name, period)][0] == "PASS" for name, _ in entries)
+        lines.append(f"{period} ns: {passed} of {len(entries)} runs pass")
+    lines.append(f"{len(results)} runs, at most {args.jobs} at a time, in {total:.1f} s")
+    for (name, period), (result, reason, _) in results.items():
+        if result != "PASS":
+            lines.append(f"{result} {name} at {period} ns: {reason}; see {os.path.join(args.out, period, name + '.log')}")
+    summary = "\n".join(lines) + "\n"
+    with open(os.path.join(args.out, "summary.txt"), "w") as handle:
+        handle.write(summary)
+    print(summary, end="")
+
+    verdicts = {result for result, _, _ in results.values()}
+    if "ERROR" in verdicts:
+        return 2
+    return 1 if "FAIL" in verdicts else 0
+
+
+def main():
+    args = parse_args()
+    if args.command == "judge":
+        return judge_log(args)
+    return run_all(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
