@@ -85,3 +85,46 @@ check-selftest:
 	  openroad -no_splash -exit tests/cases/clock_no_tree.tcl > $(CHECKS)/selftest/clock_place.log 2>&1
 	$(call expect_fault,env CLOCK_DEF=$(CHECKS)/selftest/clock_no_tree.def CLOCK_SDC=tests/cases/clock_case.sdc \
 	  openroad -no_splash -exit scripts/clock_report.tcl,CLOCK FAIL .* has no tree,$(CHECKS)/selftest/clock.log)
+
+# ------------------------------------------------------------------------------
+# Testbench at both clk periods
+# ------------------------------------------------------------------------------
+# Every bench run on the RTL at release 1.4's period and at release 2.0's.
+# Each run is held to one simulation thread and one build thread. The
+# simulator's output thread adds about a tenth of a core to each.
+BENCH_OUT     ?= build/bench
+BENCH_PERIODS ?= 0.678 0.626
+BENCH_JOBS    ?= 3
+BENCH_SIM     := poppy sim --threads 1 --build-threads 1 --timescale {timescale} --top {top} -f {files}
+BENCH_RUN      = python3 scripts/bench_periods.py run --design design.json --config signoff/carillon.toml \
+                 --jobs $(BENCH_JOBS) --sim '$(BENCH_SIM)'
+BENCH_JUDGE   := python3 scripts/bench_periods.py judge
+BENCH_SELF    := $(BENCH_OUT)/selftest
+
+.PHONY: bench-periods bench-periods-selftest
+bench-periods:
+	rm -rf $(addprefix $(BENCH_OUT)/,$(BENCH_PERIODS))
+	$(BENCH_RUN) --periods $(BENCH_PERIODS) --out $(BENCH_OUT)
+
+# The pass rule refuses hand-written logs that lack a clean BENCH PASS, and
+# the runs fail on the RTL with the bridge's held-data fault.
+bench-periods-selftest:
+	rm -rf $(BENCH_SELF)
+	mkdir -p $(BENCH_SELF)/logs
+	@echo "== Pass rule"
+	printf 'check ahb: 0 mismatches\nBENCH PASS\n' > $(BENCH_SELF)/logs/pass.log
+	$(BENCH_JUDGE) $(BENCH_SELF)/logs/pass.log --status 0
+	printf 'check ahb: 0 mismatches\n' > $(BENCH_SELF)/logs/no_verdict.log
+	printf 'BENCH PASS\nFIGURE latency_cycles 21\n' > $(BENCH_SELF)/logs/pass_not_last.log
+	printf 'BENCH FAIL: watchdog expired in test ahb\nBENCH PASS\n' > $(BENCH_SELF)/logs/fail_then_pass.log
+	$(call expect_fault,$(BENCH_JUDGE) $(BENCH_SELF)/logs/no_verdict.log --status 0,^ERROR .*no BENCH line,$(BENCH_SELF)/no_verdict.txt)
+	$(call expect_fault,$(BENCH_JUDGE) $(BENCH_SELF)/logs/pass_not_last.log --status 0,^FAIL .*last line is not BENCH PASS,$(BENCH_SELF)/pass_not_last.txt)
+	$(call expect_fault,$(BENCH_JUDGE) $(BENCH_SELF)/logs/fail_then_pass.log --status 0,^FAIL .*BENCH FAIL: watchdog,$(BENCH_SELF)/fail_then_pass.txt)
+	$(call expect_fault,$(BENCH_JUDGE) $(BENCH_SELF)/logs/pass.log --status 1,^FAIL .*exit status 1 after BENCH PASS,$(BENCH_SELF)/pass_status.txt)
+	@echo "== Held-data fault"
+	mkdir -p $(BENCH_SELF)/fault
+	cp -r rtl $(BENCH_SELF)/fault/
+	patch -s -p1 -d $(BENCH_SELF)/fault < tests/faults/held_data_moves.patch
+	$(call expect_fault,$(BENCH_RUN) --rtl-root $(BENCH_SELF)/fault --only test=ahb --periods 0.626 \
+	  --out $(BENCH_SELF)/fault,^FAIL test=ahb at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/fault.txt)
+	grep -q 'reg_bridge.sv:.*assertion failed' $(BENCH_SELF)/fault/0.626/test=ahb.log
