@@ -32,6 +32,10 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function signoff run signoff/carillon.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 
+# Testbench on the RTL at release 1.4's clk period and at release 2.0's
+step bench-periods make -f tools/checks.mk bench-periods
+step bench-periods-selftest make -f tools/checks.mk bench-periods-selftest
+
 # Own checks on their bad inputs
 step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
