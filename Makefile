@@ -36,8 +36,9 @@ include tools/equiv.mk
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_slot.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/release_halos.tcl \
                    flow/report_timing.tcl
-CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl $(wildcard constraints/*.sdc)
-GRT_FILES       := flow/config.mk flow/global_route.tcl flow/downsize.tcl
+CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl flow/slvt_swap.tcl \
+                   $(wildcard constraints/*.sdc)
+GRT_FILES       := flow/config.mk flow/global_route.tcl flow/downsize.tcl flow/slvt_swap.tcl
 ROUTE_FILES     := flow/config.mk
 LEAKAGE_FILES   := flow/leakage_eco.tcl $(wildcard constraints/*.sdc)
 VIEW_FILES      := flow/views.tcl flow/timing_model.tcl
@@ -366,13 +367,17 @@ $(BUILD)/final.gds: $(STAMPS)/eco.done
 # routed again. ORFS then writes the final database, DEF, netlist and SPEF of
 # the eco variant, which stand in for the leakage stage's.
 ECO_DIR   := $(BUILD)/eco
-ECO_FILES := flow/eco.tcl flow/global_route.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
+ECO_FILES := flow/eco.tcl flow/global_route.tcl flow/extract.tcl flow/slvt_swap.tcl $(wildcard constraints/*.sdc)
+# The round's SLVT twins aim at 2 ps on sign-off's extraction, which the
+# final timing follows within about 1 ps, under the share of flow/config.mk.
+ECO_SLVT_TARGET    ?= 2
+ECO_SLVT_MAX_SHARE ?= 0.20
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.inputs: $(STAMPS)/leakage.done FORCE
-	@$(call stamp,$(STAMPS)/leakage.inputs $(ECO_FILES),$(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
+	@$(call stamp,$(STAMPS)/leakage.inputs $(ECO_FILES),$(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(ECO_SLVT_TARGET) $(ECO_SLVT_MAX_SHARE))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)

@@ -114,9 +114,24 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 
 # Cells above their smallest size are downsized after the global-route repair
 # while setup keeps this margin, in ps, on global-route parasitics (or the
-# worst slack before, where that is less). The
+# worst slack before, where that is less). At 626 ps the routed layout read
+# setup 18 ps better than its global routes (runs/27), so 10 ps is kept. The
 # leakage ECO after routing then works down to its own guard.
-export CARILLON_DOWNSIZE_MARGIN = 20
+export CARILLON_DOWNSIZE_MARGIN = 10
+
+# ------------------------------------------------------------------------------
+# SLVT twins
+# ------------------------------------------------------------------------------
+# The floorplan's repair, timed on wire-load models, gives most cells that
+# synthesis made SLVT their LVT twins, and place.tcl keeps every cell's Vt in
+# the later repairs. SLVT then goes only where the scripted stage of
+# slvt_swap.tcl puts it: after the setup repair behind the tree, aiming at
+# 10 ps on the placement estimate, which global routing reads about 9 ps
+# worse, and after the repair at global route, aiming at 5 ps. The share stops
+# at a fifth of the cells, five points under the specification's limit.
+export CARILLON_SLVT_MAX_SHARE  = 0.20
+export CARILLON_SLVT_CTS_TARGET = 10
+export CARILLON_SLVT_GRT_TARGET = 5
 
 # ASAP7 has no antenna rules, so repair finds nothing, but it stays in the
 # flow for the nets of a later ECO.

@@ -59,6 +59,10 @@ utl::info FLW 944 "Clock gates moved to their registers: $moved"
 # Leaves are sized by their load, from BUFx4 for a few registers to BUFx12 for
 # a full cluster, and the trunk is BUFx12. BUFx12f and larger cells are left
 # out: their input pin is twice that of BUFx12 and, in the stock tree, they
-# took two thirds of the clock power.
-set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-               -root_buf BUFx12_ASAP7_75t_L
+# took two thirds of the clock power. The tree is SLVT: at 626 ps its LVT
+# twin put the registers 271 to 293 ps behind the pin, and the 5% derates on
+# the branches that two registers do not share left the launch clocks of the
+# worst paths late; SLVT took the tree to 228 to 251 ps and the worst setup
+# behind the tree from -30.2 to -13.3 ps (runs/27).
+set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+               -root_buf BUFx12_ASAP7_75t_SL

@@ -46,12 +46,16 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 # Each instance's master, place and nets, so that the nets of every new,
 # resized, moved or removed cell can be found afterwards.
+# An SLVT twin has the size and pin shapes of its LVT cell (slvt_swap.tcl
+# takes no other), so a swap between the two keeps the cell's place and wires,
+# and the state names the master without its Vt.
 proc cell_state { inst } {
   set nets {}
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } { lappend nets [[$iterm getNet] getName] }
   }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  set master [regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t_vt}]
+  return [list $master [$inst getLocation] [$inst getOrient] $nets]
 }
 
 set block [ord::get_db_block]
@@ -69,6 +73,11 @@ global_route -start_incremental
 set margin $::env(HOLD_SLACK_MARGIN)
 set hold_options $::env(CARILLON_HOLD_REPAIR_ARGS)
 repair_design
+# SLVT twins first, ranked by the slack gained per leakage added, on
+# sign-off's extraction; then the rest of setup repair where that leaves a miss.
+source [file join [file dirname [info script]] slvt_swap.tcl]
+set ::carillon_slvt_hold_guard $margin
+::carillon_slvt_swap $::env(CARILLON_SLVT_TARGET) $::env(CARILLON_SLVT_MAX_SHARE) $eco_dir/slvt_eco.rpt
 if { [sta::worst_slack -max] < 0 } { repair_timing -setup }
 if { [sta::worst_slack -min] < $margin } { repair_timing -hold -hold_margin $margin {*}$hold_options }
 
@@ -82,7 +91,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![info exists before($name)] || [$inst getPlacementStatus] ne "PLACED" } { continue }
-  if { [lindex $before($name) 0] eq [[$inst getMaster] getName] } {
+  if { [lindex $before($name) 0] eq [lindex [cell_state $inst] 0] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -23,6 +23,14 @@ set_global_routing_layer_adjustment M7    0.25
 proc repair_timing_helper { args } {
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) {*}$::env(CARILLON_HOLD_REPAIR_ARGS) {*}$args -verbose
+  # After a repair of setup, SLVT twins take what is left on the global
+  # routes' parasitics (slvt_swap.tcl), holding hold as the tree's stage does.
+  if { "-hold" ni $args && [info exists ::env(CARILLON_SLVT_GRT_TARGET)] } {
+    source [file join $::env(CARILLON_FLOW_DIR) slvt_swap.tcl]
+    set ::carillon_slvt_hold_guard $::env(HOLD_SLACK_MARGIN)
+    ::carillon_slvt_swap $::env(CARILLON_SLVT_GRT_TARGET) $::env(CARILLON_SLVT_MAX_SHARE) \
+      $::env(REPORTS_DIR)/slvt_grt.rpt
+  }
 }
 
 # ------------------------------------------------------------------------------

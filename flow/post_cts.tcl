@@ -175,6 +175,16 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 repair_timing_helper -setup
 
+# SLVT twins go where the tree's timing still needs them, ranked by the slack
+# that each gains per leakage that it adds (slvt_swap.tcl). The stage keeps
+# hold at every corner at its value before or at the hold margin, whichever
+# is less, and aims past zero, since global routing reads setup about 9 ps
+# worse than the placement estimate here.
+source [file join [file dirname [info script]] slvt_swap.tcl]
+set ::carillon_slvt_hold_guard $::env(HOLD_SLACK_MARGIN)
+::carillon_slvt_swap $::env(CARILLON_SLVT_CTS_TARGET) $::env(CARILLON_SLVT_MAX_SHARE) \
+  $::env(REPORTS_DIR)/slvt_cts.rpt
+
 # The database ahead of hold repair is kept when CARILLON_PRE_HOLD_ODB names
 # a file, so that hold slack can be counted against the margin.
 if { [info exists ::env(CARILLON_PRE_HOLD_ODB)] && $::env(CARILLON_PRE_HOLD_ODB) ne "" } {
