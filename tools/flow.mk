@@ -161,9 +161,11 @@ FINAL_RESULTS = $(abspath $(ORFS_HOME))/results/asap7/carillon/$(FINAL_VARIANT)
 
 # The swaps read the final extraction, which times as sign-off does, and
 # leave many endpoints at the guard, so the guard is the setup slack that
-# sign-off will read. At 20 ps it keeps 10 ps over the target for the chip's
-# flat reading and a later metal-only change.
-LEAKAGE_SETUP_GUARD ?= 20
+# sign-off will read. At 1,474.56 MHz it was 20 ps, 10 ps over that grade's
+# target for the chip's flat reading and a metal-only change. At 626 ps the
+# target is 0, and 5 ps keeps about 4 ps at sign-off, which the final timing
+# follows within 1.1 ps, after the ECO round's rerouted nets.
+LEAKAGE_SETUP_GUARD ?= 5
 LEAKAGE_HOLD_GUARD  ?= 0
 
 # $(1): routed database, $(2): its parasitics, $(3): database to write,
@@ -194,6 +196,7 @@ define eco_round
 	ECO_SPEF_SLOW=$(abspath $(2)) ECO_SPEF_FAST=$(abspath $(3)) ECO_RESULT=$(abspath $(4)) \
 	ECO_DIR=$(abspath $(5)) ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SDC_SHIFT)) \
 	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) CARILLON_HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
+	CARILLON_SLVT_TARGET=$(ECO_SLVT_TARGET) CARILLON_SLVT_MAX_SHARE=$(ECO_SLVT_MAX_SHARE) \
 	  $(LAYPNR) -exit -no_init -no_splash flow/eco.tcl > $(5)/eco.log 2>&1 || { tail -30 $(5)/eco.log; exit 1; }
 	grep 'FLW-095' $(5)/eco.log
 endef
