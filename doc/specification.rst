@@ -17,8 +17,12 @@ number of samples and then by a cubic Lagrange Farrow interpolator with a 10-bit
 loopback correlator let firmware measure each chain's delay and phase, and firmware folds the corrections into the
 weights and the calibration table.
 
-The compute clock ``clk`` runs at 1,474.56 MHz (678 ps), so one sample period is exactly four compute cycles, called a
-frame. The fabric clock ``hclk`` runs at 400 MHz and is asynchronous to ``clk``. There is one level and no hardened
+The compute clock ``clk`` runs at 1,474.56 MHz (678 ps) in releases 1.0 to 1.4 and at 1,597.44 MHz (626 ps,
+13 x 122.88 MHz) in the faster grade of release 2.0. A frame is four compute cycles, and the block takes at most one
+sample of each stream a frame: at 1,474.56 MHz that is exactly the 368.64 Msps of the streams, and at 1,597.44 MHz the
+block can take 399.36 Msps, so streams at 368.64 Msps leave idle frames through the layer handshake. The function, the
+pipeline and every latency in cycles are the same in both grades. The fabric clock ``hclk`` runs at 400 MHz and is
+asynchronous to ``clk``. There is one level and no hardened
 partition, so the block's own timing is its flat timing.
 
 The ports, registers and the outcome of every collision are given in the interface description (Carillon-ULP Interface,
@@ -33,12 +37,13 @@ all sections). This document gives the function, the number formats, the pipelin
 The two clocks are asynchronous. Their SDC names equal their port names in every mode. The following table gives the
 periods.
 
-=========  =========================  ================  =================
-Clock      Function                   Period in func    Period in shift
-=========  =========================  ================  =================
-``clk``    compute, 1,474.56 MHz      678 ps            10 ns
-``hclk``   fabric, 400 MHz            2.5 ns            10 ns
-=========  =========================  ================  =================
+=========  ===============================================  ========================  =================
+Clock      Function                                         Period in func            Period in shift
+=========  ===============================================  ========================  =================
+``clk``    compute, 1,597.44 MHz (release 2.0);             626 ps (release 2.0);     10 ns
+           1,474.56 MHz (releases 1.0 to 1.4)               678 ps (1.0 to 1.4)
+``hclk``   fabric, 400 MHz                                  2.5 ns                    10 ns
+=========  ===============================================  ========================  =================
 
 In mode ``func`` the pin ``scan_en`` is held at 0, and in mode ``shift`` it is held at 1. Setup uncertainty is 20 ps and
 hold uncertainty 8 ps on both clocks in both modes. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with
@@ -735,7 +740,8 @@ reach of each kind within 0.1 um of section 8.1.5. Figures of the release are in
 9 Timing budgets
 ================
 
-The period leaves about 500 ps of logic and wire per stage at SS, and 490 ps for a path that crosses the die, after about
+The 678 ps period leaves about 500 ps of logic and wire per stage at SS (the 626 ps period about 450 ps), and 490 ps
+for a path that crosses the die, after about
 90 ps of scan flip-flop clock-to-output with derate, 24 ps of setup, 20 ps of uncertainty, clock OCV and the 5% derate.
 Every port except ``layer_ready`` (section 3.2) and the AHB control inputs (interface description, section 2) is
 registered at the pin with no logic between, because the 270 to 370 ps port budgets leave only about 300 ps for the pin
@@ -746,6 +752,49 @@ The bridge's held data and its synchronizer inputs are bounded by set_max_delay 
 period, with set_false_path -hold, and no clock group is declared. The held data is stable for at least two cycles of
 the receiving clock before the synchronized request or acknowledge that qualifies it, which assertions in the bridge
 check in every simulation.
+
+9.1 The 1,597.44 MHz grade
+--------------------------
+
+Release 2.0 builds revision 3 anew at 626 ps in the slot of releases 1.1 to 1.4, with no pipeline stage added, no
+latency changed and no multicycle path. This plan was written after three readings (runs/27_release20.rst):
+
+* Release 1.4's routed layout timed by the sign-off at 626 ps (run m626): setup -36.1 ps at SS in func, 3,455 of
+  28,967 endpoints failing, 62.46 ns of negative slack in all. The release was closed at 678 ps with the recovery
+  stages working every path down to their 20 ps guard, so the whole wall of endpoints near +16 ps falls 52 ps.
+* The unchanged flow with the constraints at 626 ps (trial t1): -17.2 ps on the placement with ideal clocks,
+  -30.2 ps behind the tree (997 failing), -39.3 ps at global route, -21.7 ps routed and -19.7 ps after the ECO round
+  (527 failing). The worst paths are Farrow, precoder and correlator products and sums, 10 to 18 cells deep, every cell
+  LVT, whose launch clocks arrive later than their capture clocks (section 8).
+* The floorplan's repair, timed on wire-load models, gave 21,271 cells another Vt and took the SLVT share from 21.3%
+  of synthesis to 2.05%, and ``place.tcl`` keeps each cell's Vt in the later repairs, so no later stage had Vt as a
+  lever.
+
+The levers follow, each with the paths it serves, the gain expected and the stage at which it is judged; the last
+column is filled from the runs.
+
+==  =================================  ==============================  ==========  =======================  =============================
+#   Lever                              Paths served                    Expected    Judged                   Measured
+==  =================================  ==============================  ==========  =======================  =============================
+1   SLVT clock tree (BUFx4, BUFx8,     late launch: the 5% derate on   10-15 ps    behind the tree          see runs/27
+    BUFx12 SLVT)                       branches the two registers do
+                                       not share
+2   Useful skew of the tree builder    logic depth, by a later         a few ps    behind the tree          see runs/27
+    (capture side, 20 ps)              capture clock
+3   Scripted SLVT stage, ranked by     logic depth: LVT cells on the   the rest,   behind the tree, at      see runs/27
+    slack gained per leakage added     failing paths                   to >= 0     global route, ECO round
+4   Guards: downsizing 10 ps, leakage  the wall of endpoints at the    wall to     routed, sign-off         see runs/27
+    stage 5 ps                         recovery guard                  about 5 ps
+5   RTL restructuring                  only paths that a report shows  --          --                       see runs/27
+                                       no physical lever closes
+6   Macro moves                        only paths that a report shows  --          --                       see runs/27
+                                       through an SRAM
+==  =================================  ==============================  ==========  =======================  =============================
+
+The SLVT share stays under a fifth of the cells, five points within the limit, and standard-cell leakage at TT is
+reported against release 1.3's 175.8 uW. Hold stays at its margins: each SLVT stage keeps hold at every corner at its
+value before or the hold margin. The spare field keeps its design (section 8.1), and the port budgets keep their
+values in ps.
 
 10 Test
 =======
