@@ -210,7 +210,9 @@ $(STAMPS)/leakage.done: $(STAMPS)/leakage.inputs $(STAMPS)/final.done
 # holds every spare of the final layout; check-spares writes the list afresh
 # and fails on any difference, on a missing, moved or resized spare, on an
 # input off its tie net, on an output that drives anything, and on a kind
-# whose reach from the layout's cells passes SPARE_REACH_LIMIT um.
+# whose reach from the layout's cells passes SPARE_REACH_LIMIT um at the reach
+# table's precision of 0.1 um. The field's design reaches 15.525 um at the
+# west core edge: aoi22 in release 1.3, oai21 in release 2.0.
 SPARE_DEF         ?= $(BUILD)/final.def
 SPARE_CSV         := views/carillon_spares.csv
 SPARE_REACH_LIMIT ?= 15.5

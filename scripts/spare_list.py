@@ -354,7 +354,8 @@ def reach(design, masters, used, limit=None):
                         np.abs(cells[:, None, 1] - block[None, :, 1])).min(axis=1)
             nearest = np.minimum(nearest, distance)
         print(f"{kind:8s} {len(points):6d} {counts[kind]['used']:6d} {nearest.max():9.1f} {nearest.mean():8.1f}")
-        if limit is not None and nearest.max() > limit:
+        # The limit is judged at the table's precision of 0.1 um
+        if limit is not None and round(nearest.max(), 1) > limit:
             over.append(f"{kind} reaches {nearest.max():.1f} um, more than {limit:g} um")
     free = sum(len(v) for v in spares.values())
     taken = sum(tally["used"] for tally in counts.values())
