@@ -827,6 +827,67 @@ path-record:
 	  --run '$(RECORD_RUN)' --out $(RECORD_FILE)
 	echo "record written to $(RECORD_FILE)"
 
+# Setup endpoints of a routed layout by unit, the worst paths by cause and
+# the slack histogram, in the mode func at SS. CAUSE_PERIOD times clk at
+# another period through a copy of the constraints in CAUSE_DIR.
+CAUSE_DEF    ?= $(BUILD)/final.def
+CAUSE_SPEF   ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+CAUSE_SDC    ?= $(SDC_FUNC)
+CAUSE_DIR    ?= build/path-causes
+CAUSE_PERIOD ?=
+CAUSE_PATHS  ?= 200
+CAUSE_REPORT  = python3 scripts/path_causes.py
+
+.PHONY: path-causes path-causes-selftest
+path-causes:
+	mkdir -p $(CAUSE_DIR)
+	rm -f $(CAUSE_DIR)/causes.tsv $(CAUSE_DIR)/path_causes.rst
+	PLATFORM_DIR=$(PLATFORM_DIR) CAUSE_DEF=$(CAUSE_DEF) CAUSE_SPEF=$(CAUSE_SPEF) CAUSE_SDC=$(CAUSE_SDC) \
+	  CAUSE_PERIOD=$(CAUSE_PERIOD) CAUSE_PATHS=$(CAUSE_PATHS) CAUSE_OUT=$(CAUSE_DIR)/causes.tsv \
+	  openroad -no_splash -threads 4 -exit scripts/path_causes.tcl > $(CAUSE_DIR)/session.log 2>&1 \
+	  || { grep -v 'STA-1212' $(CAUSE_DIR)/session.log | tail -20; exit 1; }
+	$(CAUSE_REPORT) $(CAUSE_DIR)/causes.tsv --paths $(CAUSE_PATHS) --out $(CAUSE_DIR)/path_causes.rst
+	echo "report written to $(CAUSE_DIR)/path_causes.rst"
+
+# The report must give the known split of a hand-written session and refuse
+# one that is cut short or has a damaged line. The session must refuse a
+# period for constraints that do not set clk_period.
+CAUSE_SELFTEST = $(CAUSE_DIR)/selftest
+path-causes-selftest:
+	mkdir -p $(CAUSE_SELFTEST)
+	$(CAUSE_REPORT) tests/cases/path_causes_small.tsv --paths 8 --out $(CAUSE_SELFTEST)/small.rst \
+	  > $(CAUSE_SELFTEST)/small.log
+	grep -qx 'PATH CAUSES clk 626 ps: 12 endpoints, 6 failing, worst -40.00 ps, TNS -107.00 ps; main causes of 8 paths: reset 1, SRAM access 1, SRAM clock 1, port budget 1, launch later than capture 1, wire 2, logic depth 1' \
+	  $(CAUSE_SELFTEST)/small.log
+	grep -Eqx 'g_chain\[2\]\.u_farrow +1 +1 +-30\.0 +-30\.0' $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx 'port +1 +1 +-2\.0 +-2\.0' $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx 'Total +12 +6 +-107\.0 +-40\.0' $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx -- " +-5 +0 +2 +#{40}" $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx 'wire +2 +1 +3 +-20\.0' $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx '1 +g_antenna\[0\]\.product_q\[3\]/D +sample_q\[0\]/QN +-40\.0 +4 +553 +1\.4 +5\.0 +logic depth +--' \
+	  $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx '5 +u_ram\.u_macro/wd_in\[3\] +wdata_q\[3\]/QN +-5\.0 +1 +450 +2\.4 +60\.0 +SRAM clock +launch later than capture, logic depth' \
+	  $(CAUSE_SELFTEST)/small.rst
+	grep -Eqx '7 +ctrl_q\[0\]/D +rst_q/QN +3\.0 +3 +440 +20\.4 +-30\.0 +reset +wire' $(CAUSE_SELFTEST)/small.rst
+	head -n 40 tests/cases/path_causes_small.tsv > $(CAUSE_SELFTEST)/truncated.tsv
+	status=0; $(CAUSE_REPORT) $(CAUSE_SELFTEST)/truncated.tsv --paths 8 > $(CAUSE_SELFTEST)/truncated.log 2>&1 \
+	  || status=$$?; \
+	test $$status -eq 1 || { cat $(CAUSE_SELFTEST)/truncated.log; echo "path causes passed a truncated session"; exit 1; }
+	grep -qx 'PATH CAUSES ERROR: $(CAUSE_SELFTEST)/truncated.tsv has no end line, so it is incomplete' \
+	  $(CAUSE_SELFTEST)/truncated.log
+	sed '/^path\t3\t/s/\t0\t0$$/\t0/' tests/cases/path_causes_small.tsv > $(CAUSE_SELFTEST)/damaged.tsv
+	status=0; $(CAUSE_REPORT) $(CAUSE_SELFTEST)/damaged.tsv --paths 8 > $(CAUSE_SELFTEST)/damaged.log 2>&1 \
+	  || status=$$?; \
+	test $$status -eq 1 || { cat $(CAUSE_SELFTEST)/damaged.log; echo "path causes passed a damaged session"; exit 1; }
+	grep -q '^PATH CAUSES ERROR: .*damaged.tsv:[0-9]*: path line has 17 fields, not 18$$' $(CAUSE_SELFTEST)/damaged.log
+	status=0; PLATFORM_DIR=$(PLATFORM_DIR) CAUSE_DEF=tests/cases/path_causes_small.tsv \
+	  CAUSE_SPEF=tests/cases/path_causes_small.tsv CAUSE_SDC=constraints/carillon_common.sdc CAUSE_PERIOD=626 \
+	  CAUSE_OUT=$(CAUSE_SELFTEST)/period.tsv openroad -no_splash -threads 1 -exit scripts/path_causes.tcl \
+	  > $(CAUSE_SELFTEST)/period.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { tail -5 $(CAUSE_SELFTEST)/period.log; echo "path causes took a period without clk_period"; exit 1; }
+	grep -qx 'ERROR: constraints/carillon_common.sdc sets clk_period 0 times, not once' $(CAUSE_SELFTEST)/period.log
+	echo "path causes: known split of tests/cases/path_causes_small.tsv, truncated and damaged sessions and a period without clk_period refused"
+
 # ------------------------------------------------------------------------------
 # Power record of a sign-off run
 # ------------------------------------------------------------------------------
