@@ -37,6 +37,7 @@ step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
 step ci-gate-selftest make ci-gate-selftest
 step hold-classes-selftest make hold-classes-selftest
+step path-causes-selftest make path-causes-selftest
 
 # Release 1.3 rebuilt from the history, and revision 3 put into it in metal
 step flow make metal NUM_CORES=8
