@@ -41,6 +41,7 @@ step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
 step ci-gate-selftest make ci-gate-selftest
 step hold-classes-selftest make hold-classes-selftest
+step path-causes-selftest make path-causes-selftest
 
 # The full flow through detailed routing and the routed layout's own steps
 step flow make eco NUM_CORES=8
