@@ -156,6 +156,7 @@ def parse_args():
     run.add_argument("--timeout", type=float, default=300.0, help="seconds a run")
     run.add_argument("--rtl-root", default=".", help="folder that holds a copy of the RTL")
     run.add_argument("--only", nargs="+", help="run names to keep")
+    run.add_argument("--pending", help="list of open items: a row NAME:bench-periods:PERIOD/RUN holds that run open")
 
     judge = commands.add_parser("judge", help="the pass rule on one log")
     judge.add_argument("log")
@@ -174,8 +175,30 @@ def judge_log(args):
     return 0 if result == "PASS" else 1
 
 
+# A row of the pending list (KEY reason) whose key is
+# NAME:bench-periods:PERIOD/RUN holds that run open: it still runs and is
+# printed as OPEN, and it does not fail the check. A listed run that passes
+# fails the check, since its row must then be removed.
+def pending_runs(path):
+    held = {}
+    if not path:
+        return held
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        parts = words[0].split(":")
+        if len(parts) == 3 and parts[1] == "bench-periods":
+            period, _, run = parts[2].partition("/")
+            if not run:
+                raise SetupError(f"{path}, line {number}: {words[0]} names no run")
+            held[(run, period)] = words[1].strip() if len(words) > 1 else ""
+    return held
+
+
 def run_all(args):
     try:
+        held = pending_runs(args.pending)
         design = json.load(open(args.design))
         first_period = float(design["clocks"][0]["period_ns"])
         if not any(abs(float(period) - first_period) < 1e-9 for period in args.periods):
@@ -221,15 +244,23 @@ def run_all(args):
         passed = sum(results[(name, period)][0] == "PASS" for name, _ in entries)
         lines.append(f"{period} ns: {passed} of {len(entries)} runs pass")
     lines.append(f"{len(results)} runs, at most {args.jobs} at a time, in {total:.1f} s")
+    verdicts = set()
     for (name, period), (result, reason, _) in results.items():
+        log = os.path.join(args.out, period, name + ".log")
+        if (name, period) in held:
+            if result == "FAIL":
+                lines.append(f"OPEN {name} at {period} ns: {reason}; see {log} (pending: {held[(name, period)][:80]})")
+                continue
+            if result == "PASS":
+                result, reason = "FAIL", "passes, so its pending row must be removed"
+        verdicts.add(result)
         if result != "PASS":
-            lines.append(f"{result} {name} at {period} ns: {reason}; see {os.path.join(args.out, period, name + '.log')}")
+            lines.append(f"{result} {name} at {period} ns: {reason}; see {log}")
     summary = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(summary)
     print(summary, end="")
 
-    verdicts = {result for result, _, _ in results.values()}
     if "ERROR" in verdicts:
         return 2
     return 1 if "FAIL" in verdicts else 0
