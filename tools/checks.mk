@@ -92,6 +92,7 @@ check-selftest:
 # Every bench run on the RTL at release 1.4's period and at release 2.0's.
 # Each run is held to one simulation thread and one build thread. The
 # simulator's output thread adds about a tenth of a core to each.
+COMMA := ,
 BENCH_OUT     ?= build/bench
 BENCH_PERIODS ?= 0.678 0.626
 BENCH_JOBS    ?= 3
@@ -104,7 +105,7 @@ BENCH_SELF    := $(BENCH_OUT)/selftest
 .PHONY: bench-periods bench-periods-selftest
 bench-periods:
 	rm -rf $(addprefix $(BENCH_OUT)/,$(BENCH_PERIODS))
-	$(BENCH_RUN) --periods $(BENCH_PERIODS) --out $(BENCH_OUT)
+	$(BENCH_RUN) --periods $(BENCH_PERIODS) --out $(BENCH_OUT) --pending signoff/pending
 
 # The pass rule refuses hand-written logs that lack a clean BENCH PASS, and
 # the runs fail on the RTL with the bridge's held-data fault.
@@ -128,3 +129,7 @@ bench-periods-selftest:
 	$(call expect_fault,$(BENCH_RUN) --rtl-root $(BENCH_SELF)/fault --only test=ahb --periods 0.626 \
 	  --out $(BENCH_SELF)/fault,^FAIL test=ahb at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/fault.txt)
 	grep -q 'reg_bridge.sv:.*assertion failed' $(BENCH_SELF)/fault/0.626/test=ahb.log
+	@echo "== Pending row of a run that passes"
+	printf 'carillon:bench-periods:0.626/test=ahb  held open\n' > $(BENCH_SELF)/pending
+	$(call expect_fault,$(BENCH_RUN) --only test=ahb --periods 0.626 --out $(BENCH_SELF)/stale \
+	  --pending $(BENCH_SELF)/pending,^FAIL test=ahb at 0.626 ns: passes$(COMMA) so its pending row,$(BENCH_SELF)/stale.txt)
