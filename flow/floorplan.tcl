@@ -8,6 +8,12 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The flow's floorplan step repairs setup on wire-load models after this file
+# and sets no dont_use of its own, as every later step does. At 626 ps, with
+# 28 endpoints failing there, that repair put in about 15,000 cells that the
+# list bars (6,066 INVxp33 among them), so the list holds from here on.
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
