@@ -165,9 +165,16 @@ puts $report ""
 # Candidates
 # ------------------------------------------------------------------------------
 # Clock tree cells stay as they are, because a slower clock path moves the
-# skew that hold repair was done against.
+# skew that hold repair was done against. The timer's is_clock does not mark
+# the tree's buffers, so a cell on a net that the tree builder made a clock
+# net counts as clock too: with the SLVT tree of the 626 ps grade the stage
+# had given 235 of its 739 buffers their LVT twins.
 proc cell_slack { inst } {
   set worst 1e30
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } { return -1e30 }
+  }
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
     if { [get_property $pin is_clock] } { return -1e30 }
     set slack [get_property $pin slack_max]

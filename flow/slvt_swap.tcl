@@ -138,6 +138,12 @@ proc ::carillon_slvt::eligible { name } {
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
       if { [get_property $pin is_clock] } { set twin "" }
     }
+    # The timer's is_clock leaves out the tree's buffers; the nets that the
+    # tree builder made are clock nets in the database.
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } { set twin "" }
+    }
   }
   dict set eligibility $name $twin
   return $twin

@@ -188,9 +188,18 @@ foreach inst [$block getInsts] {
   lappend macros [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
                        [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
 }
+# The grid takes in the core's edges too, where cells of the edge rows and
+# columns stand up to 1 um beyond its inner points: at 626 ps a pocket at the
+# north edge beside the matrix table lay 16.3 um from the nearest buffer.
+proc edge_grid { low high } {
+  set values [list [expr { $low + 0.1 }]]
+  for { set v [expr { $low + 1.0 }] } { $v < $high } { set v [expr { $v + 2.0 }] } { lappend values $v }
+  lappend values [expr { $high - 0.1 }]
+  return $values
+}
 set samples {}
-for { set y [expr { $cy0 + 1.0 }] } { $y < $cy1 } { set y [expr { $y + 2.0 }] } {
-  for { set x [expr { $cx0 + 1.0 }] } { $x < $cx1 } { set x [expr { $x + 2.0 }] } {
+foreach y [edge_grid $cy0 $cy1] {
+  foreach x [edge_grid $cx0 $cx1] {
     set inside 0
     foreach box $macros {
       lassign $box bx0 by0 bx1 by1
