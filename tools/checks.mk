@@ -130,6 +130,6 @@ bench-periods-selftest:
 	  --out $(BENCH_SELF)/fault,^FAIL test=ahb at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/fault.txt)
 	grep -q 'reg_bridge.sv:.*assertion failed' $(BENCH_SELF)/fault/0.626/test=ahb.log
 	@echo "== Pending row of a run that passes"
-	printf 'carillon:bench-periods:0.626/test=ahb  held open\n' > $(BENCH_SELF)/pending
+	printf 'checks:bench-periods:0.626/test=ahb  held open\n' > $(BENCH_SELF)/pending
 	$(call expect_fault,$(BENCH_RUN) --only test=ahb --periods 0.626 --out $(BENCH_SELF)/stale \
 	  --pending $(BENCH_SELF)/pending,^FAIL test=ahb at 0.626 ns: passes$(COMMA) so its pending row,$(BENCH_SELF)/stale.txt)
