@@ -489,7 +489,8 @@ each SRAM as about 7.1 mW.
 
 The ``clk`` pin is at the centre of the south edge, and its tree is balanced across the whole die with clock wires
 estimated on M5. Each clock gate is placed at the mean position of the registers that it clocks before the tree is
-built, so that the gated branch is short. The tree is built of BUFx4, BUFx8 and BUFx12 cells sized by their load, and
+built, so that the gated branch is short. The tree is built of BUFx4, BUFx8 and BUFx12 cells sized by their load, LVT
+in releases 1.0 to 1.4 and SLVT in release 2.0, whose tree is about 40 ps shorter, and no later stage changes their Vt;
 its leaves aim at 62 ps of slew at SS, about 44 ps at TT against the limit of 60 ps there. The SRAM clock pins hang on
 the register tree at least 50 ps earlier than their neighbouring registers at SS, which meets the macros' 50 ps input
 hold without delay chains. The macros' view is typical only, so their hold stays 50 ps at FF while the lead shrinks
@@ -589,7 +590,7 @@ between M7 at 12.5 ohm/um and 0.147 fF/um and M2 at 46.2 ohm/um and 0.185 fF/um.
 5.1 ps/fF of load (2.6 ps/fF for an x2), so a wire costs 0.89 ps/um behind an x1 driver and 0.45 ps/um behind an x2.
 The distributed term (0.5 rcL^2) is 0.4 ps over 12 um and stays below 3 ps up to 30 um, so the load on the drivers
 sets the cost. A change that adds one NAND2x1 at distance d adds about 27 ps at 6 um, 38 ps at 12 um and 53 ps at
-20 um, and a mux (INVx2 into AO22x1) 51, 62 and 76 ps. A tenth of the 678 ps period (68 ps) is taken as the most that
+20 um, and a mux (INVx2 into AO22x1) 51, 62 and 76 ps. A tenth of the 678 ps period (68 ps; 63 ps at 626 ps) is taken as the most that
 one change on a path may cost, so a mux must lie within about 15 um, and a single gate within about 27 um. The field
 keeps every placed cell within about 15 um of a spare of each kind (section 8.1.5), and the control groups halve the pitch
 around the control units.
@@ -631,9 +632,15 @@ ao22     340     14.4        6.3
 sdfh     242     13.7        6.4
 =======  ======  ==========  =========
 
+Release 2.0 places the field by the same rules, with the core's edge rows and columns among the points that the gap
+groups must cover: before that, a pocket at the north edge beside the matrix table lay 16.3 um from the nearest spare
+buffer. Its field has 171 groups (136 datapath and 35 control) and 3,078 spares, 241 of them flip-flops, and no kind
+reaches farther than 15.3 um (``make spare-reach``, run 47k of runs/27_release20.rst).
+
 ``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
-resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net
-and when an output drives anything.
+resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net,
+when an output drives anything and when a kind reaches farther than 15.5 um at the reach table's precision of 0.1 um
+(release 1.3's aoi22 reaches 15.525 um).
 
 8.1.6 Changes in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
