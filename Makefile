@@ -566,7 +566,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorp
 # The chains are ordered again once the tree stands, so the clock-tree and
 # final layouts are held to the tree order as well.
 check-floorplan: $(STAMPS)/eco.done
-	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk
+	$(FLOORPLAN_CHECK) --ordered $(BUILD)/cts.def --ordered $(BUILD)/final.def --config flow/config.mk \
+	  --pending signoff/pending
 
 # The check must refuse settings that route signals above M7, and chains in
 # the placement order, which leave clock gates and come back to them.
@@ -579,6 +580,12 @@ check-floorplan-selftest: $(STAMPS)/place.done
 	  cat $(BUILD)/check_selftest_order.log; echo "floorplan check passed chains out of tree order"; exit 1; fi
 	grep -q "comes back to the flip-flops of gate" $(BUILD)/check_selftest_order.log
 	echo "floorplan check refused the placement order of $(BUILD)/place.def"
+	printf 'checks:check-floorplan:aspect_die  held open\n' > $(BUILD)/check_selftest_pending
+	if $(FLOORPLAN_CHECK) --config flow/config.mk --pending $(BUILD)/check_selftest_pending \
+	  > $(BUILD)/check_selftest_pending.log; then \
+	  cat $(BUILD)/check_selftest_pending.log; echo "floorplan check passed a pending row on a passing item"; exit 1; fi
+	grep -q "^FAIL die .*passes, so its pending row aspect_die must be removed" $(BUILD)/check_selftest_pending.log
+	echo "floorplan check refused a pending row on the die's aspect, which passes"
 
 # Drop maps of one or more sign-off runs, side by side on one colour scale
 .PHONY: drop-map

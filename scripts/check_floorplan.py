@@ -40,15 +40,38 @@ EDGES = [
 ]
 
 failures = []
+# Items held open by the pending list: key -> reason. A row
+# NAME:check-floorplan:KEY of that list holds the item of that key open: it is
+# still judged and printed as OPEN, and it fails nothing. An item so listed
+# that passes fails, since its row must then be removed.
+held = {}
+opened = []
 
 
-def fail(message):
+def fail(message, key=None):
+    if key in held:
+        opened.append(key)
+        print(f"OPEN {message} (pending: {held[key][:80]})")
+        return
     failures.append(message)
     print("FAIL " + message)
 
 
-def passed(message):
+def passed(message, key=None):
+    if key in held:
+        fail(f"{message}: passes, so its pending row {key} must be removed")
+        return
     print("pass " + message)
+
+
+def read_pending(path):
+    for number, line in enumerate(open(path), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        parts = words[0].split(":")
+        if len(parts) == 3 and parts[1] == "check-floorplan":
+            held[parts[2]] = words[1].strip() if len(words) > 1 else ""
 
 
 # ------------------------------------------------------------------------------
@@ -189,11 +212,11 @@ def check_outline(floorplan, sizes):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * (cells + macros) / core_area
     message = f"utilization at the floorplan {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)"
-    (passed if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else fail)(message)
+    (passed if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else fail)(message, "utilization")
     for name, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])
         message = f"{name} {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um, aspect {ratio:.4f}"
-        (passed if abs(ratio - ASPECT) <= ASPECT_TOLERANCE else fail)(message)
+        (passed if abs(ratio - ASPECT) <= ASPECT_TOLERANCE else fail)(message, f"aspect_{name}")
 
 
 # ------------------------------------------------------------------------------
@@ -466,8 +489,11 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's design settings")
     parser.add_argument("--lef", required=True, help="folder of the platform's LEF files")
     parser.add_argument("--chains", type=int, default=CHAINS)
+    parser.add_argument("--pending", help="list of open items; NAME:check-floorplan:KEY holds an item open")
     arguments = parser.parse_args()
     try:
+        if arguments.pending:
+            read_pending(arguments.pending)
         sizes, pin_edges = read_lef_sizes(arguments.lef)
         settings = read_settings(arguments.config)
         floorplan = read_def(arguments.floorplan)
@@ -481,7 +507,7 @@ def main():
         check_layers(placed, settings)
     except (OSError, KeyError, ValueError, IndexError, AttributeError, TypeError) as error:
         fail(f"check could not run: {error!r}")
-    print("FLOORPLAN CHECK " + ("FAIL" if failures else "PASS"))
+    print("FLOORPLAN CHECK " + ("FAIL" if failures else "OPEN" if opened else "PASS"))
     return 1 if failures else 0
 
 
