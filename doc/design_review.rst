@@ -13,11 +13,11 @@ Carillon-ULP Design Review
 The plan was reviewed against the customer's requirements before design work, by readers who had no part in it. They
 worked concrete cases through the plan (area and pin counts, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
-later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the
-change of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, and the change of
-revision 3 in metal alone added NR-4 to NR-6. The table below gives each finding, its severity, the fix in the
-specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their
-plusargs (Carillon-ULP Verification, section 2).
+later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the change
+of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, the change of revision 3 in
+metal alone added NR-4 to NR-6, and the 626 ps grade of release 2.0 added GR-1 to GR-6. The table below gives each
+finding, its severity, the fix in the specification (or the reason for none) and the bench run or flow run that covers
+it. Bench runs are named by their plusargs (Carillon-ULP Verification, section 2).
 
 2 Findings
 ==========
@@ -149,4 +149,28 @@ NR-6    A used spare reads the nearest nets that carry    medium    Each used sp
         and the used spares leave fewer free ones for               path keeps +142.6 ps of setup at SS, so it    run 44 (runs/26)        
         the next change. A path could then take more                stays. The 3,051 free spares keep each
         than the 68 ps that one change may cost.                    kind's reach within 0.1 um of release 1.3.
+GR-1    At 626 ps the launch clocks of the worst paths    high      The tree is built of SLVT buffers, about 40   run 47d (behind the tree -30.2
+        arrive up to 44 ps after their capture clocks,              ps shorter, and no later stage changes their  to -13.3 ps), make path-causes
+        mostly the 5% derates on the unshared branches              Vt. The tree builder's useful skew was tried  on run 47l (worst ten 12.1 to
+        of a tree about 250 ps long, 7% of the period.              and gained nothing (specification, section    33.8 ps), run 48
+                                                                    9.1).
+GR-2    SLVT cells that close 626 ps could pass the 25%   medium    The scripted SLVT stage ranks cells by slack  make -f tools/checks.mk check-
+        limit or raise leakage far above release 1.3's,             gained per leakage added and stops at a       slvt (2.64%), leakage report
+        and the floorplan's repair had already swapped              fifth of the cells; the leakage stage takes   (168.13 uW at TT), run 48
+        most of synthesis's SLVT away.                              back those with over 5 ps.
+GR-3    A restructured path in the RTL could change a     high      No RTL was changed: the physical levers       make equiv, sign-off check
+        register's cycle or the function at a port.                 closed every path. make equiv proves the      equiv, run 48
+                                                                    final netlist against revision 3's RTL.
+GR-4    At 2.5 ns against 0.626 ns four compute cycles    medium    The crossing bounds follow the compute        make -f tools/checks.mk bench-
+        nearly equal one fabric cycle, so the crossings             period (626 ps). The bench runs at both       periods, sign-off checks
+        and the bench's timed accesses see another                  periods; its clip_edges run fails at 0.626    crossings and bench,
+        ratio.                                                      ns on its own stimulus count, with 0 data     signoff/pending
+                                                                    mismatches, and stays open.
+GR-5    The floorplan step's setup repair sets no         medium    flow/floorplan.tcl sets the dont_use list     run 47j (no barred cell at the
+        dont_use of its own, and at 626 ps it put about             before that repair.                           floorplan), make ci-gate
+        15,000 barred cells into the netlist.
+GR-6    The leakage stage took the timer's is_clock to    high      The leakage and SLVT stages keep every cell   run 47k (all 866 tree buffers
+        find clock cells, which misses the tree's                   on a clock net of the tree at its Vt.         SLVT), run 48
+        buffers, and gave 235 of 739 SLVT tree buffers
+        LVT twins after hold repair.
 ======  ================================================  ========  ============================================  ==============================

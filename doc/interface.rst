@@ -595,3 +595,39 @@ lines against ``hclk`` included. The constraints take as reference the register 
 the block's registers, and the ``HOLD_SEEN`` flip-flop with its load on ``clknet_leaf_167_clk`` moved that mean
 enough to make another register the nearest. The budgets still count from the mean arrival (section 5.2), and the
 chip's own constraints need no change.
+
+5.13 Release 2.0 in a chip
+--------------------------
+
+Release 2.0 is the 1,597.44 MHz grade of revision 3: ``clk`` at 626 ps, 13 x 122.88 MHz, in place of 678 ps. The chip's
+clock plan picks the grade: a chip that clocks ``clk`` at 1,597.44 MHz takes release 2.0, and a chip at 1,474.56 MHz
+takes release 1.4, which stays buildable from commit 44dd718. At 1,597.44 MHz a frame is 2.504 ns, so the block takes
+at most 399.36 Msps a stream; streams at 368.64 Msps leave idle frames through ``layer_valid`` and ``layer_ready``
+(section 1). The function and every register are revision 3's (sections 3.5 and 3.6), and ``INFO`` bits 15:8 read 3.
+The two grades can swap without a change to the chip's floorplan. The following table gives what the chip takes anew
+and what it keeps.
+
+=======================  =====================================================================================
+Item                     Release 2.0 against release 1.4
+=======================  =====================================================================================
+Masks                    all new: the layout is built anew by the full flow
+GDS, netlist, SPEF       new; the SPEF is the final extraction, the one on which the flow's final timing and the
+                         sign-off agree (runs/23_final_extraction.rst)
+Liberty at SS and FF     new, timed at 626 ps: views/carillon_ss.lib and views/carillon_ff.lib
+SDC                      new: views/carillon.sdc with ``clk`` at 626 ps and the crossing bounds at 626 ps; the
+                         port budgets keep their values in ps (300, 270, 340 and 370 ps, AHB 1.25 ns)
+Scan patterns            new: the 16 chains keep their ports, and their order follows the new clock tree;
+                         15 chains of 927 flip-flops on ``clk``, ``HOLD_SEEN`` among them, and one of 101 on
+                         ``hclk``
+Spare list               new: views/carillon_spares.csv, 3,078 spares in 171 groups, none used
+LEF abstract             kept: views/carillon.lef is equal byte for byte to release 1.4's
+Outline and pins         kept: the same SIZE, pin shapes and pin order, which sign-off's [frozen] table holds to
+                         release 1.3's layout
+Scan ports               kept: ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``
+Clock insertion          ``clk`` 219.8 ps mean at SS (release 1.4: 249.1 ps), with a tree of SLVT buffers
+=======================  =====================================================================================
+
+A chip that balances its tree to the block reads the insertion delay from the new Liberty models. ``make lib-compare``
+compares the models with release 1.4's arc by arc; every timed arc changes with the new layout, and 837 lines of the
+SDC differ, the period, the crossing bounds and the reference registers of the port budgets among them.
+

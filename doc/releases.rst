@@ -262,12 +262,11 @@ README's table.
 5.5 Building
 ------------
 
-Release 1.4 builds from this checkout. ``make start`` rebuilds release 1.3 from commit 9006ee4 in build/start, on the
-eight threads at which the router repeats that layout exactly, and fails unless its final DEF equals the signed-off
-one. ``make metal`` then puts the change into that layout and writes build/carillon/final.def, and ``make views``
-writes the hand-off views. ``make`` runs both stages, because the GDS depends on them. Release 1.3 builds from commit
-9006ee4, release 1.2 from 2f68795 and release 1.1 from 727cc5d: check out the commit into a fresh folder and run
-``make`` there (``git worktree add ../carillon-1.3 9006ee4``, then ``make -C ../carillon-1.3``).
+Release 1.4 builds from commit 44dd718: check out the commit into a fresh folder and run ``make`` there
+(``git worktree add ../carillon-1.4 44dd718``, then ``make -C ../carillon-1.4``). Its ``make start`` rebuilds release
+1.3 from commit 9006ee4 in build/start, on the eight threads at which the router repeats that layout exactly, and fails
+unless its final DEF equals the signed-off one; ``make metal`` then puts the change into that layout, and
+``make change-picture`` draws doc/change.png. The checkout of release 2.0 has no metal-change stage.
 
 5.6 Flow changes
 ----------------
@@ -281,3 +280,95 @@ The flow changes of release 1.4 are the following.
   ``make spare-reach`` counts only the free spares and ``make spare-use`` gives each used spare's distances.
 * doc/change.png (``make change-picture``) and a box round the change in the README's layout picture.
 * ``make lib-compare``, which compares the Liberty models and the SDC of views/ with release 1.3's.
+
+6 Release 2.0
+=============
+
+Release 2.0 is the 1,597.44 MHz grade of revision 3: ``clk`` at 626 ps in place of 678 ps, built anew by the full flow
+from revision 3's RTL in the slot of releases 1.1 to 1.4. The function, every register, every latency in cycles and
+the ports are revision 3's; no pipeline stage and no multicycle path was added, and the RTL is unchanged. Release 1.4
+stays the 1,474.56 MHz grade. runs/27_release20.rst records the runs; the README gives the verdicts of runs 48 to 50.
+
+6.1 Levers
+----------
+
+The specification (section 9.1) gives the plan. The table gives each lever, the stage at which it was judged and its
+measured gain (runs/27_release20.rst, section 3).
+
+=====================================  ====================  ================================================
+Lever                                  Judged                Gain
+=====================================  ====================  ================================================
+SLVT clock tree                        behind the tree       WNS -30.2 to -13.3 ps, TNS -9,501 to -732 ps,
+                                                             insertion about 40 ps shorter
+Scripted SLVT stage, ranked by slack   behind the tree       WNS -40.1 to +10.0 ps with 3,333 swaps, on the
+per leakage                                                  layout of the release
+Downsizing guard 10 ps, leakage guard  routed, sign-off      the wall from about +16 ps to +5 ps, standard-cell
+5 ps                                                         leakage at TT 188.95 to 168.13 uW
+Floorplan repair kept to dont_use      floorplan             14,971 barred cells to none
+Edge-covering spare field              placement             largest reach 16.3 to 15.3 um
+=====================================  ====================  ================================================
+
+Tried and not taken: the tree builder's useful skew (``-useful_skew 20`` with ``-max_skew 60``) left the tree as it was,
+WNS -30.2 ps unchanged and TNS 1% less behind the tree. RTL restructuring and macro moves were not needed: the worst
+200 paths before and after hold no SRAM, port or reset path, and the physical levers closed the logic-depth paths.
+
+6.2 Path causes
+---------------
+
+``make path-causes`` splits the worst 200 setup paths by cause on sign-off's extraction at SS.
+
+==============================  ===========================  ===========================
+Figure                          Release 1.4 at 626 ps        Release 2.0
+==============================  ===========================  ===========================
+Worst setup slack               -36.1 ps                     +5.1 ps
+Failing endpoints, TNS          3,455, -62.46 ns             0
+Main cause: logic depth         199                          196
+Main cause: launch later        1                            4
+Launch later as secondary       152                          104
+Launch - capture, worst ten     11.2 to 43.9 ps (mean 23.2)  12.1 to 33.8 ps (mean 22.1)
+Launch - capture, median of     20.7 ps                      16.0 ps
+200
+Cell delay of the 200           460 to 560 ps                434 to 518 ps
+Endpoints within 5 ps of the    491                          297
+worst
+==============================  ===========================  ===========================
+
+6.3 What the chip takes anew and keeps
+--------------------------------------
+
+====================  ================================================================================================
+Item                  Release 2.0 against release 1.4
+====================  ================================================================================================
+Masks                 all new
+Outline and pins      kept: views/carillon.lef is equal byte for byte; [frozen] holds pins, pin order and outline
+                      to release 1.3's rebuilt layout, which release 1.4 kept
+Netlist, SPEF, GDS    new; the SPEF comes from the extraction on which the final timing and sign-off agree
+Liberty models        new at SS and FF, timed at 626 ps
+SDC                   ``clk`` at 626 ps, crossing bounds of 626 ps, port budgets unchanged in ps
+Scan                  same ports, 16 chains (15 of 927 flip-flops on ``clk``, ``HOLD_SEEN`` among them, one of 101
+                      on ``hclk``); new order, so new patterns
+Spare list            new: 3,078 spares in 171 groups, none used
+Clock plan            ``clk`` at 1,597.44 MHz (626 ps); at 1,474.56 MHz release 1.4 is the grade to take
+Function              revision 3, unchanged
+====================  ================================================================================================
+
+6.4 Building
+------------
+
+``make`` builds release 2.0 from its RTL to the ECO round's GDS in build/carillon, and ``make views`` writes the
+hand-off views. ``make start`` rebuilds release 1.3 from 9006ee4 for the [frozen] check. Release 1.4 builds from
+44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from 727cc5d, each by ``make`` in a fresh checkout of its commit.
+
+6.5 Flow changes
+----------------
+
+* Constraints at 626 ps, and the crossing bounds at one compute period of 626 ps.
+* An SLVT clock tree, and the scripted SLVT stage behind the tree, at global route and in the ECO round.
+* Guards of 10 ps for the downsizing and 5 ps for the leakage stage, which keeps the tree's Vt.
+* The floorplan's repair keeps to the dont_use list.
+* The spare field covers the core's edge rows and columns, and ``make check-spares`` fails a reach over 15.5 um.
+* The hand-off SPEF and the Liberty models read the final extraction.
+* ``make -f tools/checks.mk bench-periods`` runs the bench at 0.678 and 0.626 ns, and ``make path-causes`` splits the
+  worst paths by cause.
+* The metal-change stage of release 1.4 is gone; 44dd718 keeps it.
+

@@ -778,23 +778,23 @@ latency changed and no multicycle path. This plan was written after three readin
   lever.
 
 The levers follow, each with the paths it serves, the gain expected and the stage at which it is judged; the last
-column is filled from the runs.
+column gives the gain measured at that stage (runs/27_release20.rst).
 
 ==  =================================  ==============================  ==========  =======================  =============================
 #   Lever                              Paths served                    Expected    Judged                   Measured
 ==  =================================  ==============================  ==========  =======================  =============================
-1   SLVT clock tree (BUFx4, BUFx8,     late launch: the 5% derate on   10-15 ps    behind the tree          see runs/27
+1   SLVT clock tree (BUFx4, BUFx8,     late launch: the 5% derate on   10-15 ps    behind the tree          -30.2 to -13.3 ps (run 47d)
     BUFx12 SLVT)                       branches the two registers do
                                        not share
-2   Useful skew of the tree builder    logic depth, by a later         a few ps    behind the tree          see runs/27
+2   Useful skew of the tree builder    logic depth, by a later         a few ps    behind the tree          0 ps, not taken (run 47c)
     (capture side, 20 ps)              capture clock
-3   Scripted SLVT stage, ranked by     logic depth: LVT cells on the   the rest,   behind the tree, at      see runs/27
+3   Scripted SLVT stage, ranked by     logic depth: LVT cells on the   the rest,   behind the tree, at      -40.1 to +10.0 ps (run 47k)
     slack gained per leakage added     failing paths                   to >= 0     global route, ECO round
-4   Guards: downsizing 10 ps, leakage  the wall of endpoints at the    wall to     routed, sign-off         see runs/27
+4   Guards: downsizing 10 ps, leakage  the wall of endpoints at the    wall to     routed, sign-off         wall +16 to +5 ps (run 47l)
     stage 5 ps                         recovery guard                  about 5 ps
-5   RTL restructuring                  only paths that a report shows  --          --                       see runs/27
+5   RTL restructuring                  only paths that a report shows  --          --                       none needed
                                        no physical lever closes
-6   Macro moves                        only paths that a report shows  --          --                       see runs/27
+6   Macro moves                        only paths that a report shows  --          --                       none needed
                                        through an SRAM
 ==  =================================  ==============================  ==========  =======================  =============================
 

@@ -26,7 +26,9 @@ The bench plays the parts of the block's neighbours:
 * the slot timer, which raises ``tx_hold`` for planned lengths at planned phases,
 * an AHB-Lite master with single transfers.
 
-Each run names a test with ``+test=NAME`` and takes the compute period from ``+period_ns`` (0.678 ns in every run).
+Each run names a test with ``+test=NAME`` and takes the compute period from ``+period_ns``: sign-off adds design.json's
+period, 0.626 ns for release 2.0 (0.678 ns before), and ``make -f tools/checks.mk bench-periods`` runs every test at
+both.
 ``hclk`` runs at 2.5 ns. A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after 400 us of
 simulated time.
 
@@ -429,7 +431,17 @@ before the output instead of the edge after the partial sums, holds the same val
 9 Open results
 ==============
 
-Every run passes on the revision 3 design, and the hold flag checks found no fault in it. The following table gives
+At 0.626 ns, the period of release 2.0, every run passes but ``+test=clip_edges``, on the RTL, on the synthesized
+netlist and on the final netlist. It reads every counter as the model gives it (0 mismatches), but its stimulus lands
+one ``OUT_CLIP`` write, not the two that it asks for, in a hold before a pending increment. Its accesses come in whole
+``hclk`` cycles, and at 2.5 ns against 0.626 ns they slip only 4 ps a cycle against ``clk``. The run alone passed at
+0.600, 0.620, 0.630, 0.650 and 0.678 ns and failed at 0.610, 0.624 to 0.628, 0.640, 0.660 and 0.670 ns (at 0.660 and
+0.670 ns on the ``HOLD_SEEN`` clears after a hold), and at 0.678 ns it meets its count of two writes exactly. The bench
+is locked, so the miss stays listed in signoff/pending, where it holds sign-off's bench, gate simulation, coverage and
+mutants open: the last two need every run to pass. The same RTL judged at 0.678 ns gives the figures below
+(runs/27_release20.rst, run 47i).
+
+At 0.678 ns every run passes on the revision 3 design, and the hold flag checks found no fault in it. The following table gives
 the function checks of sign-off run ``so-function`` on revision 3.
 
 ==============================  ==============================================================================

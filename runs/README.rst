@@ -74,6 +74,18 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 44     44dd718     make signoff, PASS  +15.9      0          +8.6     0         0      31,651 (14,170)
 45     44dd718     release, PASS       +15.9      0          +8.6     0         0      31,651 (14,170)
 46     44dd718     CI, PASS            +15.9      0          +8.6     0         0      31,651 (14,170)
+47a    09d967d*    timing, 626 ps      -36.1      -62,462    +8.6     --        --     31,651 (14,170)
+47b    09d967d*    final, 626 ps       -19.7      -3,078     +8.1     0         0      31,651 (--)
+47c    09d967d*    CTS, useful skew    -30.2      -9,409     +10.0    --        --     --
+47d    09d967d*    final, SLVT tree    -5.9       -60        +8.1     0         0      31,651 (--)
+47e    64326aa     CTS, SLVT stage     -0.0       0          +10.0    --        --     --
+47f    a3d6aa4     final, levers       +5.1       0          +8.2     0         0      31,651 (--)
+47g    0bbcc35     sign-off, FAIL      +5.1       0          +8.2     0         0      31,651 (15,271)
+47h    09d967d*    power only          --         --         --       --        --     31,651 (14,170)
+47i    ea6b2e5*    coverage, mutants   --         --         --       --        --     --
+47j    1cbc020     final, dont_use     +5.1       0          +8.1     --        0      31,651 (--)
+47k    d17421b     final               +5.0       0          +8.9     1         0      31,651 (14,989)
+47l    180e7d6     sign-off, FAIL      +5.1       0          +8.8     1         0      31,651 (14,989)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -109,6 +121,8 @@ Record                         Decision
 23_final_extraction.rst        the flow's final timing against sign-off's, cause in the extraction
 24_spares.rst                  release 1.3: the spare-cell field, its pitch and checks (runs 39a and 39b)
 25_release13.rst               release 1.3: full flow in the slot, hold repair, downsizing, sign-off (runs 39c to 42)
+26_release14.rst               release 1.4: revision 3 in metal alone on release 1.3 (runs 43 to 46)
+27_release20.rst               release 2.0: the 626 ps grade, its levers, path causes and sign-off (runs 47a to 50)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -204,4 +218,10 @@ sign-off on the main build, failed parasitics, routing (13 router-check markers,
 gate simulation of one bench run. Runs 43b and 43c judged the fixes with ``--only``. Run 44a, ``make signoff`` in a
 fresh clone, failed the equivalence check alone, and runs 44 and 45 are the release's sign-off after files.synth was
 changed. Runs 46a and 46 are ``.ci/run`` in fresh clones.
+
+Runs 47a to 50 (runs/27_release20.rst) are release 2.0, the 626 ps grade. A star marks a commit whose constraints were
+set to 626 ps in the working copy only (run 47i: design.json's ``clk`` at 0.678 ns). Run 47a timed release 1.4's layout
+at 626 ps with the sign-off's slack and clocks checks, and run 47h judged its power there. Runs 47b to 47f and 47j to
+47k are flow runs judged by the flow's stage reports, 47c and 47e stopping behind the tree; their hold is at FF and
+their overflow the global router's final count. Runs 47g and 47l are whole sign-off runs on the main build.
 
