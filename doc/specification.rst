@@ -813,7 +813,9 @@ chain is stitched again along the tree. The flip-flops on one leaf net of the tr
 one clock gate follow each other, and a chain leaves the flip-flops of each gate once. Each domain keeps its chains and
 ports, and its chains differ in length by at most one flip-flop. A hop between two flip-flops on one leaf shares their
 whole clock path, so it needs no hold buffer. The ASAP7 scan flip-flop has only an inverted output, so chains invert.
-Clock gates take ``scan_en`` as their test enable.
+Clock gates take ``scan_en`` as their test enable. In release 2.0, built anew from revision 3, ``HOLD_SEEN`` is a
+synthesized register like any other and joins a chain: 15 chains of 927 flip-flops on ``clk`` and one of 101 on
+``hclk``, shifted at 100 MHz (make -f tools/checks.mk check-scan, runs/27_release20.rst).
 
 Release 1.2 adds its 140 flip-flops by an ECO on the routed layout of release 1.1, whose chains stay as they were. Each
 chain of ``clk`` takes a quota of them, so that the chains still differ by at most one flip-flop. A new flip-flop goes
