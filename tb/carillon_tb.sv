@@ -2200,9 +2200,53 @@ module carillon_tb;
   // HOLD_SEEN: timed trials
   // ---------------------------------------------------------------------------
 
-  // tx_hold high for the given number of edges, from the given number of edges after an address phase
-  task automatic hold_after_address(input int lead, input int length);
+  // The take edge of a timed access lies SEEN_TAKE or SEEN_TAKE + 1 edges after its address phase, the later one
+  // from some offset of the address phase on, and a hold's first held edge lies two edges after its lead. Which
+  // lead puts a hold's edge on the take edge therefore depends on the address phase's offset, and the offsets
+  // that the trials meet follow the ratio of the two clocks. The lead is chosen at each address phase from what
+  // the reads have shown so far. A read whose hold starts at its earlier take edge reads 0 if taken there and 1 if
+  // taken at the edge after, so it tells on which side of the step its offset lies.
+  localparam int SEEN_TAKE = 11;
+
+  int seen_early_offset = -1;
+  int seen_late_offset = FAR;
+  int seen_aimed [4];
+
+  // 0: earlier take edge, 1: later, -1: not known yet
+  function automatic int seen_side(int offset);
+    if (offset <= seen_early_offset && offset < seen_late_offset) return 0;
+    if (offset >= seen_late_offset && offset > seen_early_offset) return 1;
+    return -1;
+  endfunction
+
+  // A read takes the earlier take edge's lead where its side is not known. Otherwise it aims at the first held
+  // edge or at the edge after it, whichever has fewer trials so far.
+  function automatic int seen_read_lead(int side);
+    if (side < 0) return SEEN_TAKE - 2;
+    if (seen_aimed[0] <= seen_aimed[1]) begin
+      seen_aimed[0]++;
+      return SEEN_TAKE - 2 + side;
+    end
+    seen_aimed[1]++;
+    return SEEN_TAKE - 3 + side;
+  endfunction
+
+  // A clear aims at a realignment edge of a one-edge hold, whose edges lie three to five after the lead, or at the
+  // first unheld edge after it, six after the lead, which needs the side.
+  function automatic int seen_clear_lead(int side);
+    if (side >= 0 && seen_aimed[3] <= seen_aimed[2]) begin
+      seen_aimed[3]++;
+      return SEEN_TAKE - 6 + side;
+    end
+    seen_aimed[2]++;
+    return SEEN_TAKE - 4;
+  endfunction
+
+  // tx_hold high for the given number of edges, from a lead after an address phase that suits its offset
+  task automatic hold_after_address(input bit read, input int length, output int offset, output int lead);
     @(ahb_address_phase);
+    offset = int'(($realtime - clk_rise_time) * 1000.0);
+    lead = read ? seen_read_lead(seen_side(offset)) : seen_clear_lead(seen_side(offset));
     repeat (lead) @(posedge clk);
     #(clk_period * 0.25);
     hold_manual = 1;
@@ -2211,27 +2255,32 @@ module carillon_tb;
     hold_manual = 0;
   endtask
 
-  // The take edge lies about eleven edges after the address phase and the first held edge two after the lead, so
-  // the leads move a hold's first held edge over a read's take edge, and the realignment edges of a one-edge hold
-  // over a clear's.
   task automatic hold_seen_trials(input int count);
     logic [31:0] value;
+    int offset;
+    int lead;
     for (int i = 0; i < count; i++) begin
       rest_hclk(CLIP_IDLE);
       reg_write(REG_STATUS, 32'h20);
       rest_hclk(CLIP_IDLE + i % 3);
       fork
         reg_read(REG_STATUS, value);
-        hold_after_address(5 + (i * 4) % 9, 1 + i % 2);
+        hold_after_address(1, 1 + i % 2, offset, lead);
       join
+      if (lead == SEEN_TAKE - 2 && value[STATUS_HOLD_SEEN] === 1'b0 && offset > seen_early_offset)
+        seen_early_offset = offset;
+      if (lead == SEEN_TAKE - 2 && value[STATUS_HOLD_SEEN] === 1'b1 && offset < seen_late_offset)
+        seen_late_offset = offset;
       rest_hclk(CLIP_IDLE + i % 4);
       fork
         reg_write(REG_STATUS, 32'h20);
-        hold_after_address(3 + (i * 7) % 10, 1);
+        hold_after_address(0, 1, offset, lead);
       join
       rest_hclk(CLIP_IDLE);
       reg_read(REG_STATUS, value);
     end
+    $display("  STATUS.HOLD_SEEN trials: earlier take edge up to offset %0d ps, later from %0d ps; aimed at %0d first held and %0d next edges, %0d realignment and %0d release edges",
+             seen_early_offset, seen_late_offset, seen_aimed[0], seen_aimed[1], seen_aimed[2], seen_aimed[3]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3603,6 +3652,53 @@ module carillon_tb;
     unfreeze();
   endtask
 
+  // Pattern 2 repeats every 28 frames, and each chain clips at some frames of the period only. A hold finds a
+  // pending increment on a chain only where the result registered just before it clipped, and the frames at which
+  // the phase holds land follow the ratio of the two clocks. These holds follow each frame of one period once,
+  // five frames apart, at the edge that registers the interpolator outputs and then at the edge that registers the
+  // precoder results, and every counter of that kind is read and cleared inside each.
+  localparam int CLIP_PATTERN_FRAMES = 28;
+  localparam int CLIP_PERIOD_STEP    = 5;
+
+  task automatic clip_period_holds();
+    logic [31:0] value;
+    int target;
+    int last;
+    int hold_edge;
+    int guard;
+    wait_released();
+    target = frame_total + 4;
+    for (int kind = 1; kind >= 0; kind--) begin
+      for (int n = 0; n < CLIP_PATTERN_FRAMES; n++) begin
+        wait_released();
+        last = frame_total - 1;
+        hold_edge = bound_edge[last] + 4 * (target - last) + (kind ? 0 : PRE_CLIP_EDGES - 1);
+        if (hold_edge <= edge_count + 2)
+          fail($sformatf("the hold after frame %0d could not be planned before edge %0d", target, hold_edge));
+        plan_earliest.push_back(hold_edge);
+        plan_phase.push_back((hold_edge - lock_edge) % 8);
+        plan_length.push_back(420);
+        guard = 0;
+        while (tx_hold !== 1'b1 && guard < 400) begin
+          @(negedge clk);
+          guard++;
+        end
+        repeat (3) @(negedge clk);
+        if (held_edge[hold_edge] || !held_edge[hold_edge + 1])
+          fail($sformatf("the hold planned after edge %0d of frame %0d started elsewhere", hold_edge, target));
+        for (int c = 0; c < 4; c++) begin
+          clip_read(4 * kind + c, value);
+          clip_clear(4 * kind + c, mix(n, 19 + c));
+        end
+        clip_read(4 * kind + n % 4, value);
+        if (value !== 32'h0) fail($sformatf("%s reads %h after a clear in a hold", clip_name(4 * kind + n % 4), value));
+        if (tx_hold !== 1'b1) fail("the accesses inside a hold outlasted it");
+        target += CLIP_PERIOD_STEP;
+      end
+    end
+    wait_released();
+  endtask
+
   task automatic run_clip_edges();
     logic [31:0] value;
     logic [31:0] first;
@@ -3668,6 +3764,7 @@ module carillon_tb;
       rest_hclk(CLIP_IDLE);
       clip_read(counter, value);
     end
+    clip_period_holds();
 
     // HOLD_SEEN at the edges of holds, judged under the same take edges
     hold_seen_trials(36);
