@@ -80,11 +80,12 @@ def macro_models(config):
     return models
 
 
-def source_list(design, config, rtl_root, work):
+def source_list(design, config, rtl_root, bench_root, work):
     bench = design["bench"]
     rtl = [os.path.join(rtl_root, path) for path in design["files"]]
+    bench_files = [os.path.join(bench_root, path) for path in bench["files"]]
     models = macro_models(config)
-    for path in rtl + models + bench["files"]:
+    for path in rtl + models + bench_files:
         if not os.path.isfile(path):
             raise SetupError(f"missing file {path}")
     for folder in bench.get("data") or []:
@@ -107,7 +108,7 @@ def source_list(design, config, rtl_root, work):
     options = [f"+incdir+{os.path.abspath(folder)}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
     defines = {**(design.get("defines") or {}), **(bench.get("defines") or {})}
     options += [f"+define+{name}" if value is None else f"+define+{name}={value}" for name, value in defines.items()]
-    sources = kit_files + [alias_file] + models + rtl + bench["files"]
+    sources = kit_files + [alias_file] + models + rtl + bench_files
     list_file = os.path.join(work, "files.f")
     with open(list_file, "w") as handle:
         handle.write("\n".join(options + [os.path.abspath(path) for path in sources]) + "\n")
@@ -155,6 +156,7 @@ def parse_args():
     run.add_argument("--jobs", type=int, default=3)
     run.add_argument("--timeout", type=float, default=300.0, help="seconds a run")
     run.add_argument("--rtl-root", default=".", help="folder that holds a copy of the RTL")
+    run.add_argument("--bench-root", default=".", help="folder that holds a copy of the testbench files")
     run.add_argument("--only", nargs="+", help="run names to keep")
     run.add_argument("--pending", help="list of open items: a row NAME:bench-periods:PERIOD/RUN holds that run open")
 
@@ -204,7 +206,7 @@ def run_all(args):
         if not any(abs(float(period) - first_period) < 1e-9 for period in args.periods):
             raise SetupError(f"the periods {' '.join(args.periods)} leave out design.json's {first_period:g} ns")
         os.makedirs(args.out, exist_ok=True)
-        list_file = source_list(design, args.config, args.rtl_root, args.out)
+        list_file = source_list(design, args.config, args.rtl_root, args.bench_root, args.out)
         entries = [(run_name(plusargs), plusargs) for plusargs in design["bench"]["plusargs"]]
         if args.only:
             unknown = set(args.only) - {name for name, _ in entries}
