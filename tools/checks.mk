@@ -87,14 +87,17 @@ check-selftest:
 	  openroad -no_splash -exit scripts/clock_report.tcl,CLOCK FAIL .* has no tree,$(CHECKS)/selftest/clock.log)
 
 # ------------------------------------------------------------------------------
-# Testbench at both clk periods
+# Testbench at both clk periods, and clip_edges over the clock ratios
 # ------------------------------------------------------------------------------
 # Every bench run on the RTL at release 1.4's period and at release 2.0's.
-# Each run is held to one simulation thread and one build thread. The
-# simulator's output thread adds about a tenth of a core to each.
+# clip_edges counts its own held cases, and the frames and offsets that its
+# accesses meet follow the hclk/clk ratio, so it also runs at every 2 ps from
+# 600 to 700 ps. Each run is held to one simulation thread and one build
+# thread. The simulator's output thread adds about a tenth of a core to each.
 COMMA := ,
 BENCH_OUT     ?= build/bench
 BENCH_PERIODS ?= 0.678 0.626
+BENCH_SWEEP   := $(shell awk 'BEGIN { for (i = 0; i <= 50; i++) printf "%.3f ", 0.600 + 0.002 * i }')
 BENCH_JOBS    ?= 3
 BENCH_SIM     := poppy sim --threads 1 --build-threads 1 --timescale {timescale} --top {top} -f {files}
 BENCH_RUN      = python3 scripts/bench_periods.py run --design design.json --config signoff/carillon.toml \
@@ -104,11 +107,13 @@ BENCH_SELF    := $(BENCH_OUT)/selftest
 
 .PHONY: bench-periods bench-periods-selftest
 bench-periods:
-	rm -rf $(addprefix $(BENCH_OUT)/,$(BENCH_PERIODS))
+	rm -rf $(addprefix $(BENCH_OUT)/,$(BENCH_PERIODS)) $(BENCH_OUT)/sweep
 	$(BENCH_RUN) --periods $(BENCH_PERIODS) --out $(BENCH_OUT) --pending signoff/pending
+	$(BENCH_RUN) --only test=clip_edges --periods $(BENCH_SWEEP) --out $(BENCH_OUT)/sweep --pending signoff/pending
 
 # The pass rule refuses hand-written logs that lack a clean BENCH PASS, and
-# the runs fail on the RTL with the bridge's held-data fault.
+# the runs fail on the RTL with the bridge's held-data fault and with the
+# clip_edges stimulus of revision 2 at the periods where it missed its cases.
 bench-periods-selftest:
 	rm -rf $(BENCH_SELF)
 	mkdir -p $(BENCH_SELF)/logs
@@ -129,6 +134,13 @@ bench-periods-selftest:
 	$(call expect_fault,$(BENCH_RUN) --rtl-root $(BENCH_SELF)/fault --only test=ahb --periods 0.626 \
 	  --out $(BENCH_SELF)/fault,^FAIL test=ahb at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/fault.txt)
 	grep -q 'reg_bridge.sv:.*assertion failed' $(BENCH_SELF)/fault/0.626/test=ahb.log
+	@echo "== clip_edges of revision 2 over the clock ratios"
+	mkdir -p $(BENCH_SELF)/ratio
+	cp -r tb $(BENCH_SELF)/ratio/
+	patch -s -p1 -d $(BENCH_SELF)/ratio < tests/faults/clip_edges_ratio.patch
+	$(call expect_fault,$(BENCH_RUN) --bench-root $(BENCH_SELF)/ratio --only test=clip_edges \
+	  --periods 0.610 0.626 0.640 0.660 --out $(BENCH_SELF)/ratio/logs,^FAIL test=clip_edges at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/ratio.txt)
+	grep -q 'OUT_CLIP: 5 reads and 1 writes in a hold before a pending increment' $(BENCH_SELF)/ratio/logs/0.626/test=clip_edges.log
 	@echo "== Pending row of a run that passes"
 	printf 'checks:bench-periods:0.626/test=ahb  held open\n' > $(BENCH_SELF)/pending
 	$(call expect_fault,$(BENCH_RUN) --only test=ahb --periods 0.626 --out $(BENCH_SELF)/stale \
