@@ -15,7 +15,7 @@ worked concrete cases through the plan (area and pin counts, timing budgets acro
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
 later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the change
 of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, the change of revision 3 in
-metal alone added NR-4 to NR-6, and the 626 ps grade of release 2.0 added GR-1 to GR-6. The table below gives each
+metal alone added NR-4 to NR-6, and the 626 ps grade of release 2.0 added GR-1 to GR-7. The table below gives each
 finding, its severity, the fix in the specification (or the reason for none) and the bench run or flow run that covers
 it. Bench runs are named by their plusargs (Carillon-ULP Verification, section 2).
 
@@ -163,9 +163,14 @@ GR-3    A restructured path in the RTL could change a     high      No RTL was c
                                                                     final netlist against revision 3's RTL.
 GR-4    At 2.5 ns against 0.626 ns four compute cycles    medium    The crossing bounds follow the compute        make -f tools/checks.mk bench-
         nearly equal one fabric cycle, so the crossings             period (626 ps). The bench runs at both       periods, sign-off checks
-        and the bench's timed accesses see another                  periods; its clip_edges run fails at 0.626    crossings and bench,
-        ratio.                                                      ns on its own stimulus count, with 0 data     signoff/pending
-                                                                    mismatches, and stays open.
+        and the bench's timed accesses see another                  periods, and every run passes at both after   crossings and bench
+        ratio.                                                      the change of GR-7.
+GR-7    A directed case of the bench whose count          medium    clip_edges places holds by frame number over  make -f tools/checks.mk bench-
+        depended on the clock ratio: clip_edges                     the stream's 28-frame period and chooses the  periods (clip_edges at every 2
+        landed its OUT_CLIP holds on frames that the                HOLD_SEEN leads from each address phase's     ps from 0.600 to 0.700 ns),
+        ratio chose, and missed its count of two at                 offset (Carillon-ULP Verification, section    its self-test on the earlier
+        0.626 ns and at 28 other periods of 0.600 to                9.1). Checks and minimums are unchanged.      stimulus, run 51
+        0.700 ns, with 0 data mismatches.
 GR-5    The floorplan step's setup repair sets no         medium    flow/floorplan.tcl sets the dont_use list     run 47j (no barred cell at the
         dont_use of its own, and at 626 ps it put about             before that repair.                           floorplan), make ci-gate
         15,000 barred cells into the netlist.

@@ -627,6 +627,24 @@ Scan ports               kept: ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_
 Clock insertion          ``clk`` 219.8 ps mean at SS (release 1.4: 249.1 ps), with a tree of SLVT buffers
 =======================  =====================================================================================
 
+The following table gives the clock plan of each grade. Both grades take ``hclk`` at 400 MHz and shift at 100 MHz on
+both clocks.
+
+=======  ================  ==========  ==========  ===============  ======================================
+Grade    ``clk``           Frame       ``hclk``    Release, commit  Crossing bounds and port budgets
+=======  ================  ==========  ==========  ===============  ======================================
+1.4      1,474.56 MHz      2.713 ns    2.5 ns      1.4, 44dd718     at 678 ps; budgets in ps as in section 1
+2.0      1,597.44 MHz      2.504 ns    2.5 ns      2.0, dc121d7     at 626 ps; budgets in ps as in section 1
+=======  ================  ==========  ==========  ===============  ======================================
+
+Each model gives ``hclk`` a minimum period, 814.7 ps at SS and 451.7 ps at FF in release 2.0, against 525.9 ps and
+291.5 ps in release 1.4. The figure is the period less the worst setup slack of the block's own ``hclk``
+register-to-register paths, with the 20 ps setup uncertainty and without derate. At SS the limiting path is the load
+enable of the bridge's 47 held address and write data registers, from ``u_ahb_slave.state_q[0]`` through seven buffers
+to ``u_reg_bridge.xfer_wdata_q[19]``. The path grew because placement spread those registers over 83 um of the die's
+height, where release 1.4 placed them within 35 um and the enable passed three buffers. The arc leaves 1,685 ps to the
+2.5 ns period of ``hclk`` at SS (1,643 ps with a 5% derate), so it does not limit the chip.
+
 A chip that balances its tree to the block reads the insertion delay from the new Liberty models. ``make lib-compare``
 compares the models with release 1.4's arc by arc; every timed arc changes with the new layout, and 837 lines of the
 SDC differ, the period, the crossing bounds and the reference registers of the port budgets among them.

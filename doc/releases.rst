@@ -287,7 +287,8 @@ The flow changes of release 1.4 are the following.
 Release 2.0 is the 1,597.44 MHz grade of revision 3: ``clk`` at 626 ps in place of 678 ps, built anew by the full flow
 from revision 3's RTL in the slot of releases 1.1 to 1.4. The function, every register, every latency in cycles and
 the ports are revision 3's; no pipeline stage and no multicycle path was added, and the RTL is unchanged. Release 1.4
-stays the 1,474.56 MHz grade. runs/27_release20.rst records the runs; the README gives the verdicts of runs 48 to 50.
+stays the 1,474.56 MHz grade. runs/27_release20.rst and runs/28_release20_bench.rst record the runs, and the README
+gives the verdicts of runs 55 and 56.
 
 6.1 Levers
 ----------
@@ -368,7 +369,28 @@ hand-off views. ``make start`` rebuilds release 1.3 from 9006ee4 for the [frozen
 * The floorplan's repair keeps to the dont_use list.
 * The spare field covers the core's edge rows and columns, and ``make check-spares`` fails a reach over 15.5 um.
 * The hand-off SPEF and the Liberty models read the final extraction.
-* ``make -f tools/checks.mk bench-periods`` runs the bench at 0.678 and 0.626 ns, and ``make path-causes`` splits the
-  worst paths by cause.
+* ``make -f tools/checks.mk bench-periods`` runs the bench at 0.678 and 0.626 ns and ``clip_edges`` at every 2 ps
+  from 0.600 to 0.700 ns, and ``make path-causes`` splits the worst paths by cause.
 * The metal-change stage of release 1.4 is gone; 44dd718 keeps it.
+
+6.6 Sign-off
+------------
+
+The first sign-off of the layout (commit 1c2aae2, runs 48 and 49) left bench, gate simulation, coverage and mutants
+open, because the bench's ``clip_edges`` run missed a count of its own held cases at 0.626 ns. Its holds landed on
+frames that the ratio of ``hclk`` to ``clk`` chose, and the stream saturates each chain at some frames of its 28-frame
+period only. Commit 0f354fe places the run's holds by frame number over that period and chooses its ``HOLD_SEEN``
+leads from the address phases' offsets, and the run then passed at every 2 ps from 0.600 to 0.700 ns (doc/verification.rst,
+section 9.1). The release commit dc121d7 adds the sweep to the bench-period check and empties the pending list of the
+bench's rows. The layout is unchanged. The following table gives the verdicts.
+
+======  ========================================================  ===============================================
+Run     Command                                                   Verdict
+======  ========================================================  ===============================================
+55      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
+                                                                  passed, the floorplan check with one listed item
+56      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS
+54      release 1.4 (44dd718) with the revised bench, bench and   16 and 24 items passed at 0.678 ns
+        gate simulation only
+======  ========================================================  ===============================================
 

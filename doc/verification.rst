@@ -28,7 +28,7 @@ The bench plays the parts of the block's neighbours:
 
 Each run names a test with ``+test=NAME`` and takes the compute period from ``+period_ns``: sign-off adds design.json's
 period, 0.626 ns for release 2.0 (0.678 ns before), and ``make -f tools/checks.mk bench-periods`` runs every test at
-both.
+both and ``clip_edges`` at every 2 ps from 0.600 to 0.700 ns.
 ``hclk`` runs at 2.5 ns. A run passes when its last line is ``BENCH PASS``. A watchdog ends a run after 400 us of
 simulated time.
 
@@ -112,7 +112,10 @@ Run                         Checks
                             data, at every offset of the two clocks, so that some are taken at the very edge of an
                             increment (section 3.5). A capture lets the probe replace chain 2 meanwhile. Then holds
                             registered at each phase of the frame pair, each with a read, a clear and two more
-                            reads inside, and reads after it. Then 36 trials of timed ``STATUS`` accesses, each a
+                            reads inside, and reads after it. Then 56 holds that follow each of the 28 frames of the
+                            stream's period once, after the edge that registers the interpolator outputs and then
+                            after the edge that registers the precoder results, each with a read and a clear of
+                            every counter of that kind inside. Then 36 trials of timed ``STATUS`` accesses, each a
                             clear and a read that a hold entry meets, then a clear that meets the end of a one-edge
                             hold and a read (section 3.6). Then a compute reset while counting, an access from the first
                             cycle after it until one is answered OKAY, which must read 0, every counter 0, a write
@@ -218,9 +221,17 @@ reads, and the pairs that explain every read are kept. The run fails when none d
 edge must leave that increment counted, so a read before the next increment would return 1, and every later read of
 the counter shows whether it did. Under the kept pairs it must have
 at least two writes and two reads of each counter kind whose take edge is an increment edge, and at least two reads
-and two writes inside a hold between a result's register edge and its increment. The run prints the kept pairs,
-K = 11 with theta between 422 and 462 ps, 8 and 11 writes and 28 and 16 reads at an increment edge (``PRE_CLIP`` and
-``OUT_CLIP``).
+and two writes inside a hold between a result's register edge and its increment.
+
+A hold meets a pending increment of a chain only where the result registered just before it saturated. The stream
+repeats every 28 frames (a square wave of four samples with every seventh left out), and each chain saturates at some
+of those frames only. The frame at which a phase hold lands depends on the ratio of the two clocks, because the
+accesses before it come in whole ``hclk`` cycles, so the run also places holds by frame number, each of the 28 frames
+of the period once and five frames apart. The first access of each lands 3 edges into the hold, and the run fails
+when a hold starts at another edge than the one planned. At 0.626 ns the run prints the kept pairs, K = 11 with theta
+between 8 and 10 ps, 11 and 13 writes and 27 and 21 reads at an increment edge, and 130 and 105 reads and 102 and 81
+writes in a hold before a pending increment (``PRE_CLIP`` and ``OUT_CLIP``). Section 9 gives the counts at every
+period from 0.600 to 0.700 ns.
 
 The final reads of a case run must equal the reference model's flags summed over the lines of the case, outside the
 chain and frames that the probe reaches, plus the bench model's increments of all other frames before the read. The
@@ -261,12 +272,20 @@ clip counters, each read is checked against the range that its own window and it
 
 In ``clip_edges`` the timed ``STATUS`` accesses join the fit of take edges of section 3.5, so K and theta must
 explain the clip counter and ``STATUS`` reads together. Each of the 36 trials clears the flag, then starts a read
-and raises ``tx_hold`` 5 to 13 edges after its address phase, so that the hold's first held edge falls before, at or
-after the read's take edge. It then starts a clear and raises ``tx_hold`` for one edge 3 to 12 edges after its
-address phase, so that the clear's take edge falls on the first held edge, on one of the three realignment edges or
-after them, and reads the flag after the hold. Under every kept pair the run must have at least two reads taken at
-a hold's first held edge, which read 0, two taken at the edge after it, which read 1, two clears taken at a
-realignment edge and two at the first unheld edge after a hold. The run prints 4, 3, 9 and 4 of them.
+and raises ``tx_hold`` some edges after its address phase, so that the hold's first held edge falls at the read's
+take edge or one edge before it. It then starts a clear and raises ``tx_hold`` for one edge, so that the clear's take
+edge falls on one of the three realignment edges or on the first unheld edge after them, and reads the flag after the
+hold. Under every kept pair the run must have at least two reads taken at a hold's first held edge, which read 0, two
+taken at the edge after it, which read 1, two clears taken at a realignment edge and two at the first unheld edge
+after a hold.
+
+The take edge lies 11 or 12 edges after the address phase, the later one where the address phase lies at least
+theta after a compute edge, and the offsets that the trials meet follow the clock ratio. The lead of each hold is
+therefore chosen at its address phase from the offset. A read with a lead of 9 edges reads 0 where it is taken at
+the earlier take edge and 1 where it is taken at the later one, so such reads show on which side of theta each offset
+lies. Where the side of an offset is not known yet, a read takes that lead. Where it is known, reads and clears aim
+at whichever of the four cases has had fewer trials, and a clear aims at a realignment edge, whose lead of 7 edges
+suits both sides. At 0.626 ns the run prints 17, 19, 17 and 18 of them.
 
 The hold flag checks were seen to fail on faulty copies of the design (local runs of the bench on edited copies,
 outside the sign-off). The following table gives each fault and the runs that failed on it.
@@ -428,30 +447,58 @@ The sum stage of a Farrow part clocked at every unheld edge except its own. The 
 unheld edges and the output register three unheld edges after them, so the sum register, now loaded at the edge
 before the output instead of the edge after the partial sums, holds the same value whenever the output loads.
 
-9 Open results
-==============
+9 Results
+=========
 
-At 0.626 ns, the period of release 2.0, every run passes but ``+test=clip_edges``, on the RTL, on the synthesized
-netlist and on the final netlist. It reads every counter as the model gives it (0 mismatches), but its stimulus lands
-one ``OUT_CLIP`` write, not the two that it asks for, in a hold before a pending increment. Its accesses come in whole
-``hclk`` cycles, and at 2.5 ns against 0.626 ns they slip only 4 ps a cycle against ``clk``. The run alone passed at
-0.600, 0.620, 0.630, 0.650 and 0.678 ns and failed at 0.610, 0.624 to 0.628, 0.640, 0.660 and 0.670 ns (at 0.660 and
-0.670 ns on the ``HOLD_SEEN`` clears after a hold), and at 0.678 ns it meets its count of two writes exactly. The bench
-is locked, so the miss stays listed in signoff/pending, where it holds sign-off's bench, gate simulation, coverage and
-mutants open: the last two need every run to pass. The same RTL judged at 0.678 ns gives the figures below
-(runs/27_release20.rst, run 47i).
-
-At 0.678 ns every run passes on the revision 3 design, and the hold flag checks found no fault in it. The following table gives
-the function checks of sign-off run ``so-function`` on revision 3.
+Every run of the bench passes at 0.626 ns, the period of release 2.0, and at 0.678 ns, the period of release 1.4, on
+the RTL and on the synthesized and final netlists of release 2.0. The following table gives the function checks of
+sign-off run 51 (``signoff run --only lock,design,bench,coverage,mutants`` at commit dc121d7, runs/28).
 
 ==============================  ==============================================================================
-Check                           Result
+Check                           Result at 0.626 ns
 ==============================  ==============================================================================
 bench                           12 of 12 runs pass
 coverage                        lines 99.33% (1,333 of 1,342), branches 99.21% (757 of 763)
 mutants, all                    29 of 30 caught, survivor mutant 6 (section 8)
 mutants, control                20 of 20 caught
 ==============================  ==============================================================================
+
+9.1 Clock-ratio sweep
+---------------------
+
+Release 2.0 first found ``+test=clip_edges`` failing at 0.626 ns with 0 data mismatches: the run landed one
+``OUT_CLIP`` write, not two, in a hold before a pending increment. Its log showed the cause. The two holds that reach
+``OUT_CLIP`` start after the edge that registers the interpolator outputs, and a hold finds an increment pending on a
+chain only where that chain's output saturated in the frame just registered. At 0.626 ns the first such hold started
+after frame 11,729, in which chain 0 saturated and chain 1 did not, so the read of ``OUT_CLIP[0]`` counted and the
+clear of ``OUT_CLIP[1]`` (edges 47,676 to 47,709, inside the hold from edge 47,634) had no increment to wait for.
+The second hold, after frame 11,808, found both chains 2 and 3 pending. At 0.678 ns the holds started after frames
+11,228 and 11,303, where chain 2 did not saturate, which gave two writes and four reads. The frame at which a hold
+lands follows the ratio of the clocks, because the accesses before it come in whole ``hclk`` cycles, and the stream
+repeats only every 28 frames, so the count of writes was a matter of the ratio. The ``HOLD_SEEN`` trials had the same
+weakness, since each trial's lead was fixed by its number while its take edge moved with the offset of its address
+phase.
+
+The run now places holds by frame number over one period of the stream and chooses the ``HOLD_SEEN`` leads from the
+offsets (sections 3.5 and 3.6). The following table gives the four counts of the clip counters at both periods before
+and after the change.
+
+====================  ===================  ===================
+Count                 Before, 0.626/0.678  After, 0.626/0.678
+====================  ===================  ===================
+``PRE_CLIP`` reads    10 / 10              130 / 130
+``PRE_CLIP`` writes   6 / 6                102 / 102
+``OUT_CLIP`` reads    5 / 4                105 / 104
+``OUT_CLIP`` writes   1 / 2                81 / 82
+====================  ===================  ===================
+
+``clip_edges`` alone at every 2 ps from 0.600 to 0.700 ns failed at 29 of the 51 periods before the change (24 on the
+``OUT_CLIP`` count, 8 on a ``HOLD_SEEN`` count of 1, 3 on both) and passes at all 51 after it, with 80 to 82 ``OUT_CLIP`` writes
+and at least 6 of each ``HOLD_SEEN`` case. Every run passes at 0.600, 0.610, 0.626, 0.640, 0.660, 0.678 and 0.700 ns.
+``make -f tools/checks.mk bench-periods`` runs the sweep, and its self-test shows the earlier stimulus failing at 0.610,
+0.626, 0.640 and 0.660 ns. runs/28 gives the counts at every period. The count of ``OUT_CLIP`` writes taken at an
+increment edge, from the timed accesses before the holds, still varies with the ratio (3 at 0.610 ns, against a
+minimum of 2). It was not changed.
 
 One mutant proved equivalent and one set aside by rule were redrawn. The draw holds one mutant of the hold flag's
 logic, a bit of the ``STATUS`` address constant in its clear, which ``hold`` catches. Mutant 6 survives as in release

@@ -86,6 +86,16 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 47j    1cbc020     final, dont_use     +5.1       0          +8.1     --        0      31,651 (--)
 47k    d17421b     final               +5.0       0          +8.9     1         0      31,651 (14,989)
 47l    180e7d6     sign-off, FAIL      +5.1       0          +8.8     1         0      31,651 (14,989)
+48     1c2aae2     make signoff, OPEN  +5.1       0          +8.8     1         0      31,651 (14,989)
+49     1c2aae2     release bars, FAIL  +5.1       0          +8.8     1         0      31,651 (14,989)
+50     1c2aae2     CI, PASS            +5.1       0          +8.8     1         0      31,651 (14,989)
+51     dc121d7     function checks     --         --         --       --        --     --
+52a    0569a8f     bench sweep, FAIL   --         --         --       --        --     --
+52b    0f354fe     bench sweep, PASS   --         --         --       --        --     --
+53     0f354fe     bench, 7 periods    --         --         --       --        --     --
+54     44dd718+    bench, gatesim      --         --         --       --        --     --
+55     dc121d7     make signoff, PASS  +5.1       0          +8.8     1         0      31,651 (14,989)
+56     dc121d7     release bars, PASS  +5.1       0          +8.8     1         0      31,651 (14,989)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -123,6 +133,8 @@ Record                         Decision
 25_release13.rst               release 1.3: full flow in the slot, hold repair, downsizing, sign-off (runs 39c to 42)
 26_release14.rst               release 1.4: revision 3 in metal alone on release 1.3 (runs 43 to 46)
 27_release20.rst               release 2.0: the 626 ps grade, its levers, path causes and sign-off (runs 47a to 50)
+28_release20_bench.rst         release 2.0 signed off: clip_edges at any clock ratio, release 1.4's setup loss and the
+                               hclk arc of the models (runs 51 to 56)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -224,4 +236,9 @@ set to 626 ps in the working copy only (run 47i: design.json's ``clk`` at 0.678 
 at 626 ps with the sign-off's slack and clocks checks, and run 47h judged its power there. Runs 47b to 47f and 47j to
 47k are flow runs judged by the flow's stage reports, 47c and 47e stopping behind the tree; their hold is at FF and
 their overflow the global router's final count. Runs 47g and 47l are whole sign-off runs on the main build.
+
+Runs 51 to 56 (runs/28_release20_bench.rst) sign off release 2.0 after the bench's ``clip_edges`` stimulus was made
+independent of the clock ratio. Runs 52a, 52b and 53 are bench runs on the RTL, and run 54 judged release 1.4's
+netlists with the revised bench (a plus marks 44dd718 with that bench copied in). Run 55 rebuilt the layout of run 48
+byte for byte.
 
