@@ -288,7 +288,7 @@ Release 2.0 is the 1,597.44 MHz grade of revision 3: ``clk`` at 626 ps in place 
 from revision 3's RTL in the slot of releases 1.1 to 1.4. The function, every register, every latency in cycles and
 the ports are revision 3's; no pipeline stage and no multicycle path was added, and the RTL is unchanged. Release 1.4
 stays the 1,474.56 MHz grade. runs/27_release20.rst and runs/28_release20_bench.rst record the runs, and the README
-gives the verdicts of runs 55 and 56.
+gives the verdicts of runs 55 to 57.
 
 6.1 Levers
 ----------
@@ -389,7 +389,8 @@ Run     Command                                                   Verdict
 ======  ========================================================  ===============================================
 55      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
                                                                   passed, the floorplan check with one listed item
-56      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS
+56      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed
+57      ``.ci/run`` in a fresh clone of 456d4a7                   21 of 21 steps passed
 54      release 1.4 (44dd718) with the revised bench, bench and   16 and 24 items passed at 0.678 ns
         gate simulation only
 ======  ========================================================  ===============================================

@@ -4,7 +4,7 @@
    ==========================================================================
 
 #########################################################
-Runs 51 to 56: Release 2.0 Signed Off, clip_edges Revised
+Runs 51 to 57: Release 2.0 Signed Off, clip_edges Revised
 #########################################################
 
 1 Runs
@@ -26,6 +26,7 @@ Run     Commit      Purpose and result
                     ``signoff run --only bench,gatesim`` at 0.678 ns: 16 and 24 items pass
 55      dc121d7     ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
 56      dc121d7     ``signoff run signoff/carillon.toml --release`` on the build of run 55
+57      456d4a7     ``.ci/run`` in a fresh clone, empty HOME and build folder
 ======  ==========  =============================================================================================
 
 Runs 52 and 53 used ``scripts/bench_periods.py`` with one simulator thread a run, 12 or 13 runs at a time.
@@ -258,4 +259,9 @@ sign-off figures against runs/signoff.csv among them (19 items):
 
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS carillon: 32 passed; not applicable: antenna, levels
+
+Run 57, ``.ci/run`` in a fresh clone of 456d4a7 (the records of runs 55 and 56 and the tools' step table, with the
+layout and checks of dc121d7) with empty HOME and build folders, passed its 21 steps in 1,393 s of steps: the flow
+627 s, the function step 230 s, bench-periods 181 s with the sweep of 51 periods, the early sign-off 185 s and
+``make equiv`` 59 s.
 
