@@ -494,7 +494,8 @@ Count                 Before, 0.626/0.678  After, 0.626/0.678
 
 ``clip_edges`` alone at every 2 ps from 0.600 to 0.700 ns failed at 29 of the 51 periods before the change (24 on the
 ``OUT_CLIP`` count, 8 on a ``HOLD_SEEN`` count of 1, 3 on both) and passes at all 51 after it, with 80 to 82 ``OUT_CLIP`` writes
-and at least 6 of each ``HOLD_SEEN`` case. Every run passes at 0.600, 0.610, 0.626, 0.640, 0.660, 0.678 and 0.700 ns.
+and at least 6 of each ``HOLD_SEEN`` case. Every run passes at 0.600, 0.610, 0.626, 0.640, 0.660, 0.678 and 0.700 ns,
+and at every 2 ps between 0.600 and 0.700 ns as well (runs 53 and 58).
 ``make -f tools/checks.mk bench-periods`` runs the sweep, and its self-test shows the earlier stimulus failing at 0.610,
 0.626, 0.640 and 0.660 ns. runs/28 gives the counts at every period. The count of ``OUT_CLIP`` writes taken at an
 increment edge, from the timed accesses before the holds, still varies with the ratio (3 at 0.610 ns, against a

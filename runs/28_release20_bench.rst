@@ -4,7 +4,7 @@
    ==========================================================================
 
 #########################################################
-Runs 51 to 57: Release 2.0 Signed Off, clip_edges Revised
+Runs 51 to 58: Release 2.0 Signed Off, clip_edges Revised
 #########################################################
 
 1 Runs
@@ -27,6 +27,7 @@ Run     Commit      Purpose and result
 55      dc121d7     ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
 56      dc121d7     ``signoff run signoff/carillon.toml --release`` on the build of run 55
 57      456d4a7     ``.ci/run`` in a fresh clone, empty HOME and build folder
+58      75137e4     every run at every 2 ps from 0.600 to 0.700 ns: 612 of 612 pass
 ======  ==========  =============================================================================================
 
 Runs 52 and 53 used ``scripts/bench_periods.py`` with one simulator thread a run, 12 or 13 runs at a time.
@@ -142,7 +143,8 @@ Period    Before  Held reads PRE, OUT     Held writes PRE, OUT    Hold flag befo
 0.700 ns  FAIL    10, 5 -> 130, 105       6, 1 -> 102, 81         3 3 11 2                19 17 18 18
 ========  ======  ======================  ======================  ======================  ======================
 
-Run 53 passed every run at the seven periods of the release, 84 of 84. The counts of writes and reads taken at an
+Run 53 passed every run at the seven periods of the release, 84 of 84, and run 58 every run at all 51 periods of
+the sweep, 612 of 612 in 356 s at 13 runs at a time. The counts of writes and reads taken at an
 increment edge come from the timed accesses before the holds and did not change: the least is 3 ``OUT_CLIP`` writes at
 0.610 ns, against a minimum of 2.
 

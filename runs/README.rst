@@ -97,6 +97,7 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 55     dc121d7     make signoff, PASS  +5.1       0          +8.8     1         0      31,651 (14,989)
 56     dc121d7     release bars, PASS  +5.1       0          +8.8     1         0      31,651 (14,989)
 57     456d4a7     CI, PASS            +5.1       0          +8.8     1         0      31,651 (14,989)
+58     75137e4     bench, 51 periods   --         --         --       --        --     --
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -135,7 +136,7 @@ Record                         Decision
 26_release14.rst               release 1.4: revision 3 in metal alone on release 1.3 (runs 43 to 46)
 27_release20.rst               release 2.0: the 626 ps grade, its levers, path causes and sign-off (runs 47a to 50)
 28_release20_bench.rst         release 2.0 signed off: clip_edges at any clock ratio, release 1.4's setup loss and the
-                               hclk arc of the models (runs 51 to 57)
+                               hclk arc of the models (runs 51 to 58)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -238,8 +239,8 @@ at 626 ps with the sign-off's slack and clocks checks, and run 47h judged its po
 47k are flow runs judged by the flow's stage reports, 47c and 47e stopping behind the tree; their hold is at FF and
 their overflow the global router's final count. Runs 47g and 47l are whole sign-off runs on the main build.
 
-Runs 51 to 57 (runs/28_release20_bench.rst) sign off release 2.0 after the bench's ``clip_edges`` stimulus was made
-independent of the clock ratio. Runs 52a, 52b and 53 are bench runs on the RTL, and run 54 judged release 1.4's
+Runs 51 to 58 (runs/28_release20_bench.rst) sign off release 2.0 after the bench's ``clip_edges`` stimulus was made
+independent of the clock ratio. Runs 52a, 52b, 53 and 58 are bench runs on the RTL, and run 54 judged release 1.4's
 netlists with the revised bench (a plus marks 44dd718 with that bench copied in). Run 55 rebuilt the layout of run 48
 byte for byte.
 
