@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.626,
-      "target_ns": 0.626
+      "period_ns": 0.678,
+      "target_ns": 0.678
     },
     {
       "port": "hclk",

@@ -125,7 +125,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # ------------------------------------------------------------------------------
 # Each bound is one compute period from launch to capture, clock latency
 # aside, and the receiving side never relies on hold.
-set crossing_bound 626
+set crossing_bound 678
 
 # rst_n and hresetn are asynchronous at the pins. Each feeds only the first
 # stage of its own reset synchronizer, so only the pin wire is bounded, from

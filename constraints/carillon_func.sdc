@@ -6,7 +6,7 @@
 # Mode values (ps)
 # ------------------------------------------------------------------------------
 set scan_enable   0
-set clk_period    626
+set clk_period    678
 set hclk_period   2500
 
 set layer_budget  300
