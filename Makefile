@@ -70,10 +70,10 @@ $(STAMPS)/synth.inputs: FORCE
 	@$(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk,$(LAGS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM))
 
 $(STAMPS)/floorplan.inputs: $(NETLIST) FORCE
-	@$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES) tools/flow.mk,$(NUM_CORES))
+	@$(call stamp,$(NETLIST) $(FLOW_SDC) $(FLOORPLAN_FILES) tools/flow.mk,$(NUM_CORES) $(CORE_UTILIZATION) $(CARILLON_OUTLINE_UNITS))
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	@$(call stamp,$(STAMPS)/floorplan.inputs $(PLACE_FILES),$(SCAN_CHAINS))
+	@$(call stamp,$(STAMPS)/floorplan.inputs $(PLACE_FILES),$(SCAN_CHAINS) $(PLACE_DENSITY))
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	@$(call stamp,$(STAMPS)/place.inputs $(CTS_FILES),$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
@@ -107,6 +107,33 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(call layout,do-1_synth do-floorplan)
 	$(call write_def,$(ORFS_RESULTS)/2_floorplan.odb,$(BUILD)/floorplan.def)
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Trial outlines
+# ------------------------------------------------------------------------------
+# Each trial takes the scan netlist from the floorplan to global routing in a
+# build folder of its own, at a starting utilization (percent) whose fit sets
+# the outline, and a placement density ten and a half points over its
+# standard-cell density outside the macros, as the fixed outline's was. The
+# synthesized netlist is shared. tools/trial_table.py writes their figures.
+TRIALS      ?= 70:0.71 73:0.75 76:0.78 79:0.82 82:0.85 85:0.90
+TRIAL_ROOT  ?= build/trials
+TRIAL_CORES ?= 3
+
+.PHONY: trials
+trials: $(NETLIST)
+	status=0; \
+	for trial in $(TRIALS); do \
+	  utilization=$${trial%%:*}; density=$${trial##*:}; folder=$(TRIAL_ROOT)/u$$utilization/carillon; \
+	  mkdir -p $$folder/synth $$folder/stamps; \
+	  cp $(NETLIST) $$folder/synth/carillon.v; cp $(STAMPS)/synth.inputs $$folder/stamps/synth.inputs; \
+	  $(MAKE) --no-print-directory grt BUILD=$$folder NUM_CORES=$(TRIAL_CORES) CORE_UTILIZATION=$$utilization \
+	    CARILLON_OUTLINE_UNITS= PLACE_DENSITY=$$density > $(TRIAL_ROOT)/u$$utilization.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { echo "a trial failed: see $(TRIAL_ROOT)/u*.log"; exit 1; }
+	python3 tools/trial_table.py $(foreach t,$(TRIALS),$(TRIAL_ROOT)/u$(firstword $(subst :, ,$(t)))/carillon) \
+	  --out $(TRIAL_ROOT)/trials.rst
 
 # ------------------------------------------------------------------------------
 # Placement and scan stitching
@@ -305,18 +332,54 @@ spare-table: $(STAMPS)/eco.done
 	$(SPARE_RECORD) table $(SPARE_DEF) --rst doc/spare_table.rst
 
 # ------------------------------------------------------------------------------
-# Port shapes of the slot
+# Port shapes of the reference abstract
 # ------------------------------------------------------------------------------
-# flow/pin_slot.tcl is written from release 1.2's committed abstract, whose
-# SIZE and pins releases 1.0 to 1.2 share.
-SLOT_COMMIT ?= 2f68795
+# flow/pin_slot.tcl is written from release 2.0's committed abstract, whose
+# pins releases 1.0 to 2.0 share, and from the macro boxes of release 1.3's
+# final layout (make start), whose floorplan release 2.0 kept. pins.tcl maps
+# every port onto the current outline's edges.
+SLOT_COMMIT ?= dc121d7
+SLOT_DEF    ?= $(START_BUILD)/final.def
 
 .PHONY: pin-slot
-pin-slot:
+pin-slot: $(STAMPS)/start.done
 	mkdir -p $(BUILD)
 	git show $(SLOT_COMMIT):views/carillon.lef > $(BUILD)/slot.lef
-	python3 scripts/pin_slot.py $(BUILD)/slot.lef --out flow/pin_slot.tcl \
-	  --source "views/carillon.lef of release 1.2 (commit $(SLOT_COMMIT))"
+	python3 scripts/pin_slot.py $(BUILD)/slot.lef --def $(SLOT_DEF) --lef-dir $(PLATFORM_DIR)/lef --out flow/pin_slot.tcl \
+	  --source "views/carillon.lef of release 2.0 (commit $(SLOT_COMMIT)) and the SRAM places of release 1.3's final layout (make start)"
+
+# ------------------------------------------------------------------------------
+# Port edges and order against release 2.0
+# ------------------------------------------------------------------------------
+# Every port of PIN_ORDER_LEF must lie on its edge of release 2.0's abstract
+# and come in the same order along it, and clk at the centre of the south
+# edge. The check also prints how far the ports lie from their reference
+# places scaled by the edge's length.
+PIN_ORDER_COMMIT ?= dc121d7
+PIN_ORDER_LEF    ?= views/carillon.lef
+PIN_ORDER_OUT    ?= build/pin-order
+PIN_ORDER         = python3 scripts/pin_order.py $(PIN_ORDER_OUT)/release20.lef
+
+.PHONY: check-pin-order check-pin-order-selftest
+$(PIN_ORDER_OUT)/release20.lef: FORCE
+	mkdir -p $(PIN_ORDER_OUT)
+	git show $(PIN_ORDER_COMMIT):views/carillon.lef > $@
+
+check-pin-order: $(PIN_ORDER_OUT)/release20.lef
+	$(PIN_ORDER) $(PIN_ORDER_LEF) --names "release 2.0" "$(PIN_ORDER_LEF)"
+
+# The check must refuse the same abstract with two west-edge ports swapped.
+check-pin-order-selftest: $(PIN_ORDER_OUT)/release20.lef
+	sed -e 's/^\(  PIN\|  END\) layer_data\[5\]$$/\1 @@/' \
+	    -e 's/^\(  PIN\|  END\) layer_data\[9\]$$/\1 layer_data[5]/' \
+	    -e 's/^\(  PIN\|  END\) @@$$/\1 layer_data[9]/' $(PIN_ORDER_LEF) > $(PIN_ORDER_OUT)/swapped.lef
+	cmp -s $(PIN_ORDER_LEF) $(PIN_ORDER_OUT)/swapped.lef && { echo "the swap changed nothing"; exit 1; } || true
+	status=0; $(PIN_ORDER) $(PIN_ORDER_OUT)/swapped.lef --names "release 2.0" swapped > $(PIN_ORDER_OUT)/selftest.log 2>&1 || status=$$?; \
+	cat $(PIN_ORDER_OUT)/selftest.log; \
+	test $$status -eq 1 || { echo "the pin order check gave exit $$status on two swapped ports"; exit 1; }
+	grep -q '^FAIL west: port [0-9]* along the edge is layer_data\[9\], release 2.0 has layer_data\[5\] there$$' \
+	  $(PIN_ORDER_OUT)/selftest.log
+	echo "pin order check refused $(PIN_ORDER_LEF) with layer_data[5] and layer_data[9] swapped"
 
 # ------------------------------------------------------------------------------
 # Slot: the routed layout of release 1.3
@@ -741,7 +804,7 @@ placement-picture: $(STAMPS)/final.done
 # and the target fails at the end.
 signoff: tools-present gds views $(STAMPS)/start.done
 	status=0; \
-	for step in check-power-sources check-spares views-check; do $(MAKE) $$step || status=1; done; \
+	for step in check-power-sources check-spares views-check check-pin-order; do $(MAKE) $$step || status=1; done; \
 	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \

@@ -37,10 +37,11 @@ proc scan_twin { inst } {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core holds the scan netlist's cells and the macros at 66%. Rows come in
-# pairs and a row pair is 15 sites wide per unit of k, so the core and the die
-# (margins of 2 rows and 15 sites) are both exactly 3:2.
-set utilization 0.66
+# The core holds the scan netlist's cells and the macros at the starting
+# utilization of CORE_UTILIZATION. Rows come in pairs and a row pair is 15
+# sites wide per unit of k, so the core and the die (margins of 2 rows and 15
+# sites) are both exactly 3:2.
+set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
 set cell_area   0.0
 set macro_area  0.0
 foreach inst [$block getInsts] {
@@ -61,11 +62,14 @@ set row_height  [um [$site getHeight]]
 set unit_area   [expr { 15 * $site_width * 2 * $row_height }]
 set k           [expr { round(sqrt(($cell_area + $macro_area) / $utilization / $unit_area)) }]
 
-# The outline was frozen with the RTL. CARILLON_OUTLINE_UNITS holds its k, and
-# the fit above only shows how far the netlist has moved since.
-if { [info exists ::env(CARILLON_OUTLINE_UNITS)] } {
-  utl::info FLW 902 "Outline k: $k fits the netlist, $::env(CARILLON_OUTLINE_UNITS) is frozen"
+# The outline is fixed once chosen. CARILLON_OUTLINE_UNITS holds its k, and
+# the fit above only shows how far the netlist has moved since. A trial
+# outline leaves it empty and takes the fit.
+if { [info exists ::env(CARILLON_OUTLINE_UNITS)] && $::env(CARILLON_OUTLINE_UNITS) ne "" } {
+  utl::info FLW 902 "Outline k: $k fits the netlist at $::env(CORE_UTILIZATION)%, $::env(CARILLON_OUTLINE_UNITS) is fixed"
   set k $::env(CARILLON_OUTLINE_UNITS)
+} else {
+  utl::info FLW 902 "Outline k: $k fits the netlist at $::env(CORE_UTILIZATION)% (trial, no fixed outline)"
 }
 set rows        [expr { 2 * $k }]
 set sites       [expr { 15 * $k }]

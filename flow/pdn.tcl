@@ -16,14 +16,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 # M5 straps run over the SRAMs and cross their M4 supply stripes. The M7 straps
-# are the block's supply pins, where the chip's M8 straps land.
+# are the block's supply pins, where the chip's M8 straps land. Each strap
+# pattern is centred in the core, so that the first and last pair of each
+# layer lie as far from their core edge on both sides, whatever the outline:
+# the offset is half of what the pitch leaves over.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
+
+set core_box [[ord::get_db_block] getCoreArea]
+set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+set pdn_core_w [expr { double([$core_box dx]) / $dbu }]
+set pdn_core_h [expr { double([$core_box dy]) / $dbu }]
+
+# $length: core length across the straps; width and spacing of one pair
+proc centred_offset { length width spacing pitch } {
+  set pair  [expr { 2 * $width + $spacing }]
+  set pairs [expr { int(floor(($length - $pair) / $pitch)) + 1 }]
+  set left  [expr { $length - ($pairs - 1) * $pitch - $pair }]
+  # The offset places the centre line of a pair's first strap.
+  return [format %.3f [expr { ($left + $width) / 2.0 }]]
+}
+set m5_offset [centred_offset $pdn_core_w 0.12  0.072 5.4]
+set m6_offset [centred_offset $pdn_core_h 0.288 0.096 5.4]
+set m7_offset [centred_offset $pdn_core_w 0.544 0.544 10.8]
+utl::info FLW 930 "Strap offsets in the core: M5 $m5_offset, M6 $m6_offset, M7 $m7_offset um"
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $m7_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

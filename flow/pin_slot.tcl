@@ -1,423 +1,443 @@
 # ==============================================================================
-# pin_slot.tcl: port shapes of the chip's slot
+# pin_slot.tcl: the reference ports and macros that pins.tcl maps onto the outline
 # ==============================================================================
-# Written by scripts/pin_slot.py (make pin-slot) from views/carillon.lef of release 1.2 (commit 2f68795).
+# Written by scripts/pin_slot.py (make pin-slot) from views/carillon.lef of release 2.0 (commit dc121d7) and the SRAM places of release 1.3's final layout (make start).
 
-place_pin -pin_name {ahb_haddr[0]} -layer M5 -location {82.2840 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[10]} -layer M5 -location {84.5880 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[11]} -layer M5 -location {83.8200 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[12]} -layer M5 -location {85.4520 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[13]} -layer M5 -location {85.9320 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[14]} -layer M5 -location {83.7240 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[15]} -layer M5 -location {83.6280 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[1]} -layer M5 -location {82.0920 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[2]} -layer M5 -location {86.0280 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[3]} -layer M5 -location {85.6440 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[4]} -layer M5 -location {85.8360 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[5]} -layer M5 -location {84.9720 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[6]} -layer M5 -location {83.5320 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[7]} -layer M5 -location {85.7400 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[8]} -layer M5 -location {84.8760 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_haddr[9]} -layer M5 -location {83.4360 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[0]} -layer M5 -location {86.4120 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[10]} -layer M5 -location {86.7000 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[11]} -layer M5 -location {86.2200 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[12]} -layer M5 -location {87.1800 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[13]} -layer M5 -location {85.5480 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[14]} -layer M5 -location {85.3560 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[15]} -layer M5 -location {88.2360 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[16]} -layer M5 -location {85.2600 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[17]} -layer M5 -location {86.1240 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[18]} -layer M5 -location {86.5080 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[19]} -layer M5 -location {87.9480 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[1]} -layer M5 -location {86.3160 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[20]} -layer M5 -location {86.8920 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[21]} -layer M5 -location {87.3720 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[22]} -layer M5 -location {85.1640 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[23]} -layer M5 -location {87.4680 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[24]} -layer M5 -location {85.0680 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[25]} -layer M5 -location {87.0840 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[26]} -layer M5 -location {84.7800 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[27]} -layer M5 -location {87.8520 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[28]} -layer M5 -location {86.9880 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[29]} -layer M5 -location {88.1400 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[2]} -layer M5 -location {87.2760 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[30]} -layer M5 -location {88.0440 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[31]} -layer M5 -location {87.6600 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[3]} -layer M5 -location {87.7560 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[4]} -layer M5 -location {87.5640 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[5]} -layer M5 -location {86.7960 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[6]} -layer M5 -location {86.6040 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[7]} -layer M5 -location {84.6840 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[8]} -layer M5 -location {84.4920 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hrdata[9]} -layer M5 -location {84.3960 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hready} -layer M5 -location {82.3800 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hreadyout} -layer M5 -location {83.2440 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hresp} -layer M5 -location {84.0120 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hsel} -layer M5 -location {82.4760 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hsize[0]} -layer M5 -location {82.1880 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hsize[1]} -layer M5 -location {82.8600 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hsize[2]} -layer M5 -location {81.9960 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_htrans[0]} -layer M5 -location {54.2520 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_htrans[1]} -layer M5 -location {81.9000 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[0]} -layer M5 -location {84.3000 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[10]} -layer M5 -location {84.2040 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[11]} -layer M5 -location {84.1080 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[12]} -layer M5 -location {83.9160 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[13]} -layer M5 -location {83.3400 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[14]} -layer M5 -location {83.1480 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[15]} -layer M5 -location {83.0520 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[16]} -layer M5 -location {82.9560 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[17]} -layer M5 -location {82.7640 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[18]} -layer M5 -location {82.6680 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[19]} -layer M5 -location {82.5720 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[1]} -layer M5 -location {81.8040 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[20]} -layer M5 -location {81.7080 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[21]} -layer M5 -location {81.6120 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[22]} -layer M5 -location {81.5160 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[23]} -layer M5 -location {81.4200 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[24]} -layer M5 -location {81.3240 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[25]} -layer M5 -location {81.2280 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[26]} -layer M5 -location {81.1320 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[27]} -layer M5 -location {81.0360 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[28]} -layer M5 -location {80.9400 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[29]} -layer M5 -location {80.8440 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[2]} -layer M5 -location {80.7480 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[30]} -layer M5 -location {80.6520 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[31]} -layer M5 -location {80.5560 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[3]} -layer M5 -location {80.4600 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[4]} -layer M5 -location {80.3640 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[5]} -layer M5 -location {80.2680 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[6]} -layer M5 -location {80.1720 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[7]} -layer M5 -location {80.0760 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[8]} -layer M5 -location {79.9800 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwdata[9]} -layer M5 -location {79.8840 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {ahb_hwrite} -layer M5 -location {79.7880 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {clk} -layer M5 -location {108.4920 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {dac_data[0]} -layer M4 -location {217.8480 73.8360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[100]} -layer M4 -location {217.8480 61.1640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[101]} -layer M4 -location {217.8480 59.4360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[102]} -layer M4 -location {217.8480 59.5320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[103]} -layer M4 -location {217.8480 60.5880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[104]} -layer M4 -location {217.8480 59.2440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[105]} -layer M4 -location {217.8480 60.3960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[106]} -layer M4 -location {217.8480 59.9160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[107]} -layer M4 -location {217.8480 60.2040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[108]} -layer M4 -location {217.8480 61.0680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[109]} -layer M4 -location {217.8480 60.7800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[10]} -layer M4 -location {217.8480 65.5800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[110]} -layer M4 -location {217.8480 59.7240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[111]} -layer M4 -location {217.8480 59.3400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[112]} -layer M4 -location {217.8480 61.7400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[113]} -layer M4 -location {217.8480 60.8760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[114]} -layer M4 -location {217.8480 61.8360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[115]} -layer M4 -location {217.8480 61.9320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[116]} -layer M4 -location {217.8480 60.4920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[117]} -layer M4 -location {217.8480 61.5480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[118]} -layer M4 -location {217.8480 60.1080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[119]} -layer M4 -location {217.8480 60.9720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[11]} -layer M4 -location {217.8480 65.8680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[120]} -layer M4 -location {217.8480 59.6280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[121]} -layer M4 -location {217.8480 60.3000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[122]} -layer M4 -location {217.8480 59.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[123]} -layer M4 -location {217.8480 58.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[124]} -layer M4 -location {217.8480 58.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[125]} -layer M4 -location {217.8480 58.6680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[126]} -layer M4 -location {217.8480 60.6840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[127]} -layer M4 -location {217.8480 62.0280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[12]} -layer M4 -location {217.8480 66.0600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[13]} -layer M4 -location {217.8480 66.1560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[14]} -layer M4 -location {217.8480 65.6760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[15]} -layer M4 -location {217.8480 72.0120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[16]} -layer M4 -location {217.8480 69.3240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[17]} -layer M4 -location {217.8480 69.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[18]} -layer M4 -location {217.8480 69.5160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[19]} -layer M4 -location {217.8480 71.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[1]} -layer M4 -location {217.8480 73.2600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[20]} -layer M4 -location {217.8480 70.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[21]} -layer M4 -location {217.8480 71.2440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[22]} -layer M4 -location {217.8480 70.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[23]} -layer M4 -location {217.8480 69.1320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[24]} -layer M4 -location {217.8480 68.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[25]} -layer M4 -location {217.8480 68.0760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[26]} -layer M4 -location {217.8480 68.4600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[27]} -layer M4 -location {217.8480 69.2280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[28]} -layer M4 -location {217.8480 68.1720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[29]} -layer M4 -location {217.8480 67.8840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[2]} -layer M4 -location {217.8480 72.3960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[30]} -layer M4 -location {217.8480 67.9800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[31]} -layer M4 -location {217.8480 65.3880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[32]} -layer M4 -location {217.8480 74.5080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[33]} -layer M4 -location {217.8480 74.7000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[34]} -layer M4 -location {217.8480 74.1240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[35]} -layer M4 -location {217.8480 76.3320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[36]} -layer M4 -location {217.8480 75.3720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[37]} -layer M4 -location {217.8480 76.4280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[38]} -layer M4 -location {217.8480 77.0040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[39]} -layer M4 -location {217.8480 74.6040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[3]} -layer M4 -location {217.8480 74.9880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[40]} -layer M4 -location {217.8480 70.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[41]} -layer M4 -location {217.8480 71.8200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[42]} -layer M4 -location {217.8480 70.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[43]} -layer M4 -location {217.8480 70.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[44]} -layer M4 -location {217.8480 80.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[45]} -layer M4 -location {217.8480 80.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[46]} -layer M4 -location {217.8480 70.0920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[47]} -layer M4 -location {217.8480 73.4520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[48]} -layer M4 -location {217.8480 67.7880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[49]} -layer M4 -location {217.8480 67.6920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[4]} -layer M4 -location {217.8480 75.0840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[50]} -layer M4 -location {217.8480 66.8280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[51]} -layer M4 -location {217.8480 68.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[52]} -layer M4 -location {217.8480 68.3640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[53]} -layer M4 -location {217.8480 69.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[54]} -layer M4 -location {217.8480 67.5960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[55]} -layer M4 -location {217.8480 66.4440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[56]} -layer M4 -location {217.8480 65.2920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[57]} -layer M4 -location {217.8480 66.5400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[58]} -layer M4 -location {217.8480 65.9640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[59]} -layer M4 -location {217.8480 66.9240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[5]} -layer M4 -location {217.8480 74.8920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[60]} -layer M4 -location {217.8480 64.9080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[61]} -layer M4 -location {217.8480 65.1000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[62]} -layer M4 -location {217.8480 65.0040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[63]} -layer M4 -location {217.8480 65.1960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[64]} -layer M4 -location {217.8480 57.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[65]} -layer M4 -location {217.8480 61.3560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[66]} -layer M4 -location {217.8480 61.2600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[67]} -layer M4 -location {217.8480 59.1480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[68]} -layer M4 -location {217.8480 61.4520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[69]} -layer M4 -location {217.8480 57.6120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[6]} -layer M4 -location {217.8480 75.2760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[70]} -layer M4 -location {217.8480 58.5720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[71]} -layer M4 -location {217.8480 61.6440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[72]} -layer M4 -location {217.8480 58.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[73]} -layer M4 -location {217.8480 62.1240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[74]} -layer M4 -location {217.8480 60.0120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[75]} -layer M4 -location {217.8480 62.2200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[76]} -layer M4 -location {217.8480 62.3160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[77]} -layer M4 -location {217.8480 62.4120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[78]} -layer M4 -location {217.8480 59.8200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[79]} -layer M4 -location {217.8480 58.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[7]} -layer M4 -location {217.8480 73.3560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[80]} -layer M4 -location {217.8480 62.5080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[81]} -layer M4 -location {217.8480 62.6040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[82]} -layer M4 -location {217.8480 62.7000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[83]} -layer M4 -location {217.8480 62.7960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[84]} -layer M4 -location {217.8480 62.8920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[85]} -layer M4 -location {217.8480 62.9880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[86]} -layer M4 -location {217.8480 63.0840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[87]} -layer M4 -location {217.8480 63.1800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[88]} -layer M4 -location {217.8480 58.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[89]} -layer M4 -location {217.8480 63.2760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[8]} -layer M4 -location {217.8480 65.7720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[90]} -layer M4 -location {217.8480 58.0920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[91]} -layer M4 -location {217.8480 57.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[92]} -layer M4 -location {217.8480 57.9000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[93]} -layer M4 -location {217.8480 57.8040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[94]} -layer M4 -location {217.8480 63.3720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[95]} -layer M4 -location {217.8480 63.4680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[96]} -layer M4 -location {217.8480 58.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[97]} -layer M4 -location {217.8480 63.5640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[98]} -layer M4 -location {217.8480 63.6600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[99]} -layer M4 -location {217.8480 58.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_data[9]} -layer M4 -location {217.8480 65.4840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {dac_valid} -layer M4 -location {217.8480 92.8440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[0]} -layer M4 -location {217.8480 46.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[10]} -layer M4 -location {217.8480 44.8440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[11]} -layer M4 -location {217.8480 45.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[12]} -layer M4 -location {217.8480 45.6120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[13]} -layer M4 -location {217.8480 45.3240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[14]} -layer M4 -location {217.8480 45.5160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[15]} -layer M4 -location {217.8480 44.4600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[16]} -layer M4 -location {217.8480 44.3640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[17]} -layer M4 -location {217.8480 44.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[18]} -layer M4 -location {217.8480 45.1320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[19]} -layer M4 -location {217.8480 45.2280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[1]} -layer M4 -location {217.8480 46.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[20]} -layer M4 -location {217.8480 44.9400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[21]} -layer M4 -location {217.8480 44.7480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[22]} -layer M4 -location {217.8480 44.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[23]} -layer M4 -location {217.8480 44.2680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[2]} -layer M4 -location {217.8480 47.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[3]} -layer M4 -location {217.8480 46.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[4]} -layer M4 -location {217.8480 46.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[5]} -layer M4 -location {217.8480 45.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[6]} -layer M4 -location {217.8480 45.9000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[7]} -layer M4 -location {217.8480 45.8040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[8]} -layer M4 -location {217.8480 45.4200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_data[9]} -layer M4 -location {217.8480 45.0360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {fb_valid} -layer M4 -location {217.8480 55.5000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {hclk} -layer M5 -location {79.6920 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {hresetn} -layer M5 -location {79.5960 145.2180} -pin_size {0.0240 0.0840}
-place_pin -pin_name {layer_data[0]} -layer M4 -location {0.0420 131.9160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[100]} -layer M4 -location {0.0420 35.5320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[101]} -layer M4 -location {0.0420 35.4360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[102]} -layer M4 -location {0.0420 35.3400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[103]} -layer M4 -location {0.0420 35.2440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[104]} -layer M4 -location {0.0420 35.1480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[105]} -layer M4 -location {0.0420 35.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[106]} -layer M4 -location {0.0420 34.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[107]} -layer M4 -location {0.0420 34.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[108]} -layer M4 -location {0.0420 34.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[109]} -layer M4 -location {0.0420 34.6680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[10]} -layer M4 -location {0.0420 134.2200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[110]} -layer M4 -location {0.0420 34.5720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[111]} -layer M4 -location {0.0420 34.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[112]} -layer M4 -location {0.0420 34.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[113]} -layer M4 -location {0.0420 34.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[114]} -layer M4 -location {0.0420 34.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[115]} -layer M4 -location {0.0420 34.0920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[116]} -layer M4 -location {0.0420 33.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[117]} -layer M4 -location {0.0420 33.9000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[118]} -layer M4 -location {0.0420 33.8040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[119]} -layer M4 -location {0.0420 33.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[11]} -layer M4 -location {0.0420 134.7960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[120]} -layer M4 -location {0.0420 33.6120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[121]} -layer M4 -location {0.0420 33.5160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[122]} -layer M4 -location {0.0420 33.4200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[123]} -layer M4 -location {0.0420 33.3240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[124]} -layer M4 -location {0.0420 33.2280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[125]} -layer M4 -location {0.0420 33.1320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[126]} -layer M4 -location {0.0420 33.0360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[127]} -layer M4 -location {0.0420 32.9400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[12]} -layer M4 -location {0.0420 134.9880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[13]} -layer M4 -location {0.0420 135.6600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[14]} -layer M4 -location {0.0420 135.8520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[15]} -layer M4 -location {0.0420 136.4280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[16]} -layer M4 -location {0.0420 136.8120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[17]} -layer M4 -location {0.0420 137.0040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[18]} -layer M4 -location {0.0420 130.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[19]} -layer M4 -location {0.0420 137.6760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[1]} -layer M4 -location {0.0420 132.1080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[20]} -layer M4 -location {0.0420 137.7720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[21]} -layer M4 -location {0.0420 138.3480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[22]} -layer M4 -location {0.0420 138.5400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[23]} -layer M4 -location {0.0420 138.9240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[24]} -layer M4 -location {0.0420 139.3080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[25]} -layer M4 -location {0.0420 140.4600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[26]} -layer M4 -location {0.0420 140.3640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[27]} -layer M4 -location {0.0420 139.5960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[28]} -layer M4 -location {0.0420 140.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[29]} -layer M4 -location {0.0420 140.2680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[2]} -layer M4 -location {0.0420 132.4920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[30]} -layer M4 -location {0.0420 139.6920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[31]} -layer M4 -location {0.0420 140.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[32]} -layer M4 -location {0.0420 99.2760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[33]} -layer M4 -location {0.0420 100.1400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[34]} -layer M4 -location {0.0420 101.1960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[35]} -layer M4 -location {0.0420 100.9080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[36]} -layer M4 -location {0.0420 100.0440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[37]} -layer M4 -location {0.0420 99.9480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[38]} -layer M4 -location {0.0420 100.8120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[39]} -layer M4 -location {0.0420 101.2920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[3]} -layer M4 -location {0.0420 132.5880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[40]} -layer M4 -location {0.0420 100.5240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[41]} -layer M4 -location {0.0420 101.0040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[42]} -layer M4 -location {0.0420 100.7160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[43]} -layer M4 -location {0.0420 98.6040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[44]} -layer M4 -location {0.0420 101.3880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[45]} -layer M4 -location {0.0420 99.8520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[46]} -layer M4 -location {0.0420 101.4840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[47]} -layer M4 -location {0.0420 99.4680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[48]} -layer M4 -location {0.0420 101.5800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[49]} -layer M4 -location {0.0420 100.6200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[4]} -layer M4 -location {0.0420 132.8760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[50]} -layer M4 -location {0.0420 101.1000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[51]} -layer M4 -location {0.0420 99.7560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[52]} -layer M4 -location {0.0420 100.3320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[53]} -layer M4 -location {0.0420 101.6760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[54]} -layer M4 -location {0.0420 100.2360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[55]} -layer M4 -location {0.0420 101.7720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[56]} -layer M4 -location {0.0420 99.0840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[57]} -layer M4 -location {0.0420 100.4280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[58]} -layer M4 -location {0.0420 99.6600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[59]} -layer M4 -location {0.0420 101.8680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[5]} -layer M4 -location {0.0420 133.0680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[60]} -layer M4 -location {0.0420 101.9640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[61]} -layer M4 -location {0.0420 102.0600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[62]} -layer M4 -location {0.0420 99.5640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[63]} -layer M4 -location {0.0420 102.1560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[64]} -layer M4 -location {0.0420 67.9800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[65]} -layer M4 -location {0.0420 67.8840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[66]} -layer M4 -location {0.0420 68.0760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[67]} -layer M4 -location {0.0420 68.8440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[68]} -layer M4 -location {0.0420 68.1720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[69]} -layer M4 -location {0.0420 68.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[6]} -layer M4 -location {0.0420 133.3560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[70]} -layer M4 -location {0.0420 69.0360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[71]} -layer M4 -location {0.0420 69.2280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[72]} -layer M4 -location {0.0420 69.3240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[73]} -layer M4 -location {0.0420 70.0920} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[74]} -layer M4 -location {0.0420 69.9000} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[75]} -layer M4 -location {0.0420 70.3800} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[76]} -layer M4 -location {0.0420 69.7080} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[77]} -layer M4 -location {0.0420 70.1880} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[78]} -layer M4 -location {0.0420 70.8600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[79]} -layer M4 -location {0.0420 70.7640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[7]} -layer M4 -location {0.0420 133.7400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[80]} -layer M4 -location {0.0420 71.0520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[81]} -layer M4 -location {0.0420 71.6280} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[82]} -layer M4 -location {0.0420 71.4360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[83]} -layer M4 -location {0.0420 71.5320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[84]} -layer M4 -location {0.0420 71.3400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[85]} -layer M4 -location {0.0420 71.2440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[86]} -layer M4 -location {0.0420 71.1480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[87]} -layer M4 -location {0.0420 70.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[88]} -layer M4 -location {0.0420 70.6680} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[89]} -layer M4 -location {0.0420 70.5720} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[8]} -layer M4 -location {0.0420 133.5480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[90]} -layer M4 -location {0.0420 70.4760} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[91]} -layer M4 -location {0.0420 70.2840} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[92]} -layer M4 -location {0.0420 69.9960} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[93]} -layer M4 -location {0.0420 69.8040} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[94]} -layer M4 -location {0.0420 69.6120} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[95]} -layer M4 -location {0.0420 69.5160} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[96]} -layer M4 -location {0.0420 32.8440} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[97]} -layer M4 -location {0.0420 32.7480} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[98]} -layer M4 -location {0.0420 32.6520} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[99]} -layer M4 -location {0.0420 32.5560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_data[9]} -layer M4 -location {0.0420 134.1240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_ready[0]} -layer M4 -location {0.0420 109.7400} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_ready[1]} -layer M4 -location {0.0420 94.9560} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_ready[2]} -layer M4 -location {0.0420 69.4200} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_ready[3]} -layer M4 -location {0.0420 32.4600} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_valid[0]} -layer M4 -location {0.0420 109.8360} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_valid[1]} -layer M4 -location {0.0420 95.7240} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_valid[2]} -layer M4 -location {0.0420 69.1320} -pin_size {0.0840 0.0240}
-place_pin -pin_name {layer_valid[3]} -layer M4 -location {0.0420 32.3640} -pin_size {0.0840 0.0240}
-place_pin -pin_name {rst_n} -layer M5 -location {103.0200 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_en} -layer M5 -location {108.0120 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[0]} -layer M5 -location {2.8920 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[10]} -layer M5 -location {139.6920 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[11]} -layer M5 -location {139.7880 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[12]} -layer M5 -location {139.8840 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[13]} -layer M5 -location {139.9800 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[14]} -layer M5 -location {140.0760 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[15]} -layer M5 -location {140.1720 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[1]} -layer M5 -location {2.9880 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[2]} -layer M5 -location {3.0840 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[3]} -layer M5 -location {3.1800 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[4]} -layer M5 -location {3.2760 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[5]} -layer M5 -location {3.3720 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[6]} -layer M5 -location {118.6680 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[7]} -layer M5 -location {118.7640 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[8]} -layer M5 -location {140.2680 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_in[9]} -layer M5 -location {140.3640 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[0]} -layer M5 -location {116.7480 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[10]} -layer M5 -location {154.0920 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[11]} -layer M5 -location {154.3800 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[12]} -layer M5 -location {155.0520 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[13]} -layer M5 -location {155.6280 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[14]} -layer M5 -location {155.9160 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[15]} -layer M5 -location {156.2040 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[1]} -layer M5 -location {116.9400 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[2]} -layer M5 -location {117.1320 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[3]} -layer M5 -location {117.4200 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[4]} -layer M5 -location {117.6120 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[5]} -layer M5 -location {117.8040 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[6]} -layer M5 -location {118.0920 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[7]} -layer M5 -location {118.3800 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[8]} -layer M5 -location {156.3960 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {scan_out[9]} -layer M5 -location {156.6840 0.0420} -pin_size {0.0240 0.0840}
-place_pin -pin_name {tx_hold} -layer M5 -location {72.4920 145.2180} -pin_size {0.0240 0.0840}
+set slot_die {217.8900 145.2600}
+
+# Macro boxes of the reference layout: instance x0 y0 x1 y1 (um)
+set slot_macros {
+  {{g_chain[0].u_delay.u_sram.u_macro} 151.6400 102.7200 160.0000 144.7200}
+  {{g_chain[1].u_delay.u_sram.u_macro} 160.0000 102.7200 168.3600 144.7200}
+  {{g_chain[2].u_delay.u_sram.u_macro} 182.3600 102.7200 190.7200 144.7200}
+  {{g_chain[3].u_delay.u_sram.u_macro} 190.7200 102.7200 199.0800 144.7200}
+  {{g_layer[0].u_layer_buf.u_sram.u_macro} 18.8100 102.7200 35.5300 144.7200}
+  {{g_layer[1].u_layer_buf.u_sram.u_macro} 35.5300 102.7200 52.2500 144.7200}
+  {{g_layer[2].u_layer_buf.u_sram.u_macro} 18.8100 46.7040 35.5300 88.7040}
+  {{g_layer[3].u_layer_buf.u_sram.u_macro} 35.5300 46.7040 52.2500 88.7040}
+  {{u_cal_seq.u_cal.u_macro} 120.9700 0.5760 137.6900 42.5760}
+  {{u_capture.u_sram.u_macro} 200.3600 0.5760 217.0800 42.5760}
+  {{u_precoder.u_matrix.u_macro} 90.2500 60.7200 106.9700 144.7200}
+}
+
+# Ports: name layer x y width height (um, shape centre)
+set slot_pins {
+  {{ahb_haddr[0]} M5 82.2840 145.2180 0.0240 0.0840}
+  {{ahb_haddr[10]} M5 84.5880 145.2180 0.0240 0.0840}
+  {{ahb_haddr[11]} M5 83.8200 145.2180 0.0240 0.0840}
+  {{ahb_haddr[12]} M5 85.4520 145.2180 0.0240 0.0840}
+  {{ahb_haddr[13]} M5 85.9320 145.2180 0.0240 0.0840}
+  {{ahb_haddr[14]} M5 83.7240 145.2180 0.0240 0.0840}
+  {{ahb_haddr[15]} M5 83.6280 145.2180 0.0240 0.0840}
+  {{ahb_haddr[1]} M5 82.0920 145.2180 0.0240 0.0840}
+  {{ahb_haddr[2]} M5 86.0280 145.2180 0.0240 0.0840}
+  {{ahb_haddr[3]} M5 85.6440 145.2180 0.0240 0.0840}
+  {{ahb_haddr[4]} M5 85.8360 145.2180 0.0240 0.0840}
+  {{ahb_haddr[5]} M5 84.9720 145.2180 0.0240 0.0840}
+  {{ahb_haddr[6]} M5 83.5320 145.2180 0.0240 0.0840}
+  {{ahb_haddr[7]} M5 85.7400 145.2180 0.0240 0.0840}
+  {{ahb_haddr[8]} M5 84.8760 145.2180 0.0240 0.0840}
+  {{ahb_haddr[9]} M5 83.4360 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[0]} M5 86.4120 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[10]} M5 86.7000 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[11]} M5 86.2200 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[12]} M5 87.1800 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[13]} M5 85.5480 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[14]} M5 85.3560 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[15]} M5 88.2360 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[16]} M5 85.2600 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[17]} M5 86.1240 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[18]} M5 86.5080 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[19]} M5 87.9480 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[1]} M5 86.3160 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[20]} M5 86.8920 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[21]} M5 87.3720 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[22]} M5 85.1640 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[23]} M5 87.4680 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[24]} M5 85.0680 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[25]} M5 87.0840 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[26]} M5 84.7800 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[27]} M5 87.8520 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[28]} M5 86.9880 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[29]} M5 88.1400 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[2]} M5 87.2760 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[30]} M5 88.0440 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[31]} M5 87.6600 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[3]} M5 87.7560 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[4]} M5 87.5640 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[5]} M5 86.7960 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[6]} M5 86.6040 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[7]} M5 84.6840 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[8]} M5 84.4920 145.2180 0.0240 0.0840}
+  {{ahb_hrdata[9]} M5 84.3960 145.2180 0.0240 0.0840}
+  {{ahb_hready} M5 82.3800 145.2180 0.0240 0.0840}
+  {{ahb_hreadyout} M5 83.2440 145.2180 0.0240 0.0840}
+  {{ahb_hresp} M5 84.0120 145.2180 0.0240 0.0840}
+  {{ahb_hsel} M5 82.4760 145.2180 0.0240 0.0840}
+  {{ahb_hsize[0]} M5 82.1880 145.2180 0.0240 0.0840}
+  {{ahb_hsize[1]} M5 82.8600 145.2180 0.0240 0.0840}
+  {{ahb_hsize[2]} M5 81.9960 145.2180 0.0240 0.0840}
+  {{ahb_htrans[0]} M5 54.2520 145.2180 0.0240 0.0840}
+  {{ahb_htrans[1]} M5 81.9000 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[0]} M5 84.3000 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[10]} M5 84.2040 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[11]} M5 84.1080 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[12]} M5 83.9160 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[13]} M5 83.3400 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[14]} M5 83.1480 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[15]} M5 83.0520 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[16]} M5 82.9560 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[17]} M5 82.7640 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[18]} M5 82.6680 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[19]} M5 82.5720 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[1]} M5 81.8040 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[20]} M5 81.7080 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[21]} M5 81.6120 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[22]} M5 81.5160 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[23]} M5 81.4200 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[24]} M5 81.3240 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[25]} M5 81.2280 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[26]} M5 81.1320 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[27]} M5 81.0360 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[28]} M5 80.9400 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[29]} M5 80.8440 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[2]} M5 80.7480 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[30]} M5 80.6520 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[31]} M5 80.5560 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[3]} M5 80.4600 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[4]} M5 80.3640 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[5]} M5 80.2680 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[6]} M5 80.1720 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[7]} M5 80.0760 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[8]} M5 79.9800 145.2180 0.0240 0.0840}
+  {{ahb_hwdata[9]} M5 79.8840 145.2180 0.0240 0.0840}
+  {{ahb_hwrite} M5 79.7880 145.2180 0.0240 0.0840}
+  {{clk} M5 108.4920 0.0420 0.0240 0.0840}
+  {{dac_data[0]} M4 217.8480 73.8360 0.0840 0.0240}
+  {{dac_data[100]} M4 217.8480 61.1640 0.0840 0.0240}
+  {{dac_data[101]} M4 217.8480 59.4360 0.0840 0.0240}
+  {{dac_data[102]} M4 217.8480 59.5320 0.0840 0.0240}
+  {{dac_data[103]} M4 217.8480 60.5880 0.0840 0.0240}
+  {{dac_data[104]} M4 217.8480 59.2440 0.0840 0.0240}
+  {{dac_data[105]} M4 217.8480 60.3960 0.0840 0.0240}
+  {{dac_data[106]} M4 217.8480 59.9160 0.0840 0.0240}
+  {{dac_data[107]} M4 217.8480 60.2040 0.0840 0.0240}
+  {{dac_data[108]} M4 217.8480 61.0680 0.0840 0.0240}
+  {{dac_data[109]} M4 217.8480 60.7800 0.0840 0.0240}
+  {{dac_data[10]} M4 217.8480 65.5800 0.0840 0.0240}
+  {{dac_data[110]} M4 217.8480 59.7240 0.0840 0.0240}
+  {{dac_data[111]} M4 217.8480 59.3400 0.0840 0.0240}
+  {{dac_data[112]} M4 217.8480 61.7400 0.0840 0.0240}
+  {{dac_data[113]} M4 217.8480 60.8760 0.0840 0.0240}
+  {{dac_data[114]} M4 217.8480 61.8360 0.0840 0.0240}
+  {{dac_data[115]} M4 217.8480 61.9320 0.0840 0.0240}
+  {{dac_data[116]} M4 217.8480 60.4920 0.0840 0.0240}
+  {{dac_data[117]} M4 217.8480 61.5480 0.0840 0.0240}
+  {{dac_data[118]} M4 217.8480 60.1080 0.0840 0.0240}
+  {{dac_data[119]} M4 217.8480 60.9720 0.0840 0.0240}
+  {{dac_data[11]} M4 217.8480 65.8680 0.0840 0.0240}
+  {{dac_data[120]} M4 217.8480 59.6280 0.0840 0.0240}
+  {{dac_data[121]} M4 217.8480 60.3000 0.0840 0.0240}
+  {{dac_data[122]} M4 217.8480 59.0520 0.0840 0.0240}
+  {{dac_data[123]} M4 217.8480 58.8600 0.0840 0.0240}
+  {{dac_data[124]} M4 217.8480 58.2840 0.0840 0.0240}
+  {{dac_data[125]} M4 217.8480 58.6680 0.0840 0.0240}
+  {{dac_data[126]} M4 217.8480 60.6840 0.0840 0.0240}
+  {{dac_data[127]} M4 217.8480 62.0280 0.0840 0.0240}
+  {{dac_data[12]} M4 217.8480 66.0600 0.0840 0.0240}
+  {{dac_data[13]} M4 217.8480 66.1560 0.0840 0.0240}
+  {{dac_data[14]} M4 217.8480 65.6760 0.0840 0.0240}
+  {{dac_data[15]} M4 217.8480 72.0120 0.0840 0.0240}
+  {{dac_data[16]} M4 217.8480 69.3240 0.0840 0.0240}
+  {{dac_data[17]} M4 217.8480 69.9960 0.0840 0.0240}
+  {{dac_data[18]} M4 217.8480 69.5160 0.0840 0.0240}
+  {{dac_data[19]} M4 217.8480 71.0520 0.0840 0.0240}
+  {{dac_data[1]} M4 217.8480 73.2600 0.0840 0.0240}
+  {{dac_data[20]} M4 217.8480 70.3800 0.0840 0.0240}
+  {{dac_data[21]} M4 217.8480 71.2440 0.0840 0.0240}
+  {{dac_data[22]} M4 217.8480 70.2840 0.0840 0.0240}
+  {{dac_data[23]} M4 217.8480 69.1320 0.0840 0.0240}
+  {{dac_data[24]} M4 217.8480 68.5560 0.0840 0.0240}
+  {{dac_data[25]} M4 217.8480 68.0760 0.0840 0.0240}
+  {{dac_data[26]} M4 217.8480 68.4600 0.0840 0.0240}
+  {{dac_data[27]} M4 217.8480 69.2280 0.0840 0.0240}
+  {{dac_data[28]} M4 217.8480 68.1720 0.0840 0.0240}
+  {{dac_data[29]} M4 217.8480 67.8840 0.0840 0.0240}
+  {{dac_data[2]} M4 217.8480 72.3960 0.0840 0.0240}
+  {{dac_data[30]} M4 217.8480 67.9800 0.0840 0.0240}
+  {{dac_data[31]} M4 217.8480 65.3880 0.0840 0.0240}
+  {{dac_data[32]} M4 217.8480 74.5080 0.0840 0.0240}
+  {{dac_data[33]} M4 217.8480 74.7000 0.0840 0.0240}
+  {{dac_data[34]} M4 217.8480 74.1240 0.0840 0.0240}
+  {{dac_data[35]} M4 217.8480 76.3320 0.0840 0.0240}
+  {{dac_data[36]} M4 217.8480 75.3720 0.0840 0.0240}
+  {{dac_data[37]} M4 217.8480 76.4280 0.0840 0.0240}
+  {{dac_data[38]} M4 217.8480 77.0040 0.0840 0.0240}
+  {{dac_data[39]} M4 217.8480 74.6040 0.0840 0.0240}
+  {{dac_data[3]} M4 217.8480 74.9880 0.0840 0.0240}
+  {{dac_data[40]} M4 217.8480 70.1880 0.0840 0.0240}
+  {{dac_data[41]} M4 217.8480 71.8200 0.0840 0.0240}
+  {{dac_data[42]} M4 217.8480 70.4760 0.0840 0.0240}
+  {{dac_data[43]} M4 217.8480 70.7640 0.0840 0.0240}
+  {{dac_data[44]} M4 217.8480 80.6520 0.0840 0.0240}
+  {{dac_data[45]} M4 217.8480 80.5560 0.0840 0.0240}
+  {{dac_data[46]} M4 217.8480 70.0920 0.0840 0.0240}
+  {{dac_data[47]} M4 217.8480 73.4520 0.0840 0.0240}
+  {{dac_data[48]} M4 217.8480 67.7880 0.0840 0.0240}
+  {{dac_data[49]} M4 217.8480 67.6920 0.0840 0.0240}
+  {{dac_data[4]} M4 217.8480 75.0840 0.0840 0.0240}
+  {{dac_data[50]} M4 217.8480 66.8280 0.0840 0.0240}
+  {{dac_data[51]} M4 217.8480 68.6520 0.0840 0.0240}
+  {{dac_data[52]} M4 217.8480 68.3640 0.0840 0.0240}
+  {{dac_data[53]} M4 217.8480 69.7080 0.0840 0.0240}
+  {{dac_data[54]} M4 217.8480 67.5960 0.0840 0.0240}
+  {{dac_data[55]} M4 217.8480 66.4440 0.0840 0.0240}
+  {{dac_data[56]} M4 217.8480 65.2920 0.0840 0.0240}
+  {{dac_data[57]} M4 217.8480 66.5400 0.0840 0.0240}
+  {{dac_data[58]} M4 217.8480 65.9640 0.0840 0.0240}
+  {{dac_data[59]} M4 217.8480 66.9240 0.0840 0.0240}
+  {{dac_data[5]} M4 217.8480 74.8920 0.0840 0.0240}
+  {{dac_data[60]} M4 217.8480 64.9080 0.0840 0.0240}
+  {{dac_data[61]} M4 217.8480 65.1000 0.0840 0.0240}
+  {{dac_data[62]} M4 217.8480 65.0040 0.0840 0.0240}
+  {{dac_data[63]} M4 217.8480 65.1960 0.0840 0.0240}
+  {{dac_data[64]} M4 217.8480 57.9960 0.0840 0.0240}
+  {{dac_data[65]} M4 217.8480 61.3560 0.0840 0.0240}
+  {{dac_data[66]} M4 217.8480 61.2600 0.0840 0.0240}
+  {{dac_data[67]} M4 217.8480 59.1480 0.0840 0.0240}
+  {{dac_data[68]} M4 217.8480 61.4520 0.0840 0.0240}
+  {{dac_data[69]} M4 217.8480 57.6120 0.0840 0.0240}
+  {{dac_data[6]} M4 217.8480 75.2760 0.0840 0.0240}
+  {{dac_data[70]} M4 217.8480 58.5720 0.0840 0.0240}
+  {{dac_data[71]} M4 217.8480 61.6440 0.0840 0.0240}
+  {{dac_data[72]} M4 217.8480 58.4760 0.0840 0.0240}
+  {{dac_data[73]} M4 217.8480 62.1240 0.0840 0.0240}
+  {{dac_data[74]} M4 217.8480 60.0120 0.0840 0.0240}
+  {{dac_data[75]} M4 217.8480 62.2200 0.0840 0.0240}
+  {{dac_data[76]} M4 217.8480 62.3160 0.0840 0.0240}
+  {{dac_data[77]} M4 217.8480 62.4120 0.0840 0.0240}
+  {{dac_data[78]} M4 217.8480 59.8200 0.0840 0.0240}
+  {{dac_data[79]} M4 217.8480 58.3800 0.0840 0.0240}
+  {{dac_data[7]} M4 217.8480 73.3560 0.0840 0.0240}
+  {{dac_data[80]} M4 217.8480 62.5080 0.0840 0.0240}
+  {{dac_data[81]} M4 217.8480 62.6040 0.0840 0.0240}
+  {{dac_data[82]} M4 217.8480 62.7000 0.0840 0.0240}
+  {{dac_data[83]} M4 217.8480 62.7960 0.0840 0.0240}
+  {{dac_data[84]} M4 217.8480 62.8920 0.0840 0.0240}
+  {{dac_data[85]} M4 217.8480 62.9880 0.0840 0.0240}
+  {{dac_data[86]} M4 217.8480 63.0840 0.0840 0.0240}
+  {{dac_data[87]} M4 217.8480 63.1800 0.0840 0.0240}
+  {{dac_data[88]} M4 217.8480 58.1880 0.0840 0.0240}
+  {{dac_data[89]} M4 217.8480 63.2760 0.0840 0.0240}
+  {{dac_data[8]} M4 217.8480 65.7720 0.0840 0.0240}
+  {{dac_data[90]} M4 217.8480 58.0920 0.0840 0.0240}
+  {{dac_data[91]} M4 217.8480 57.7080 0.0840 0.0240}
+  {{dac_data[92]} M4 217.8480 57.9000 0.0840 0.0240}
+  {{dac_data[93]} M4 217.8480 57.8040 0.0840 0.0240}
+  {{dac_data[94]} M4 217.8480 63.3720 0.0840 0.0240}
+  {{dac_data[95]} M4 217.8480 63.4680 0.0840 0.0240}
+  {{dac_data[96]} M4 217.8480 58.7640 0.0840 0.0240}
+  {{dac_data[97]} M4 217.8480 63.5640 0.0840 0.0240}
+  {{dac_data[98]} M4 217.8480 63.6600 0.0840 0.0240}
+  {{dac_data[99]} M4 217.8480 58.9560 0.0840 0.0240}
+  {{dac_data[9]} M4 217.8480 65.4840 0.0840 0.0240}
+  {{dac_valid} M4 217.8480 92.8440 0.0840 0.0240}
+  {{fb_data[0]} M4 217.8480 46.9560 0.0840 0.0240}
+  {{fb_data[10]} M4 217.8480 44.8440 0.0840 0.0240}
+  {{fb_data[11]} M4 217.8480 45.7080 0.0840 0.0240}
+  {{fb_data[12]} M4 217.8480 45.6120 0.0840 0.0240}
+  {{fb_data[13]} M4 217.8480 45.3240 0.0840 0.0240}
+  {{fb_data[14]} M4 217.8480 45.5160 0.0840 0.0240}
+  {{fb_data[15]} M4 217.8480 44.4600 0.0840 0.0240}
+  {{fb_data[16]} M4 217.8480 44.3640 0.0840 0.0240}
+  {{fb_data[17]} M4 217.8480 44.6520 0.0840 0.0240}
+  {{fb_data[18]} M4 217.8480 45.1320 0.0840 0.0240}
+  {{fb_data[19]} M4 217.8480 45.2280 0.0840 0.0240}
+  {{fb_data[1]} M4 217.8480 46.8600 0.0840 0.0240}
+  {{fb_data[20]} M4 217.8480 44.9400 0.0840 0.0240}
+  {{fb_data[21]} M4 217.8480 44.7480 0.0840 0.0240}
+  {{fb_data[22]} M4 217.8480 44.5560 0.0840 0.0240}
+  {{fb_data[23]} M4 217.8480 44.2680 0.0840 0.0240}
+  {{fb_data[2]} M4 217.8480 47.0520 0.0840 0.0240}
+  {{fb_data[3]} M4 217.8480 46.2840 0.0840 0.0240}
+  {{fb_data[4]} M4 217.8480 46.1880 0.0840 0.0240}
+  {{fb_data[5]} M4 217.8480 45.9960 0.0840 0.0240}
+  {{fb_data[6]} M4 217.8480 45.9000 0.0840 0.0240}
+  {{fb_data[7]} M4 217.8480 45.8040 0.0840 0.0240}
+  {{fb_data[8]} M4 217.8480 45.4200 0.0840 0.0240}
+  {{fb_data[9]} M4 217.8480 45.0360 0.0840 0.0240}
+  {{fb_valid} M4 217.8480 55.5000 0.0840 0.0240}
+  {{hclk} M5 79.6920 145.2180 0.0240 0.0840}
+  {{hresetn} M5 79.5960 145.2180 0.0240 0.0840}
+  {{layer_data[0]} M4 0.0420 131.9160 0.0840 0.0240}
+  {{layer_data[100]} M4 0.0420 35.5320 0.0840 0.0240}
+  {{layer_data[101]} M4 0.0420 35.4360 0.0840 0.0240}
+  {{layer_data[102]} M4 0.0420 35.3400 0.0840 0.0240}
+  {{layer_data[103]} M4 0.0420 35.2440 0.0840 0.0240}
+  {{layer_data[104]} M4 0.0420 35.1480 0.0840 0.0240}
+  {{layer_data[105]} M4 0.0420 35.0520 0.0840 0.0240}
+  {{layer_data[106]} M4 0.0420 34.9560 0.0840 0.0240}
+  {{layer_data[107]} M4 0.0420 34.8600 0.0840 0.0240}
+  {{layer_data[108]} M4 0.0420 34.7640 0.0840 0.0240}
+  {{layer_data[109]} M4 0.0420 34.6680 0.0840 0.0240}
+  {{layer_data[10]} M4 0.0420 134.2200 0.0840 0.0240}
+  {{layer_data[110]} M4 0.0420 34.5720 0.0840 0.0240}
+  {{layer_data[111]} M4 0.0420 34.4760 0.0840 0.0240}
+  {{layer_data[112]} M4 0.0420 34.3800 0.0840 0.0240}
+  {{layer_data[113]} M4 0.0420 34.2840 0.0840 0.0240}
+  {{layer_data[114]} M4 0.0420 34.1880 0.0840 0.0240}
+  {{layer_data[115]} M4 0.0420 34.0920 0.0840 0.0240}
+  {{layer_data[116]} M4 0.0420 33.9960 0.0840 0.0240}
+  {{layer_data[117]} M4 0.0420 33.9000 0.0840 0.0240}
+  {{layer_data[118]} M4 0.0420 33.8040 0.0840 0.0240}
+  {{layer_data[119]} M4 0.0420 33.7080 0.0840 0.0240}
+  {{layer_data[11]} M4 0.0420 134.7960 0.0840 0.0240}
+  {{layer_data[120]} M4 0.0420 33.6120 0.0840 0.0240}
+  {{layer_data[121]} M4 0.0420 33.5160 0.0840 0.0240}
+  {{layer_data[122]} M4 0.0420 33.4200 0.0840 0.0240}
+  {{layer_data[123]} M4 0.0420 33.3240 0.0840 0.0240}
+  {{layer_data[124]} M4 0.0420 33.2280 0.0840 0.0240}
+  {{layer_data[125]} M4 0.0420 33.1320 0.0840 0.0240}
+  {{layer_data[126]} M4 0.0420 33.0360 0.0840 0.0240}
+  {{layer_data[127]} M4 0.0420 32.9400 0.0840 0.0240}
+  {{layer_data[12]} M4 0.0420 134.9880 0.0840 0.0240}
+  {{layer_data[13]} M4 0.0420 135.6600 0.0840 0.0240}
+  {{layer_data[14]} M4 0.0420 135.8520 0.0840 0.0240}
+  {{layer_data[15]} M4 0.0420 136.4280 0.0840 0.0240}
+  {{layer_data[16]} M4 0.0420 136.8120 0.0840 0.0240}
+  {{layer_data[17]} M4 0.0420 137.0040 0.0840 0.0240}
+  {{layer_data[18]} M4 0.0420 130.2840 0.0840 0.0240}
+  {{layer_data[19]} M4 0.0420 137.6760 0.0840 0.0240}
+  {{layer_data[1]} M4 0.0420 132.1080 0.0840 0.0240}
+  {{layer_data[20]} M4 0.0420 137.7720 0.0840 0.0240}
+  {{layer_data[21]} M4 0.0420 138.3480 0.0840 0.0240}
+  {{layer_data[22]} M4 0.0420 138.5400 0.0840 0.0240}
+  {{layer_data[23]} M4 0.0420 138.9240 0.0840 0.0240}
+  {{layer_data[24]} M4 0.0420 139.3080 0.0840 0.0240}
+  {{layer_data[25]} M4 0.0420 140.4600 0.0840 0.0240}
+  {{layer_data[26]} M4 0.0420 140.3640 0.0840 0.0240}
+  {{layer_data[27]} M4 0.0420 139.5960 0.0840 0.0240}
+  {{layer_data[28]} M4 0.0420 140.6520 0.0840 0.0240}
+  {{layer_data[29]} M4 0.0420 140.2680 0.0840 0.0240}
+  {{layer_data[2]} M4 0.0420 132.4920 0.0840 0.0240}
+  {{layer_data[30]} M4 0.0420 139.6920 0.0840 0.0240}
+  {{layer_data[31]} M4 0.0420 140.5560 0.0840 0.0240}
+  {{layer_data[32]} M4 0.0420 99.2760 0.0840 0.0240}
+  {{layer_data[33]} M4 0.0420 100.1400 0.0840 0.0240}
+  {{layer_data[34]} M4 0.0420 101.1960 0.0840 0.0240}
+  {{layer_data[35]} M4 0.0420 100.9080 0.0840 0.0240}
+  {{layer_data[36]} M4 0.0420 100.0440 0.0840 0.0240}
+  {{layer_data[37]} M4 0.0420 99.9480 0.0840 0.0240}
+  {{layer_data[38]} M4 0.0420 100.8120 0.0840 0.0240}
+  {{layer_data[39]} M4 0.0420 101.2920 0.0840 0.0240}
+  {{layer_data[3]} M4 0.0420 132.5880 0.0840 0.0240}
+  {{layer_data[40]} M4 0.0420 100.5240 0.0840 0.0240}
+  {{layer_data[41]} M4 0.0420 101.0040 0.0840 0.0240}
+  {{layer_data[42]} M4 0.0420 100.7160 0.0840 0.0240}
+  {{layer_data[43]} M4 0.0420 98.6040 0.0840 0.0240}
+  {{layer_data[44]} M4 0.0420 101.3880 0.0840 0.0240}
+  {{layer_data[45]} M4 0.0420 99.8520 0.0840 0.0240}
+  {{layer_data[46]} M4 0.0420 101.4840 0.0840 0.0240}
+  {{layer_data[47]} M4 0.0420 99.4680 0.0840 0.0240}
+  {{layer_data[48]} M4 0.0420 101.5800 0.0840 0.0240}
+  {{layer_data[49]} M4 0.0420 100.6200 0.0840 0.0240}
+  {{layer_data[4]} M4 0.0420 132.8760 0.0840 0.0240}
+  {{layer_data[50]} M4 0.0420 101.1000 0.0840 0.0240}
+  {{layer_data[51]} M4 0.0420 99.7560 0.0840 0.0240}
+  {{layer_data[52]} M4 0.0420 100.3320 0.0840 0.0240}
+  {{layer_data[53]} M4 0.0420 101.6760 0.0840 0.0240}
+  {{layer_data[54]} M4 0.0420 100.2360 0.0840 0.0240}
+  {{layer_data[55]} M4 0.0420 101.7720 0.0840 0.0240}
+  {{layer_data[56]} M4 0.0420 99.0840 0.0840 0.0240}
+  {{layer_data[57]} M4 0.0420 100.4280 0.0840 0.0240}
+  {{layer_data[58]} M4 0.0420 99.6600 0.0840 0.0240}
+  {{layer_data[59]} M4 0.0420 101.8680 0.0840 0.0240}
+  {{layer_data[5]} M4 0.0420 133.0680 0.0840 0.0240}
+  {{layer_data[60]} M4 0.0420 101.9640 0.0840 0.0240}
+  {{layer_data[61]} M4 0.0420 102.0600 0.0840 0.0240}
+  {{layer_data[62]} M4 0.0420 99.5640 0.0840 0.0240}
+  {{layer_data[63]} M4 0.0420 102.1560 0.0840 0.0240}
+  {{layer_data[64]} M4 0.0420 67.9800 0.0840 0.0240}
+  {{layer_data[65]} M4 0.0420 67.8840 0.0840 0.0240}
+  {{layer_data[66]} M4 0.0420 68.0760 0.0840 0.0240}
+  {{layer_data[67]} M4 0.0420 68.8440 0.0840 0.0240}
+  {{layer_data[68]} M4 0.0420 68.1720 0.0840 0.0240}
+  {{layer_data[69]} M4 0.0420 68.5560 0.0840 0.0240}
+  {{layer_data[6]} M4 0.0420 133.3560 0.0840 0.0240}
+  {{layer_data[70]} M4 0.0420 69.0360 0.0840 0.0240}
+  {{layer_data[71]} M4 0.0420 69.2280 0.0840 0.0240}
+  {{layer_data[72]} M4 0.0420 69.3240 0.0840 0.0240}
+  {{layer_data[73]} M4 0.0420 70.0920 0.0840 0.0240}
+  {{layer_data[74]} M4 0.0420 69.9000 0.0840 0.0240}
+  {{layer_data[75]} M4 0.0420 70.3800 0.0840 0.0240}
+  {{layer_data[76]} M4 0.0420 69.7080 0.0840 0.0240}
+  {{layer_data[77]} M4 0.0420 70.1880 0.0840 0.0240}
+  {{layer_data[78]} M4 0.0420 70.8600 0.0840 0.0240}
+  {{layer_data[79]} M4 0.0420 70.7640 0.0840 0.0240}
+  {{layer_data[7]} M4 0.0420 133.7400 0.0840 0.0240}
+  {{layer_data[80]} M4 0.0420 71.0520 0.0840 0.0240}
+  {{layer_data[81]} M4 0.0420 71.6280 0.0840 0.0240}
+  {{layer_data[82]} M4 0.0420 71.4360 0.0840 0.0240}
+  {{layer_data[83]} M4 0.0420 71.5320 0.0840 0.0240}
+  {{layer_data[84]} M4 0.0420 71.3400 0.0840 0.0240}
+  {{layer_data[85]} M4 0.0420 71.2440 0.0840 0.0240}
+  {{layer_data[86]} M4 0.0420 71.1480 0.0840 0.0240}
+  {{layer_data[87]} M4 0.0420 70.9560 0.0840 0.0240}
+  {{layer_data[88]} M4 0.0420 70.6680 0.0840 0.0240}
+  {{layer_data[89]} M4 0.0420 70.5720 0.0840 0.0240}
+  {{layer_data[8]} M4 0.0420 133.5480 0.0840 0.0240}
+  {{layer_data[90]} M4 0.0420 70.4760 0.0840 0.0240}
+  {{layer_data[91]} M4 0.0420 70.2840 0.0840 0.0240}
+  {{layer_data[92]} M4 0.0420 69.9960 0.0840 0.0240}
+  {{layer_data[93]} M4 0.0420 69.8040 0.0840 0.0240}
+  {{layer_data[94]} M4 0.0420 69.6120 0.0840 0.0240}
+  {{layer_data[95]} M4 0.0420 69.5160 0.0840 0.0240}
+  {{layer_data[96]} M4 0.0420 32.8440 0.0840 0.0240}
+  {{layer_data[97]} M4 0.0420 32.7480 0.0840 0.0240}
+  {{layer_data[98]} M4 0.0420 32.6520 0.0840 0.0240}
+  {{layer_data[99]} M4 0.0420 32.5560 0.0840 0.0240}
+  {{layer_data[9]} M4 0.0420 134.1240 0.0840 0.0240}
+  {{layer_ready[0]} M4 0.0420 109.7400 0.0840 0.0240}
+  {{layer_ready[1]} M4 0.0420 94.9560 0.0840 0.0240}
+  {{layer_ready[2]} M4 0.0420 69.4200 0.0840 0.0240}
+  {{layer_ready[3]} M4 0.0420 32.4600 0.0840 0.0240}
+  {{layer_valid[0]} M4 0.0420 109.8360 0.0840 0.0240}
+  {{layer_valid[1]} M4 0.0420 95.7240 0.0840 0.0240}
+  {{layer_valid[2]} M4 0.0420 69.1320 0.0840 0.0240}
+  {{layer_valid[3]} M4 0.0420 32.3640 0.0840 0.0240}
+  {{rst_n} M5 103.0200 0.0420 0.0240 0.0840}
+  {{scan_en} M5 108.0120 0.0420 0.0240 0.0840}
+  {{scan_in[0]} M5 2.8920 0.0420 0.0240 0.0840}
+  {{scan_in[10]} M5 139.6920 0.0420 0.0240 0.0840}
+  {{scan_in[11]} M5 139.7880 0.0420 0.0240 0.0840}
+  {{scan_in[12]} M5 139.8840 0.0420 0.0240 0.0840}
+  {{scan_in[13]} M5 139.9800 0.0420 0.0240 0.0840}
+  {{scan_in[14]} M5 140.0760 0.0420 0.0240 0.0840}
+  {{scan_in[15]} M5 140.1720 0.0420 0.0240 0.0840}
+  {{scan_in[1]} M5 2.9880 0.0420 0.0240 0.0840}
+  {{scan_in[2]} M5 3.0840 0.0420 0.0240 0.0840}
+  {{scan_in[3]} M5 3.1800 0.0420 0.0240 0.0840}
+  {{scan_in[4]} M5 3.2760 0.0420 0.0240 0.0840}
+  {{scan_in[5]} M5 3.3720 0.0420 0.0240 0.0840}
+  {{scan_in[6]} M5 118.6680 0.0420 0.0240 0.0840}
+  {{scan_in[7]} M5 118.7640 0.0420 0.0240 0.0840}
+  {{scan_in[8]} M5 140.2680 0.0420 0.0240 0.0840}
+  {{scan_in[9]} M5 140.3640 0.0420 0.0240 0.0840}
+  {{scan_out[0]} M5 116.7480 0.0420 0.0240 0.0840}
+  {{scan_out[10]} M5 154.0920 0.0420 0.0240 0.0840}
+  {{scan_out[11]} M5 154.3800 0.0420 0.0240 0.0840}
+  {{scan_out[12]} M5 155.0520 0.0420 0.0240 0.0840}
+  {{scan_out[13]} M5 155.6280 0.0420 0.0240 0.0840}
+  {{scan_out[14]} M5 155.9160 0.0420 0.0240 0.0840}
+  {{scan_out[15]} M5 156.2040 0.0420 0.0240 0.0840}
+  {{scan_out[1]} M5 116.9400 0.0420 0.0240 0.0840}
+  {{scan_out[2]} M5 117.1320 0.0420 0.0240 0.0840}
+  {{scan_out[3]} M5 117.4200 0.0420 0.0240 0.0840}
+  {{scan_out[4]} M5 117.6120 0.0420 0.0240 0.0840}
+  {{scan_out[5]} M5 117.8040 0.0420 0.0240 0.0840}
+  {{scan_out[6]} M5 118.0920 0.0420 0.0240 0.0840}
+  {{scan_out[7]} M5 118.3800 0.0420 0.0240 0.0840}
+  {{scan_out[8]} M5 156.3960 0.0420 0.0240 0.0840}
+  {{scan_out[9]} M5 156.6840 0.0420 0.0240 0.0840}
+  {{tx_hold} M5 72.4920 145.2180 0.0240 0.0840}
+}

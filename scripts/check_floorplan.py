@@ -15,7 +15,8 @@ import os
 import re
 import sys
 
-UTILIZATION = 66.0
+# The starting utilization is the chosen one that flow/config.mk gives as
+# CORE_UTILIZATION, held within a point.
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
@@ -194,7 +195,7 @@ def core_box(design):
     return [x0 / dbu, y0 / dbu, x1 / dbu, (y1 + height) / dbu]
 
 
-def check_outline(floorplan, sizes):
+def check_outline(floorplan, sizes, target):
     core = core_box(floorplan)
     die = [v / floorplan["dbu"] for v in floorplan["die"]]
     cells = macros = 0.0
@@ -211,8 +212,9 @@ def check_outline(floorplan, sizes):
             cells += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * (cells + macros) / core_area
-    message = f"utilization at the floorplan {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)"
-    (passed if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else fail)(message, "utilization")
+    message = (f"utilization at the floorplan {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+               f"core {core_area:.0f} um2), chosen {target:g}% +/- {UTILIZATION_TOLERANCE:g}")
+    (passed if abs(utilization - target) <= UTILIZATION_TOLERANCE else fail)(message, "utilization")
     for name, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])
         message = f"{name} {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um, aspect {ratio:.4f}"
@@ -473,8 +475,10 @@ def check_layers(design, settings):
         problems.append("supply or pin shapes on " + " ".join(sorted(used)))
     if settings.get("CORE_ASPECT_RATIO") is None or abs(float(settings["CORE_ASPECT_RATIO"]) - 1 / ASPECT) > 0.001:
         problems.append(f"CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')}")
-    if settings.get("CORE_UTILIZATION") is None or float(settings["CORE_UTILIZATION"]) != UTILIZATION:
-        problems.append(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}")
+    if settings.get("CORE_UTILIZATION") is None:
+        problems.append("CORE_UTILIZATION is not set")
+    if not settings.get("CARILLON_OUTLINE_UNITS"):
+        problems.append("CARILLON_OUTLINE_UNITS is not set, so the outline is not fixed")
     (fail if problems else passed)("routing layers M1 to M7 and outline settings" +
                                    "".join("\n    " + p for p in problems))
 
@@ -498,7 +502,9 @@ def main():
         settings = read_settings(arguments.config)
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
-        check_outline(floorplan, sizes)
+        if settings.get("CORE_UTILIZATION") is None:
+            raise ValueError(f"{arguments.config} sets no CORE_UTILIZATION")
+        check_outline(floorplan, sizes, float(settings["CORE_UTILIZATION"]))
         check_pins(placed)
         check_macros(placed, floorplan, sizes, pin_edges)
         check_scan(placed, arguments.chains)

@@ -54,6 +54,10 @@ step spares-selftest make check-spares-selftest
 step power-sources make check-power-sources
 step power-sources-selftest make check-power-sources-selftest
 
+# Port edges and order of the committed abstract against release 2.0's
+step pin-order make check-pin-order
+step pin-order-selftest make check-pin-order-selftest
+
 # Committed hand-off views read inside a chip top
 step views-check make views-check
 step views-check-selftest make views-check-selftest
