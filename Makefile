@@ -116,9 +116,9 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # the outline, and a placement density ten and a half points over its
 # standard-cell density outside the macros, as the fixed outline's was. The
 # synthesized netlist is shared. tools/trial_table.py writes their figures.
-TRIALS      ?= 70:0.71 73:0.75 76:0.78 79:0.82 82:0.85 85:0.90
+TRIALS      ?= 70:0.71 73:0.75 76:0.78 79:0.82 82:0.85 85:0.90 88:0.94
 TRIAL_ROOT  ?= build/trials
-TRIAL_CORES ?= 3
+TRIAL_CORES ?= 1
 
 .PHONY: trials
 trials: $(NETLIST)

@@ -441,20 +441,21 @@ twice the plan's first estimate, so the outline follows from the scan netlist ra
 8 Floorplan
 ===========
 
-The die is a 3:2 rectangle at 66% starting utilization, counting the standard cells of the scan netlist and the macros
-over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and four
-256x32 at 8.36 x 42 um. The outline is fixed at RTL freeze, as the table below gives. The RTL was first frozen at
-commit 4e2ef5b. A failing bench check then led to one change, the history bound of section 4.1 (commit 32e21d1), which
-added 293 um2 of cells, and the outline was sized again for that RTL.
+The die is a 3:2 rectangle sized by its starting utilization, counting the standard cells of the scan netlist and the
+macros over the core area. The macros are 7,022 um2: six 256x64 at 16.72 x 42 um, one 256x128 at 16.72 x 84 um and
+four 256x32 at 8.36 x 42 um. Releases 1.0 to 2.0 share the outline fixed at RTL freeze at 66%. The RTL was first frozen
+at commit 4e2ef5b. A failing bench check then led to one change, the history bound of section 4.1 (commit 32e21d1),
+which added 293 um2 of cells, and the outline was sized again for that RTL. Release 3.0 is an area derivative of
+revision 3 at 678 ps in the smallest outline that closed in trials (section 8.2), at 88%. The table below gives both.
 
-=====================  ====================================================
-Outline                Value
-=====================  ====================================================
-Die                    217.89 x 145.26 um (3:2)
-Core                   216.27 x 144.18 um (3:2)
-Starting utilization   66.14%: 13,602 um2 of scan-netlist cells and 7,022 um2
-                       of SRAMs over 31,182 um2 of core
-=====================  ====================================================
+=====================  ====================================================  ====================================================
+Outline                Releases 1.0 to 2.0                                   Release 3.0
+=====================  ====================================================  ====================================================
+Die                    217.89 x 145.26 um (3:2), 31,650.7 um2                188.73 x 125.82 um (3:2), 23,746.0 um2
+Core                   216.27 x 144.18 um (3:2)                              187.11 x 124.74 um (3:2)
+Starting utilization   66.14%: 13,602 um2 of scan-netlist cells and 7,022     88.25%: 13,576 um2 of scan-netlist cells (678 ps)
+                       um2 of SRAMs over 31,182 um2 of core                  and 7,022 um2 of SRAMs over 23,340 um2 of core
+=====================  ====================================================  ====================================================
 
 The synthesized netlist sets the outline, not the plan's first estimate of about 8,200 um2 of cells (section 7). The zones follow the data flow from west to east.
 
@@ -482,7 +483,9 @@ Every macro faces its pins (left edge, M4) toward the logic that uses them. It l
 pin edges facing out. Each pin edge has a halo for the hold buffers that an input may need.
 
 The power grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply stripes, M6 straps and M7 straps,
-which are the block's supply pins. M8 and M9 are left to the chip's power grid. Static IR drop is held to 3% per rail,
+which are the block's supply pins. M8 and M9 are left to the chip's power grid. Each strap pattern (M5 and M6 at 5.4 um,
+M7 at 10.8 um) is centred in the core, so that its first and last pair stand as far from the core edge on both sides
+for any outline. Static IR drop is held to 3% per rail,
 with each SRAM taken as 3 mW, with feed points where the chip's M8 straps cross the M7 pins (integration notes). The
 sign-off analysis adds the 3 mW to each SRAM's own Liberty power (about 4.1 mW at the workload's activity), so it takes
 each SRAM as about 7.1 mW.
@@ -743,6 +746,33 @@ The reach of section 8.1.4 is taken from each used spare to the driver of each o
 load of each output net. All lie within 15 um but one: ``hold_kept`` takes the write data bit from a driver 16.8 um
 away, the nearest net that carries it, and its path has 142.6 ps of setup slack at SS. The 3,051 free spares keep the
 reach of each kind within 0.1 um of section 8.1.5. Figures of the release are in runs/26_release14.rst.
+
+8.2 Release 3.0's outline
+-------------------------
+
+Release 3.0 keeps revision 3's function and the 678 ps period, and takes the smallest outline that closes. The outline
+was chosen from trial floorplans of the 678 ps scan netlist before the full run, by one rule: the smallest trial that
+global-routes with no overflow and whose placed setup slack at SS lies within 5% of the period (-33.9 ps). Each trial
+(``make trials``) sizes a 3:2 outline at its starting utilization, arranges the macros as above, maps the ports and
+builds the grid, and takes the design through placement with the spare field and scan, the clock tree, hold repair and
+global routing. Its placement density stands ten and a half points over its standard-cell density outside the macros,
+as the 66% outline's did. The trials ran at 70, 73, 76 and 79%, and then at 82, 85 and 88% when those showed room.
+doc/releases.rst (section 7) gives their figures.
+
+Every trial global-routed with no overflow left but the 70% one, which kept one gcell edge over capacity, and every
+placed setup slack lay between -14.8 and +30.1 ps, so every trial from 73% on meets the rule. The busiest layer stays
+M4, whose use grows from 29% at 70% to about 37% at 88%, far below its capacity: the block is limited neither by
+routing nor by timing at these densities. The macro arrangement along the data flow sets the smallest outline: the
+west channel, the layer-buffer pair, the precoder's 38 um, the matrix table, the 14 um gap, the delay lines and the
+east channel need 185.6 um of core width, which k = 231 (88%, 187.11 um) still gives and the next three-point step,
+91% (k = 228, 184.68 um), does not. The outline is therefore 88%, k = 231: a die of 188.73 x 125.82 um, 23,746 um2,
+25.0% under the 31,651 um2 of releases 1.x and 2.0 and 16.6% under the bar of 28,486 um2.
+
+The ports keep release 2.0's edges and order (interface description, section 5.14). Each port's place along its edge
+is mapped from release 2.0's abstract, piecewise between the edge's ends, the ends of the macros flush with that edge
+and, on the south edge, its centre, where ``clk`` stays. The ports of the west edge and of the north-east therefore move
+with the edge's length, and those beside macros that keep their place from the west or south edge, such as the AHB pins
+over the precoder and the loopback pins above the capture memory, stay where they were.
 
 9 Timing budgets
 ================

@@ -47,12 +47,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # Floorplan
 # ------------------------------------------------------------------------------
 # The first outline comes from the synthesized netlist. floorplan.tcl then
-# sizes the die again from the scan netlist's area and places the macros.
-export CORE_UTILIZATION  = 66
+# sizes the die again from the scan netlist's area at CORE_UTILIZATION and
+# places the macros. Release 3.0's outline was chosen from trial floorplans
+# taken to global routing (make trials; specification, floorplan section).
+export CORE_UTILIZATION  = 88
 
-# Frozen outline: k = 267 gives a die of 217.89 x 145.26 um and a core of
-# 216.27 x 144.18 um, 66% full at the floorplan of the frozen RTL.
-export CARILLON_OUTLINE_UNITS = 267
+# Fixed outline: k = 231 gives a die of 188.73 x 125.82 um and a core of
+# 187.11 x 124.74 um, 88.25% full at the floorplan of revision 3's 678 ps
+# scan netlist (13,576 um2 of cells, 7,022 um2 of SRAMs). Releases 1.0 to 2.0
+# had k = 267 at 66%.
+export CARILLON_OUTLINE_UNITS = 231
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 0.81
 
@@ -73,11 +77,13 @@ export MAX_ROUTING_LAYER = M7
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# Placement is timing driven and routability driven. The density leaves room
-# for the scan_en tree, the hold buffers and the clock tree.
+# Placement is timing driven and routability driven. The density is ten and
+# a half points over the standard-cell density outside the macros at the
+# floorplan (83.2%), as in the trials, which leaves room for the scan_en tree,
+# the hold buffers and the clock tree.
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.68
+export PLACE_DENSITY          = 0.94
 
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl

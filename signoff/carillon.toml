@@ -118,15 +118,24 @@ says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
 # ------------------------------------------------------------------------------
-# Slot
+# Pins
 # ------------------------------------------------------------------------------
-# Release 2.0 is built anew in the slot of releases 1.1 to 1.4. make start
-# rebuilds release 1.3's final layout from the checkout's history; release 1.4
-# kept its pins, pin order and outline.
+# Release 3.0 takes a smaller outline, and every port keeps its edge and its
+# order along the edge. make start rebuilds release 1.3's final layout from
+# the checkout's history; releases 1.4 and 2.0 kept its pins.
 [frozen]
 start  = "build/start/src/build/carillon/final.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 2.0 takes the chip's slot of releases 1.1 to 1.4: the same outline, pin shapes and pin order"
+keep   = ["pin_order"]
+reason = "release 3.0 is a smaller outline in which every port keeps the edge and the order along it of releases 1.1 to 2.0"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Release 3.0's die, 188.73 x 125.82 um, rounded up to the next square micron
+# (specification, floorplan section). The locked limit bounds the old outline.
+[[goal]]
+figure = "die_area_um2"
+max    = 23747
 
 # ------------------------------------------------------------------------------
 # Hand-off views
