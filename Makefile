@@ -34,7 +34,7 @@ include tools/flow.mk
 include tools/equiv.mk
 
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_slot.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/release_halos.tcl \
+PLACE_FILES     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/release_halos.tcl flow/lock_spares.tcl \
                    flow/report_timing.tcl
 CTS_FILES       := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/place.tcl flow/slvt_swap.tcl \
                    $(wildcard constraints/*.sdc)
@@ -779,17 +779,18 @@ ci: tools-present
 	scripts/ci.sh
 
 # The README's layout picture, drawn from the final DEF at a small width, then
-# given a legend strip below
+# given a legend strip below, which gives the die against the old slot's.
 LAYOUT_LEGEND = python3 scripts/layout_legend.py
+PICTURE_WIDTH ?= 640
 
 .PHONY: picture
 picture: $(STAMPS)/eco.done
 	area=$$($(LAYOUT_LEGEND) area $(BUILD)/final.def); \
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=640 IMAGE_AREA="$$area" \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_AREA="$$area" \
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_plain.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
-	$(LAYOUT_LEGEND) draw $(BUILD)/final.def --image $(BUILD)/layout_plain.png \
-	  --title "Release 2.0: revision 3 at 1,597.44 MHz (make)" --png doc/layout.png
+	$(LAYOUT_LEGEND) draw $(BUILD)/final.def --image $(BUILD)/layout_plain.png --slot 217.89 145.26 \
+	  --title "Release 3.0: revision 3 at 1,474.56 MHz, small outline (make)" --png doc/layout.png
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture

@@ -88,6 +88,7 @@ export PLACE_DENSITY          = 0.94
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)release_halos.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)lock_spares.tcl
 
 export TNS_END_PERCENT = 100
 

@@ -93,7 +93,8 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 # ports pin_slot.tcl lists with the macro boxes of that layout. Along each
 # edge, a port's place is mapped piecewise linearly between anchors: the
 # edge's two ends, both ends of every macro that lies flush with that edge in
-# both layouts and, on the south edge, the centre, where clk stays. Each port
+# both layouts, the south edge's centre, where clk stays, and a third of the
+# north edge, where tx_hold stays. Each port
 # then snaps to its layer's track and keeps at least the smallest gap that the
 # reference gives on its edge, and stays fixed, since the flow places the pins
 # again after global placement.
@@ -118,7 +119,9 @@ proc edge_anchors { edge outline } {
   } else {
     set anchors [list [list 0.0 0.0] [list $slot_h $die_h]]
   }
+  # clk at the centre of the south edge, tx_hold a third along the north one
   if { $edge eq "south" } { lappend anchors [list [expr { $slot_w / 2 }] [expr { $die_w / 2 }]] }
+  if { $edge eq "north" } { lappend anchors [list [expr { $slot_w / 3 }] [expr { $die_w / 3 }]] }
   foreach entry $slot_macros {
     lassign $entry name ox0 oy0 ox1 oy1
     lassign [macro_box $name] nx0 ny0 nx1 ny1

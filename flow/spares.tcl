@@ -180,7 +180,10 @@ for { set j 0 } { $j <= $rows } { incr j } {
 # Points on a 2 um grid of the core outside the macros are covered in turn:
 # while one lies more than $fill_reach from every datapath group, which holds
 # every kind, the farthest gets a datapath group of its own.
-set fill_reach [expr { $pitch + 1.5 }]
+# At 88% the edge columns' input buffers stood 15.1 um from a group's
+# single-kind cells with the 13.5 um of releases 1.3 to 2.0, so the fill goes
+# to half a micron over the pitch.
+set fill_reach [expr { $pitch + 0.5 }]
 set macros {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } { continue }

@@ -228,6 +228,8 @@ def main():
     parser.add_argument("--splice")
     parser.add_argument("--png")
     parser.add_argument("--title", default="Routed layout")
+    parser.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="an earlier die to compare the size with, in um")
     args = parser.parse_args()
 
     frame, die, macros = frame_of(args.def_file)
@@ -260,6 +262,9 @@ def main():
         ("none", None, None, "Ports: triangles at the die edge"),
         ("none", None, None, f"Die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um"),
     ]
+    if args.slot:
+        share = 100 * (die[2] - die[0]) * (die[3] - die[1]) / (args.slot[0] * args.slot[1])
+        entries.append(("none", None, None, f"{share:.1f}% of the old slot's {args.slot[0]:.2f} x {args.slot[1]:.2f} um"))
     strip = legend_strip(width, args.title, entries, "Signal routing:")
     write_pixels(np.vstack([pixels, strip]), args.png)
     if placed is None:
