@@ -121,14 +121,14 @@ def main():
         return 1
     trials.sort(key=lambda t: t["target"])
     lines = []
-    head = ("Trial", "Die (um)", "Die um2", "Core (um)", "Util. %", "Density %", "Setup place", "Setup GRT",
-            "Hold GRT", "Hold buf.", "Overflow", "Wire um")
+    head = ("Trial", "Die (um)", "Die um2", "Util. %", "Density %", "WNS place", "WNS GRT", "Hold GRT", "Hold buf.",
+            "Overflow", "Wire um")
     rows = []
     for t in trials:
         overflow = f"{t['overflow_first']} / {t['overflow_incremental'][-1] if t['overflow_incremental'] else '-'}" \
                    f" / {t['overflow_final']}"
         rows.append((f"{t['target']:g}%", f"{t['die_w']:.2f} x {t['die_h']:.2f}", f"{t['die_w'] * t['die_h']:,.0f}",
-                     f"{t['core_w']:.2f} x {t['core_h']:.2f}", f"{t['util']:.2f}",
+                     f"{t['util']:.2f}",
                      f"{t['density_fp']:.1f} / {t['density_grt']:.1f}",
                      f"{t['setup_place']:+.1f}", f"{t['setup_grt']:+.1f}", f"{t['hold_grt']:+.1f}",
                      str(t["hold_buffers"]), overflow, f"{t['wirelength']:,}"))
@@ -148,7 +148,7 @@ def main():
     lines += [rule, "  ".join(h.ljust(w) for h, w in zip(head, widths)), rule]
     lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)) for r in rows]
     lines += [rule]
-    text = "\n".join(lines) + "\n"
+    text = "\n".join(line.rstrip() for line in lines) + "\n"
     print(text)
     for t in trials:
         print(f"{t['target']:g}%: incremental overflows {t['overflow_incremental']}, setup TNS place "
