@@ -382,13 +382,12 @@ check-pin-order-selftest: $(PIN_ORDER_OUT)/release20.lef
 	echo "pin order check refused $(PIN_ORDER_LEF) with layer_data[5] and layer_data[9] swapped"
 
 # ------------------------------------------------------------------------------
-# Slot: the routed layout of release 1.3
+# Start: the routed layout of release 1.3
 # ------------------------------------------------------------------------------
-# Release 2.0 takes the slot of releases 1.1 to 1.4. Release 1.3, whose pins,
-# pin order and outline release 1.4 kept, is rebuilt from this checkout's own
-# history, in a folder of its own, and its final DEF must equal the signed-off
-# one. The [frozen] table of the sign-off holds pins, pin order and outline
-# to it.
+# Release 1.3, whose pins releases 1.4 and 2.0 kept, is rebuilt from this
+# checkout's own history, in a folder of its own, and its final DEF must equal
+# the signed-off one. The [frozen] table of the sign-off holds release 3.0's
+# pin order to it.
 START_COMMIT  ?= 9006ee404f4ffce0c00829414eb31ed08de83b91
 START_DEF_SHA ?= ceb50a7ed5c3704b1b2398aaa3556ba832e70d52da538de3c67fa59378a22c3c
 START_SRC     := build/start/src

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pin_slot.tcl: the reference ports and macros that pins.tcl maps onto the outline
+# pin_slot.tcl: reference ports and macros for the port map
 # ==============================================================================
 # Written by scripts/pin_slot.py (make pin-slot) from views/carillon.lef of release 2.0 (commit dc121d7) and the SRAM places of release 1.3's final layout (make start).
 

@@ -264,7 +264,7 @@ def main():
     ]
     if args.slot:
         share = 100 * (die[2] - die[0]) * (die[3] - die[1]) / (args.slot[0] * args.slot[1])
-        entries.append(("none", None, None, f"{share:.1f}% of the old slot's {args.slot[0]:.2f} x {args.slot[1]:.2f} um"))
+        entries.append(("none", None, None, f"Old slot {args.slot[0]:.2f} x {args.slot[1]:.2f} um: {share:.1f}%"))
     strip = legend_strip(width, args.title, entries, "Signal routing:")
     write_pixels(np.vstack([pixels, strip]), args.png)
     if placed is None:

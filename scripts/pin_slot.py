@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# pin_slot.py: port shapes of a reference abstract as Tcl data for pins.tcl
+# pin_slot.py: reference ports and macro boxes as Tcl data
 # ==============================================================================
 """Writes flow/pin_slot.tcl: the die size and every signal pin of a reference
 LEF abstract (name, layer, centre, size), and the box of every SRAM macro of
@@ -89,7 +89,7 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("# ==============================================================================\n")
-        out.write("# pin_slot.tcl: the reference ports and macros that pins.tcl maps onto the outline\n")
+        out.write("# pin_slot.tcl: reference ports and macros for the port map\n")
         out.write("# ==============================================================================\n")
         out.write(f"# Written by scripts/pin_slot.py (make pin-slot) from {args.source}.\n\n")
         out.write(f"set slot_die {{{width:.4f} {height:.4f}}}\n\n")
