@@ -15,7 +15,8 @@ worked concrete cases through the plan (area and pin counts, timing budgets acro
 power plans, and the design's own hazards) and reported faults with a failing case each. A second reading of the plan
 later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the change
 of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, the change of revision 3 in
-metal alone added NR-4 to NR-6, and the 626 ps grade of release 2.0 added GR-1 to GR-7. The table below gives each
+metal alone added NR-4 to NR-6, the 626 ps grade of release 2.0 added GR-1 to GR-7, and the small outline of release 3.0
+added AR-1 to AR-4. The table below gives each
 finding, its severity, the fix in the specification (or the reason for none) and the bench run or flow run that covers
 it. Bench runs are named by their plusargs (Carillon-ULP Verification, section 2).
 
@@ -141,12 +142,12 @@ NR-5    A change in metal alone could touch more masks    high      The change r
         than the chip is told. A via on a cell pin                  (METAL_LAYERS), so five masks change: M1,     (base_layers, layers, pins,
         changes M1 as well as V1, and a wire that the               V1, M2, V2 and M3. Sign-off's [frozen] table  pin_order, outline) against
         router lays above M3, or a repair that resizes a            keeps base_layers and holds V0, V3 to V9, M4  the layout of make start,
-        cell, changes a mask that the chip takes as                 to M9 and Pad to release 1.3's layout.        run 44 (runs/26)        
+        cell, changes a mask that the chip takes as                 to M9 and Pad to release 1.3's layout.        run 44 (runs/26)
         kept.
 NR-6    A used spare reads the nearest nets that carry    medium    Each used spare is measured to its drivers    make spare-reach,
         its signals, which can lie beyond the 15 um                 and loads. All lie within 15 um but           make spare-use (fails on
         reach of a mux (specification, section 8.1.4),              hold_kept A2, 16.8 um from its driver, whose  hold_kept A2 alone),
-        and the used spares leave fewer free ones for               path keeps +142.6 ps of setup at SS, so it    run 44 (runs/26)        
+        and the used spares leave fewer free ones for               path keeps +142.6 ps of setup at SS, so it    run 44 (runs/26)
         the next change. A path could then take more                stays. The 3,051 free spares keep each
         than the 68 ps that one change may cost.                    kind's reach within 0.1 um of release 1.3.
 GR-1    At 626 ps the launch clocks of the worst paths    high      The tree is built of SLVT buffers, about 40   run 47d (behind the tree -30.2
@@ -178,4 +179,21 @@ GR-6    The leakage stage took the timer's is_clock to    high      The leakage 
         find clock cells, which misses the tree's                   on a clock net of the tree at its Vt.         SLVT), run 48
         buffers, and gave 235 of 739 SLVT tree buffers
         LVT twins after hold repair.
+AR-1    At 88% starting utilization the cells fill 83%    high      The outline comes from trials taken to        make trials (run 59: none left
+        of the core outside the macros, and about 88%               global routing with the spare field and       at 88%, M4 at 37.9%), run 60
+        after repair, so global or detailed routing                 scan; the rule needs no overflow left         (router DRC 0), sign-off drc
+        could overflow where the 66% outline had room.              (specification, section 8.2).                 and routing, run 63
+AR-2    A new outline moves every port, and the pin       high      pins.tcl maps every port from release 2.0's   make check-pin-order (and its
+        placement after global placement follows the                abstract along its edge and fixes it; order,  self-test on two swapped
+        netlist, so a port could change edge or order               edge, clk at the centre and tx_hold at a      ports), sign-off [frozen]
+        and the chip's wires to the block would cross.              third are kept.                               pin_order, make check-
+                                                                                                                  floorplan, run 63
+AR-3    The same power in a quarter less area, fed by 18  medium    Strap patterns centred in the core at         sign-off ir (2.02%), make
+        M7 straps a rail and 108 crossings in place of              release 2.0's pitches; feed points written    check-power-sources, run 63
+        20 and 140, raises the static drop.                         from the final layout.
+AR-4    At 88% the legalizer pushes spares aside for the  medium    Spares are fixed once placement has           make check-spares (run 60:
+        buffers added behind the tree and at global                 legalized them, and gap groups go where a     13.4 to 14.8 um, 2,592
+        route, and the edge columns' input buffers stand            point lies over 12.5 um from one (run 60c     spares), its self-test, run 63
+        far from a group, so a kind could reach past                reached 16.1 um).
+        15.5 um.
 ======  ================================================  ========  ============================================  ==============================

@@ -254,7 +254,8 @@ Hold during a compute reset                         The hold registers are held 
 
 The block is integrated as one hard macro, ``carillon``, from the views below. Figures marked as estimates rest on the
 SRAMs' typical-only timing views or on their stated power (section 5.9). Unless stated otherwise, figures come from
-sign-off run 22 on the layout of release 1.1 (runs/15_release11_paths.rst and runs/14_release11_power.rst).
+sign-off run 22 on the layout of release 1.1 (runs/15_release11_paths.rst and runs/14_release11_power.rst). Release
+3.0 has an outline, pins and feed points of its own, which section 5.14 gives.
 
 5.1 Views
 ---------
@@ -267,7 +268,9 @@ small chip top (section 5.8). The following table lists the views.
 =====================  ====================================================  ==========================
 View                   Content                                               Committed
 =====================  ====================================================  ==========================
-``carillon.lef``       abstract, 217.89 x 145.26 um, signal pins on M4, M5   views/carillon.lef
+``carillon.lef``       abstract, 188.73 x 125.82 um in release 3.0 (217.89    views/carillon.lef
+                       x 145.26 um in releases 1.0 to 2.0), signal pins on
+                       M4, M5
 ``carillon_ss.lib``    timing model at SS (0.63 V, 100 C)                    views/carillon_ss.lib
 ``carillon_ff.lib``    timing model at FF (0.77 V, 0 C)                      views/carillon_ff.lib
 ``carillon.sdc``       functional constraints of the block                   views/carillon.sdc
@@ -649,3 +652,75 @@ A chip that balances its tree to the block reads the insertion delay from the ne
 compares the models with release 1.4's arc by arc; every timed arc changes with the new layout, and 837 lines of the
 SDC differ, the period, the crossing bounds and the reference registers of the port budgets among them.
 
+5.14 Release 3.0 in a chip
+--------------------------
+
+Release 3.0 is revision 3 at 1,474.56 MHz (``clk`` at 678 ps), the grade of release 1.4, in a smaller outline: a die
+of 188.73 x 125.82 um (23,746 um2) in place of 217.89 x 145.26 um (31,651 um2), 25.0% less area (specification,
+section 8.2). The function, every register, the firmware and the ports are revision 3's, and ``INFO`` bits 15:8 read 3.
+Where this section gives a figure, it replaces that of sections 5.2, 5.4 to 5.6 for release 3.0. The following table
+gives what the chip takes anew and what it keeps.
+
+=======================  =====================================================================================
+Item                     Release 3.0 against releases 1.4 and 2.0
+=======================  =====================================================================================
+Masks                    all new: the layout is built anew by the full flow in the new outline
+LEF abstract, outline    new: views/carillon.lef, SIZE 188.73 BY 125.82, M1 to M7 blocked over the whole die
+Pin positions            new: each port moves along its edge (table below); the chip's wiring to the block
+                         keeps its order, and ``make check-pin-order`` holds it to release 2.0's abstract
+Feed points              new: 18 M7 straps a rail in place of 20, and 108 crossings with the chip's M8 a rail
+                         in place of 140 (table below)
+GDS, netlist, SPEF       new; the SPEF is the final extraction, on which the flow's final timing and sign-off
+                         agree
+Liberty at SS and FF     new, timed at 678 ps: views/carillon_ss.lib and views/carillon_ff.lib
+SDC                      views/carillon.sdc with ``clk`` at 678 ps and the crossing bounds at 678 ps, as release
+                         1.4's; the reference registers of the port budgets are new
+Scan patterns            new: the 16 chains keep their ports; 15 chains of 927 flip-flops on ``clk``, ``HOLD_SEEN``
+                         among them, and chain 10 of 101 on ``hclk``, in a new order along the new tree
+Spare list               new: views/carillon_spares.csv, 2,592 spares in 144 groups, none used
+Pin names, edges, order  kept: the 418 signal ports of release 2.0, each on its edge and in its order
+Clock plan               kept: the 1,474.56 MHz grade's (``clk`` 678 ps, ``hclk`` 2.5 ns, shift 10 ns on both)
+Registers and firmware   kept: the register map of section 3, revision 3
+=======================  =====================================================================================
+
+Each port's place along its edge is mapped from release 2.0's abstract, piecewise between the edge's ends, the ends
+of the SRAMs that lie flush with that edge, a third of the north edge (``tx_hold``) and the centre of the south edge
+(``clk``), and snapped to the M4 or M5 track with at least release 2.0's smallest gap of 0.096 um. The following table
+gives each edge. The offset is each port's place less its release 2.0 place scaled by the edge's length
+(``make check-pin-order``).
+
+=======  ======  =====  ===============================================  ================================
+Edge     Layer   Ports  Groups, from the first corner                    Offset against scaled place (um)
+=======  ======  =====  ===============================================  ================================
+West     M4      136    ``layer_*`` of layers 3 to 0, bottom to top       -0.01 to +0.44
+East     M4      154    ``fb_*`` above the capture memory, ``dac_*``      +2.92 to +5.82
+North    M5      93     ``tx_hold``, ``hclk``, ``hresetn``, ``ahb_*``     +0.05 to +10.70
+South    M5      35     scan ports, ``rst_n``, ``scan_en``, ``clk``        +0.00 to +17.87
+=======  ======  =====  ===============================================  ================================
+
+The clock and reset pins stand at: ``clk`` x = 94.380 um on the south edge (the die's centre is 94.365 um),
+``rst_n`` x = 89.244 um and ``scan_en`` x = 93.564 um beside it; ``hclk`` x = 73.884 um, ``hresetn`` x = 73.740 um
+and ``tx_hold`` x = 62.844 um on the north edge.
+
+The supply pins are the M7 straps, 0.544 um wide at a 10.8 um pitch, centred in the core: VSS at x = 2.021 + 10.8 k
+and VDD at x = 3.109 + 10.8 k um, k = 0 to 17, from y = 0.531 to 125.289 um. With the chip's M8 straps at a 20 um
+pitch from y = 10 um, each rail is fed at 108 crossings, at y = 10 to 110 um (signoff/carillon.power.toml, held to the
+layout by ``make check-power-sources``). The worst static drop is 14.2 mV, 2.02% of 0.7 V (sign-off run 62, an estimate).
+
+The ``clk`` tree reaches the registers at 218.7 ps on average at SS, with 27.9 ps of skew (sign-off run 62;
+release 1.4: 249.1 ps and 37.0 ps), and the SRAM clock pins hang on it as in section 5.2. The models give ``hclk`` a
+minimum period of 676.5 ps at SS (release 2.0: 814.7 ps, release 1.4: 525.9 ps), set by the load enable of the
+bridge's held data, which leaves 1,789 ps of the 2.5 ns period.
+
+A chip that balances its tree to the block reads the insertion delay from the new Liberty models. ``make lib-compare``
+compares them with release 1.4's arc by arc; every timed arc changes with the new layout, and 832 lines of the SDC
+differ, the reference registers of the port budgets among them (the period and crossing bounds equal release 1.4's).
+The grades and their slots:
+
+=======  ================  ==========  ==========  ======================  ====================
+Grade    ``clk``           Frame       ``hclk``    Release, commit         Outline (um)
+=======  ================  ==========  ==========  ======================  ====================
+1.4      1,474.56 MHz      2.713 ns    2.5 ns      1.4, 44dd718            217.89 x 145.26
+2.0      1,597.44 MHz      2.504 ns    2.5 ns      2.0, dc121d7            217.89 x 145.26
+3.0      1,474.56 MHz      2.713 ns    2.5 ns      3.0, this one            188.73 x 125.82
+=======  ================  ==========  ==========  ======================  ====================

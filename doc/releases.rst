@@ -7,9 +7,10 @@
 Carillon-ULP Releases
 ##########################
 
-Each release of the block is a layout for the same slot of the chip: the outline, the pin shapes and the pin order of
-release 1.0 never changed. The sections below give, for each release, its commits, its sign-off runs and what the chip
-takes anew. The table of runs and their records is in runs/.
+Releases 1.0 to 2.0 are layouts for the same slot of the chip: their outline, pin shapes and pin order are those of
+release 1.0. Release 3.0 is an area derivative in a smaller outline whose ports keep their edges and order. The
+sections below give, for each release, its commits, its sign-off runs and what the chip takes anew. The table of runs
+and their records is in runs/.
 
 1 Release 1.0
 =============
@@ -39,7 +40,7 @@ SDC (functional)       ``make views``                    views/carillon.sdc (com
 
 ``make release-views`` copies the four text views into views/. doc/interface.rst (section 5) gives the integration
 notes, and ``make views-check`` reads the views inside a small chip top. Power, IR drop, the SRAM clock-pin insertion
-delays and every path through an SRAM are estimates, because the SRAMs have typical-only views and stated power. 
+delays and every path through an SRAM are estimates, because the SRAMs have typical-only views and stated power.
 
 2 Release 1.1
 =============
@@ -394,4 +395,128 @@ Run     Command                                                   Verdict
 54      release 1.4 (44dd718) with the revised bench, bench and   16 and 24 items passed at 0.678 ns
         gate simulation only
 ======  ========================================================  ===============================================
+
+7 Release 3.0
+=============
+
+Release 3.0 is revision 3 at 1,474.56 MHz (``clk`` at 678 ps), release 1.4's grade, built anew by the full flow from
+revision 3's RTL in the smallest 3:2 outline that closed: a die of 188.73 x 125.82 um, 23,746 um2 against the
+31,651 um2 of releases 1.x and 2.0. The RTL, the bench and the vectors are those of release 2.0 (``git diff dc121d7 --
+rtl/ tb/ tests/cases/`` is empty). runs/29_release30.rst records the runs.
+
+7.1 Trials
+----------
+
+Each trial (``make trials``) takes the 678 ps scan netlist from a 3:2 outline at its starting utilization through
+placement with the spare field and scan, the clock tree, hold repair and global routing (specification, section 8.2).
+The table gives run 59 on the committed flow; setup is at SS, hold at FF, density the standard-cell share of the core
+outside the macros at the floorplan and after global routing, and overflow the router's first pass, what its last
+incremental session left and what stayed after rerouting. The second table gives the first pass's congestion report
+by layer, as the share of each layer's capacity in use and its overflow.
+
+=====  ===============  =======  =======  ===========  =========  =======  ========  =========  =========  =======
+Trial  Die (um)         Die um2  Util. %  Density %    WNS place  WNS GRT  Hold GRT  Hold buf.  Overflow   Wire um
+=====  ===============  =======  =======  ===========  =========  =======  ========  =========  =========  =======
+70%    211.41 x 140.94  29,796   70.20    60.8 / 65.7  -19.3      -1.3     +10.0     1452       0 / 3 / 0  636,803
+73%    207.36 x 138.24  28,665   72.99    64.0 / 68.9  -39.1      -13.1    +9.5      948        1 / 1 / 1  619,489
+76%    203.31 x 135.54  27,557   75.95    67.6 / 72.8  -12.7      +7.1     +9.6      953        0 / 1 / 0  601,828
+79%    199.26 x 132.84  26,470   79.10    71.4 / 75.5  +16.1      +3.4     +9.2      1296       0 / - / 0  592,518
+82%    196.02 x 130.68  25,616   81.76    74.7 / 78.9  +31.9      -0.6     +10.0     1549       0 / 4 / 0  582,846
+85%    191.97 x 127.98  24,568   85.27    79.2 / 83.6  +16.9      +0.8     +9.7      1614       0 / 6 / 0  580,586
+88%    188.73 x 125.82  23,746   88.25    83.2 / 87.7  +8.3       +0.1     +9.8      1343       0 / 9 / 0  582,523
+=====  ===============  =======  =======  ===========  =========  =======  ========  =========  =========  =======
+
+=====  =============  =============  =============  =============  =============  =============  =============
+Layer  70% use / ovf  73% use / ovf  76% use / ovf  79% use / ovf  82% use / ovf  85% use / ovf  88% use / ovf
+=====  =============  =============  =============  =============  =============  =============  =============
+M1     0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0
+M2     19.33% / 0     19.92% / 0     20.61% / 0     21.14% / 0     21.58% / 0     23.10% / 0     24.43% / 0
+M3     27.92% / 0     28.41% / 0     28.64% / 0     29.72% / 0     29.90% / 0     31.38% / 0     32.79% / 0
+M4     28.91% / 0     29.74% / 0     30.57% / 0     33.03% / 0     34.05% / 0     36.07% / 0     37.87% / 0
+M5     16.57% / 0     16.38% / 0     16.54% / 0     16.97% / 0     17.43% / 0     17.95% / 0     18.82% / 0
+M6     20.33% / 0     20.81% / 1     20.84% / 0     21.67% / 0     21.96% / 0     22.78% / 0     24.31% / 0
+M7     18.46% / 0     18.79% / 0     18.90% / 0     17.48% / 0     18.34% / 0     19.54% / 0     19.56% / 0
+Total  22.22% / 0     22.60% / 1     22.90% / 0     23.59% / 0     24.08% / 0     25.26% / 0     26.40% / 0
+=====  =============  =============  =============  =============  =============  =============  =============
+
+The busiest layer is M4, whose use grows from 28.9% at 70% to 37.9% at 88%; every other layer stays under 33%. In run 59
+the 73% trial placed at -39.1 ps, beyond the 5% of the period, and kept one gcell edge over capacity after rerouting
+(its first pass had one on M6); every other trial met the rule. Placed setup does not worsen with density, since the
+denser trials have shorter wires.
+
+7.2 Outline
+-----------
+
+The rule of the specification takes the smallest trial that global-routes with no overflow and places within 5% of the
+period: 88%, k = 231, with a die of 188.73 x 125.82 um and a core of 187.11 x 124.74 um. The trials stop at 88%
+because the macro arrangement along the data flow needs 185.6 um of core width, which the next three-point step, 91%
+(183.87 um), no longer gives. The outline is 25.0% (7,905 um2) under the old slot and 16.6% under the bar of
+28,486 um2. One step between was not tried: 89% (k = 230) leaves a core of 186.30 um, 0.7 um over the arrangement's
+width, and would save another 204 um2 (0.9%).
+
+7.3 Floorplan and power-grid decisions
+--------------------------------------
+
+===================================  ==========================================================================
+Decision                             Figure that decided it
+===================================  ==========================================================================
+Macros keep their arrangement,       every trial from 70% to 88% fits it; M4 at 37.9% at 88% is the busiest
+anchored at the core's edges         layer, so no channel needed widening
+Placement density ten and a half     the 66% outline's rule; trials at 0.71 to 0.94 placed at -39.1 to +31.9 ps
+points over the cell density         and left no overflow but one gcell edge at 73%
+Ports mapped piecewise from          ``make check-pin-order`` passes; ports move -0.01 to +17.87 um against
+release 2.0's abstract               their scaled places, and the AHB pins over the precoder and the loopback
+                                     pins above the capture memory stay beside their logic
+``tx_hold`` at a third of the        run 60c left it at 0.38 of the edge and failed ``make check-floorplan``;
+north edge, as an anchor             the anchor puts it at 62.844 um of 188.73
+Strap patterns centred in the core   M7 pairs 1.749 um from the die edge on both sides, 18 a rail; static drop
+                                     2.02% against 2.11% in release 2.0, under the 3% limit
+Spares fixed after placement, gap    run 60c: aoi21 and oai21 reached 16.0 and 16.1 um; run 60: 13.4 to
+groups at 12.5 um                    14.8 um, 2,592 spares in 144 groups
+===================================  ==========================================================================
+
+7.4 Tried and not taken
+-----------------------
+
+=======================================  ====================================================================
+Attempt                                  Figure
+=======================================  ====================================================================
+85% (k = 235), whole flow (run 60a)      setup +5.0 ps at SS, hold +8.3 ps at FF, router DRC 0: it closes,
+                                         but 88% closed as well in 3.4% less area
+Spares free to move after placement      reach 16.0 and 16.1 um after the later legalizations (run 60c)
+Gap groups at 13.5 um, as in releases    the west edge's input buffers 15.1 um from an aoi21 at placement
+1.3 to 2.0 (run 60c)
+Trials above 88%                         not run: at 91% the core (183.87 um) is narrower than the macro
+                                         arrangement's 185.6 um
+=======================================  ====================================================================
+
+7.5 What the chip takes anew and keeps
+--------------------------------------
+
+====================  ================================================================================================
+Item                  Release 3.0 against releases 1.4 and 2.0
+====================  ================================================================================================
+Masks                 all new
+Outline and LEF       new: 188.73 x 125.82 um; views/carillon.lef
+Pin positions         new along each edge; pin names, edges and order kept ([frozen] pin_order and
+                      ``make check-pin-order``)
+Feed points           new: 18 M7 straps a rail and 108 crossings with the chip's M8 (interface description, 5.14)
+Netlist, SPEF, GDS    new; the SPEF comes from the extraction on which the final timing and sign-off agree
+Liberty models        new at SS and FF, timed at 678 ps
+SDC                   ``clk`` at 678 ps and crossing bounds of 678 ps, as release 1.4's; new reference registers
+Scan                  same ports, 16 chains (15 of 927 flip-flops on ``clk``, ``HOLD_SEEN`` among them, one of 101
+                      on ``hclk``); new order, so new patterns
+Spare list            new: 2,592 spares in 144 groups, none used
+Clock plan            kept: the 1,474.56 MHz grade of release 1.4
+Function, registers   revision 3, unchanged; firmware unchanged
+====================  ================================================================================================
+
+7.6 Building
+------------
+
+``make`` builds release 3.0 from its RTL to the ECO round's GDS in build/carillon, ``make views`` writes the hand-off
+views and ``make trials`` the trial table. ``make start`` rebuilds release 1.3 from 9006ee4 for the [frozen] check of
+the pin order. Release 2.0 builds from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from
+727cc5d, each by ``make`` in a fresh checkout of its commit.
+
 

@@ -17,7 +17,7 @@ number of samples and then by a cubic Lagrange Farrow interpolator with a 10-bit
 loopback correlator let firmware measure each chain's delay and phase, and firmware folds the corrections into the
 weights and the calibration table.
 
-The compute clock ``clk`` runs at 1,474.56 MHz (678 ps) in releases 1.0 to 1.4 and at 1,597.44 MHz (626 ps,
+The compute clock ``clk`` runs at 1,474.56 MHz (678 ps) in releases 1.0 to 1.4 and 3.0 and at 1,597.44 MHz (626 ps,
 13 x 122.88 MHz) in the faster grade of release 2.0. A frame is four compute cycles, and the block takes at most one
 sample of each stream a frame: at 1,474.56 MHz that is exactly the 368.64 Msps of the streams, and at 1,597.44 MHz the
 block can take 399.36 Msps, so streams at 368.64 Msps leave idle frames through the layer handshake. The function, the
@@ -41,7 +41,7 @@ periods.
 Clock      Function                                         Period in func            Period in shift
 =========  ===============================================  ========================  =================
 ``clk``    compute, 1,597.44 MHz (release 2.0);             626 ps (release 2.0);     10 ns
-           1,474.56 MHz (releases 1.0 to 1.4)               678 ps (1.0 to 1.4)
+           1,474.56 MHz (releases 1.0 to 1.4, 3.0)          678 ps (1.0 to 1.4, 3.0)
 ``hclk``   fabric, 400 MHz                                  2.5 ns                    10 ns
 =========  ===============================================  ========================  =================
 
@@ -453,8 +453,8 @@ Outline                Releases 1.0 to 2.0                                   Rel
 =====================  ====================================================  ====================================================
 Die                    217.89 x 145.26 um (3:2), 31,650.7 um2                188.73 x 125.82 um (3:2), 23,746.0 um2
 Core                   216.27 x 144.18 um (3:2)                              187.11 x 124.74 um (3:2)
-Starting utilization   66.14%: 13,602 um2 of scan-netlist cells and 7,022     88.25%: 13,576 um2 of scan-netlist cells (678 ps)
-                       um2 of SRAMs over 31,182 um2 of core                  and 7,022 um2 of SRAMs over 23,340 um2 of core
+Starting utilization   66.14%: 13,602 um2 of scan-netlist cells and          88.25%: 13,576 um2 of scan-netlist cells (678 ps)
+                       7,022 um2 of SRAMs over 31,182 um2 of core            and 7,022 um2 of SRAMs over 23,340 um2 of core
 =====================  ====================================================  ====================================================
 
 The synthesized netlist sets the outline, not the plan's first estimate of about 8,200 um2 of cells (section 7). The zones follow the data flow from west to east.
@@ -493,7 +493,7 @@ each SRAM as about 7.1 mW.
 The ``clk`` pin is at the centre of the south edge, and its tree is balanced across the whole die with clock wires
 estimated on M5. Each clock gate is placed at the mean position of the registers that it clocks before the tree is
 built, so that the gated branch is short. The tree is built of BUFx4, BUFx8 and BUFx12 cells sized by their load, LVT
-in releases 1.0 to 1.4 and SLVT in release 2.0, whose tree is about 40 ps shorter, and no later stage changes their Vt;
+in releases 1.0 to 1.4 and SLVT in releases 2.0 and 3.0, whose tree is about 40 ps shorter, and no later stage changes their Vt;
 its leaves aim at 62 ps of slew at SS, about 44 ps at TT against the limit of 60 ps there. The SRAM clock pins hang on
 the register tree at least 50 ps earlier than their neighbouring registers at SS, which meets the macros' 50 ps input
 hold without delay chains. The macros' view is typical only, so their hold stays 50 ps at FF while the lead shrinks
@@ -757,22 +757,22 @@ global-routes with no overflow and whose placed setup slack at SS lies within 5%
 builds the grid, and takes the design through placement with the spare field and scan, the clock tree, hold repair and
 global routing. Its placement density stands ten and a half points over its standard-cell density outside the macros,
 as the 66% outline's did. The trials ran at 70, 73, 76 and 79%, and then at 82, 85 and 88% when those showed room.
-doc/releases.rst (section 7) gives their figures.
+doc/releases.rst (section 7) gives their figures, and runs/29_release30.rst the runs.
 
-Every trial global-routed with no overflow left but the 70% one, which kept one gcell edge over capacity, and every
-placed setup slack lay between -14.8 and +30.1 ps, so every trial from 73% on meets the rule. The busiest layer stays
-M4, whose use grows from 29% at 70% to about 37% at 88%, far below its capacity: the block is limited neither by
-routing nor by timing at these densities. The macro arrangement along the data flow sets the smallest outline: the
-west channel, the layer-buffer pair, the precoder's 38 um, the matrix table, the 14 um gap, the delay lines and the
-east channel need 185.6 um of core width, which k = 231 (88%, 187.11 um) still gives and the next three-point step,
-91% (k = 228, 184.68 um), does not. The outline is therefore 88%, k = 231: a die of 188.73 x 125.82 um, 23,746 um2,
-25.0% under the 31,651 um2 of releases 1.x and 2.0 and 16.6% under the bar of 28,486 um2.
+In the trials of run 59 every outline global-routed with no overflow left but 73%, which kept one gcell edge over
+capacity after rerouting and placed at -39.1 ps, beyond the 5%; every other trial placed between -19.3 and +31.9 ps and
+meets the rule. The busiest layer stays M4, whose use grows from 29% at 70% to 38% at 88%, far below its capacity: the
+block is limited neither by routing nor by timing at these densities. The macro arrangement along the data flow sets the
+smallest outline: the west channel, the layer-buffer pair, the precoder's 38 um, the matrix table, the 14 um gap, the
+delay lines and the east channel need 185.6 um of core width, which k = 231 (88%, 187.11 um) still gives and the next
+three-point step, 91% (k = 227, 183.87 um), does not. The outline is therefore 88%, k = 231: a die of 188.73 x 125.82
+um, 23,746 um2, 25.0% under the 31,651 um2 of releases 1.x and 2.0 and 16.6% under the bar of 28,486 um2.
 
 The ports keep release 2.0's edges and order (interface description, section 5.14). Each port's place along its edge
-is mapped from release 2.0's abstract, piecewise between the edge's ends, the ends of the macros flush with that edge
-and, on the south edge, its centre, where ``clk`` stays. The ports of the west edge and of the north-east therefore move
-with the edge's length, and those beside macros that keep their place from the west or south edge, such as the AHB pins
-over the precoder and the loopback pins above the capture memory, stay where they were.
+is mapped from release 2.0's abstract, piecewise between the edge's ends, the ends of the macros flush with that edge,
+a third of the north edge, where ``tx_hold`` stays, and the centre of the south edge, where ``clk`` stays. The ports of
+the west edge therefore move with its length, the loopback pins keep their height above the capture memory, and the
+AHB pins stay over the precoder, between ``tx_hold`` and the matrix table.
 
 9 Timing budgets
 ================
@@ -843,9 +843,9 @@ chain is stitched again along the tree. The flip-flops on one leaf net of the tr
 one clock gate follow each other, and a chain leaves the flip-flops of each gate once. Each domain keeps its chains and
 ports, and its chains differ in length by at most one flip-flop. A hop between two flip-flops on one leaf shares their
 whole clock path, so it needs no hold buffer. The ASAP7 scan flip-flop has only an inverted output, so chains invert.
-Clock gates take ``scan_en`` as their test enable. In release 2.0, built anew from revision 3, ``HOLD_SEEN`` is a
-synthesized register like any other and joins a chain: 15 chains of 927 flip-flops on ``clk`` and one of 101 on
-``hclk``, shifted at 100 MHz (make -f tools/checks.mk check-scan, runs/27_release20.rst).
+Clock gates take ``scan_en`` as their test enable. In releases 2.0 and 3.0, built anew from revision 3, ``HOLD_SEEN`` is
+a synthesized register like any other and joins a chain: 15 chains of 927 flip-flops on ``clk`` and one of 101 on
+``hclk``, shifted at 100 MHz (make -f tools/checks.mk check-scan, runs/27_release20.rst and runs/29_release30.rst).
 
 Release 1.2 adds its 140 flip-flops by an ECO on the routed layout of release 1.1, whose chains stay as they were. Each
 chain of ``clk`` takes a quota of them, so that the chains still differ by at most one flip-flop. A new flip-flop goes
