@@ -10,9 +10,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Over the SRAMs, which block M1 to M4, M6 is the only horizontal layer, and
 # the precoder's and Farrow units' buses cross the matrix table on it. No pin
-# is reached there, so M6 keeps more of its tracks than the layers below.
+# is reached there, so M6 keeps more of its tracks than the layers below. At
+# 88% the probe's and precoder's nets over the matrix table's north-east
+# corner left one gcell edge a track over a 10% reserve, with free tracks
+# under it, so M6 keeps 5%.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6    0.10
+set_global_routing_layer_adjustment M6    0.05
 set_global_routing_layer_adjustment M7    0.25
 
 # ------------------------------------------------------------------------------

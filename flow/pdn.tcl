@@ -36,6 +36,38 @@ proc centred_offset { length width spacing pitch } {
   return [format %.3f [expr { ($left + $width) / 2.0 }]]
 }
 set m5_offset [centred_offset $pdn_core_w 0.12  0.072 5.4]
+
+# M5 straps also serve the SRAM grid, which drops its M4 to M5 vias where a
+# strap straddles an SRAM's side (PDN-0110 on 55 vias at 88%, at the
+# calibration table's east side). From the centred offset, the pattern steps
+# one M5 track at a time, either way, until every strap stands 0.3 um clear,
+# and a pattern that would start outside the core starts a pitch later.
+set sram_sides {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  set box [$inst getBBox]
+  lappend sram_sides [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }]
+}
+proc m5_clear { offset core_x0 core_w sides } {
+  for { set x [expr { $core_x0 + $offset }] } { $x < $core_x0 + $core_w } { set x [expr { $x + 5.4 }] } {
+    foreach centre [list $x [expr { $x + 0.192 }]] {
+      foreach side $sides {
+        if { abs($centre - $side) < 0.36 } { return 0 }
+      }
+    }
+  }
+  return 1
+}
+set pdn_core_x0 [expr { double([$core_box xMin]) / $dbu }]
+set centred $m5_offset
+for { set step 0 } { $step <= 112 } { incr step } {
+  set shift [expr { ($step % 2 ? -1 : 1) * (($step + 1) / 2) * 0.048 }]
+  set m5_offset [expr { $centred + $shift }]
+  if { $m5_offset < 0.06 } { set m5_offset [expr { $m5_offset + 5.4 }] }
+  set m5_offset [format %.3f $m5_offset]
+  if { [m5_clear $m5_offset $pdn_core_x0 $pdn_core_w $sram_sides] } { break }
+  if { $step == 112 } { utl::error FLW 931 "No M5 strap offset within half a pitch stands clear of the SRAM sides" }
+}
 set m6_offset [centred_offset $pdn_core_h 0.288 0.096 5.4]
 set m7_offset [centred_offset $pdn_core_w 0.544 0.544 10.8]
 utl::info FLW 930 "Strap offsets in the core: M5 $m5_offset, M6 $m6_offset, M7 $m7_offset um"
