@@ -469,8 +469,12 @@ release 2.0's abstract               their scaled places, and the AHB pins over 
                                      pins above the capture memory stay beside their logic
 ``tx_hold`` at a third of the        run 60c left it at 0.38 of the edge and failed ``make check-floorplan``;
 north edge, as an anchor             the anchor puts it at 62.844 um of 188.73
-Strap patterns centred in the core   M7 pairs 1.749 um from the die edge on both sides, 18 a rail; static drop
-                                     2.02% against 2.11% in release 2.0, under the 3% limit
+M6 and M7 strap patterns centred     M7 pairs 1.749 um from the die edge on both sides, 18 a rail; static drop
+in the core                          under the 3% limit by sign-off's ir check (release 2.0: 2.11%)
+M5 pattern clear of the SRAM sides   centred, one VDD strap straddled the calibration table's east side and the
+                                     SRAM grid left out 55 vias (PDN-0110, run 60d); stepped 38 tracks, none
+M6 routing reserve 5% (10% before)   run 60e left one gcell edge over the matrix table's north-east corner a track
+                                     over the 10% reserve, with free tracks under it; at 5%, none (run 60)
 Spares fixed after placement, gap    run 60c: aoi21 and oai21 reached 16.0 and 16.1 um; run 60: 13.4 to
 groups at 12.5 um                    14.8 um, 2,592 spares in 144 groups
 ===================================  ==========================================================================

@@ -483,9 +483,10 @@ Every macro faces its pins (left edge, M4) toward the logic that uses them. It l
 pin edges facing out. Each pin edge has a halo for the hold buffers that an input may need.
 
 The power grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply stripes, M6 straps and M7 straps,
-which are the block's supply pins. M8 and M9 are left to the chip's power grid. Each strap pattern (M5 and M6 at 5.4 um,
-M7 at 10.8 um) is centred in the core, so that its first and last pair stand as far from the core edge on both sides
-for any outline. Static IR drop is held to 3% per rail,
+which are the block's supply pins. M8 and M9 are left to the chip's power grid. The M6 (5.4 um) and M7 (10.8 um)
+patterns are centred in the core, so that their first and last pairs stand as far from the core edge on both sides for
+any outline. The M5 pattern (5.4 um) starts centred and steps by whole M5 tracks until every strap stands 0.3 um
+clear of every SRAM side, because the SRAM grid drops its M4 to M5 vias under a strap that straddles a side. Static IR drop is held to 3% per rail,
 with each SRAM taken as 3 mW, with feed points where the chip's M8 straps cross the M7 pins (integration notes). The
 sign-off analysis adds the 3 mW to each SRAM's own Liberty power (about 4.1 mW at the workload's activity), so it takes
 each SRAM as about 7.1 mW.
