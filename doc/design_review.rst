@@ -180,7 +180,7 @@ GR-6    The leakage stage took the timer's is_clock to    high      The leakage 
         buffers, and gave 235 of 739 SLVT tree buffers
         LVT twins after hold repair.
 AR-1    At 88% starting utilization the cells fill 83%    high      The outline comes from trials taken to        make trials (run 59: none left
-        of the core outside the macros, and about 88%               global routing with the spare field and       at 88%, M4 at 37.9%), run 60
+        of the core outside the macros, and about 88%               global routing with the spare field and       at 88%, M4 at 38.8%), run 60
         after repair, so global or detailed routing                 scan; the rule needs no overflow left         (router DRC 0), sign-off drc
         could overflow where the 66% outline had room.              (specification, section 8.2).                 and routing, run 63
 AR-2    A new outline moves every port, and the pin       high      pins.tcl maps every port from release 2.0's   make check-pin-order (and its
@@ -188,7 +188,7 @@ AR-2    A new outline moves every port, and the pin       high      pins.tcl map
         netlist, so a port could change edge or order               edge, clk at the centre and tx_hold at a      ports), sign-off [frozen]
         and the chip's wires to the block would cross.              third are kept.                               pin_order, make check-
                                                                                                                   floorplan, run 63
-AR-3    The same power in a quarter less area, fed by 18  medium    Strap patterns centred in the core at         sign-off ir (2.02%), make
+AR-3    The same power in a quarter less area, fed by 18  medium    Strap patterns centred in the core at         sign-off ir (2.12%), make
         M7 straps a rail and 108 crossings in place of              release 2.0's pitches; feed points written    check-power-sources, run 63
         20 and 140, raises the static drop.                         from the final layout.
 AR-4    At 88% the legalizer pushes spares aside for the  medium    Spares are fixed once placement has           make check-spares (run 60:

@@ -705,12 +705,12 @@ and ``tx_hold`` x = 62.844 um on the north edge.
 The supply pins are the M7 straps, 0.544 um wide at a 10.8 um pitch, centred in the core: VSS at x = 2.021 + 10.8 k
 and VDD at x = 3.109 + 10.8 k um, k = 0 to 17, from y = 0.531 to 125.289 um. With the chip's M8 straps at a 20 um
 pitch from y = 10 um, each rail is fed at 108 crossings, at y = 10 to 110 um (signoff/carillon.power.toml, held to the
-layout by ``make check-power-sources``). The worst static drop is 14.2 mV, 2.02% of 0.7 V (sign-off run 62, an estimate).
+layout by ``make check-power-sources``). The worst static drop is 14.8 mV, 2.12% of 0.7 V (sign-off run 63, an estimate).
 
-The ``clk`` tree reaches the registers at 218.7 ps on average at SS, with 27.9 ps of skew (sign-off run 62;
+The ``clk`` tree reaches the registers at 225.6 ps on average at SS, with 33.8 ps of skew (sign-off run 63;
 release 1.4: 249.1 ps and 37.0 ps), and the SRAM clock pins hang on it as in section 5.2. The models give ``hclk`` a
-minimum period of 676.5 ps at SS (release 2.0: 814.7 ps, release 1.4: 525.9 ps), set by the load enable of the
-bridge's held data, which leaves 1,789 ps of the 2.5 ns period.
+minimum period of 674.2 ps at SS (release 2.0: 814.7 ps, release 1.4: 525.9 ps), set by the load enable of the
+bridge's held data, which leaves 1,791 ps of the 2.5 ns period.
 
 A chip that balances its tree to the block reads the insertion delay from the new Liberty models. ``make lib-compare``
 compares them with release 1.4's arc by arc; every timed arc changes with the new layout, and 832 lines of the SDC

@@ -409,40 +409,40 @@ rtl/ tb/ tests/cases/`` is empty). runs/29_release30.rst records the runs.
 
 Each trial (``make trials``) takes the 678 ps scan netlist from a 3:2 outline at its starting utilization through
 placement with the spare field and scan, the clock tree, hold repair and global routing (specification, section 8.2).
-The table gives run 59 on the committed flow; setup is at SS, hold at FF, density the standard-cell share of the core
+The table gives run 59 on the released flow; setup is at SS, hold at FF, density the standard-cell share of the core
 outside the macros at the floorplan and after global routing, and overflow the router's first pass, what its last
 incremental session left and what stayed after rerouting. The second table gives the first pass's congestion report
 by layer, as the share of each layer's capacity in use and its overflow.
 
-=====  ===============  =======  =======  ===========  =========  =======  ========  =========  =========  =======
-Trial  Die (um)         Die um2  Util. %  Density %    WNS place  WNS GRT  Hold GRT  Hold buf.  Overflow   Wire um
-=====  ===============  =======  =======  ===========  =========  =======  ========  =========  =========  =======
-70%    211.41 x 140.94  29,796   70.20    60.8 / 65.7  -19.3      -1.3     +10.0     1452       0 / 3 / 0  636,803
-73%    207.36 x 138.24  28,665   72.99    64.0 / 68.9  -39.1      -13.1    +9.5      948        1 / 1 / 1  619,489
-76%    203.31 x 135.54  27,557   75.95    67.6 / 72.8  -12.7      +7.1     +9.6      953        0 / 1 / 0  601,828
-79%    199.26 x 132.84  26,470   79.10    71.4 / 75.5  +16.1      +3.4     +9.2      1296       0 / - / 0  592,518
-82%    196.02 x 130.68  25,616   81.76    74.7 / 78.9  +31.9      -0.6     +10.0     1549       0 / 4 / 0  582,846
-85%    191.97 x 127.98  24,568   85.27    79.2 / 83.6  +16.9      +0.8     +9.7      1614       0 / 6 / 0  580,586
-88%    188.73 x 125.82  23,746   88.25    83.2 / 87.7  +8.3       +0.1     +9.8      1343       0 / 9 / 0  582,523
-=====  ===============  =======  =======  ===========  =========  =======  ========  =========  =========  =======
+=====  ===============  =======  =======  ===========  =========  =======  ========  =========  ==========  =======
+Trial  Die (um)         Die um2  Util. %  Density %    WNS place  WNS GRT  Hold GRT  Hold buf.  Overflow    Wire um
+=====  ===============  =======  =======  ===========  =========  =======  ========  =========  ==========  =======
+70%    211.41 x 140.94  29,796   70.20    60.8 / 65.6  -19.5      +1.9     +9.7      1175       0 / 6 / 0   634,298
+73%    207.36 x 138.24  28,665   72.99    64.0 / 69.2  -39.9      -1.4     +10.0     1440       1 / 4 / 1   626,215
+76%    203.31 x 135.54  27,557   75.95    67.6 / 72.8  -12.0      -2.1     +10.0     1198       0 / 4 / 0   603,866
+79%    199.26 x 132.84  26,470   79.10    71.4 / 75.5  +14.8      +1.9     +10.0     1343       0 / 5 / 0   588,297
+82%    196.02 x 130.68  25,616   81.76    74.7 / 78.9  +31.5      -7.2     +8.8      967        0 / 9 / 0   583,632
+85%    191.97 x 127.98  24,568   85.27    79.2 / 83.3  +16.0      +4.9     +8.6      1026       0 / 4 / 0   578,674
+88%    188.73 x 125.82  23,746   88.25    83.2 / 88.3  +6.3       +2.3     +9.6      1529       0 / 15 / 0  593,659
+=====  ===============  =======  =======  ===========  =========  =======  ========  =========  ==========  =======
 
 =====  =============  =============  =============  =============  =============  =============  =============
 Layer  70% use / ovf  73% use / ovf  76% use / ovf  79% use / ovf  82% use / ovf  85% use / ovf  88% use / ovf
 =====  =============  =============  =============  =============  =============  =============  =============
 M1     0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0      0.00% / 0
-M2     19.33% / 0     19.92% / 0     20.61% / 0     21.14% / 0     21.58% / 0     23.10% / 0     24.43% / 0
-M3     27.92% / 0     28.41% / 0     28.64% / 0     29.72% / 0     29.90% / 0     31.38% / 0     32.79% / 0
-M4     28.91% / 0     29.74% / 0     30.57% / 0     33.03% / 0     34.05% / 0     36.07% / 0     37.87% / 0
-M5     16.57% / 0     16.38% / 0     16.54% / 0     16.97% / 0     17.43% / 0     17.95% / 0     18.82% / 0
-M6     20.33% / 0     20.81% / 1     20.84% / 0     21.67% / 0     21.96% / 0     22.78% / 0     24.31% / 0
-M7     18.46% / 0     18.79% / 0     18.90% / 0     17.48% / 0     18.34% / 0     19.54% / 0     19.56% / 0
-Total  22.22% / 0     22.60% / 1     22.90% / 0     23.59% / 0     24.08% / 0     25.26% / 0     26.40% / 0
+M2     19.36% / 0     20.26% / 0     20.61% / 0     20.63% / 0     21.43% / 0     23.10% / 0     24.67% / 0
+M3     28.05% / 0     28.59% / 0     28.78% / 0     29.22% / 0     29.99% / 0     31.10% / 0     33.20% / 0
+M4     28.88% / 0     30.12% / 1     30.71% / 0     32.88% / 0     34.00% / 0     35.72% / 0     38.83% / 0
+M5     16.47% / 0     16.83% / 0     16.67% / 0     16.95% / 0     17.20% / 0     17.78% / 0     19.15% / 0
+M6     20.46% / 0     21.33% / 0     20.80% / 0     21.39% / 0     21.69% / 0     22.71% / 0     24.82% / 0
+M7     18.91% / 0     18.97% / 0     18.72% / 0     17.25% / 0     18.16% / 0     19.67% / 0     20.15% / 0
+Total  22.31% / 0     22.94% / 1     22.94% / 0     23.31% / 0     23.95% / 0     25.11% / 0     26.90% / 0
 =====  =============  =============  =============  =============  =============  =============  =============
 
-The busiest layer is M4, whose use grows from 28.9% at 70% to 37.9% at 88%; every other layer stays under 33%. In run 59
-the 73% trial placed at -39.1 ps, beyond the 5% of the period, and kept one gcell edge over capacity after rerouting
-(its first pass had one on M6); every other trial met the rule. Placed setup does not worsen with density, since the
-denser trials have shorter wires.
+The busiest layer is M4, whose use grows from 28.9% at 70% to 38.8% at 88%, and every other layer stays under 34%. In
+run 59 the 73% trial placed at -39.9 ps, beyond the 5% of the period, and kept one gcell edge over capacity after
+rerouting (its first pass had one on M4); every other trial met the rule. Placed setup does not worsen with density,
+since the denser trials have shorter wires.
 
 7.2 Outline
 -----------
@@ -460,9 +460,9 @@ width, and would save another 204 um2 (0.9%).
 ===================================  ==========================================================================
 Decision                             Figure that decided it
 ===================================  ==========================================================================
-Macros keep their arrangement,       every trial from 70% to 88% fits it; M4 at 37.9% at 88% is the busiest
+Macros keep their arrangement,       every trial from 70% to 88% fits it; M4 at 38.8% at 88% is the busiest
 anchored at the core's edges         layer, so no channel needed widening
-Placement density ten and a half     the 66% outline's rule; trials at 0.71 to 0.94 placed at -39.1 to +31.9 ps
+Placement density ten and a half     the 66% outline's rule; trials at 0.71 to 0.94 placed at -39.9 to +31.5 ps
 points over the cell density         and left no overflow but one gcell edge at 73%
 Ports mapped piecewise from          ``make check-pin-order`` passes; ports move -0.01 to +17.87 um against
 release 2.0's abstract               their scaled places, and the AHB pins over the precoder and the loopback
@@ -470,7 +470,7 @@ release 2.0's abstract               their scaled places, and the AHB pins over 
 ``tx_hold`` at a third of the        run 60c left it at 0.38 of the edge and failed ``make check-floorplan``;
 north edge, as an anchor             the anchor puts it at 62.844 um of 188.73
 M6 and M7 strap patterns centred     M7 pairs 1.749 um from the die edge on both sides, 18 a rail; static drop
-in the core                          under the 3% limit by sign-off's ir check (release 2.0: 2.11%)
+in the core                          2.12% by sign-off's ir check, under the 3% limit (release 2.0: 2.11%)
 M5 pattern clear of the SRAM sides   centred, one VDD strap straddled the calibration table's east side and the
                                      SRAM grid left out 55 vias (PDN-0110, run 60d); stepped 38 tracks, none
 M6 routing reserve 5% (10% before)   run 60e left one gcell edge over the matrix table's north-east corner a track
@@ -523,4 +523,17 @@ views and ``make trials`` the trial table. ``make start`` rebuilds release 1.3 f
 the pin order. Release 2.0 builds from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from
 727cc5d, each by ``make`` in a fresh checkout of its commit.
 
+7.7 Sign-off
+------------
+
+The release commit f728933 holds the flow of bd51230 and the views of its build. The following table gives the
+verdicts (runs/29_release30.rst).
+
+======  ========================================================  ===============================================
+Run     Command                                                   Verdict
+======  ========================================================  ===============================================
+63      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
+                                                                  passed; final DEF equal to run 60's
+64      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
+======  ========================================================  ===============================================
 

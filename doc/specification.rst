@@ -761,8 +761,8 @@ as the 66% outline's did. The trials ran at 70, 73, 76 and 79%, and then at 82, 
 doc/releases.rst (section 7) gives their figures, and runs/29_release30.rst the runs.
 
 In the trials of run 59 every outline global-routed with no overflow left but 73%, which kept one gcell edge over
-capacity after rerouting and placed at -39.1 ps, beyond the 5%; every other trial placed between -19.3 and +31.9 ps and
-meets the rule. The busiest layer stays M4, whose use grows from 29% at 70% to 38% at 88%, far below its capacity: the
+capacity after rerouting and placed at -39.9 ps, beyond the 5%; every other trial placed between -19.5 and +31.5 ps and
+meets the rule. The busiest layer stays M4, whose use grows from 29% at 70% to 39% at 88%, far below its capacity: the
 block is limited neither by routing nor by timing at these densities. The macro arrangement along the data flow sets the
 smallest outline: the west channel, the layer-buffer pair, the precoder's 38 um, the matrix table, the 14 um gap, the
 delay lines and the east channel need 185.6 um of core width, which k = 231 (88%, 187.11 um) still gives and the next

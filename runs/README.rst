@@ -98,19 +98,24 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 56     dc121d7     release bars, PASS  +5.1       0          +8.8     1         0      31,651 (14,989)
 57     456d4a7     CI, PASS            +5.1       0          +8.8     1         0      31,651 (14,989)
 58     75137e4     bench, 51 periods   --         --         --       --        --     --
-59/70  b617c5f     global route, 70%   -1.3       -1.3       +10.0    0         --     29,796 (--)
-59/73  b617c5f     global route, 73%   -13.1      -15.7      +9.5     1         --     28,665 (--)
-59/76  b617c5f     global route, 76%   +7.1       0          +9.6     0         --     27,557 (--)
-59/79  b617c5f     global route, 79%   +3.4       0          +9.2     0         --     26,470 (--)
-59/82  b617c5f     global route, 82%   -0.6       -0.9       +10.0    0         --     25,616 (--)
-59/85  b617c5f     global route, 85%   +0.8       0          +9.7     0         --     24,568 (--)
-59/88  b617c5f     global route, 88%   +0.1       0          +9.8     0         --     23,746 (--)
+59c    b617c5f     global route        --         --         --       --        --     --
+59/70  bd51230     global route, 70%   +1.9       0          +9.7     0         --     29,796 (--)
+59/73  bd51230     global route, 73%   -1.4       -4.7       +10.0    1         --     28,665 (--)
+59/76  bd51230     global route, 76%   -2.1       -2.1       +10.0    0         --     27,557 (--)
+59/79  bd51230     global route, 79%   +1.9       0          +10.0    0         --     26,470 (--)
+59/82  bd51230     global route, 82%   -7.2       -7.2       +8.8     0         --     25,616 (--)
+59/85  bd51230     global route, 85%   +4.9       0          +8.6     0         --     24,568 (--)
+59/88  bd51230     global route, 88%   +2.3       0          +9.6     0         --     23,746 (--)
 60a    a25cde5*    final, 85%          +5.0       0          +8.3     --        0      24,568 (--)
 60b    a25cde5*    final, 88%          +5.0       0          +8.1     0         0      23,746 (--)
 60c    1771a85     final, 88%          +5.0       0          +8.1     0         0      23,746 (--)
-60     b617c5f     final, 88%          +5.0       0          +8.7     0         0      23,746 (14,190)
+60d    b617c5f     final, 88%          +5.0       0          +8.7     0         0      23,746 (14,190)
+60e    b617c5f*    final, 88%          +5.0       0          +8.4     1         0      23,746 (--)
+60     bd51230     final, 88%          +5.0       0          +8.1     0         0      23,746 (--)
 61     44dd718     power of 1.4        --         --         --       --        --     31,651 (--)
 62     b617c5f*    sign-off, FAIL      +5.1       0          +8.7     0         0      23,746 (14,190)
+63     f728933     make signoff, PASS  +5.0       0          +8.1     0         0      23,746 (14,301)
+64     f728933     release bars, PASS  +5.0       0          +8.1     0         0      23,746 (14,301)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -151,7 +156,7 @@ Record                         Decision
 28_release20_bench.rst         release 2.0 signed off: clip_edges at any clock ratio, release 1.4's setup loss and the
                                hclk arc of the models (runs 51 to 58)
 29_release30.rst               release 3.0: trial outlines, the 88% outline, its fixes, against release 1.4 (runs 59
-                               to 65)
+                               to 64)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -261,6 +266,6 @@ byte for byte.
 
 Runs 59 to 65 (runs/29_release30.rst) are release 3.0 in its small outline. Run 59 is ``make trials``, one row a
 trial, each stopping at global route; its WNS, TNS and hold are the global-route reports' and its overflow the gcell
-edges left after rerouting. A star marks a working copy ahead of the commit named. Runs 60a to 60 are flow runs to the
+edges left after rerouting. Run 59c is the same on the flow before the grid's changes (runs/29_release30.rst). A star marks a working copy ahead of the commit named. Runs 60a to 60 are flow runs to the
 ECO round judged by the flow's stage reports, and run 61 judged release 1.4's rebuilt layout for power alone.
 
