@@ -131,7 +131,7 @@ bench-periods-selftest:
 	mkdir -p $(BENCH_SELF)/fault
 	cp -r rtl $(BENCH_SELF)/fault/
 	patch -s -p1 -d $(BENCH_SELF)/fault < tests/faults/held_data_moves.patch
-	$(call expect_fault,$(BENCH_RUN) --rtl-root $(BENCH_SELF)/fault --only test=ahb --periods 0.626 \
+	$(call expect_fault,$(BENCH_RUN) --rtl-root $(BENCH_SELF)/fault --only test=ahb --periods 0.678 0.626 \
 	  --out $(BENCH_SELF)/fault,^FAIL test=ahb at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/fault.txt)
 	grep -q 'reg_bridge.sv:.*assertion failed' $(BENCH_SELF)/fault/0.626/test=ahb.log
 	@echo "== clip_edges of revision 2 over the clock ratios"
@@ -139,9 +139,9 @@ bench-periods-selftest:
 	cp -r tb $(BENCH_SELF)/ratio/
 	patch -s -p1 -d $(BENCH_SELF)/ratio < tests/faults/clip_edges_ratio.patch
 	$(call expect_fault,$(BENCH_RUN) --bench-root $(BENCH_SELF)/ratio --only test=clip_edges \
-	  --periods 0.610 0.626 0.640 0.660 --out $(BENCH_SELF)/ratio/logs,^FAIL test=clip_edges at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/ratio.txt)
+	  --periods 0.610 0.626 0.640 0.660 0.678 --out $(BENCH_SELF)/ratio/logs,^FAIL test=clip_edges at 0.626 ns: BENCH FAIL,$(BENCH_SELF)/ratio.txt)
 	grep -q 'OUT_CLIP: 5 reads and 1 writes in a hold before a pending increment' $(BENCH_SELF)/ratio/logs/0.626/test=clip_edges.log
 	@echo "== Pending row of a run that passes"
 	printf 'checks:bench-periods:0.626/test=ahb  held open\n' > $(BENCH_SELF)/pending
-	$(call expect_fault,$(BENCH_RUN) --only test=ahb --periods 0.626 --out $(BENCH_SELF)/stale \
+	$(call expect_fault,$(BENCH_RUN) --only test=ahb --periods 0.678 0.626 --out $(BENCH_SELF)/stale \
 	  --pending $(BENCH_SELF)/pending,^FAIL test=ahb at 0.626 ns: passes$(COMMA) so its pending row,$(BENCH_SELF)/stale.txt)
