@@ -670,7 +670,8 @@ check-power-sources-selftest:
 	mkdir -p $(BUILD)
 	if $(POWER_SOURCES) --check tests/cases/power_sources_stale.toml > $(BUILD)/power_selftest.log; then \
 	  cat $(BUILD)/power_selftest.log; echo "feed-point check passed a stale list"; exit 1; fi
-	grep -q "missing      ('M7', 209.098" $(BUILD)/power_selftest.log
+	grep -q "missing      ('M7', 3.109, 10.0)" $(BUILD)/power_selftest.log
+	grep -q "not on strap ('M7', 3.898, 10.0)" $(BUILD)/power_selftest.log
 	echo "feed-point check refused tests/cases/power_sources_stale.toml"
 
 # The gate reads the logs and reports of the last stage that the flow reached.
