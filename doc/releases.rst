@@ -535,5 +535,6 @@ Run     Command                                                   Verdict
 63      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
                                                                   passed; final DEF equal to run 60's
 64      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
+65      ``.ci/run`` in a fresh clone of 8938cc6                   23 of 23 steps passed, 858 s of steps
 ======  ========================================================  ===============================================
 

@@ -40,6 +40,11 @@ Run     Commit      Purpose and result
                     working copy: 31 checks passed, record failed (figures of release 2.0)
 63      f728933     ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
 64      f728933     ``signoff run signoff/carillon.toml --release`` on the build of run 63
+65a     e17a35e     ``.ci/run`` in a fresh clone, empty HOME and build folder: the bench-period self-test
+                    failed, because the bench-period check refuses a period list without design.json's
+                    0.678 ns; the run was stopped at the flow step
+65      8938cc6     ``.ci/run`` in a fresh clone, empty HOME and build folder, with the self-test's periods
+                    and the feed-point self-test's expected points for the new outline: 23 of 23 steps passed
 ======  ==========  =============================================================================================
 
 2 Trials
@@ -241,3 +246,22 @@ to ``u_reg_bridge.xfer_wdata_q[31]``, a data path of 660.9 ps (release 2.0: seve
 address, write-data and direction registers lie within 40.0 um of height and 15.4 um of width, near release 1.4's
 35.4 um of height and far from release 2.0's 82.6 um, so they were left where placement put them. The path leaves
 1,791 ps of the 2.5 ns period at SS.
+
+7 Continuous integration
+========================
+
+Run 65a, ``.ci/run`` on the record commit e17a35e, failed the bench-period self-test in its second step:
+
+.. code-block:: text
+
+   FAIL bench-periods-selftest (1 s)
+   BENCH PERIODS ERROR: the periods 0.626 leave out design.json's 0.678 ns
+
+The self-test ran its planted faults at 0.626 ns alone, release 2.0's period, and the bench-period check refuses a
+list without design.json's period. It now runs them at 0.678 and 0.626 ns and still finds each fault at 0.626 ns
+(tools/checks.mk). The run was stopped, and the remaining self-tests were run on the main build first: the feed-point
+self-test failed on its own expectation, a missing point at x = 209.098 um, which the stale list of the old outline's
+width no longer misses against the new outline. It now expects release 3.0's first VDD strap (x = 3.109 um) among the
+missing points and a listed point off every strap, and still refuses the stale list. Every other self-test and the
+early sign-off passed on the main build. Run 65, on 8938cc6, passed its 23 steps in 858 s of steps (function 154 s, bench periods 102 s,
+flow 391 s, early sign-off 112 s, equivalence 33 s).

@@ -116,6 +116,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 62     b617c5f*    sign-off, FAIL      +5.1       0          +8.7     0         0      23,746 (14,190)
 63     f728933     make signoff, PASS  +5.0       0          +8.1     0         0      23,746 (14,301)
 64     f728933     release bars, PASS  +5.0       0          +8.1     0         0      23,746 (14,301)
+65a    e17a35e     CI, FAIL            --         --         --       --        --     --
+65     8938cc6     CI, PASS            +5.0       0          +8.1     0         0      23,746 (14,301)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -156,7 +158,7 @@ Record                         Decision
 28_release20_bench.rst         release 2.0 signed off: clip_edges at any clock ratio, release 1.4's setup loss and the
                                hclk arc of the models (runs 51 to 58)
 29_release30.rst               release 3.0: trial outlines, the 88% outline, its fixes, against release 1.4 (runs 59
-                               to 64)
+                               to 65)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -267,5 +269,6 @@ byte for byte.
 Runs 59 to 65 (runs/29_release30.rst) are release 3.0 in its small outline. Run 59 is ``make trials``, one row a
 trial, each stopping at global route; its WNS, TNS and hold are the global-route reports' and its overflow the gcell
 edges left after rerouting. Run 59c is the same on the flow before the grid's changes (runs/29_release30.rst). A star marks a working copy ahead of the commit named. Runs 60a to 60 are flow runs to the
-ECO round judged by the flow's stage reports, and run 61 judged release 1.4's rebuilt layout for power alone.
+ECO round judged by the flow's stage reports, and run 61 judged release 1.4's rebuilt layout for power alone. Run 65a
+failed a self-test of CI and was stopped at the flow step.
 
