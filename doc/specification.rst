@@ -566,7 +566,7 @@ that pitch at every site where at least six registers of ``u_regs``, ``u_cal_seq
 keeps 3 um from every SRAM and stays out of the pin-edge halos, and a site that falls there moves by up to half its
 pitch. The channels between SRAMs and the rows along their edges can still lie beyond the pitch, so every point of a
 2 um grid over the core outside the SRAMs that lies more than 13.5 um from a datapath group gets a datapath group of
-its own. Detailed placement then legalizes the groups with the other cells.
+its own. Detailed placement then legalizes the groups with the other cells, and in release 3.0 fixes them there.
 
 8.1.3 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,6 +640,14 @@ Release 2.0 places the field by the same rules, with the core's edge rows and co
 groups must cover: before that, a pocket at the north edge beside the matrix table lay 16.3 um from the nearest spare
 buffer. Its field has 171 groups (136 datapath and 35 control) and 3,078 spares, 241 of them flip-flops, and no kind
 reaches farther than 15.3 um (``make spare-reach``, run 47k of runs/27_release20.rst).
+
+Release 3.0 keeps the field's pitch, kinds, counts, ties and clock stubs in its smaller core, at 88% starting
+utilization. There the legalizations after placement pushed spares up to 4.6 um aside for new buffers, and aoi21 and
+oai21 reached 16.0 and 16.1 um from input buffers on the west edge (run 60c of runs/29_release30.rst), so two rules
+were added: every spare is fixed (FIRM) once placement has legalized it (flow/lock_spares.tcl), and a gap group goes
+where a point lies over 12.5 um from a datapath group, in place of 13.5 um. Its field has 144 groups (108 datapath, 41
+of them in gaps, and 36 control) and 2,592 spares, 216 of them flip-flops, 322.8 um2 or 2.26% of 14,301 um2 of
+standard cells, and no kind reaches farther than 14.8 um (``make check-spares``, run 63).
 
 ``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
 resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net,
