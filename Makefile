@@ -382,6 +382,65 @@ check-pin-order-selftest: $(PIN_ORDER_OUT)/release20.lef
 	echo "pin order check refused $(PIN_ORDER_LEF) with layer_data[5] and layer_data[9] swapped"
 
 # ------------------------------------------------------------------------------
+# Outline and pins against release 3.0
+# ------------------------------------------------------------------------------
+# Release 3.1 keeps release 3.0's outline and pins, so the MACRO statements of
+# LEF_PINS_LEF (SIZE, CLASS, FOREIGN, ORIGIN) and every PIN (direction, use
+# and each PORT's layers and shapes) must equal those of release 3.0's
+# abstract. Only OBS and lines outside the MACRO may differ, and a statement
+# that the check does not read fails it.
+LEF_PINS_COMMIT ?= f728933
+LEF_PINS_LEF    ?= views/carillon.lef
+LEF_PINS_OUT    ?= build/lef-pins
+LEF_PINS         = python3 scripts/lef_pins.py
+
+.PHONY: check-lef-pins check-lef-pins-selftest
+$(LEF_PINS_OUT)/release30.lef: FORCE
+	mkdir -p $(LEF_PINS_OUT)
+	git show $(LEF_PINS_COMMIT):views/carillon.lef > $@
+
+check-lef-pins: $(LEF_PINS_OUT)/release30.lef
+	$(LEF_PINS) $(LEF_PINS_OUT)/release30.lef $(LEF_PINS_LEF) --names "release 3.0" "$(LEF_PINS_LEF)"
+
+# Each copy of LEF_PINS_LEF is compared with LEF_PINS_LEF itself, so the
+# self-test holds whether or not that abstract still matches release 3.0.
+# Arguments: copy name, expected exit status, expected line.
+define lef_pins_case
+cmp -s $(LEF_PINS_LEF) $(LEF_PINS_OUT)/$(1).lef && { echo "$(1).lef equals $(LEF_PINS_LEF)"; exit 1; } || true
+status=0; $(LEF_PINS) $(LEF_PINS_LEF) $(LEF_PINS_OUT)/$(1).lef --names "$(LEF_PINS_LEF)" $(1) \
+  > $(LEF_PINS_OUT)/$(1).log 2>&1 || status=$$?; \
+cat $(LEF_PINS_OUT)/$(1).log; \
+test $$status -eq $(2) || { echo "the LEF pin check gave exit $$status on $(1).lef"; exit 1; }; \
+grep -q '$(3)' $(LEF_PINS_OUT)/$(1).log || { echo "$(1).log lacks the expected line"; exit 1; }
+endef
+
+# Copies: the first RECT of tx_hold moved 0.144 um east, the width grown by
+# 0.216 um, an unknown statement in tx_hold, every PIN removed, and only OBS
+# and the first line changed.
+check-lef-pins-selftest:
+	mkdir -p $(LEF_PINS_OUT)
+	awk '$$1 == "PIN" && $$2 == "tx_hold" { inside = 1 } inside && !done && $$1 == "RECT" { printf "        RECT  %.3f %s %.3f %s ;\n", $$2 + 0.144, $$3, $$4 + 0.144, $$5; done = 1; next } { print }' \
+	  $(LEF_PINS_LEF) > $(LEF_PINS_OUT)/moved.lef
+	$(call lef_pins_case,moved,1,^FAIL pin tx_hold: [^ ]* RECT [0-9. ]* moved to [^ ]* RECT [0-9. ]*$$)
+
+	awk '$$1 == "SIZE" { printf "  SIZE %.3f BY %s ;\n", $$2 + 0.216, $$4; next } { print }' \
+	  $(LEF_PINS_LEF) > $(LEF_PINS_OUT)/size.lef
+	$(call lef_pins_case,size,1,^FAIL macro [^ ]*: SIZE [0-9.]* BY [0-9.]* changed to [0-9.]* BY [0-9.]*$$)
+
+	awk '{ print } $$1 == "PIN" && $$2 == "tx_hold" { print "    ANTENNAMODEL OXIDE1 ;" }' \
+	  $(LEF_PINS_LEF) > $(LEF_PINS_OUT)/statement.lef
+	$(call lef_pins_case,statement,1,^ERROR .*: unparsed statement in PIN tx_hold .ANTENNAMODEL OXIDE1.$$)
+
+	awk '$$1 == "PIN" { name = $$2 } name == "" { print } $$1 == "END" && $$2 == name { name = "" }' \
+	  $(LEF_PINS_LEF) > $(LEF_PINS_OUT)/no_pins.lef
+	$(call lef_pins_case,no_pins,1,^ERROR .*: MACRO [^ ]* has no PIN$$)
+
+	sed -e '1s/.*/# Abstract with its OBS changed/' -e '/^  OBS$$/,/^  END$$/s/RECT  0 0 /RECT  0.048 0.048 /' \
+	    -e '/^  OBS$$/a LAYER M8 ;' -e '/^  OBS$$/a RECT 1 1 2 2 ;' $(LEF_PINS_LEF) > $(LEF_PINS_OUT)/obs.lef
+	$(call lef_pins_case,obs,0,^LEF PINS PASS$$)
+	echo "LEF pin check refused a moved RECT, a changed SIZE, an unknown statement and no pins, and passed changed OBS"
+
+# ------------------------------------------------------------------------------
 # Start: the routed layout of release 1.3
 # ------------------------------------------------------------------------------
 # Release 1.3, whose pins releases 1.4 and 2.0 kept, is rebuilt from this
@@ -805,7 +864,7 @@ placement-picture: $(STAMPS)/final.done
 # and the target fails at the end.
 signoff: tools-present gds views $(STAMPS)/start.done
 	status=0; \
-	for step in check-power-sources check-spares views-check check-pin-order; do $(MAKE) $$step || status=1; done; \
+	for step in check-power-sources check-spares views-check check-pin-order check-lef-pins; do $(MAKE) $$step || status=1; done; \
 	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \

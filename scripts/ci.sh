@@ -58,6 +58,10 @@ step power-sources-selftest make check-power-sources-selftest
 step pin-order make check-pin-order
 step pin-order-selftest make check-pin-order-selftest
 
+# Outline and pins of the committed abstract against release 3.0's
+step lef-pins make check-lef-pins
+step lef-pins-selftest make check-lef-pins-selftest
+
 # Committed hand-off views read inside a chip top
 step views-check make views-check
 step views-check-selftest make views-check-selftest
