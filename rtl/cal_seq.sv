@@ -130,6 +130,7 @@ module cal_seq (
     .clk       (clk),
     .rst       (rst),
     .run       (run),
+    .scan_en   (scan_en),
     .dp_req    (change_q == S_READ),
     .dp_we     (1'b0),
     .dp_addr   ({target_q, chain_q}),

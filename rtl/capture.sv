@@ -189,6 +189,7 @@ module capture (
     .clk       (clk),
     .rst       (rst),
     .run       (run),
+    .scan_en   (scan_en),
     .dp_req    (mem_req),
     .dp_we     (write_q),
     .dp_addr   (mem_addr),

@@ -99,6 +99,7 @@ module delay_line (
     .clk       (clk),
     .rst       (rst),
     .run       (run),
+    .scan_en   (scan_en),
     .dp_req    (mem_req),
     .dp_we     (din_valid),
     .dp_addr   (mem_addr),

@@ -159,6 +159,7 @@ module layer_buffer (
     .clk       (clk),
     .rst       (rst),
     .run       (run),
+    .scan_en   (scan_en),
     .dp_req    (read_req | write_req),
     .dp_we     (~read_req),
     .dp_addr   (read_req ? read_addr : write_addr),

@@ -161,6 +161,7 @@ module precoder (
     .clk       (clk),
     .rst       (rst),
     .run       (run),
+    .scan_en   (scan_en),
     .dp_req    (table_req),
     .dp_we     (1'b0),
     .dp_addr   (table_addr),

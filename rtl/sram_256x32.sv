@@ -8,6 +8,7 @@ module sram_256x32 #(
   input  logic          clk,
   input  logic          rst,
   input  logic          run,
+  input  logic          scan_en,
 
   input  logic          dp_req,
   input  logic          dp_we,
@@ -26,6 +27,7 @@ module sram_256x32 #(
   logic          dp_go;
   logic          bus_go;
   logic          macro_ce;
+  logic          macro_clk;
   logic          macro_we;
   logic [7:0]    macro_addr;
   logic [31:0] macro_wdata;
@@ -50,12 +52,27 @@ module sram_256x32 #(
   assign macro_addr  = dp_go ? dp_addr : bus_addr;
   assign macro_wdata = dp_go ? dp_wdata : bus_wdata;
 
+  // ----------------------------------------------------------------------------
+  // Macro clock
+  // ----------------------------------------------------------------------------
+  // The macro's clock pin takes most of its power on every edge, enabled or
+  // not, so its clock runs only in the cycles of an access: the gate opens
+  // whenever ce_in is high, for the data path and for the bus alike. In shift
+  // the gate is open and the macro is clocked as before, so its content does
+  // not survive a scan test.
+  clock_gate u_cg_macro (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
