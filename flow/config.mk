@@ -101,6 +101,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Tree cells are SL or L, and each SRAM's clock gate drives its 25 fF clock
+# pin from beside it.
+export CARILLON_TREE_VT        ?= SL
+export CARILLON_SRAM_GATE_CELL ?= ICGx4_ASAP7_75t_$(CARILLON_TREE_VT)
+
 # Hold is repaired at SS and FF with a margin for the detailed routes and for
 # the chip's flat timing, which reads hold a few ps worse than the block's.
 export HOLD_SLACK_MARGIN  = 10

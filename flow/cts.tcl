@@ -10,15 +10,29 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # The builder would give the SRAMs a macro tree of their own, clocked well
-# apart from the registers around them. Their clock pins leave the net now,
-# and post_cts.tcl hangs each on the register tree that it leaves here.
+# apart from the registers around them. Each SRAM's clock gate leaves the net
+# now, and post_cts.tcl hangs it on the register tree that it leaves here. An
+# SRAM clocked without a gate leaves the net itself.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } { continue }
   set iterm [$inst findITerm clk]
-  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-  $iterm disconnect
+  set net   [$iterm getNet]
+  set gate  ""
+  foreach source [$net getITerms] {
+    if { [$source isOutputSignal] && [string match ICG* [[[$source getInst] getMaster] getName]] } {
+      set gate [$source getInst]
+    }
+  }
+  if { $gate eq "" } {
+    lappend ::sram_clock_pins [list [$inst getName] [$net getName] ""]
+    $iterm disconnect
+  } else {
+    set input [$gate findITerm CLK]
+    lappend ::sram_clock_pins [list [$inst getName] [[$input getNet] getName] [$gate getName]]
+    $input disconnect
+  }
 }
 utl::info FLW 940 "Clock pins of [llength $::sram_clock_pins] SRAMs left off the tree"
 
@@ -63,6 +77,9 @@ utl::info FLW 944 "Clock gates moved to their registers: $moved"
 # twin put the registers 271 to 293 ps behind the pin, and the 5% derates on
 # the branches that two registers do not share left the launch clocks of the
 # worst paths late; SLVT took the tree to 228 to 251 ps and the worst setup
-# behind the tree from -30.2 to -13.3 ps (runs/27).
-set_cts_config -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-               -root_buf BUFx12_ASAP7_75t_SL
+# behind the tree from -30.2 to -13.3 ps (runs/27). At 678 ps with gated SRAM
+# clocks, SL still read +7.0 ps at global route with 1,066 hold buffers, and
+# L -0.5 ps with 1,217 for 0.61 mW less clock power (runs/30).
+set vt $::env(CARILLON_TREE_VT)
+set_cts_config -buf_list "BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt" \
+               -root_buf BUFx12_ASAP7_75t_$vt

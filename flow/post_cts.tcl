@@ -30,7 +30,7 @@ set radius     20.0
 set reach      120.0
 set tries      16
 set ps_per_um  0.3
-set buffer     [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer     [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(CARILLON_TREE_VT)]
 
 proc pin_xy { iterm } {
   set box [$iterm getBBox]
@@ -73,11 +73,22 @@ foreach inst [$block getInsts] {
   lappend clock_pins [list $iterm {*}[pin_xy $iterm]]
 }
 
+# An SRAM's clock gate stands at its clock pin and drives it, so the gate
+# takes a drive strength that meets the pin's load, and the buffer below feeds
+# the gate instead of the pin.
+set gate_master [[ord::get_db] findMaster $::env(CARILLON_SRAM_GATE_CELL)]
+
 set index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry name root
+  lassign $entry name root gate
   set pin [[$block findInst $name] findITerm clk]
   lassign [pin_xy $pin] x y
+  set driven $pin
+  if { $gate ne "" } {
+    set gate_inst [$block findInst $gate]
+    $gate_inst swapMaster $gate_master
+    set driven [$gate_inst findITerm CLK]
+  }
 
   set sum 0.0
   set count 0
@@ -95,7 +106,7 @@ foreach entry $::sram_clock_pins {
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
-  $pin connect $net
+  $driven connect $net
   set input [$inst findITerm A]
   incr index
 
