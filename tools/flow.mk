@@ -133,6 +133,16 @@ define hold_margin_counts
 	cat $(2)
 endef
 
+# $(1): database, $(2): report
+define clock_power
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) POWER_ODB=$(abspath $(1)) \
+	POWER_SDC=$(abspath $(SDC_FUNC)) \
+	  $(LAYPNR) -exit -no_init -no_splash flow/clock_power.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	sed -n '/^Group/,/^Total/p' $(2).log > $(2)
+	grep -q '^Clock ' $(2) || { echo "$(2) has no clock group"; exit 1; }
+	cat $(2)
+endef
+
 # $(1): final database, $(2): view folder. The Liberty models are written in
 # a session for each corner.
 define views
