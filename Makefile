@@ -76,7 +76,7 @@ $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 	@$(call stamp,$(STAMPS)/floorplan.inputs $(PLACE_FILES),$(SCAN_CHAINS) $(PLACE_DENSITY))
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
-	@$(call stamp,$(STAMPS)/place.inputs $(CTS_FILES),$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
+	@$(call stamp,$(STAMPS)/place.inputs $(CTS_FILES),$(CTS_ARGS) $(HOLD_REPAIR_ARGS) $(CARILLON_TREE_VT))
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
 	@$(call stamp,$(STAMPS)/cts.inputs $(GRT_FILES),$(HOLD_REPAIR_ARGS))
@@ -823,6 +823,15 @@ HOLD_COUNT_REPORT ?= $(BUILD)/hold_margin_counts.rpt
 hold-margin-counts:
 	$(call hold_margin_counts,$(HOLD_COUNT_ODB),$(HOLD_COUNT_REPORT))
 
+# Power by group of a database at TT with inputs at a tenth of the clock, to
+# compare clock-tree trials of one netlist (the global-routed one by default).
+CLOCK_POWER_ODB    ?= $(ORFS_RESULTS)/5_1_grt.odb
+CLOCK_POWER_REPORT ?= $(BUILD)/clock_power.rpt
+
+.PHONY: clock-power
+clock-power:
+	$(call clock_power,$(CLOCK_POWER_ODB),$(CLOCK_POWER_REPORT))
+
 # ------------------------------------------------------------------------------
 # Model and continuous integration
 # ------------------------------------------------------------------------------
@@ -864,7 +873,7 @@ placement-picture: $(STAMPS)/final.done
 # and the target fails at the end.
 signoff: tools-present gds views $(STAMPS)/start.done
 	status=0; \
-	for step in check-power-sources check-spares views-check check-pin-order check-lef-pins; do $(MAKE) $$step || status=1; done; \
+	for step in check-power-sources check-spares views-check check-pin-order check-lef-pins sram-clock-report; do $(MAKE) $$step || status=1; done; \
 	signoff run signoff/carillon.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f tools/checks.mk checks || status=1; \
 	$(MAKE) check-floorplan || { status=1; echo "check-floorplan fails (see signoff/pending)"; }; \
@@ -963,6 +972,63 @@ path-causes-selftest:
 	test $$status -eq 1 || { tail -5 $(CAUSE_SELFTEST)/period.log; echo "path causes took a period without clk_period"; exit 1; }
 	grep -qx 'ERROR: constraints/carillon_common.sdc sets clk_period 0 times, not once' $(CAUSE_SELFTEST)/period.log
 	echo "path causes: known split of tests/cases/path_causes_small.tsv, truncated and damaged sessions and a period without clk_period refused"
+
+# ------------------------------------------------------------------------------
+# SRAM clocks and hold
+# ------------------------------------------------------------------------------
+# The clock arrival at each SRAM against the flip-flops around it, and the
+# hold and setup slack of its inputs and its clock gate, at SS and at FF. Each
+# corner is read in an OpenROAD session of its own, and both run even after
+# one fails.
+SRAM_CLOCK_DEF      ?= $(BUILD)/final.def
+SRAM_CLOCK_SPEF     ?= $(ECO_RESULTS)/6_final_rcx.spef
+SRAM_CLOCK_SDC      ?= $(SDC_FUNC)
+SRAM_CLOCK_DIR      ?= build/sram-clock
+SRAM_CLOCK_SELFTEST  = $(SRAM_CLOCK_DIR)/selftest
+SRAM_CLOCK           = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -threads 4 -exit scripts/sram_clock_report.tcl
+
+.PHONY: sram-clock-report sram-clock-report-selftest
+sram-clock-report:
+	mkdir -p $(SRAM_CLOCK_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  log=$(SRAM_CLOCK_DIR)/$${corner,,}.log; \
+	  SRAM_CLOCK_DEF=$(SRAM_CLOCK_DEF) SRAM_CLOCK_SPEF=$(SRAM_CLOCK_SPEF) SRAM_CLOCK_SDC=$(SRAM_CLOCK_SDC) \
+	  SRAM_CLOCK_CORNER=$$corner $(SRAM_CLOCK) > $$log 2>&1 || status=1; \
+	  grep -qx 'SRAM CLOCK PASS' $$log || status=1; \
+	  if grep -q '^SRAM clocks at' $$log; then sed -n '/^SRAM clocks at/,$$p' $$log; \
+	  else grep -v 'STA-1212' $$log | tail -20; fi; \
+	done; \
+	exit $$status
+
+# A copy of the constraints adds a 300 ps hold margin at the clock pin of one
+# delay-line SRAM and cuts the hold check into the capture SRAM's ce_in. The
+# report must fail on both macros and on no other, and must fail on a missing
+# parasitics file.
+SRAM_CLOCK_LATE  = g_chain[0].u_delay.u_sram.u_macro
+SRAM_CLOCK_OPEN  = u_capture.u_sram.u_macro
+sram-clock-report-selftest:
+	mkdir -p $(SRAM_CLOCK_SELFTEST)
+	{ cat $(SRAM_CLOCK_SDC); \
+	  echo 'set_clock_uncertainty -hold 300 [get_pins {$(SRAM_CLOCK_LATE)/clk}]'; \
+	  echo 'set_false_path -hold -to [get_pins {$(SRAM_CLOCK_OPEN)/ce_in}]'; \
+	} > $(SRAM_CLOCK_SELFTEST)/hold.sdc
+	status=0; SRAM_CLOCK_DEF=$(SRAM_CLOCK_DEF) SRAM_CLOCK_SPEF=$(SRAM_CLOCK_SPEF) \
+	  SRAM_CLOCK_SDC=$(SRAM_CLOCK_SELFTEST)/hold.sdc SRAM_CLOCK_CORNER=FF $(SRAM_CLOCK) \
+	  > $(SRAM_CLOCK_SELFTEST)/hold.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { tail -20 $(SRAM_CLOCK_SELFTEST)/hold.log; echo "SRAM clock report passed a broken hold"; exit 1; }
+	grep -q '^SRAM CLOCK FAIL g_chain\[0\]\.u_delay\.u_sram\.u_macro: [0-9]* inputs with negative hold slack' \
+	  $(SRAM_CLOCK_SELFTEST)/hold.log
+	grep -qx 'SRAM CLOCK FAIL u_capture\.u_sram\.u_macro: 1 input without a hold check (ce_in)' \
+	  $(SRAM_CLOCK_SELFTEST)/hold.log
+	test $$(grep -c '^SRAM CLOCK FAIL' $(SRAM_CLOCK_SELFTEST)/hold.log) -eq 2
+	! grep -q '^SRAM CLOCK PASS' $(SRAM_CLOCK_SELFTEST)/hold.log
+	status=0; SRAM_CLOCK_DEF=$(SRAM_CLOCK_DEF) SRAM_CLOCK_SPEF=$(SRAM_CLOCK_SELFTEST)/absent.spef \
+	  SRAM_CLOCK_SDC=$(SRAM_CLOCK_SDC) SRAM_CLOCK_CORNER=SS $(SRAM_CLOCK) \
+	  > $(SRAM_CLOCK_SELFTEST)/absent.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { tail -5 $(SRAM_CLOCK_SELFTEST)/absent.log; echo "SRAM clock report passed without parasitics"; exit 1; }
+	grep -qx 'SRAM CLOCK FAIL missing file $(SRAM_CLOCK_SELFTEST)/absent.spef' $(SRAM_CLOCK_SELFTEST)/absent.log
+	echo "SRAM clock report: a 300 ps hold margin at $(SRAM_CLOCK_LATE), an open hold check at $(SRAM_CLOCK_OPEN)/ce_in and a missing parasitics file refused"
 
 # ------------------------------------------------------------------------------
 # Power record of a sign-off run

@@ -36,6 +36,10 @@ step function signoff run signoff/carillon.toml --only lock,design,bench,coverag
 step bench-periods make -f tools/checks.mk bench-periods
 step bench-periods-selftest make -f tools/checks.mk bench-periods-selftest
 
+# SRAM clock edges against their enables over the workload, on the RTL
+step gating make -f tools/checks.mk check-gating
+step gating-selftest make -f tools/checks.mk check-gating-selftest
+
 # Own checks on their bad inputs
 step model make model-test
 step check-selftest make -f tools/checks.mk check-selftest CHECKS=build/ci/checks
@@ -45,6 +49,11 @@ step path-causes-selftest make path-causes-selftest
 
 # The full flow through detailed routing and the routed layout's own steps
 step flow make eco NUM_CORES=8
+
+# SRAM clock edges on the routed netlist, SRAM clock arrival and hold
+step gating-netlist make -f tools/checks.mk check-gating-netlist
+step sram-clock make sram-clock-report
+step sram-clock-selftest make sram-clock-report-selftest
 
 # Spare cells of the routed layout against the committed list
 step spares make check-spares
