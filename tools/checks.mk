@@ -25,8 +25,8 @@ CHECK_SDC          ?= constraints/carillon_func.sdc
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: checks check-slvt check-clocks check-scan check-reset check-reset-synth
-checks: check-slvt check-clocks check-scan check-reset check-reset-synth
+.PHONY: checks check-slvt check-clocks check-scan check-reset check-reset-synth check-gating check-gating-netlist
+checks: check-slvt check-clocks check-scan check-reset check-reset-synth check-gating check-gating-netlist
 
 check-slvt:
 	python3 scripts/slvt_share.py $(CHECK_LAYOUT)
@@ -145,3 +145,55 @@ bench-periods-selftest:
 	printf 'checks:bench-periods:0.626/test=ahb  held open\n' > $(BENCH_SELF)/pending
 	$(call expect_fault,$(BENCH_RUN) --only test=ahb --periods 0.678 0.626 --out $(BENCH_SELF)/stale \
 	  --pending $(BENCH_SELF)/pending,^FAIL test=ahb at 0.626 ns: passes$(COMMA) so its pending row,$(BENCH_SELF)/stale.txt)
+
+# ------------------------------------------------------------------------------
+# SRAM clock gates
+# ------------------------------------------------------------------------------
+# A probe bound to the macro models counts each macro's clock edges against
+# its enable over the workload run, on the RTL or on a flat netlist given as
+# GATING_NETLIST. The bench holds scan_en low in both.
+GATING_OUT     ?= build/gating
+GATING_NETLIST ?=
+GATING_CHECK   := python3 scripts/gating_check.py --design design.json --config signoff/carillon.toml \
+                  --sim '$(BENCH_SIM)'
+GATING_SELF    := $(GATING_OUT)/selftest
+
+.PHONY: check-gating-selftest gate-mutants
+check-gating:
+ifeq ($(GATING_NETLIST),)
+	$(GATING_CHECK) --out $(GATING_OUT)/rtl
+else
+	$(GATING_CHECK) --netlist $(GATING_NETLIST) --cell-models tb/models/icg_model.v \
+	  --timeout 1800 --out $(GATING_OUT)/netlist
+endif
+
+check-gating-netlist:
+	$(MAKE) -f tools/checks.mk check-gating GATING_NETLIST=$(CHECK_SCAN_NETLIST)
+
+# The good RTL passes, and its log fails without a macro's line, with a line
+# out of form, without BENCH PASS or with an exit status of 1. With the capture
+# memory's and the calibration table's gate shut on bus reads, their reads
+# find no edge.
+check-gating-selftest:
+	rm -rf $(GATING_SELF)
+	mkdir -p $(GATING_SELF)/fault
+	@echo "== Gating on the RTL"
+	$(GATING_CHECK) --out $(GATING_SELF)/good
+	@echo "== Log rules"
+	grep -v 'u_precoder.u_matrix.u_macro.u_gating_probe' $(GATING_SELF)/good/gating.log > $(GATING_SELF)/no_line.log
+	sed '0,/^GATING PROBE/s/ extra 0 / extra 0x /' $(GATING_SELF)/good/gating.log > $(GATING_SELF)/bad_line.log
+	grep -v '^BENCH PASS' $(GATING_SELF)/good/gating.log > $(GATING_SELF)/no_pass.log
+	$(call expect_fault,$(GATING_CHECK) --log $(GATING_SELF)/no_line.log --out $(GATING_SELF)/no_line,^GATING FAIL .*no probe line for u_precoder.u_matrix.u_macro,$(GATING_SELF)/no_line.txt)
+	$(call expect_fault,$(GATING_CHECK) --log $(GATING_SELF)/bad_line.log --out $(GATING_SELF)/bad_line,^GATING FAIL unparsed probe line,$(GATING_SELF)/bad_line.txt)
+	$(call expect_fault,$(GATING_CHECK) --log $(GATING_SELF)/no_pass.log --out $(GATING_SELF)/no_pass,^GATING FAIL the bench run gave ERROR,$(GATING_SELF)/no_pass.txt)
+	$(call expect_fault,$(GATING_CHECK) --log $(GATING_SELF)/good/gating.log --status 1 --out $(GATING_SELF)/status,^GATING FAIL the bench run gave FAIL: exit status 1,$(GATING_SELF)/status.txt)
+	@echo "== Gate shut on bus reads"
+	cp -r rtl $(GATING_SELF)/fault/
+	patch -s -p1 -d $(GATING_SELF)/fault < tests/faults/gate_closed_on_bus_reads.patch
+	$(call expect_fault,$(GATING_CHECK) --rtl-root $(GATING_SELF)/fault --out $(GATING_SELF)/fault/logs,^GATING FAIL .*u_capture.u_sram.u_macro missed,$(GATING_SELF)/fault.txt)
+
+# Mutants of each wrapper's gate enable, each against every bench run and the
+# gating check, three side by side at one simulation each.
+gate-mutants:
+	python3 scripts/gate_mutants.py --design design.json --config signoff/carillon.toml \
+	  --sim '$(BENCH_SIM)' --jobs 3 --out $(GATING_OUT)/mutants
