@@ -16,7 +16,7 @@ power plans, and the design's own hazards) and reported faults with a failing ca
 later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the change
 of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, the change of revision 3 in
 metal alone added NR-4 to NR-6, the 626 ps grade of release 2.0 added GR-1 to GR-7, and the small outline of release 3.0
-added AR-1 to AR-4. The table below gives each
+added AR-1 to AR-4, and the gated SRAM clocks of release 3.1 added CR-1 to CR-6. The table below gives each
 finding, its severity, the fix in the specification (or the reason for none) and the bench run or flow run that covers
 it. Bench runs are named by their plusargs (Carillon-ULP Verification, section 2).
 
@@ -196,4 +196,25 @@ AR-4    At 88% the legalizer pushes spares aside for the  medium    Spares are f
         route, and the edge columns' input buffers stand            point lies over 12.5 um from one (run 60c     spares), its self-test, run 63
         far from a group, so a kind could reach past                reached 16.1 um).
         15.5 um.
+CR-1    A macro accessed in a cycle in which its gate is  high      The gate's enable is the macro's ce_in        make -f tools/checks.mk check-
+        closed loses a write or a read, and a gate left             itself, for the data path and the bus.        gating on the RTL and the final
+        open in idle cycles loses the saving.                                                                     netlist, its self-test on a
+                                                                                                                  gate shut on bus reads, gate-
+                                                                                                                  mutants, all bench runs
+CR-2    The enable reaches the gate's latch later than    high      The gate stands beside its macro's clock      sign-off slack (clock gating
+        the macro's ce_in pin, and the gate's clock is              pin, fed from the tree ahead of the           checks), make sram-clock-
+        early, so the enable path could miss setup at               registers; the paths are read at placement.   report (enable setup and hold
+        678 ps.                                                                                                   at SS and FF)
+CR-3    The gated clock arrives a gate delay later, so    high      post_cts.tcl taps each gate from the tree so  make sram-clock-report (input
+        the macros' 50 ps input hold could fail.                    that the pin leads the registers around it    hold and lead at SS and FF),
+                                                                    as before; no delay cells.                    sign-off slack
+CR-4    In shift the macros are clocked with enables      medium    The gates' test enable is scan_en, so shift   make -f tools/checks.mk check-
+        that follow scan data, so their content is lost             and capture clock the macros as before; the   scan, interface notes 5.15
+        across a scan test.                                         integration notes say that content is lost.
+CR-5    A transmit hold that lands on an access cycle     high      The read registers stay on the ungated        +test=hold, +test=workload,
+        could leave a read captured from a closed gate.             clock, and the gate follows ce_in, which a    make -f tools/checks.mk check-
+                                                                    hold drops only for later requests.           gating
+CR-6    The saving rests on the Liberty view, whose       medium    The specification, README and integration     sign-off power, specification
+        clock-pin energy is the same enabled or not; a              notes state the basis beside the figure.      section 5
+        real macro's idle clock energy is lower.
 ======  ================================================  ========  ============================================  ==============================

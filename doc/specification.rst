@@ -393,6 +393,36 @@ path has priority on a shared port, and a hold blocks only the data path's reque
 The kit's behavioural models OR each write into the old word, so the project's simulations use its own models with plain
 writes (tb/models).
 
+From release 3.1 each macro's clock runs only in the cycles of an access. The power report of release 3.0 (run 63) gave
+the eleven macros 78.32 of 121.86 mW at the workload, each as its stated 3 mW and about 4.1 mW of its own Liberty power,
+and the Liberty view charges the clock pin 1.345 pJ on each edge whether the macro is enabled or not. That is 3.97 mW a
+macro at 678 ps. Each wrapper therefore clocks its macro through a clock gate (``u_cg_macro``) that opens in every cycle
+in which the macro's ``ce_in`` is high, for the data path and the bus alike, and is closed otherwise. The gate's test
+enable is ``scan_en``, as for every other clock gate. The read registers stay on the ungated clock, so a read is
+captured in the cycle after it, also at an edge that registers a hold, and AHB accesses go on during a hold. Latency,
+counts, registers and collision outcomes are unchanged, and firmware sees no difference. An idle macro keeps its
+output, which no logic reads.
+
+The following table gives each macro's access rate at the workload (cycles with ``ce_in`` high over the 29,919 cycles
+after reset, make -f tools/checks.mk check-gating) and the saving that it allows, the clock pin's 3.97 mW times the
+share of idle cycles.
+
+=====================  ===============  ================  ===================
+Instance               Cycles accessed  Access rate (%)   Clock-pin saving (mW)
+=====================  ===============  ================  ===================
+``u_layer_buf`` x4     6,904 (6,903)    23.08             3.05 each
+``u_matrix``           8                0.03              3.97
+``u_delay`` x4         14,026           46.88             2.11 each
+``u_cal``              8                0.03              3.97
+``u_capture``          1,280            4.28              3.80
+=====================  ===============  ================  ===================
+
+The saving rests on the Liberty view, whose clock-pin energy is the same enabled or not. A real macro's idle clock
+energy is usually lower, so the saving in silicon would be smaller than the figure that sign-off gives.
+
+In shift the gates are open and the macros are clocked as before, with enables that follow the shifted data, so the
+macros' content does not survive a scan test.
+
 6 Control
 =========
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# bench_periods.py: testbench runs on the RTL at several clk periods
+# bench_periods.py: testbench runs on RTL or netlist at several periods
 # ==============================================================================
 
 import argparse
@@ -80,6 +80,18 @@ def macro_models(config):
     return models
 
 
+def check_data(bench):
+    for folder in bench.get("data") or []:
+        if not os.path.isdir(folder):
+            raise SetupError(f"missing data folder {folder}")
+
+
+def compile_options(folders, defines):
+    options = [f"+incdir+{os.path.abspath(folder)}" for folder in folders]
+    options += [f"+define+{name}" if value is None else f"+define+{name}={value}" for name, value in defines.items()]
+    return options
+
+
 def source_list(design, config, rtl_root, bench_root, work):
     bench = design["bench"]
     rtl = [os.path.join(rtl_root, path) for path in design["files"]]
@@ -88,9 +100,7 @@ def source_list(design, config, rtl_root, bench_root, work):
     for path in rtl + models + bench_files:
         if not os.path.isfile(path):
             raise SetupError(f"missing file {path}")
-    for folder in bench.get("data") or []:
-        if not os.path.isdir(folder):
-            raise SetupError(f"missing data folder {folder}")
+    check_data(bench)
 
     # Kit cells instantiated in the RTL, such as the clock gate
     used = set()
@@ -105,13 +115,33 @@ def source_list(design, config, rtl_root, bench_root, work):
     with open(alias_file, "w") as handle:
         handle.write(aliases)
 
-    options = [f"+incdir+{os.path.abspath(folder)}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
-    defines = {**(design.get("defines") or {}), **(bench.get("defines") or {})}
-    options += [f"+define+{name}" if value is None else f"+define+{name}={value}" for name, value in defines.items()]
+    options = compile_options((design.get("inc") or []) + (bench.get("inc") or []),
+                              {**(design.get("defines") or {}), **(bench.get("defines") or {})})
     sources = kit_files + [alias_file] + models + rtl + bench_files
     list_file = os.path.join(work, "files.f")
     with open(list_file, "w") as handle:
         handle.write("\n".join(options + [os.path.abspath(path) for path in sources]) + "\n")
+    return list_file
+
+
+def netlist_source_list(design, args, work):
+    """The gating check's file list of a flat netlist, with the bench taken
+    from --bench-root and given its own include folders and defines."""
+    # Imported here because gating_check imports this module at its top.
+    import gating_check
+
+    bench = dict(design["bench"], files=[os.path.join(args.bench_root, path) for path in design["bench"]["files"]])
+    check_data(bench)
+    settings = argparse.Namespace(netlist=args.netlist, cell_models=args.cell_models, config=args.config)
+    try:
+        list_file = gating_check.netlist_sources(settings, dict(design, bench=bench), work)
+    except gating_check.CheckError as error:
+        raise SetupError(str(error))
+    options = compile_options(bench.get("inc") or [], bench.get("defines") or {})
+    if options:
+        sources = open(list_file).read()
+        with open(list_file, "w") as handle:
+            handle.write("\n".join(options) + "\n" + sources)
     return list_file
 
 
@@ -143,7 +173,7 @@ def simulate(command, log_file, timeout):
 
 
 def parse_args():
-    parser = argparse.ArgumentParser(description="Testbench runs on the RTL at several clk periods.")
+    parser = argparse.ArgumentParser(description="Testbench runs on the RTL or a flat netlist at several clk periods.")
     commands = parser.add_subparsers(dest="command", required=True)
 
     run = commands.add_parser("run", help="every bench run at every period")
@@ -157,6 +187,9 @@ def parse_args():
     run.add_argument("--timeout", type=float, default=300.0, help="seconds a run")
     run.add_argument("--rtl-root", default=".", help="folder that holds a copy of the RTL")
     run.add_argument("--bench-root", default=".", help="folder that holds a copy of the testbench files")
+    run.add_argument("--netlist", help="flat netlist to run in place of the RTL")
+    run.add_argument("--cell-models", nargs="*", default=[],
+                     help="models of kit cells that replace the kit's own in a netlist run, such as the clock gate")
     run.add_argument("--only", nargs="+", help="run names to keep")
     run.add_argument("--pending", help="list of open items: a row NAME:bench-periods:PERIOD/RUN holds that run open")
 
@@ -206,7 +239,14 @@ def run_all(args):
         if not any(abs(float(period) - first_period) < 1e-9 for period in args.periods):
             raise SetupError(f"the periods {' '.join(args.periods)} leave out design.json's {first_period:g} ns")
         os.makedirs(args.out, exist_ok=True)
-        list_file = source_list(design, args.config, args.rtl_root, args.bench_root, args.out)
+        if args.netlist:
+            if args.rtl_root != ".":
+                raise SetupError("--rtl-root and --netlist exclude each other")
+            list_file = netlist_source_list(design, args, args.out)
+        else:
+            if args.cell_models:
+                raise SetupError("--cell-models needs --netlist")
+            list_file = source_list(design, args.config, args.rtl_root, args.bench_root, args.out)
         entries = [(run_name(plusargs), plusargs) for plusargs in design["bench"]["plusargs"]]
         if args.only:
             unknown = set(args.only) - {name for name, _ in entries}
@@ -236,8 +276,9 @@ def run_all(args):
     # Summary table
     width = max(len("run"), *(len(name) for name, _ in entries))
     column = 14
-    lines = [f"{'run':<{width}}  " + "  ".join(f"{period:<{column}}" for period in args.periods).rstrip()]
-    lines.append("-" * len(lines[0]))
+    lines = [f"Netlist {args.netlist}", ""] if args.netlist else []
+    lines.append(f"{'run':<{width}}  " + "  ".join(f"{period:<{column}}" for period in args.periods).rstrip())
+    lines.append("-" * len(lines[-1]))
     for name, _ in entries:
         cells = [f"{results[(name, period)][0]:<5} {results[(name, period)][2]:5.1f} s" for period in args.periods]
         lines.append(f"{name:<{width}}  " + "  ".join(f"{cell:<{column}}" for cell in cells).rstrip())

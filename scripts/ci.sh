@@ -39,6 +39,7 @@ step bench-periods-selftest make -f tools/checks.mk bench-periods-selftest
 # SRAM clock edges against their enables over the workload, on the RTL
 step gating make -f tools/checks.mk check-gating
 step gating-selftest make -f tools/checks.mk check-gating-selftest
+step gate-unit make -f tools/checks.mk check-gate-unit
 
 # Own checks on their bad inputs
 step model make model-test

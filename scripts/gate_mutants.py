@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# gate_mutants.py: SRAM clock-gate enable mutants against bench and check
+# gate_mutants.py: SRAM clock-gate enable mutants against benches and check
 # ==============================================================================
 
 import argparse
@@ -22,8 +22,8 @@ GATE_ENABLE = re.compile(r"(clock_gate\s+u_cg_macro\s*\(.*?\.enable\s*\()\s*macr
 # ------------------------------------------------------------------------------
 # Each replaces the gate's enable, macro_ce, whose terms are
 # (dp_req & run) | (bus_req & ~dp_go & ~bus_issued_q & ~bus_done_q).
-# ce_in keeps macro_ce. The control writes out the full enable and must be
-# caught by neither.
+# ce_in keeps macro_ce. The control writes out the full enable and must pass
+# the bench, the gating check and the unit bench.
 CONTROL = ("none", "full enable written out", "(dp_req & run) | (bus_req & ~dp_go & ~bus_issued_q & ~bus_done_q)")
 MUTANTS = [
     ("data path", "data-path term dropped",  "bus_req & ~dp_go & ~bus_issued_q & ~bus_done_q"),
@@ -38,17 +38,10 @@ MUTANTS = [
 # Why a mutant survives, by wrapper and term. A survivor without a row fails
 # the run, and so does a row whose mutant is caught.
 EQUAL = "dp_go is dp_req & run, so the enable without ~dp_go is the same function"
-TIED = "the delay lines, its only instances, tie bus_req to 0, so the bus term is always 0"
 SURVIVORS = {
     ("sram_256x64", "dp_go"):  EQUAL,
     ("sram_256x32", "dp_go"):  EQUAL,
     ("sram_256x128", "dp_go"): EQUAL,
-    ("sram_256x32", "bus"):    TIED,
-    ("sram_256x32", "issued"): TIED,
-    ("sram_256x32", "done"):   TIED,
-    ("sram_256x128", "run"):   "no bench run holds the data path while a matrix load reads the table, "
-                               "so table_req is never high with run low, and the gating check passes "
-                               "this mutant on each of the 12 runs",
 }
 
 
@@ -61,6 +54,7 @@ def parse_args():
     parser.add_argument("--period", help="clk period in ns; design.json's first clock by default")
     parser.add_argument("--jobs", type=int, default=3, help="mutants side by side, one simulation each")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds a bench run")
+    parser.add_argument("--unit-bench", default="tests/gate_unit_tb.sv", help="unit bench of the wrappers")
     parser.add_argument("--only", nargs="+", help="mutant names (WRAPPER:TERM) to keep")
     return parser.parse_args()
 
@@ -120,6 +114,32 @@ def gating_verdict(folder, status):
     return "ERROR", f"exit {status}: {last[:80] or 'no verdict'}"
 
 
+def unit_verdict(folder, status):
+    lines = [line.rstrip() for line in open(os.path.join(folder, "unit.out"), errors="replace")]
+    verdicts = [line for line in lines if line.startswith("GATE UNIT ")]
+    last = verdicts[-1] if verdicts else ""
+    if status == 0 and last.startswith("GATE UNIT PASS"):
+        return "PASS", ""
+    if status == 1 and last.startswith("GATE UNIT FAIL") and "cannot run" not in last:
+        return "CAUGHT", last[len("GATE UNIT FAIL "):]
+    return "ERROR", f"exit {status}: {last[:80] or 'no verdict'}"
+
+
+def unit_finding(reason):
+    """Unit-bench cases with each kind of finding, over all seeds."""
+    cases = {"missed": set(), "extra": set(), "data": set(), "done": set()}
+    for part in reason.split("; "):
+        match = re.match(r"^seed \d+: (sram_256x\d+ BACK_TO_BACK=\d) (.*)$", part)
+        if not match:
+            continue
+        words = match.group(2).split()
+        for kind, value in zip(words[0::2], words[1::2]):
+            if kind in cases and value != "0":
+                cases[kind].add(match.group(1))
+    finding = ", ".join(f"{kind} on {len(cases[kind])}" for kind in ("missed", "extra", "data"))
+    return finding + (f", done on {len(cases['done'])}" if cases["done"] else "")
+
+
 def run_mutant(args, period, run_names, wrapper, term, expression):
     folder = os.path.join(args.out, f"{wrapper}.{term.replace(' ', '_')}")
     start = time.monotonic()
@@ -135,7 +155,11 @@ def run_mutant(args, period, run_names, wrapper, term, expression):
               "--out", os.path.join(folder, "gating")]
     status = run(gating, os.path.join(folder, "gating.out"))
     gating_result = gating_verdict(folder, status)
-    return bench_result, gating_result, time.monotonic() - start
+    unit = [sys.executable, os.path.join(here, "gate_unit.py"), "--config", args.config, "--bench", args.unit_bench,
+            "--sim", args.sim, "--rtl-root", folder, "--out", os.path.join(folder, "unit")]
+    status = run(unit, os.path.join(folder, "unit.out"))
+    unit_result = unit_verdict(folder, status)
+    return bench_result, gating_result, unit_result, time.monotonic() - start
 
 
 # ------------------------------------------------------------------------------
@@ -169,34 +193,37 @@ def main():
             try:
                 results[key] = job.result()
             except (OSError, RuntimeError) as error:
-                results[key] = (("ERROR", str(error)), ("ERROR", str(error)), 0.0)
+                results[key] = (("ERROR", str(error)), ("ERROR", str(error)), ("ERROR", str(error)), 0.0)
 
     header = (f"{'wrapper':<13}  {'term':<9}  {'change':<24}  {'bench':<6}  {'first failing run':<44}  "
-              f"{'gating':<6}  {'gating finding'}")
-    lines = [f"Gate enable mutants at {period} ns, {len(run_names)} bench runs and the gating check each", "",
-             header, "-" * len(header)]
+              f"{'gating':<6}  {'gating finding':<37}  {'unit':<6}  {'unit finding (cases)'}")
+    lines = [f"Gate enable mutants at {period} ns, {len(run_names)} bench runs, the gating check and the unit bench "
+             "each", "", header, "-" * len(header)]
     problems, survivors = [], []
-    caught = {"bench": 0, "gating": 0, "either": 0}
+    caught = {"bench": 0, "gating": 0, "unit": 0, "any": 0}
     for wrapper, term, change, _ in cases:
-        (bench, bench_reason), (gating, gating_reason), _ = results[(wrapper, term)]
+        (bench, bench_reason), (gating, gating_reason), (unit, unit_reason), _ = results[(wrapper, term)]
         first = bench_reason if bench == "CAUGHT" else "-"
         finding = "-"
         if gating == "CAUGHT":
             finding = (f"missed on {gating_reason.count(' missed ')}, extra on {gating_reason.count(' extra edges')}"
                        + (", bench failed" if "bench run gave" in gating_reason else ""))
-        lines.append(f"{wrapper:<13}  {term:<9}  {change:<24}  {bench:<6}  {first[:44]:<44}  {gating:<6}  {finding}")
+        unit_found = unit_finding(unit_reason) if unit == "CAUGHT" else "-"
+        lines.append(f"{wrapper:<13}  {term:<9}  {change:<24}  {bench:<6}  {first[:44]:<44}  {gating:<6}  "
+                     f"{finding:<37}  {unit:<6}  {unit_found}")
         name = f"{wrapper}:{term}"
-        for kind, reason in ((bench, bench_reason), (gating, gating_reason)):
+        for kind, reason in ((bench, bench_reason), (gating, gating_reason), (unit, unit_reason)):
             if kind == "ERROR":
                 problems.append(f"{name} gave no verdict: {reason}")
         if term == CONTROL[0]:
-            if "CAUGHT" in (bench, gating):
+            if "CAUGHT" in (bench, gating, unit):
                 problems.append(f"{name}, the control, was caught")
             continue
         caught["bench"] += bench == "CAUGHT"
         caught["gating"] += gating == "CAUGHT"
-        caught["either"] += "CAUGHT" in (bench, gating)
-        if bench == "PASS" and gating == "PASS":
+        caught["unit"] += unit == "CAUGHT"
+        caught["any"] += "CAUGHT" in (bench, gating, unit)
+        if bench == "PASS" and gating == "PASS" and unit == "PASS":
             reason = SURVIVORS.get((wrapper, term))
             survivors.append(f"SURVIVOR {name} ({change}): {reason or 'no reason recorded'}")
             if not reason:
@@ -207,7 +234,7 @@ def main():
     mutants = sum(case[1] != CONTROL[0] for case in cases)
     lines.append("")
     lines.append(f"{mutants} mutants: {caught['bench']} caught by the bench, {caught['gating']} by the gating check, "
-                 f"{caught['either']} by either, {len(survivors)} survive")
+                 f"{caught['unit']} by the unit bench, {caught['any']} by any, {len(survivors)} survive")
     lines += survivors
     lines.append(f"{len(cases)} cases, at most {args.jobs} at a time, in {time.monotonic() - start:.0f} s")
     lines += [f"MUTANTS FAIL {problem}" for problem in problems] or ["MUTANTS PASS"]

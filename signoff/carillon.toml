@@ -117,6 +117,12 @@ command = "make check-power-sources"
 says    = "are stale against the layout"
 needs   = ["build/carillon/final.def"]
 
+# With sram_256x64's clock gate shut on bus reads, AHB reads of the capture
+# memory and the calibration table find no clock edge, and the bench must fail.
+[[fault]]
+patch = "tests/faults/gate_closed_on_bus_reads.patch"
+fails = "bench"
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -136,6 +142,16 @@ reason = "release 3.0 is a smaller outline in which every port keeps the edge an
 [[goal]]
 figure = "die_area_um2"
 max    = 23747
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Release 3.1 gates the SRAM clocks for at least 20 mW less than release 3.0's
+# 121.86 mW at the workload, with the same stated SRAM power (specification,
+# memory section).
+[[goal]]
+figure = "power_mw"
+max    = 101.8
 
 # ------------------------------------------------------------------------------
 # Hand-off views
