@@ -147,6 +147,45 @@ bench-periods-selftest:
 	  --pending $(BENCH_SELF)/pending,^FAIL test=ahb at 0.626 ns: passes$(COMMA) so its pending row,$(BENCH_SELF)/stale.txt)
 
 # ------------------------------------------------------------------------------
+# Testbench on the final netlist
+# ------------------------------------------------------------------------------
+# Every bench run on a flat netlist at both periods, from the file list that
+# the gating check builds: the kit's cell models, the clock gate's model and
+# the macro models. The bench holds scan_en low. A netlist run took two to five
+# times as long as the same run on the RTL (clip_limit 145 s), so the time-out
+# is 1800 s in place of 300 s.
+BENCH_NETLIST_OUT  := build/bench-netlist
+BENCH_NETLIST_RUN   = $(BENCH_RUN) --cell-models tb/models/icg_model.v --timeout 1800
+BENCH_NETLIST_SELF := $(BENCH_NETLIST_OUT)/selftest
+BENCH_NETLIST_BAD  := $(BENCH_NETLIST_SELF)/layer0_clock_low.v
+
+.PHONY: bench-periods-netlist bench-periods-netlist-selftest
+bench-periods-netlist:
+	rm -rf $(addprefix $(BENCH_NETLIST_OUT)/,$(BENCH_PERIODS))
+	$(BENCH_NETLIST_RUN) --netlist $(CHECK_SCAN_NETLIST) --periods $(BENCH_PERIODS) --out $(BENCH_NETLIST_OUT)
+
+# The workload passes on the netlist and fails on a copy whose first layer
+# buffer has its clock pin tied low. A missing netlist ends with exit code 2,
+# which is never taken for a found fault.
+bench-periods-netlist-selftest:
+	rm -rf $(BENCH_NETLIST_SELF)
+	mkdir -p $(BENCH_NETLIST_SELF)
+	@echo "== Missing netlist"
+	status=0; $(BENCH_NETLIST_RUN) --netlist $(BENCH_NETLIST_SELF)/missing.v --periods 0.678 \
+	  --out $(BENCH_NETLIST_SELF)/missing > $(BENCH_NETLIST_SELF)/missing.txt 2>&1 || status=$$?; \
+	cat $(BENCH_NETLIST_SELF)/missing.txt; \
+	test $$status -eq 2 && grep -q '^BENCH PERIODS ERROR: missing netlist' $(BENCH_NETLIST_SELF)/missing.txt
+	@echo "== Workload on the netlist"
+	$(BENCH_NETLIST_RUN) --netlist $(CHECK_SCAN_NETLIST) --only test=workload --periods 0.678 \
+	  --out $(BENCH_NETLIST_SELF)/good
+	@echo "== First layer buffer's clock tied low"
+	sed -e "/\\\\g_layer\[0\]\.u_layer_buf\.u_sram\.u_macro /,/\.clk(/ s/\.clk([^)]*)/.clk(1'b0)/" \
+	  $(CHECK_SCAN_NETLIST) > $(BENCH_NETLIST_BAD)
+	test "$$(grep -c "\.clk(1'b0)" $(BENCH_NETLIST_BAD))" -eq 1
+	$(call expect_fault,$(BENCH_NETLIST_RUN) --netlist $(BENCH_NETLIST_BAD) --only test=workload --periods 0.678 \
+	  --out $(BENCH_NETLIST_SELF)/bad,^FAIL test=workload at 0.678 ns: BENCH FAIL,$(BENCH_NETLIST_SELF)/bad.txt)
+
+# ------------------------------------------------------------------------------
 # SRAM clock gates
 # ------------------------------------------------------------------------------
 # A probe bound to the macro models counts each macro's clock edges against
@@ -192,8 +231,50 @@ check-gating-selftest:
 	patch -s -p1 -d $(GATING_SELF)/fault < tests/faults/gate_closed_on_bus_reads.patch
 	$(call expect_fault,$(GATING_CHECK) --rtl-root $(GATING_SELF)/fault --out $(GATING_SELF)/fault/logs,^GATING FAIL .*u_capture.u_sram.u_macro missed,$(GATING_SELF)/fault.txt)
 
-# Mutants of each wrapper's gate enable, each against every bench run and the
-# gating check, three side by side at one simulation each.
+# Every wrapper, with each read register, alone in a unit bench: a seeded
+# random mix of data-path and bus traffic under random holds, with a stretch
+# of scan_en. The macro's clock must rise exactly in the cycles in which
+# ce_in or scan_en is high, and the read data and done pulses must follow a
+# reference memory. Three seeds, one simulation thread each.
+GATE_UNIT      := python3 scripts/gate_unit.py --config signoff/carillon.toml --sim '$(BENCH_SIM)'
+GATE_UNIT_SELF := $(GATING_OUT)/unit/selftest
+
+.PHONY: check-gate-unit check-gate-unit-selftest
+check-gate-unit:
+	$(GATE_UNIT) --out $(GATING_OUT)/unit/rtl
+
+# The good RTL passes, and its log fails without a case's line, with a line
+# out of form, without GATE UNIT PASS, with a coverage hole or with an exit
+# status of 1. A missing bench ends with exit code 2, never a found fault.
+# With sram_256x64's gate shut on bus reads, both of its cases miss edges and
+# read wrong data.
+check-gate-unit-selftest:
+	rm -rf $(GATE_UNIT_SELF)
+	mkdir -p $(GATE_UNIT_SELF)/fault
+	@echo "== Unit bench on the RTL"
+	$(GATE_UNIT) --seeds 1 --out $(GATE_UNIT_SELF)/good
+	@echo "== Log rules"
+	grep -v '^GATE UNIT CASE sram_256x32 BACK_TO_BACK=1 ' $(GATE_UNIT_SELF)/good/seed_1.log > $(GATE_UNIT_SELF)/no_line.log
+	sed '0,/^GATE UNIT CASE/s/ extra 0 / extra 0x /' $(GATE_UNIT_SELF)/good/seed_1.log > $(GATE_UNIT_SELF)/bad_line.log
+	grep -v '^GATE UNIT PASS' $(GATE_UNIT_SELF)/good/seed_1.log > $(GATE_UNIT_SELF)/no_pass.log
+	sed '0,/^GATE UNIT CASE/s/ holes 0 / holes 1 /' $(GATE_UNIT_SELF)/good/seed_1.log > $(GATE_UNIT_SELF)/hole.log
+	$(call expect_fault,$(GATE_UNIT) --log $(GATE_UNIT_SELF)/no_line.log --out $(GATE_UNIT_SELF)/no_line,^GATE UNIT FAIL no line for sram_256x32 BACK_TO_BACK=1,$(GATE_UNIT_SELF)/no_line.txt)
+	$(call expect_fault,$(GATE_UNIT) --log $(GATE_UNIT_SELF)/bad_line.log --out $(GATE_UNIT_SELF)/bad_line,^GATE UNIT FAIL unparsed case line,$(GATE_UNIT_SELF)/bad_line.txt)
+	$(call expect_fault,$(GATE_UNIT) --log $(GATE_UNIT_SELF)/no_pass.log --out $(GATE_UNIT_SELF)/no_pass,^GATE UNIT FAIL no GATE UNIT PASS,$(GATE_UNIT_SELF)/no_pass.txt)
+	$(call expect_fault,$(GATE_UNIT) --log $(GATE_UNIT_SELF)/hole.log --out $(GATE_UNIT_SELF)/hole,^GATE UNIT FAIL sram_256x64 BACK_TO_BACK=0 holes 1,$(GATE_UNIT_SELF)/hole.txt)
+	$(call expect_fault,$(GATE_UNIT) --log $(GATE_UNIT_SELF)/good/seed_1.log --status 1 --out $(GATE_UNIT_SELF)/status,^GATE UNIT FAIL exit status 1,$(GATE_UNIT_SELF)/status.txt)
+	@echo "== Missing bench"
+	status=0; $(GATE_UNIT) --bench $(GATE_UNIT_SELF)/missing.sv --out $(GATE_UNIT_SELF)/missing \
+	  > $(GATE_UNIT_SELF)/missing.txt 2>&1 || status=$$?; \
+	cat $(GATE_UNIT_SELF)/missing.txt; \
+	test $$status -eq 2 && grep -q '^GATE UNIT FAIL cannot run: missing bench' $(GATE_UNIT_SELF)/missing.txt
+	@echo "== Gate shut on bus reads"
+	cp -r rtl $(GATE_UNIT_SELF)/fault/
+	patch -s -p1 -d $(GATE_UNIT_SELF)/fault < tests/faults/gate_closed_on_bus_reads.patch
+	$(call expect_fault,$(GATE_UNIT) --rtl-root $(GATE_UNIT_SELF)/fault --out $(GATE_UNIT_SELF)/fault/logs,^GATE UNIT FAIL .*sram_256x64 BACK_TO_BACK=0 missed [1-9][0-9]* data [1-9],$(GATE_UNIT_SELF)/fault.txt)
+
+# Mutants of each wrapper's gate enable, each against every bench run, the
+# gating check and the unit bench, three side by side at one simulation each.
 gate-mutants:
 	python3 scripts/gate_mutants.py --design design.json --config signoff/carillon.toml \
 	  --sim '$(BENCH_SIM)' --jobs 3 --out $(GATING_OUT)/mutants
