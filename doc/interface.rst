@@ -255,7 +255,8 @@ Hold during a compute reset                         The hold registers are held 
 The block is integrated as one hard macro, ``carillon``, from the views below. Figures marked as estimates rest on the
 SRAMs' typical-only timing views or on their stated power (section 5.9). Unless stated otherwise, figures come from
 sign-off run 22 on the layout of release 1.1 (runs/15_release11_paths.rst and runs/14_release11_power.rst). Release
-3.0 has an outline, pins and feed points of its own, which section 5.14 gives.
+3.0 has an outline, pins and feed points of its own, which section 5.14 gives, and release 3.1 keeps them with gated
+SRAM clocks (section 5.15).
 
 5.1 Views
 ---------
@@ -724,3 +725,42 @@ Grade    ``clk``           Frame       ``hclk``    Release, commit         Outli
 2.0      1,597.44 MHz      2.504 ns    2.5 ns      2.0, dc121d7            217.89 x 145.26
 3.0      1,474.56 MHz      2.713 ns    2.5 ns      3.0, this one            188.73 x 125.82
 =======  ================  ==========  ==========  ======================  ====================
+
+5.15 Release 3.1 in a chip
+--------------------------
+
+Release 3.1 is release 3.0 with each SRAM's clock behind a clock gate that opens only in the cycles in which the macro
+is accessed (specification, section 5). It keeps release 3.0's outline, pins and feed points, and sections 5.14 and
+5.2 to 5.6 hold for it except where this section gives a figure. The following table gives what the chip takes anew
+and what it keeps.
+
+=======================  =====================================================================================
+Item                     Release 3.1 against release 3.0
+=======================  =====================================================================================
+Masks                    all new: the layout is built anew by the full flow
+Liberty at SS and FF     new, timed at 678 ps: views/carillon_ss.lib and views/carillon_ff.lib
+Block power              new: 87.33 mW at the workload by sign-off (release 3.0: 121.86 mW), an estimate
+Scan patterns            new: same ports and 16 chains (15 of 927 on ``clk``, one of 101 on ``hclk``), new order
+Spare list               new: views/carillon_spares.csv, 2,520 spares in 140 groups, none used
+GDS, netlist, SPEF       new
+Outline, pin positions   kept: views/carillon.lef equals release 3.0's in SIZE and every pin
+                         (``make check-lef-pins``)
+Feed points              kept: 18 M7 straps a rail, 108 crossings
+Registers and firmware   kept: revision 3
+Clock plan               kept: ``clk`` 678 ps, ``hclk`` 2.5 ns, shift 10 ns
+=======================  =====================================================================================
+
+The SRAMs' clock gates take ``scan_en`` as their test enable, so in shift and capture the macros are clocked as
+before, with enables that follow the scan data. SRAM content therefore does not survive a scan test, and firmware must
+load the matrix and calibration tables again after one.
+
+The power figure rests on the Liberty view of the macros, whose clock-pin energy (1.345 pJ an edge) is the same enabled
+or not. A real macro's idle clock energy is usually lower, so the saving in silicon would be smaller than the 34.5 mW
+that sign-off gives, and the chip's budget should take the figure as an upper bound on the saving. The split at the
+workload is clock 8.66 mW, sequential 19.82 mW, combinational 12.97 mW and SRAMs 45.88 mW, each SRAM taken as its
+stated 3 mW plus its Liberty power (sign-off run 70).
+
+The ``clk`` tree reaches the registers at 212.9 ps on average at SS with 22.3 ps of skew (run 70), and each SRAM clock
+pin leads the registers within 20 um of it by 35.7 to 60.7 ps at SS and 22.0 to 38.5 ps at FF (``make
+sram-clock-report``). The worst static drop is 1.51% of 0.7 V (run 70, an estimate).
+

@@ -538,3 +538,125 @@ Run     Command                                                   Verdict
 65      ``.ci/run`` in a fresh clone of 8938cc6                   23 of 23 steps passed, 858 s of steps
 ======  ========================================================  ===============================================
 
+
+8 Release 3.1
+=============
+
+Release 3.1 is release 3.0 with each SRAM's clock behind a clock gate that opens only in the cycles in which the macro
+is accessed, rebuilt by the full flow in release 3.0's outline (188.73 x 125.82 um) with its pins. Function revision 3
+and ``INFO`` are unchanged. The bench and the vectors are those of release 2.0 (``git diff dc121d7 -- tb/
+tests/cases/`` is empty). runs/30_release31.rst records the runs.
+
+8.1 Access rates and saving
+---------------------------
+
+Sign-off's power check of release 3.0 gave each SRAM 4.10 to 4.16 mW of its own Liberty power, of which 3.968 mW is
+its clock pin, charged 1.345 pJ on each edge whether the macro is enabled or not. The gating check counted each macro's
+enabled cycles at the workload. The following table gives the access rates, the estimated saving (the clock pin's
+power times the share of idle cycles) and the saving that sign-off then measured.
+
+=====================  ===============  ==============  ==============
+Instance               Access rate (%)  Estimate (mW)   Measured (mW)
+=====================  ===============  ==============  ==============
+``u_layer_buf`` x4     23.08            3.052 each      3.057 to 3.062
+``u_matrix``           0.03             3.966           3.967
+``u_delay`` x4         46.88            2.108 each      2.108 to 2.124
+``u_cal``              0.03             3.966           3.967
+``u_capture``          4.28             3.798           3.805
+Total                                   32.37           32.44
+=====================  ===============  ==============  ==============
+
+The saving rests on the Liberty view, whose clock-pin energy is the same enabled or not. A real macro's idle clock
+energy is usually lower, so the saving in silicon would be smaller.
+
+8.2 Decisions
+-------------
+
+===================================  ==========================================================================
+Decision                             Figure that decided it
+===================================  ==========================================================================
+Gate enable is ce_in itself          the gating check finds one edge in each enabled cycle and none in another,
+                                     on the RTL and the final netlist; latency 21, interval 4, hold response 1
+Gate beside the macro, ICGx4, fed    worst macro input hold 8.8 ps at FF and 65.3 ps at SS with no delay cell;
+through the SRAM clock buffer        worst enable setup 65.9 ps at SS
+No request registered a cycle        enable setup at SS 136 ps or more on every gate behind the tree (placement
+earlier                              estimate) and 65.9 ps or more after routing
+SRAM clock buffer at the tree's Vt   with an LVT buffer the pins reached 8 to 17 ps behind their aim (run 66)
+SLVT tree kept                       SL +7.0 ps at global route and 1,066 hold buffers against L -0.5 ps and
+                                     1,217; L would save 0.61 mW with over 14 mW to spare on power
+Macros where release 3.0 put them    no run showed a reason to move them
+===================================  ==========================================================================
+
+8.3 Tried and not taken
+-----------------------
+
+=======================================  ====================================================================
+Attempt                                  Figure
+=======================================  ====================================================================
+LVT tree and SRAM clock buffers          -0.5 ps at global route, 151 more hold buffers, 0.61 mW less clock
+(run 67b)                                power
+LVT SRAM clock buffer behind the gate    pins 8 to 17 ps behind their aim (run 66)
+(run 66)
+=======================================  ====================================================================
+
+8.4 What the chip takes anew and keeps
+--------------------------------------
+
+====================  ================================================================================================
+Item                  Release 3.1 against release 3.0
+====================  ================================================================================================
+Masks                 all new: the layout is built anew by the full flow
+Liberty models        new at SS and FF, timed at 678 ps
+Power                 new: 87.33 mW at the workload (release 3.0: 121.86 mW), for the chip's budget
+Scan patterns         new: same ports and 16 chains, new order along the new tree; SRAM content does not survive
+                      a scan test
+Spare list            new: views/carillon_spares.csv, 2,520 spares in 140 groups, none used
+Netlist, SPEF, GDS    new; the SPEF comes from the extraction on which the final timing and sign-off agree
+Outline and pins      kept: views/carillon.lef has release 3.0's SIZE and every pin (``make check-lef-pins``)
+Feed points           kept: 18 M7 straps a rail and 108 crossings (``make check-power-sources``)
+Registers, firmware   kept: revision 3
+Clock plan            kept: ``clk`` at 678 ps, ``hclk`` 2.5 ns, shift 10 ns
+====================  ================================================================================================
+
+8.5 Building
+------------
+
+``make`` builds release 3.1 from its RTL to the ECO round's GDS in build/carillon, and ``make views`` writes the
+hand-off views. Release 3.0 builds from f728933, 2.0 from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795
+and 1.1 from 727cc5d, each by ``make`` in a fresh checkout of its commit.
+
+8.6 Against release 3.0
+-----------------------
+
+Figures come from sign-off runs 63 and 70 and the own checks on their builds.
+
+================================  ===============  ===============
+Figure                            Release 3.0      Release 3.1
+================================  ===============  ===============
+Power at the workload (mW)        121.86           87.33
+Clock / sequential (mW)           10.20 / 19.73    8.66 / 19.82
+Combinational / SRAMs (mW)        13.61 / 78.32    12.97 / 45.88
+Leakage at TT (mW)                1.609            1.604
+Setup at SS, func (ps)            +5.01            +5.04
+Hold at FF / TT / SS (ps)         +8.14 / +13.7 /  +8.18 / +13.2 /
+                                  +17.1            +23.2
+Static IR drop                    2.12%            1.51%
+Placed cells                      96,206           92,811
+Standard-cell area (um2)          14,301.0         13,957.5
+Hold buffers                      1,530            1,073
+Wire length (um)                  423,597          405,823
+================================  ===============  ===============
+
+8.7 Sign-off
+------------
+
+The release commit 2035477 holds the flow and the views of run 68's build. The following table gives the verdicts
+(runs/30_release31.rst).
+
+======  ========================================================  ===============================================
+Run     Command                                                   Verdict
+======  ========================================================  ===============================================
+71      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   pending
+72      ``signoff run signoff/carillon.toml --release``           pending
+73      ``.ci/run`` in a fresh clone                              pending
+======  ========================================================  ===============================================

@@ -679,6 +679,10 @@ where a point lies over 12.5 um from a datapath group, in place of 13.5 um. Its 
 of them in gaps, and 36 control) and 2,592 spares, 216 of them flip-flops, 322.8 um2 or 2.26% of 14,301 um2 of
 standard cells, and no kind reaches farther than 14.8 um (``make check-spares``, run 63).
 
+Release 3.1 places the field by release 3.0's rules in the same core. With fewer hold buffers it has 140 groups (108
+datapath and 32 control) and 2,520 spares, 204 of them flip-flops, 312.3 um2 or 2.24% of 13,957.5 um2 of standard
+cells, and no kind reaches farther than 15.0 um (``make check-spares``, run 70 of runs/30_release31.rst).
+
 ``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
 resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net,
 when an output drives anything and when a kind reaches farther than 15.5 um at the reach table's precision of 0.1 um
@@ -885,6 +889,18 @@ whole clock path, so it needs no hold buffer. The ASAP7 scan flip-flop has only 
 Clock gates take ``scan_en`` as their test enable. In releases 2.0 and 3.0, built anew from revision 3, ``HOLD_SEEN`` is
 a synthesized register like any other and joins a chain: 15 chains of 927 flip-flops on ``clk`` and one of 101 on
 ``hclk``, shifted at 100 MHz (make -f tools/checks.mk check-scan, runs/27_release20.rst and runs/29_release30.rst).
+
+From release 3.1 the SRAMs' clock gates also take ``scan_en`` as their test enable, so shift and capture clock the
+macros, whose enables then follow the scan data. SRAM content does not survive a scan test.
+
+The SRAM clock gates have checks of their own. The gating check (``make -f tools/checks.mk check-gating``, on the RTL
+and with ``GATING_NETLIST`` on the final netlist) binds a probe to the macro models and fails when a macro's clock pin
+misses a rising edge in a cycle in which its ``ce_in`` is high, or has one in another cycle with ``scan_en`` low, over
+the workload run. It fails on tests/faults/gate_closed_on_bus_reads.patch, which shuts the 64-bit wrapper's gate on bus
+reads. The unit bench tests/gate_unit_tb.sv (``check-gate-unit``) drives each wrapper alone with random data-path and
+bus traffic and holds, and checks the same rule and the read data in every cycle. ``gate-mutants`` runs one mutant for
+each term of the three gate enables against the bench runs, the gating check and the unit bench (runs/30_release31.rst,
+section 5). ``bench-periods-netlist`` runs every bench run on the final netlist at 0.678 and 0.626 ns.
 
 Release 1.2 adds its 140 flip-flops by an ECO on the routed layout of release 1.1, whose chains stay as they were. Each
 chain of ``clk`` takes a quota of them, so that the chains still differ by at most one flip-flop. A new flip-flop goes

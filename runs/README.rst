@@ -118,6 +118,11 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 64     f728933     release bars, PASS  +5.0       0          +8.1     0         0      23,746 (14,301)
 65a    e17a35e     CI, FAIL            --         --         --       --        --     --
 65     8938cc6     CI, PASS            +5.0       0          +8.1     0         0      23,746 (14,301)
+66     22aeda6*    global route        -5.4       -11        --       0         --     23,746 (--)
+67a    345eb0f*    global route, SL    +7.0       0          +7.1     0         --     23,746 (--)
+67b    345eb0f*    global route, L     -0.5       -1         +7.4     0         --     23,746 (--)
+68     345eb0f*    final, gated        +5.0       0          +8.2     0         0      23,746 (--)
+70     5eb510d*    sign-off, FAIL      +5.0       0          +8.2     0         0      23,746 (13,958)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -159,6 +164,8 @@ Record                         Decision
                                hclk arc of the models (runs 51 to 58)
 29_release30.rst               release 3.0: trial outlines, the 88% outline, its fixes, against release 1.4 (runs 59
                                to 65)
+30_release31.rst               release 3.1: access rates, gated SRAM clocks, tree Vt trial, enable mutants, against
+                               release 3.0 (runs 66 to 73)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -272,3 +279,6 @@ edges left after rerouting. Run 59c is the same on the flow before the grid's ch
 ECO round judged by the flow's stage reports, and run 61 judged release 1.4's rebuilt layout for power alone. Run 65a
 failed a self-test of CI and was stopped at the flow step.
 
+Runs 66 to 73 (runs/30_release31.rst) are release 3.1, release 3.0 with gated SRAM clocks in the same outline. Runs
+67a and 67b are the tree Vt trial, each stopping at global route; their hold is at FF. Run 69 ran own checks on the RTL
+alone and has no row. Run 70 failed only the record, whose figures were release 3.0's.
