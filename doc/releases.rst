@@ -656,7 +656,8 @@ The release commit 2035477 holds the flow and the views of run 68's build. The f
 ======  ========================================================  ===============================================
 Run     Command                                                   Verdict
 ======  ========================================================  ===============================================
-71      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   pending
-72      ``signoff run signoff/carillon.toml --release``           pending
-73      ``.ci/run`` in a fresh clone                              pending
+71      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
+                                                                  passed; final DEF equal to the main build's
+72      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
+73      ``.ci/run`` in a fresh clone of 4194fd3                   31 of 31 steps passed, 1,638 s of steps
 ======  ========================================================  ===============================================

@@ -32,7 +32,7 @@ Run     Commit      Purpose and result
                     figures; every own check passed
 71      2035477     ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
 72      2035477     ``signoff run signoff/carillon.toml --release`` on the build of run 71
-73      see below   ``.ci/run`` in a fresh clone, empty HOME and build folder
+73      4194fd3     ``.ci/run`` in a fresh clone, empty HOME and build folder, beside run 71
 ======  ==========  =============================================================================================
 
 2 Measurement before the change
@@ -151,4 +151,12 @@ Spares, groups, worst reach       2,592, 144,      2,520, 140,
 SLVT share                        4.88%            5.42%
 ================================  ===============  ===============
 
-The release verdicts of runs 71 to 73 are in doc/releases.rst, section 8.7.
+Run 71, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 2035477 with an empty HOME and build folder, gave
+SIGNOFF PASS with 31 checks passed (record not applicable, its 17 figures written to runs/signoff.csv). Its final DEF
+is byte-equal to the main build's (sha256 1952c0116b5d). Every own check in it passed: feed points, spares (2,520, reach
+at most 15.0 um), views-check, pin order, LEF pins (420 of 420 equal to release 3.0's), SRAM clocks at SS and FF, SLVT
+5.42%, clocks, scan (16 chains, 991 cycles), reset on RTL and netlist, the gating check on RTL and final netlist, the
+bench on the final netlist (12 of 12 runs at 0.678 and at 0.626 ns), floorplan (87.47%) and ``make equiv``
+(EQUIVALENT, scan_en = 0). Run 72, ``signoff run signoff/carillon.toml --release`` on that build, gave SIGNOFF PASS with 32 checks passed, record included (19 of 19). Run 73,
+``.ci/run`` in a fresh clone of 4194fd3 (the documents after the release commit), passed 31 of 31 steps in 1,638 s of
+steps; it ran beside run 71 on the same cores (flow step 531 s).

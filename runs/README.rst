@@ -123,6 +123,9 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 67b    345eb0f*    global route, L     -0.5       -1         +7.4     0         --     23,746 (--)
 68     345eb0f*    final, gated        +5.0       0          +8.2     0         0      23,746 (--)
 70     5eb510d*    sign-off, FAIL      +5.0       0          +8.2     0         0      23,746 (13,958)
+71     2035477     make signoff, PASS  +5.0       0          +8.2     0         0      23,746 (13,958)
+72     2035477     release bars, PASS  +5.0       0          +8.2     0         0      23,746 (13,958)
+73     4194fd3     CI, PASS            +5.0       0          +8.2     0         0      23,746 (13,958)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
