@@ -77,8 +77,9 @@ Other accesses                                             OKAY after crossing
 =========================================================  =================================================
 
 The bridge carries one access at a time, so accesses complete in bus order. During a transmit hold the slave, the
-bridge and the register block keep running, and every access completes as usual. A second accumulator write while the
-first is still pending (during a hold) waits until the first is applied.
+bridge and the register block keep running, and every access completes as usual. Every access is answered within 16
+cycles of ``hclk``, except a second accumulator write during a hold, which waits until the first is applied after the
+release.
 
 3 Register map
 ==============
@@ -94,7 +95,8 @@ Offset        Name              Access  Reset       Fields
 0x008         ``MATRIX_SEL``    RW      0           5:0: matrix to switch to; a write is a command
 0x00C         ``STATE_SEL``     RW      0           5:0: calibration state to apply; a write is a command
 0x010         ``TA_STEP``       RW      0           7:0: signed step in samples; a write is a command; reads the
-                                                    last value written
+                                                    last value written with OKAY; a write refused with ERROR is
+                                                    not stored
 0x014         ``PROBE_FREQ0``   RW      0           23:0: tone 0 phase increment per frame
 0x018         ``PROBE_FREQ1``   RW      0           23:0: tone 1 phase increment per frame
 0x01C         ``CAL_CHAIN``     RW      0           1:0: chain that the probe replaces and the capture pairs
@@ -104,9 +106,13 @@ Offset        Name              Access  Reset       Fields
 0x02C         ``STATUS``        RW1C    0           sticky, write 1 to clear: 0 UNDERRUN, 1 TA_CLAMPED,
                                                     2 CAPTURE_DONE, 3 PASS_DONE, 4 CAPTURE_HELD,
                                                     5 HOLD_SEEN (3.5).
-                                                    Read only: 8 RUNNING, 9 CAPTURE_BUSY, 10 PASS_BUSY,
-                                                    11 MATRIX_PENDING, 12 STATE_PENDING, 13 TA_PENDING,
-                                                    14 ACC_PENDING, 15 CMD_PENDING (capture or pass start)
+                                                    Read only: 8 RUNNING (the read side is in Run),
+                                                    9 CAPTURE_BUSY, 10 PASS_BUSY, 11 MATRIX_PENDING,
+                                                    12 STATE_PENDING, 13 TA_PENDING, 14 ACC_PENDING,
+                                                    15 CMD_PENDING (capture or pass start).
+                                                    CAPTURE_BUSY and PASS_BUSY are set from the
+                                                    acceptance of their start; before it CMD_PENDING
+                                                    shows the start.
 0x030         ``INFO``          R       LAGS        7:0: LAGS, 15:8: 3 (revision, 3.6)
 0x034         ``ACTIVE``        R       0           5:0: active matrix, 13:8: active calibration state
 0x040 + 4c    ``PRE_CLIP[c]``   RWC     0           15:0: saturated precoder results of chain c (3.4)
@@ -131,7 +137,8 @@ outside the map.
 ``MATRIX_SEL``, ``STATE_SEL``, ``TA_STEP``, ``CAL_CMD`` and the accumulator low words are commands (specification,
 section 3.3). A command written during a hold is pending until the first unheld edge at which its unit accepts it, and
 takes effect exactly once. A second write of ``MATRIX_SEL`` or ``STATE_SEL`` while the first is pending replaces its value,
-and only the last takes effect. ``ACTIVE`` shows the matrix and state in force.
+and only the last takes effect. A write of ``MATRIX_SEL`` or ``STATE_SEL`` while an accepted switch or state change is
+still in progress stays pending until that one is applied. ``ACTIVE`` shows the matrix and state in force.
 
 A matrix switch reads the four entries 4m to 4m+3 and switches all weights at one frame boundary, within 16 frames of
 acceptance. A state change applies D and m of all four chains at one frame boundary, within 64 frames of acceptance.
@@ -140,9 +147,11 @@ acceptance. A state change applies D and m of all four chains at one frame bound
 ----------------
 
 Reading a low word returns bits 31:0 of the accumulator and captures bits 39:32 for the next read of its high word,
-which returns them sign-extended. Writing a high word stores bits 7:0 of the data as a staged upper part. Writing a low
-word is a command that sets the accumulator to ``{staged, data}``, which is how firmware clears or presets it. A read of
-an accumulator whose write is pending returns the written value.
+which returns them sign-extended. A high-word read with no low-word read of that accumulator since the compute reset
+returns bits 39:32 as they stand. Writing any high word stores bits 7:0 of the data as the staged upper part, one for
+all accumulators, which each later low-word write uses. Writing a low word is a command that sets the accumulator to
+``{staged, data}``, which is how firmware clears or presets it. A read of an accumulator whose write is pending returns
+the written value.
 
 3.3 Tables
 ----------
@@ -206,9 +215,14 @@ AHB and a state change on the calibration table     As above.
 AHB and a capture or a pass on the capture memory   ERROR for the AHB access; the capture or pass goes on.
 AHB table access during a hold                      Completes as usual; the hold blocks only data-path requests.
 AHB register write during a hold                    The register is written; a command stays pending (3.1).
+                                                    ``CTRL.TX_ENABLE`` reaches the data path at its first unheld
+                                                    edge, so a disable and an enable within one hold leave the
+                                                    read side as it was.
 AHB access during a compute reset                   ERROR, no crossing (section 2).
 AHB access during a fabric reset                    No access can start.
-Compute reset during a crossing access              ERROR for the access; a write is performed once or not at all.
+Compute reset during a crossing access              ERROR for the access; a write is performed once or not at all,
+                                                    and can take effect after the reset, also when it is answered
+                                                    with ERROR.
 Fabric reset during a crossing access               The access is performed once or not at all, and the bus is
                                                     reset.
 Matrix switch and a hold                            The switch waits; its reads resume after the release.
@@ -217,8 +231,9 @@ Timing-advance step with transmission disabled      Discarded.
 Accumulator write and a pass                        ERROR for the write (section 2).
 Capture start and a running capture or pass         ERROR, nothing starts.
 Pass start before any capture                       The pass runs on the memory as it is.
-Hold during a capture                               ``STATUS.CAPTURE_HELD`` is set; capturing resumes after the
-                                                    release.
+Hold during a capture                               ``STATUS.CAPTURE_HELD`` is set at the edge after the first
+                                                    held edge of a hold that counts (specification, section 4.7);
+                                                    capturing resumes after the release.
 Hold and a word read of any SRAM                    The read is captured by the wrapper and presented after the
                                                     release.
 Clip counter write and its increment at one edge    The count is 1 after that edge: the write clears and the
@@ -242,11 +257,11 @@ edge that sets it
                                                     and leaves it set. A read taken at the first held edge returns
                                                     the flag as it was before that edge.
 Compute reset and ``HOLD_SEEN``                     The flag is 0 from the first edge of the reset.
-Hold during a compute reset                         The hold registers are held clear during the reset
-                                                    (specification, section 2.2), so no edge of the reset is held
-                                                    and ``HOLD_SEEN`` stays 0. With ``tx_hold`` still high, the
-                                                    first edge after the reset registers the hold, and the next
-                                                    edge, the first held edge, sets the flag.
+Hold during a compute reset                         The hold registers are cleared at the first edge of the reset
+                                                    (specification, section 2.2), so no edge of the reset after
+                                                    the first is held, and ``HOLD_SEEN`` stays 0. With ``tx_hold``
+                                                    still high, the first edge after the reset registers the hold,
+                                                    and the next edge, the first held edge, sets the flag.
 ==================================================  ==============================================================
 
 5 Integration notes
@@ -337,9 +352,13 @@ Item                                ``rst_n`` (compute, ``clk``)              ``
 ==================================  =======================================  =======================================
 Assertion                           any time, the clock running              any time, the clock running
 Minimum pulse                       4 cycles of ``clk``                      4 cycles of ``hclk``
-Internal reset acts                 at the third ``clk`` edge that samples   at the second ``hclk`` edge that samples
-                                    the new pin level                        the new pin level
-First transfer after release        ``layer_ready`` stays low until          an address phase sampled at the second
+Internal reset acts                 every register takes its reset from the  in reset from the third ``hclk`` edge
+                                    fourth ``clk`` edge that samples         that samples ``hresetn`` low through
+                                    ``rst_n`` low through the third that     the second that samples it high
+                                    samples it high; ``layer_ready`` is low
+                                    after the third edge that samples it
+                                    low
+First transfer after release        ``layer_ready`` stays low until          an address phase sampled at the third
                                     firmware sets ``CTRL.TX_ENABLE``         ``hclk`` edge after ``hresetn`` rises
 While the other domain is in reset  keeps its configuration and transmits;   answers every access with ERROR,
                                     the bridge's compute half stays idle     without crossing

@@ -58,11 +58,13 @@ release reach the domain's logic synchronously. This avoids an unsynchronized ed
 synchronously reset registers, SRAM controls, or the ``layer_ready`` pins of a running neighbour. A reset pulse must last
 at least four cycles of its clock, and the clock must run during it.
 
-The compute domain's internal reset is one register stage behind the synchronizer output. The ``layer_ready`` port
-register takes the synchronizer output directly, so ``layer_ready`` falls one edge before the internal reset acts. A
-transfer completed at that edge is discarded by the reset, together with every buffered sample. The fabric domain's
-logic takes its synchronizer output directly, so the AHB slave serves an address phase sampled at the second ``hclk``
-edge after ``hresetn`` rises.
+The compute domain's internal reset is one register stage behind the synchronizer output. Every compute register
+takes its reset from the fourth ``clk`` edge that samples ``rst_n`` low through the third that samples it high. The
+``layer_ready`` port register takes the synchronizer output directly, so ``layer_ready`` is low after the third edge that
+samples ``rst_n`` low. A transfer completed at that third edge is discarded by the reset, together with every buffered
+sample. The fabric domain's logic takes its synchronizer output directly, so it is in reset from the third ``hclk`` edge
+that samples ``hresetn`` low through the second that samples it high, and the AHB slave serves an address phase sampled
+at the third ``hclk`` edge after ``hresetn`` rises.
 
 All flip-flops other than synchronizer stages reset synchronously, because ASAP7 scan flip-flops have no asynchronous
 reset. SRAM contents are not reset.
@@ -74,10 +76,13 @@ Reset                  Effect
 =====================  ===================================================================================================
 Compute (``rst_n``)    Every compute register returns to its reset value: configuration, pointers, pending commands, flags,
                        lag accumulators, weights and the calibration state. ``layer_ready`` is low, ``dac_valid`` and
-                       ``dac_data`` are zero. The hold registers are held clear, so every clock gate is open and every
-                       gated register receives its reset even with ``tx_hold`` high. An AHB access to any address is
-                       answered with ERROR without crossing while the fabric domain sees the compute reset. An access
-                       already waiting on the bridge when the compute reset is seen ends with ERROR.
+                       ``dac_data`` are zero. The hold registers are cleared at the first edge of the reset, so every
+                       later edge of the reset is unheld and every gated register receives its reset even with
+                       ``tx_hold`` high. When a hold register was set before the reset, the first edge of the
+                       reset is held, and the gated registers (``dac_data`` among them) take their reset one edge later
+                       than the others. An AHB access to any address is answered with ERROR without crossing while the
+                       fabric domain sees the compute reset. An access already waiting on the bridge when the compute
+                       reset is seen ends with ERROR.
 Fabric (``hresetn``)   The AHB slave and the fabric half of the bridge return to idle. The compute domain keeps its
                        configuration and goes on transmitting. The compute half of the bridge is held idle while the
                        fabric reset is seen in the compute domain.
@@ -85,7 +90,8 @@ Fabric (``hresetn``)   The AHB slave and the fabric half of the bridge return to
 
 The bridge's request and acknowledge return to zero, and its held address and data have no reset. The compute half
 performs an access only on a request that it has seen low since its own reset ended, and performs it once. An access
-cut by either reset therefore completes once or not at all, never twice.
+cut by either reset therefore completes once or not at all, never twice. A write cut by a compute reset can take
+effect after the reset, also when it is answered with ERROR.
 
 3 Transmit hold and frame alignment
 ===================================
@@ -160,10 +166,11 @@ A sample is 32 bits with Q in bits 31:16 and I in bits 15:0.
 Write side. ``layer_data`` and ``layer_valid`` are registered at the pins. A transfer completes at an edge at which
 ``layer_valid`` and ``layer_ready`` are both high. Samples are packed in pairs, and a pair is written one edge after it is
 complete, or two edges after it when the read side holds the SRAM in that cycle. ``layer_ready`` is low while transmission
-is disabled. While it is enabled, the port register of ``layer_ready`` is high after an edge when fewer than 444 samples
-have been accepted and not yet read. This keeps the 64 most recently read samples in memory for a backward
-timing-advance step. A step enters this count three unheld edges after its boundary, so for those edges the count
-stands against the pointer before the step. A buffer therefore never holds more than 511 unread samples.
+is disabled. While it is enabled, the port register of ``layer_ready`` is high after an edge when the samples accepted
+before that edge and not read at an earlier boundary, plus one if ``layer_ready`` was high in the cycle before the edge,
+number fewer than 444. This keeps the 64 most recently read samples in memory for a backward timing-advance step. A
+step enters this count three unheld edges after its boundary, so for those edges the count stands against the pointer
+before the step. A buffer therefore never holds more than 511 unread samples.
 
 Fill. The fill of a buffer at a frame boundary B is the number of samples of complete pairs whose second sample was
 accepted at least three unheld edges before B, less the samples read. Samples of an incomplete pair are not counted.
@@ -174,7 +181,8 @@ Read side. The read side is common to all four layers and has three states.
 State      Behaviour
 =========  ===========================================================================================================
 Idle       Transmission is disabled (``CTRL.TX_ENABLE`` = 0). The buffers are empty, the pointers and history are
-           cleared, and every layer gives zeros.
+           cleared, and every layer gives zeros. The frame read at the last boundary before the disable reaches the
+           data path comes out with its samples or as zeros.
 Fill       Every layer gives zeros. At each frame boundary at which the fill of every buffer is at least
            ``START_LEVEL``, the state becomes Run and that boundary reads the first sample.
 Run        At each frame boundary B, every buffer gives the sample at the common read pointer, which then advances by
@@ -195,8 +203,9 @@ number of distinct samples at or behind the one read at that boundary that were 
 was enabled, and 512 - U. U is the largest number, over the four buffers, of samples accepted at least two unheld edges
 before that boundary less the samples read before it. The last term matters after a backward step, when the write side
 may already have overwritten the older words behind the read pointer. When S' differs from S, ``STATUS.TA_CLAMPED`` is
-set. After a backward step the samples stepped back over count as not read again, in F and in U. A step written while
-transmission is disabled is discarded.
+set within two unheld edges after the boundary at which ``STATUS.TA_PENDING`` clears, so firmware judges the clamp from
+a later read than the one that first finds ``TA_PENDING`` clear. After a backward step the samples stepped back over
+count as not read again, in F and in U. A step written while transmission is disabled is discarded.
 
 4.2 Precoder
 ------------
@@ -221,7 +230,8 @@ first switch.
 
 The probe has two 24-bit phase accumulators. While a calibration sequence runs, both are cleared at its start and each
 advances by its frequency word once per frame, so tone k's phase in the t-th probe frame is
-``p[k](t) = (t * PROBE_FREQ[k]) mod 2^24``, with t = 0 in the first probe frame.
+``p[k](t) = (t * PROBE_FREQ[k]) mod 2^24``, with t = 0 in the first probe frame, for frequency words that do not change
+during the sequence.
 
 One sine table serves both tones. For a phase p, let ``i = p[23:14]``, the quadrant ``q = i[9:8]`` and ``k = i[7:0]``. The
 quarter-wave table holds ``T[k] = round(32767 * sin(2 * pi * (2k + 1) / 2048))`` to the nearest integer, for k = 0 to 255.
@@ -283,7 +293,8 @@ shows it at that same edge. Both are rounded to 8 bits with saturation, so +128 
 ``fb8 = sat(round(fb12, 4), 8)`` and ``tx8 = sat(round(tx16, 8), 8)``. ``fb_data`` holds I in bits 11:0 and Q in bits
 23:12. Pair n is stored as ``{fbI, fbQ, txI, txQ}`` (fbI in bits 31:24) in half ``n[0]`` of word ``n >> 1`` of the 256x64
 capture memory. A hold that occurs while pairs are being captured sets ``STATUS.CAPTURE_HELD``, because the analog loop
-keeps running and the pairs after the release no longer match those before.
+keeps running and the pairs after the release no longer match those before. A hold during the settling frames or after
+the 512th pair does not set it.
 
 4.8 Correlator
 --------------
@@ -447,6 +458,9 @@ Writing ``CAL_CMD.START_CAPTURE`` starts a sequence. At the first frame boundary
 cleared and enabled on chain ``CAL_CHAIN``. The sequencer then waits ``CAL_SETTLE`` frames, takes 512 loopback samples as
 pairs (section 4.7), disables the probe and sets ``STATUS.CAPTURE_DONE``. Each correlation pass is then started by
 ``CAL_CMD.START_PASS`` with its base lag and its clear setting in ``PASS_CFG``, and sets ``STATUS.PASS_DONE``.
+
+``CAL_CHAIN`` and ``CAL_SETTLE`` are taken when the capture start is accepted, and ``PASS_CFG`` when the pass start is
+accepted. A write of ``PROBE_FREQ0`` or ``PROBE_FREQ1`` acts from the next probe frame.
 
 7 Size
 ======

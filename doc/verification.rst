@@ -383,8 +383,6 @@ different reading would change the result.
   the first step.
 * A step is applied only at a boundary that finds the read side in Run and has no underrun. No run writes a step
   during Fill or before an underrun.
-* The fabric domain's reset ends at the second ``hclk`` edge after ``hresetn`` rises, the release of its two
-  synchronizing flip-flops, so the bench starts its first access at the third edge.
 * The edge that registers a precoder result is not seen at the ports. The bench takes it from the planned pipeline of
   specification section 4.9, eight unheld edges after the sample leaves its buffer, so ``PRE_CLIP`` counts at the
   twelfth unheld edge after the read boundary. The kept take edges of ``clip_edges`` explain every ``PRE_CLIP`` read
@@ -394,10 +392,10 @@ different reading would change the result.
   and a write both taken one edge later than stated cannot be told from a longer crossing, which the interface allows.
 * A result registered at the last unheld edge before a hold is one whose register edge is followed by held edges
   only, up to its increment at the first unheld edge after the hold.
-* The compute reset ends at the third edge that samples ``rst_n`` high, as it begins at the third that samples it
-  low (interface, section 5.3), and the hold register takes the pin again at the next edge. The first edge that can
-  set ``HOLD_SEEN`` after a reset is therefore the fifth. The bench allows the third to the fifth edge after the
-  rising edge that precedes the falling edge at which it first sees ``rst_n`` high.
+* The compute reset ends at the third edge that samples ``rst_n`` high (interface, section 5.3), and the hold
+  register takes the pin again at the next edge. The first edge that can set ``HOLD_SEEN`` after a reset is therefore
+  the fifth. The bench allows the third to the fifth edge after the rising edge that precedes the falling edge at which
+  it first sees ``rst_n`` high.
 * The workload and saturation runs go on past their cases with the bench's own frames, so only the counts of the
   case's lines are the reference model's, and the rest are the bench model's.
 
@@ -408,10 +406,11 @@ The bench does not check the following.
 
 * That the bridge's held data is stable for two cycles before its request or acknowledge (specification section 9).
   This needs internal nets, which the bench does not reach.
-* The bound of four compute cycles on an AHB access that meets a matrix switch or a state change.
+* The bound of four compute cycles on an AHB access that meets a matrix switch or a state change, and the bound of 16
+  ``hclk`` cycles on every access, where section 3.4 allows 2,000.
 * The exact frame limits of 16 (matrix switch) and 64 (state change) frames, which the bench sees only within the
   slack of table 3.2.
-* ``STATUS.RUNNING``, whose condition is not defined.
+* ``STATUS.RUNNING``, which no run reads.
 * ``TA_STEP`` read back after a dropped write, and a step exactly at the forward limit without a clamp.
 * ``STATUS.CAPTURE_HELD`` for holds at the very start or end of a capture. It is checked set after holds well inside
   a capture and clear after a capture without holds.
