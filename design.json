@@ -72,7 +72,9 @@
       "+test=lag_search",
       "+test=clip_sources",
       "+test=clip_edges",
-      "+test=clip_limit"
+      "+test=clip_limit",
+      "+test=reset_short",
+      "+test=acc_capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,8 +35,9 @@ simulated time.
 2 Runs
 ======
 
-The twelve runs are listed below. Together they take 16.5 seconds in the sign-off command's simulator build (sign-off
-run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3). On a netlist
+The fourteen runs are listed below. The first twelve together take 16.5 seconds in the sign-off command's simulator
+build (sign-off run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3), and ``reset_short`` and
+``acc_capture`` 0.3 to 1.5 seconds each in a plain Verilator build. On a netlist
 the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535 saturated
 results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That netlist has no
 clip counters, so these runs failed there and gave their time alone.
@@ -124,6 +125,20 @@ Run                         Checks
                             just below the limit, 65,535 four frames later and again 50 frames later, and after a
                             clear at the limit counts from zero. The first 9,000 frames are judged by the bench
                             model as well.
+``+test=reset_short``       19 compute resets of 4 and 3 internal edges, each rising 1 to 5 ps after an ``hclk``
+                            edge while an ``INFO`` read or a calibration-table write crosses, most with the next
+                            ``hclk`` period 10 ps longer, so that no ``hclk`` edge samples the reset itself. The
+                            3-edge pulse stands for a minimum pulse whose first sample resolves late. Every access
+                            must end within 100 ``hclk`` cycles, one that started before the reset and is still
+                            waiting at the third ``hclk`` edge after it must end with ERROR, an OKAY read must
+                            return ``INFO``, and a cut write must be found performed once or not at all. The next
+                            access is retried until OKAY, and a register must then read its reset value and
+                            take a write.
+``+test=acc_capture``       Lag 0's real accumulator preset just below a carry into bit 32, ``ACC_RE_LO[0]`` read,
+                            then none, one or three other low words read, and a pass without clear whose partial
+                            carries into bit 32. Each high word must return its own accumulator's captured part, a
+                            high word whose low word was not read must return the merged bits, and after a
+                            compute reset the high words return the live bits again.
 ==========================  ===================================================================================
 
 3 Checks
@@ -132,10 +147,11 @@ Run                         Checks
 3.1 Frames and holds
 --------------------
 
-The bench keeps its own model of the held edges. An edge is held when ``tx_hold`` was high at the edge before, or
-when the count of held edges since the last frame lock is not a multiple of four, which is the realignment of
-specification section 3.2. The frame phase is locked at the first ``dac_valid`` after a compute reset. From then on,
-at every edge:
+The bench keeps its own model of the held edges. An edge is held when ``tx_hold`` was high at the edge before, or when
+the count of held edges since the last frame lock is not a multiple of four, which is the realignment of specification
+section 3.2. The frame phase is locked at the first ``dac_valid`` after a compute reset, leaving out one seen at the
+first falling ``clk`` edge after ``rst_n`` rises, which the 3-edge pulses of ``reset_short`` leave before the outputs
+clear. From then on, at every edge:
 
 * ``dac_valid`` is high exactly after the unheld edges at which the frame phase steps from 3 to 0,
 * ``dac_data`` stays unchanged at every other edge,

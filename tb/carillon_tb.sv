@@ -70,8 +70,9 @@ module carillon_tb;
   // Clocks and ports
   // ---------------------------------------------------------------------------
 
-  real clk_period  = 0.678;
-  real hclk_period = 2.5;
+  real clk_period   = 0.678;
+  real hclk_period  = 2.5;
+  real hclk_stretch = 0.0;
   logic clk  = 1'b0;
   logic hclk = 1'b0;
 
@@ -80,9 +81,16 @@ module carillon_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A stretch set while hclk is high lengthens the low phase that follows, once.
   initial begin
     #0.917;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period / 2.0) hclk = ~hclk;
+      if (!hclk && hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
+      end
+    end
   end
 
   logic         rst_n = 1'b0;
@@ -309,6 +317,7 @@ module carillon_tb;
     bit  held;
     bit  boundary;
     bit  hold_now;
+    bit  released_before;
     logic [3:0] valid_now;
 
     e = edge_count;
@@ -325,6 +334,7 @@ module carillon_tb;
 
     if (!rst_n) locked = 0;
     if (rst_n && !reset_released) seen_note_reset(e);
+    released_before = reset_released;
     reset_released = rst_n;
 
     // frame boundaries and converter output
@@ -339,7 +349,9 @@ module carillon_tb;
         fail($sformatf("edge %0d: dac_data moved outside a frame boundary", e));
       if (boundary && ((e - lock_edge) % 4) != 0)
         fail($sformatf("edge %0d: frame boundary off the ungated phase", e));
-    end else if (rst_n && dac_valid === 1'b1) begin
+    end else if (rst_n && released_before && dac_valid === 1'b1) begin
+      // A short pin pulse can rise before the internal reset clears the outputs, so a boundary seen at the
+      // first falling edge after the release is not taken.
       locked = 1;
       lock_edge = e;
       frame_phase = 0;
@@ -3874,6 +3886,333 @@ module carillon_tb;
     if (status_value[STATUS_UNDERRUN]) fail("the saturating stream underran");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Minimum compute resets against the bridge
+  // ---------------------------------------------------------------------------
+
+  // Every access is answered within 16 hclk cycles when no reset meets it, so one still waiting after 100 has
+  // stalled the bus.
+  localparam int SHORT_WAIT_LIMIT = 100;
+  localparam int SHORT_TRIES      = 20;
+
+  int short_cases  = 0;
+  int short_stalls = 0;
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // The address phase is hclk edge H0, and the internal reset acts 1 to 5 ps after edge H(lead), which comes
+  // before H0 when lead is negative. rst_n is sampled low at low_edges clk edges.
+  task automatic short_reset_case(input int lead, input int low_edges, input bit stretch, input bit write);
+    string       what;
+    longint      clk_ps;
+    longint      hclk_ps;
+    longint      now_ps;
+    longint      last_edge_ps;
+    longint      reset_ps;
+    longint      address_ps;
+    int          offset;
+    int          searched;
+    int          entry;
+    int          waits;
+    int          tries;
+    bit          stalled;
+    bit          cut_error;
+    bit          error;
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] cut_data;
+    logic [31:0] data;
+    logic [31:0] info;
+
+    short_cases++;
+    entry = 100 + short_cases;
+    address = write ? REG_CAL + 16'(4 * entry) : REG_INFO;
+    info = {16'h0, 8'(REVISION), 8'(lags)};
+    what = $sformatf("case %0d (%s at H0, internal reset of %0d clk cycles after H%0d)", short_cases,
+                     write ? "CAL write" : "INFO read", low_edges, lead);
+
+    // values that show the reset and the write
+    reg_write(REG_START_LEVEL, 32'(100 + short_cases));
+    if (write) write_cal_entry(entry, short_cases, 3 * short_cases);
+    old_value = cal_table[entry];
+    new_value = {14'h0, 10'(mix(short_cases, 5)), 8'(short_cases + 50)};
+    rest_hclk(4);
+
+    // periods
+    @(posedge clk);
+    now_ps = picoseconds($realtime);
+    @(posedge clk);
+    clk_ps = picoseconds($realtime) - now_ps;
+    hclk_ps = picoseconds(hclk_period);
+
+    // The internal reset rises at the third clk edge that samples rst_n low. Wait until hclk edge H(lead) falls
+    // 1 to 5 ps before a clk edge.
+    searched = 0;
+    offset = 0;
+    while ((offset < 1 || offset > 5) && searched < 1000) begin
+      @(posedge hclk);
+      now_ps = picoseconds($realtime);
+      last_edge_ps = now_ps + hclk_ps * (((lead > 0) ? lead : 0) + 1);
+      offset = int'(clk_ps - (last_edge_ps - picoseconds(clk_rise_time)) % clk_ps);
+      searched++;
+    end
+    if (offset < 1 || offset > 5) begin
+      fail($sformatf("reset_short %s: no hclk edge lay 1 to 5 ps before a clk edge in 1000 cycles", what));
+      return;
+    end
+    reset_ps = last_edge_ps + offset;
+    what = $sformatf("case %0d (%s at H0, internal reset of %0d clk cycles from %0d ps after H%0d%s)", short_cases,
+                     write ? "CAL write" : "INFO read", low_edges, offset, lead,
+                     stretch ? $sformatf(", H%0d 2.51 ns after it", lead + 1) : "");
+    if (lead >= 0) address_ps = now_ps + hclk_ps;
+    else address_ps = last_edge_ps - lead * hclk_ps + (stretch ? 10 : 0);
+
+    fork
+      begin
+        if (lead < 0) begin
+          #((last_edge_ps - now_ps) / 1000.0 + 0.1);
+          repeat (-lead - 1) @(posedge hclk);
+        end
+        ahb_transfer(address, write, new_value, 3'd2, TRANS_NONSEQ, cut_data, cut_error);
+      end
+      begin
+        @(ahb_address_phase);
+        if (picoseconds($realtime) != address_ps)
+          fail($sformatf("reset_short %s: address phase at %0d ps, planned at %0d ps", what,
+                         picoseconds($realtime), address_ps));
+      end
+
+      // pin low just after edge K, internal reset from edge K+3
+      begin
+        #((reset_ps - now_ps - 3 * clk_ps - clk_ps / 2) / 1000.0);
+        @(posedge clk);
+        if (picoseconds($realtime) != reset_ps - 3 * clk_ps)
+          fail($sformatf("reset_short %s: rst_n planned after the clk edge at %0d ps, not %0d ps", what,
+                         reset_ps - 3 * clk_ps, picoseconds($realtime)));
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        repeat (low_edges) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+
+      // The hclk period after the last edge before the reset is 10 ps longer, within the 20 ps setup
+      // uncertainty of the clocks. A minimum pulse at 626 ps then lies between two hclk edges.
+      begin
+        if (stretch) begin
+          #((last_edge_ps - now_ps) / 1000.0 + 0.1);
+          hclk_stretch = 0.010;
+        end
+      end
+    join
+    waits = ahb_waits;
+    stalled = ahb_cut;
+    repeat (4) @(posedge clk);
+
+    // The compute reset reaches the fabric through a two-stage synchronizer, and the fabric acts on it one edge
+    // later. An access that started before the reset and is not answered by the third hclk edge after the reset
+    // rises has therefore waited while the fabric saw it, and must end with ERROR. An access that starts later
+    // may be refused or served.
+    if (stalled) begin
+      short_stalls++;
+      fail($sformatf("reset_short %s: ahb_hreadyout still low %0d hclk cycles after the address phase", what,
+                     SHORT_WAIT_LIMIT));
+
+      // only a fabric reset frees the bus
+      hresetn = 1'b0;
+      repeat (6) @(negedge hclk);
+      hresetn = 1'b1;
+      repeat (3) @(posedge hclk);
+    end else if (!cut_error && lead >= 0 && waits - lead > 3) begin
+      fail($sformatf("reset_short %s: answered OKAY %0d hclk edges after the internal reset rose, expected ERROR",
+                     what, waits - lead));
+    end else if (!cut_error && !write && cut_data !== info) begin
+      fail($sformatf("reset_short %s: INFO answered OKAY with %h, expected %h", what, cut_data, info));
+    end
+
+    // next accesses
+    tries = 0;
+    error = 1;
+    while (error && tries < SHORT_TRIES) begin
+      ahb_transfer(REG_INFO, 0, '0, 3'd2, TRANS_NONSEQ, data, error);
+      tries++;
+      if (error && ahb_waits != 1)
+        fail($sformatf("reset_short %s: ERROR after the reset took %0d wait cycles, not one", what, ahb_waits));
+    end
+    if (error) fail($sformatf("reset_short %s: INFO still answered ERROR after %0d tries", what, tries));
+    else if (data !== info) fail($sformatf("reset_short %s: INFO read after the reset gave %h", what, data));
+    expect_read(REG_START_LEVEL, 32'd32, $sformatf("reset_short %s, START_LEVEL after the reset", what));
+    reg_write(REG_START_LEVEL, 32'(200 + short_cases));
+    expect_read(REG_START_LEVEL, 32'(200 + short_cases),
+                $sformatf("reset_short %s, START_LEVEL written back", what));
+    if (write) begin
+      reg_read(address, data);
+      if (!stalled && !cut_error && data !== new_value)
+        fail($sformatf("reset_short %s: write answered OKAY but the entry holds %h", what, data));
+      else if (data !== new_value && data !== old_value)
+        fail($sformatf("reset_short %s: cut write left %h", what, data));
+      cal_table[entry] = data;
+    end
+    $display("reset_short %s: %s after %0d hclk cycles, next access OKAY at try %0d", what,
+             stalled ? "stalled" : cut_error ? "ERROR" : "OKAY", waits, tries);
+  endtask
+
+  task automatic run_reset_short();
+    int limit;
+    limit = ahb_limit;
+    ahb_limit = SHORT_WAIT_LIMIT;
+
+    // minimum pulse on a regular hclk
+    short_reset_case(3, 4, 0, 0);
+
+    // At 678 ps a minimum pulse keeps the internal reset high for longer than an hclk period, so an hclk edge
+    // always samples it. A pin that falls inside the first stage's sampling window and resolves late is sampled
+    // low at one edge fewer, so every case is also run with a pulse that three edges sample low.
+    for (int low_edges = 4; low_edges >= 3; low_edges--) begin
+      for (int lead = 5; lead >= -1; lead--) short_reset_case(lead, low_edges, 1, 0);
+      short_reset_case(3, low_edges, 1, 1);
+      short_reset_case(2, low_edges, 1, 1);
+    end
+    $display("reset_short: %0d cases, %0d stalled the bus", short_cases, short_stalls);
+    ahb_limit = limit;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Accumulator high-word captures
+  // ---------------------------------------------------------------------------
+
+  // Accumulators 0 to 4 are the real and imaginary parts of lag units 0 and 1, then lag unit 2's real part.
+  function automatic logic [15:0] acc_address(int index, bit high);
+    return REG_ACC + 16'(16 * (index / 2) + 8 * (index % 2) + (high ? 4 : 0));
+  endfunction
+
+  function automatic string acc_name(int index, bit high);
+    return $sformatf("ACC_%s_%s[%0d]", (index % 2 == 1) ? "IM" : "RE", high ? "HI" : "LO", index / 2);
+  endfunction
+
+  function automatic logic [31:0] upper_word(longint value);
+    logic [39:0] bits;
+    bits = 40'(value);
+    return {{24{bits[39]}}, bits[39:32]};
+  endfunction
+
+  // Preset next to bit 32 on the side that the partial crosses, so that the merge changes bits 39:32.
+  function automatic longint carry_preset(int upper, longint partial);
+    longint magnitude;
+    longint margin;
+    magnitude = (partial < 0) ? -partial : partial;
+    margin = (magnitude < 512) ? (magnitude + 1) / 2 : 256;
+    if (margin == 0) margin = 1;
+    return longint'(upper) * 64'sh1_0000_0000 + ((partial < 0) ? margin - 1 : 64'sh1_0000_0000 - margin);
+  endfunction
+
+  task automatic run_acc_capture();
+    int          slot;
+    int          capture_edge;
+    int          upper;
+    int          between [$];
+    longint      partial [5];
+    longint      preset  [5];
+    longint      merged  [5];
+    logic [31:0] data;
+    bit          error;
+    int          tries;
+    string       what;
+    load_case("workload");
+    load_case_tables();
+    own_state(6, 10, 50, 20, 60, 0, 0, 30, 70);
+    wait_lock();
+    configure(37, 6, 32);
+
+    // A slow tone two samples around the loop gives lag 0 a large positive real partial.
+    loop_chain = 2;
+    loop_delay = 2;
+    enable_transmit(32);
+    start_sources(9000, 0, 2, 0);
+    wait_frames(100);
+    capture_edge = edge_count;
+    start_capture(2, 262144, 262144, 16);
+    slot = probe_total - 1;
+    finish_capture(slot);
+    check_capture(2, capture_edge, "accumulator capture");
+    for (int a = 0; a < 5; a++) partial[a] = lag_value(a / 2, a % 2 == 1);
+    $display("acc_capture: partials at base lag 0: %0d %0d %0d %0d %0d", partial[0], partial[1], partial[2],
+             partial[3], partial[4]);
+    if (partial[0] <= 0) fail($sformatf("acc_capture: lag 0's real partial is %0d, so no merge carries into bit 32",
+                                        partial[0]));
+
+    // Low words read between ACC_RE_LO[0] and the pass: none, then each other part, then all three.
+    for (int v = 0; v < 5; v++) begin
+      between.delete();
+      if (v == 4) for (int a = 1; a < 4; a++) between.push_back(a);
+      else if (v > 0) between.push_back(v);
+      what = "no other low word";
+      foreach (between[i]) what = (i == 0) ? acc_name(between[i], 0) : {what, ", ", acc_name(between[i], 0)};
+      what = $sformatf("acc_capture with %s read between", what);
+
+      // presets
+      for (int a = 0; a < 5; a++) begin
+        upper = ((a % 2 == 1) ? -1 : 1) * (20 + 17 * a + 5 * v);
+        preset[a] = carry_preset(upper, partial[a]);
+        merged[a] = saturate(preset[a] + partial[a], 40);
+        write_accumulator(a / 2, a % 2 == 1, preset[a]);
+      end
+
+      // captures
+      expect_read(acc_address(0, 0), 32'(preset[0]), {what, ", before the pass"});
+      foreach (between[i])
+        expect_read(acc_address(between[i], 0), 32'(preset[between[i]]), {what, ", before the pass"});
+      run_pass(0, 0);
+
+      // high words after the merge
+      reg_read(acc_address(0, 1), data);
+      if (data !== upper_word(preset[0]))
+        fail($sformatf("%s: ACC_RE_HI[0] after the pass gave %h, expected %h %s (bits 39:32 are now %h)", what, data,
+                       upper_word(preset[0]), "captured by the ACC_RE_LO[0] read", upper_word(merged[0])));
+      for (int i = between.size() - 1; i >= 0; i--) begin
+        reg_read(acc_address(between[i], 1), data);
+        if (data !== upper_word(preset[between[i]]))
+          fail($sformatf("%s: %s after the pass gave %h, expected %h %s (bits 39:32 are now %h)", what,
+                         acc_name(between[i], 1), data, upper_word(preset[between[i]]),
+                         "captured by its own low-word read", upper_word(merged[between[i]])));
+      end
+      expect_read(acc_address(4, 1), upper_word(merged[4]),
+                  {what, ", ACC_RE_HI[2] with no low-word read since the reset"});
+
+      // whole values
+      for (int a = 0; a < 4; a++) begin
+        expect_read(acc_address(a, 0), 32'(merged[a]), {what, ", after the pass"});
+        expect_read(acc_address(a, 1), upper_word(merged[a]), {what, ", after the pass"});
+      end
+    end
+    wait_frames(20);
+    check_segment("accumulator captures");
+    disable_transmit();
+
+    // A capture does not outlive a compute reset, after which every accumulator is zero.
+    expect_read(acc_address(0, 0), 32'(merged[0]), "acc_capture, before the compute reset");
+    expect_read(acc_address(3, 0), 32'(merged[3]), "acc_capture, before the compute reset");
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    tries = 0;
+    error = 1;
+    while (error && tries < 80) begin
+      ahb_transfer(REG_INFO, 0, '0, 3'd2, TRANS_NONSEQ, data, error);
+      tries++;
+    end
+    if (error) fail("acc_capture: accesses still answer ERROR after the compute reset");
+    expect_read(acc_address(0, 1), 32'h0, "acc_capture, ACC_RE_HI[0] after the compute reset");
+    expect_read(acc_address(3, 1), 32'h0, "acc_capture, ACC_IM_HI[1] after the compute reset");
+    expect_read(acc_address(0, 0), 32'h0, "acc_capture, ACC_RE_LO[0] after the compute reset");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     for (int l = 0; l < 4; l++) begin
@@ -3911,6 +4250,8 @@ module carillon_tb;
       "clip_sources":  run_clip_sources();
       "clip_edges":    run_clip_edges();
       "clip_limit":    run_clip_limit();
+      "reset_short":   run_reset_short();
+      "acc_capture":   run_acc_capture();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     seen_check();
