@@ -147,8 +147,9 @@ acceptance. A state change applies D and m of all four chains at one frame bound
 ----------------
 
 Reading a low word returns bits 31:0 of the accumulator and captures bits 39:32 for the next read of its high word,
-which returns them sign-extended. A high-word read with no low-word read of that accumulator since the compute reset
-returns bits 39:32 as they stand. Writing any high word stores bits 7:0 of the data as the staged upper part, one for
+which returns them sign-extended. Every accumulator, real and imaginary part of each lag, keeps a captured part of its
+own, so the two reads give one 40-bit value even when a pass merges or another accumulator is read between them. A
+high-word read with no low-word read of that accumulator since the compute reset returns bits 39:32 as they stand. Writing any high word stores bits 7:0 of the data as the staged upper part, one for
 all accumulators, which each later low-word write uses. Writing a low word is a command that sets the accumulator to
 ``{staged, data}``, which is how firmware clears or presets it. A read of an accumulator whose write is pending returns
 the written value.

@@ -88,6 +88,14 @@ Fabric (``hresetn``)   The AHB slave and the fabric half of the bridge return to
                        fabric reset is seen in the compute domain.
 =====================  ===================================================================================================
 
+The fabric domain sees the compute reset through a report that the compute domain holds until the fabric domain has
+acknowledged it, a four-phase handshake through two-stage synchronizers, so a compute reset of any length is seen, also
+one shorter than an ``hclk`` period. The report rises one ``clk`` edge after the compute registers take their reset. It
+falls once its acknowledge has returned and the reset has ended, at the fifth ``clk`` edge that samples ``rst_n`` high at
+the earliest, and the fabric domain sees each change two ``hclk`` edges later. A compute reset that comes while the
+acknowledge of the last report is still high is reported again. A fabric reset clears the report, and drops one whose
+compute reset has already ended.
+
 The bridge's request and acknowledge return to zero, and its held address and data have no reset. The compute half
 performs an access only on a request that it has seen low since its own reset ended, and performs it once. An access
 cut by either reset therefore completes once or not at all, never twice. A write cut by a compute reset can take

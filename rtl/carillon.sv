@@ -174,7 +174,8 @@ module carillon #(
   );
 
   // The fabric logic takes the synchronizer output itself, without the later
-  // stage, so an address phase sampled two edges after hresetn rises is served.
+  // stage, so the first address phase served is the one sampled at the third
+  // edge after hresetn rises.
   reset_sync u_hclk_rst (
     .clk      (hclk),
     .rst_n_in (hresetn),

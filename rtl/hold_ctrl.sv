@@ -24,7 +24,9 @@ module hold_ctrl (
   // ----------------------------------------------------------------------------
   // Hold registers
   // ----------------------------------------------------------------------------
-  // Cleared during reset, so every gate stays open while the reset acts.
+  // Cleared at the first edge of a reset, so every later edge of the reset
+  // finds every gate open. A hold register set before the reset still holds
+  // that first edge.
   always_ff @(posedge clk) begin
     if (rst)
       hold_q <= 4'b0000;

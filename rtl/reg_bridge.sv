@@ -57,6 +57,9 @@ module reg_bridge (
   logic [1:0]     wait_q;
   logic           req_seen;
   logic           fabric_reset_seen;
+  logic           report_q;
+  logic           report_pending_q;
+  logic           report_ack_seen;
   logic [15:0]    access_addr_q;
   logic [31:0]    access_wdata_q;
   logic           access_write_q;
@@ -78,8 +81,14 @@ module reg_bridge (
 
   sync_2ff u_compute_reset_sync (
     .clk (hclk),
-    .d   (rst),
+    .d   (report_q),
     .q   (compute_reset_seen)
+  );
+
+  sync_2ff u_report_ack_sync (
+    .clk (clk),
+    .d   (compute_reset_seen),
+    .q   (report_ack_seen)
   );
 
   sync_2ff u_fabric_reset_sync (
@@ -141,6 +150,33 @@ module reg_bridge (
   assign cross_done  = (fabric_state_q == F_REQ) & ack_seen & ~compute_reset_seen;
   assign cross_error = xfer_error_q;
   assign cross_rdata = xfer_rdata_q;
+
+  // ----------------------------------------------------------------------------
+  // Compute reset report
+  // ----------------------------------------------------------------------------
+  // A compute reset can be shorter than an hclk period, so the fabric half
+  // sees a report instead of the reset itself. The report rises only with its
+  // acknowledge low, and falls once the acknowledge is high and the reset has
+  // ended, so the fabric half sees it across the whole reset. A reset that
+  // comes while the acknowledge of the last report is still high waits as
+  // pending and is reported again. The fabric reset clears the report, which
+  // also gives the loop a known state after power-up, and drops a pending one
+  // whose reset has ended, since the fabric half holds no access across it.
+  always_ff @(posedge clk) begin
+    if (rst)
+      report_pending_q <= 1'b1;
+    else if (fabric_reset_seen || (report_q && report_ack_seen))
+      report_pending_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fabric_reset_seen)
+      report_q <= 1'b0;
+    else if (report_q)
+      report_q <= report_pending_q | ~report_ack_seen;
+    else
+      report_q <= report_pending_q & ~report_ack_seen;
+  end
 
   // ----------------------------------------------------------------------------
   // Compute half

@@ -144,9 +144,11 @@ module regs #(
 
   logic [7:0]   acc_staged_q;
   logic [39:0]  acc_value_q;
-  logic [7:0]   acc_upper_q;
-  logic [6:0]   acc_upper_tag_q;
-  logic         acc_upper_valid_q;
+  logic [7:0]   acc_upper_q [2*LAGS];
+  logic [2*LAGS-1:0] acc_upper_valid_q;
+  logic [7:0]   acc_upper;
+  logic         acc_upper_valid;
+  logic         acc_capture;
   logic         acc_pending_q;
   logic [5:0]   acc_wr_lag_q;
   logic         acc_wr_imag_q;
@@ -344,8 +346,8 @@ module regs #(
         if (start)
           rdata_base = in_base ? register_rdata : 32'd0;
       R_ACC_DONE:
-        if (acc_high && acc_upper_valid_q && acc_upper_tag_q == acc_tag)
-          rdata_base = {{24{acc_upper_q[7]}}, acc_upper_q};
+        if (acc_high && acc_upper_valid)
+          rdata_base = {{24{acc_upper[7]}}, acc_upper};
         else if (acc_high)
           rdata_base = {{24{acc_value_q[39]}}, acc_value_q[39:32]};
         else
@@ -381,7 +383,9 @@ module regs #(
   // Accumulator window
   // ----------------------------------------------------------------------------
   // A read of an accumulator whose write is still pending returns the value
-  // written. Reading a low word keeps its upper bits for the high word.
+  // written. Each accumulator keeps the upper bits of its own last low-word
+  // read for its high word, so a pass between the two reads does not split
+  // the value.
   assign acc_rd_lag = acc_lag;
 
   always_ff @(posedge clk) begin
@@ -395,17 +399,30 @@ module regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      acc_upper_valid_q <= 1'b0;
-    else if (state_q == R_ACC_DONE && !acc_high)
-      acc_upper_valid_q <= 1'b1;
+  assign acc_capture = state_q == R_ACC_DONE && !acc_high;
+
+  for (genvar a = 0; a < 2 * LAGS; a++) begin : g_acc_upper
+    always_ff @(posedge clk) begin
+      if (rst)
+        acc_upper_valid_q[a] <= 1'b0;
+      else if (acc_capture && acc_tag == 7'(a))
+        acc_upper_valid_q[a] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (acc_capture && acc_tag == 7'(a))
+        acc_upper_q[a] <= acc_value_q[39:32];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_q == R_ACC_DONE && !acc_high) begin
-      acc_upper_q     <= acc_value_q[39:32];
-      acc_upper_tag_q <= acc_tag;
+  always_comb begin
+    acc_upper       = 8'd0;
+    acc_upper_valid = 1'b0;
+    for (int a = 0; a < 2 * LAGS; a++) begin
+      if (acc_tag == 7'(a)) begin
+        acc_upper       = acc_upper_q[a];
+        acc_upper_valid = acc_upper_valid_q[a];
+      end
     end
   end
 

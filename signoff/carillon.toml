@@ -76,8 +76,13 @@ reason = "bridge request and acknowledge, four-phase, through two-stage synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clk_rst.rst_q*", "u_hclk_rst.u_sync.sync_q*"]
-reason = "each domain's reset (the compute internal reset, the fabric synchronizer output), synchronized into the other domain as reset status"
+from   = ["u_reg_bridge.report_q*", "u_reg_bridge.u_compute_reset_sync.sync_q*"]
+reason = "compute reset report and its acknowledge, four-phase, through two-stage synchronizers, so a reset shorter than an hclk period is still seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hclk_rst.u_sync.sync_q*"]
+reason = "fabric reset, synchronized into the compute domain as reset status"
 
 [[crossing]]
 scheme   = "qualified"
