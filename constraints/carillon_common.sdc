@@ -22,9 +22,17 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Holds the scan enable at its mode value: 0 for functional paths, 1 for the
-# scan shift paths through every chain.
-set_case_analysis $scan_enable [get_ports scan_en]
+# The chip holds scan_en at 0 while the block runs at speed, so functional
+# timing sees no scan path and no scan_en tree. In shift mode scan_en is left
+# free: its tree to the flip-flops' scan enables and to the clock gates' test
+# enables is timed against its input budget, and each flip-flop is timed
+# through both its data and its scan input.
+if {$scan_enable == 0} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The layout flow reads shift on top of func, so func's value goes here.
+  unset_case_analysis [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Port drive and load

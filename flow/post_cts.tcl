@@ -204,9 +204,49 @@ if { [info exists ::env(CARILLON_PRE_HOLD_ODB)] && $::env(CARILLON_PRE_HOLD_ODB)
 
 repair_timing_helper -hold {*}$::env(CARILLON_HOLD_REPAIR_ARGS)
 
-# Hold is repaired again under the shift constraints, which hold scan_en at 1
-# and time the chains and clock gates as they shift.
+# Hold is repaired again under the shift constraints, which time the chains,
+# the clock gates and the scan_en tree as they shift.
 source $::env(CARILLON_SHIFT_SDC)
+
+# ------------------------------------------------------------------------------
+# Scan enable delay
+# ------------------------------------------------------------------------------
+# In shift mode scan_en may change at the mean hclk arrival, about 150 ps
+# ahead of the clk registers, so its tree needs that much delay at the root.
+# Buffers go in one at a time between the pin and the tree until scan_en's
+# worst hold slack reaches twice the margin. Repair at the leaves would need
+# a cell on every leaf net of the tree.
+set scan_en_pin    [$block findBTerm scan_en]
+set scan_en_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_en_aim    [expr { 2.0 * $::env(HOLD_SLACK_MARGIN) }]
+set scan_en_box    [$scan_en_pin getBBox]
+set scan_en_x      [expr { ([$scan_en_box xMin] + [$scan_en_box xMax]) / 2 }]
+set scan_en_y      [[$block getCoreArea] yMin]
+
+proc scan_en_hold {} {
+  set worst 1e9
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
+set tail [$scan_en_pin getNet]
+for { set index 0 } { $index < 24 && [scan_en_hold] < $scan_en_aim } { incr index } {
+  set inst [odb::dbInst_create $block $scan_en_master "scan_en_delay_$index"]
+  $inst setLocation $scan_en_x $scan_en_y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_en_delayed_$index"]
+  foreach iterm [$tail getITerms] {
+    if { [$iterm isInputSignal] } { $iterm connect $net }
+  }
+  [$inst findITerm A] connect $tail
+  [$inst findITerm Y] connect $net
+  set tail $net
+  estimate_parasitics -placement
+}
+utl::info FLW 945 [format "scan_en: %d delay buffers, worst hold slack %.1f ps in shift" $index [scan_en_hold]]
+
 repair_timing_helper -hold {*}$::env(CARILLON_HOLD_REPAIR_ARGS)
 source $::env(CARILLON_SDC)
 
