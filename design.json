@@ -72,9 +72,7 @@
       "+test=lag_search",
       "+test=clip_sources",
       "+test=clip_edges",
-      "+test=clip_limit",
-      "+test=reset_short",
-      "+test=acc_capture"
+      "+test=clip_limit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,12 +35,14 @@ simulated time.
 2 Runs
 ======
 
-The fourteen runs are listed below. The first twelve together take 16.5 seconds in the sign-off command's simulator
-build (sign-off run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3), and ``reset_short`` and
-``acc_capture`` 0.3 to 1.5 seconds each in a plain Verilator build. On a netlist
-the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535 saturated
-results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That netlist has no
-clip counters, so these runs failed there and gave their time alone.
+The twelve runs are listed below. Before the short-reset cases joined ``reset_compute`` and the accumulator-capture
+cases joined ``lag_search``, the twelve together took 16.5 seconds in the sign-off command's simulator build (sign-off
+run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3). In a plain Verilator build, one run at a
+time, ``reset_compute`` now takes 1.4 to 1.8 seconds at 0.678 ns and 1.9 to 2.9 seconds at 0.626 ns, ``lag_search``
+2.2 to 3.0 seconds at either period, and all twelve 22.4 seconds at 0.678 ns and 26.9 seconds at 0.626 ns. On a
+netlist the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535
+saturated results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That
+netlist has no clip counters, so these runs failed there and gave their time alone.
 
 ==========================  ===================================================================================
 Run                         Checks
@@ -62,7 +64,20 @@ Run                         Checks
                             only while the reset acts. Every segment between resets is compared bit-exactly from
                             its first frame. ``HOLD_SEEN`` must read 1 before the first reset and 0 after it, 1
                             after the reset that the hold outlasts, and 0 after the reset whose hold ended inside
-                            it.
+                            it. Then both domains are reset and 97 short-reset cases follow without traffic. In 19
+                            of them a compute reset of 4 or 3 internal edges rises 1 to 5 ps after an ``hclk`` edge
+                            while an ``INFO`` read or a calibration-table write crosses, mostly with the next
+                            ``hclk`` period 10 ps longer, so that no ``hclk`` edge samples the reset itself. The
+                            3-edge pulse stands for a minimum pulse whose first sample resolves late. In 64 a second
+                            such reset follows 1 to 32 ``clk`` cycles after the first ends, under back-to-back
+                            ``INFO`` reads, and in 14 a compute reset meets a fabric reset of four ``hclk`` cycles.
+                            Every access must end within 100 ``hclk`` cycles, and one that started before a reset
+                            and is still waiting at the third ``hclk`` edge after it must end with ERROR. After the
+                            second reset of a pair an access must be answered ERROR at that third edge or later, and
+                            at that edge itself when the second reset rises before the first report's acknowledge
+                            can have returned. An OKAY read must return ``INFO`` and a cut write must be performed
+                            once or not at all. Once an access is answered OKAY, a register must read its reset
+                            value and take a write.
 ``+test=reset_fabric``      Seven fabric resets cutting table writes and reads at every fabric cycle of the
                             crossing, an address phase during the reset, the first access two ``hclk`` edges after
                             the release, and a pass start cut by the reset, which must add to the accumulators once
@@ -102,7 +117,13 @@ Run                         Checks
 ``+test=lag_search``        A loop delay of 40 samples found by passes at base lags 0, ``LAGS``, ... over one
                             capture, each accumulator checked and the peak taken over all passes. Each pass's
                             successor base lag is written to ``PASS_CFG`` while the pass runs, so every pass must
-                            keep the lags it started with and the next must use the new ones.
+                            keep the lags it started with and the next must use the new ones. Then both domains are
+                            reset, and the accumulator-capture cases run over a second capture with a loop delay of
+                            2 samples. Lag 0's real accumulator is preset just below a carry into bit 32,
+                            ``ACC_RE_LO[0]`` is read, then none, one or three other low words, and a pass without
+                            clear carries into bit 32. Each high word must return its own accumulator's captured
+                            part, one whose low word was not read must return the merged bits, and after a compute
+                            reset the high words return the live bits again.
 ``+test=clip_sources``      The ``clip_sources`` case: each chain's clip counters from the precoder alone, from
                             the interpolator alone and from both in one sample, with results saturated in both
                             parts, while 12 holds enter at every phase. The counters are read in a hold in the gap
@@ -125,20 +146,6 @@ Run                         Checks
                             just below the limit, 65,535 four frames later and again 50 frames later, and after a
                             clear at the limit counts from zero. The first 9,000 frames are judged by the bench
                             model as well.
-``+test=reset_short``       19 compute resets of 4 and 3 internal edges, each rising 1 to 5 ps after an ``hclk``
-                            edge while an ``INFO`` read or a calibration-table write crosses, most with the next
-                            ``hclk`` period 10 ps longer, so that no ``hclk`` edge samples the reset itself. The
-                            3-edge pulse stands for a minimum pulse whose first sample resolves late. Every access
-                            must end within 100 ``hclk`` cycles, one that started before the reset and is still
-                            waiting at the third ``hclk`` edge after it must end with ERROR, an OKAY read must
-                            return ``INFO``, and a cut write must be found performed once or not at all. The next
-                            access is retried until OKAY, and a register must then read its reset value and
-                            take a write.
-``+test=acc_capture``       Lag 0's real accumulator preset just below a carry into bit 32, ``ACC_RE_LO[0]`` read,
-                            then none, one or three other low words read, and a pass without clear whose partial
-                            carries into bit 32. Each high word must return its own accumulator's captured part, a
-                            high word whose low word was not read must return the merged bits, and after a
-                            compute reset the high words return the live bits again.
 ==========================  ===================================================================================
 
 3 Checks
@@ -150,8 +157,8 @@ Run                         Checks
 The bench keeps its own model of the held edges. An edge is held when ``tx_hold`` was high at the edge before, or when
 the count of held edges since the last frame lock is not a multiple of four, which is the realignment of specification
 section 3.2. The frame phase is locked at the first ``dac_valid`` after a compute reset, leaving out one seen at the
-first falling ``clk`` edge after ``rst_n`` rises, which the 3-edge pulses of ``reset_short`` leave before the outputs
-clear. From then on, at every edge:
+first falling ``clk`` edge after ``rst_n`` rises, which the 3-edge pulses of the short-reset cases of
+``reset_compute`` leave before the outputs clear. From then on, at every edge:
 
 * ``dac_valid`` is high exactly after the unheld edges at which the frame phase steps from 3 to 0,
 * ``dac_data`` stays unchanged at every other edge,
@@ -252,7 +259,7 @@ period from 0.600 to 0.700 ns.
 The final reads of a case run must equal the reference model's flags summed over the lines of the case, outside the
 chain and frames that the probe reaches, plus the bench model's increments of all other frames before the read. The
 bench model's flags must equal ``flags.hex`` on every line of the case. The run ``clip_limit`` goes past the bench's
-records of 16,384 frames, so it keeps a count of its own: in a stream whose every result saturates, ``PRE_CLIP``
+records of 32,768 frames, so it keeps a count of its own: in a stream whose every result saturates, ``PRE_CLIP``
 counts at every frame boundary and ``OUT_CLIP`` at the first unheld edge after it. That count must agree with the bench
 model for the first 9,000 frames, ``dac_data`` must repeat every four sets, and ``STATUS.UNDERRUN`` must stay clear.
 
@@ -436,7 +443,7 @@ The bench does not check the following.
 * Clip counts of results in flight when transmission is disabled, and of a matrix switch or a state change between
   saturating frames. The bench masks the output around a disable, and no run that reads the counters disables
   transmission or switches while results saturate.
-* In ``clip_limit``, the counts past the bench's records of 16,384 frames are checked against the bench's own count of
+* In ``clip_limit``, the counts past the bench's records of 32,768 frames are checked against the bench's own count of
   frame boundaries, not against the frame model.
 * The limit of 65,535 is reached on all eight counters together, by one stream.
 

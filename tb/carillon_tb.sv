@@ -13,9 +13,9 @@ module carillon_tb;
   // ---------------------------------------------------------------------------
 
   localparam int MAX_EDGES   = 1 << 17;
-  localparam int MAX_FRAMES  = 1 << 14;
-  localparam int MAX_SAMPLES = 1 << 14;
-  localparam int MAX_TAKEN   = 1 << 14;
+  localparam int MAX_FRAMES  = 1 << 15;
+  localparam int MAX_SAMPLES = 1 << 15;
+  localparam int MAX_TAKEN   = 1 << 15;
   localparam int MAX_EVENTS  = 96;
   localparam int MAX_ALIGN   = 24;
   localparam int FAR         = 32'h3FFF_FFFF;
@@ -1321,6 +1321,18 @@ module carillon_tb;
     rst_n = 1'b1;
     repeat (6) @(negedge hclk);
     monitor_on = 1;
+  endtask
+
+  // Cases that follow a run's own sequence start as the run did, with the sources stopped and both domains reset,
+  // so that no traffic, hold or captured accumulator part is left over.
+  task automatic reset_between();
+    for (int l = 0; l < 4; l++) source_active[l] = 0;
+    plan_earliest.delete();
+    plan_phase.delete();
+    plan_length.delete();
+    hold_manual = 0;
+    transmit_known = 0;
+    reset_both();
   endtask
 
   // matrix, state and start level
@@ -3856,7 +3868,7 @@ module carillon_tb;
     clip_clear_all();
     clip_period_from = clip_boundaries + 4;
 
-    // The first stretch is also judged by the bench model, which the bounded records allow for 16,384 frames.
+    // The first stretch is also judged by the bench model, which the bounded records allow for 32,768 frames.
     for (int i = 0; i < 3; i++) begin
       wait_boundaries(3000);
       clip_read_tracked("model stretch");
@@ -4060,8 +4072,425 @@ module carillon_tb;
              stalled ? "stalled" : cut_error ? "ERROR" : "OKAY", waits, tries);
   endtask
 
-  task automatic run_reset_short();
+  // ---------------------------------------------------------------------------
+  // Minimum compute resets close together
+  // ---------------------------------------------------------------------------
+
+  localparam int PAIR_GAPS = 32;
+
+  // Register checks after the compute reset, once an access has been answered OKAY
+  task automatic short_reset_after(input string what);
+    expect_read(REG_START_LEVEL, 32'd32, $sformatf("reset_short %s, START_LEVEL after the reset", what));
+    reg_write(REG_START_LEVEL, 32'(200 + short_cases));
+    expect_read(REG_START_LEVEL, 32'(200 + short_cases),
+                $sformatf("reset_short %s, START_LEVEL written back", what));
+  endtask
+
+  // only a fabric reset frees the bus
+  task automatic short_reset_free_bus();
+    hresetn = 1'b0;
+    repeat (6) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  // The first internal reset acts 1 to 5 ps after H3, with H4 10 ps late, and the second gap clk cycles after the
+  // first ends. INFO is read back to back from H0, each address phase in the last cycle of the response before,
+  // so the slave looks at the report at every hclk edge but the second cycle of an ERROR. K2 is the last hclk edge
+  // at or before the edge at which the second internal reset rises.
+  task automatic short_pair_case(input int gap, input int low_edges);
+    string       what;
+    longint      clk_ps;
+    longint      hclk_ps;
+    longint      now_ps;
+    longint      last_edge_ps;
+    longint      reset_ps;
+    longint      second_ps;
+    longint      address_ps;
+    longint      edge_ps;
+    longint      previous_ps;
+    longint      ack_ps;
+    int          offset;
+    int          searched;
+    int          first_edge;
+    int          first_reset;
+    int          second_reset;
+    int          first_seen;
+    int          seen_edge;
+    int          start_edge;
+    int          decide_edge;
+    int          now_edge;
+    int          transfers;
+    int          tries;
+    bit          second_known;
+    bit          merged;
+    bit          checkable;
+    bit          seen_at_third;
+    bit          offered;
+    bit          ready_before;
+    bit          active;
+    bit          decided;
+    bit          error;
+    bit          error_second;
+    bit          stopping;
+    bit          finished;
+    bit          stalled;
+    logic [31:0] data;
+    logic [31:0] info;
+    string       outcome;
+
+    short_cases++;
+    info = {16'h0, 8'(REVISION), 8'(lags)};
+    reg_write(REG_START_LEVEL, 32'(100 + short_cases));
+    rest_hclk(4);
+
+    // periods
+    @(posedge clk);
+    now_ps = picoseconds($realtime);
+    @(posedge clk);
+    clk_ps = picoseconds($realtime) - now_ps;
+    hclk_ps = picoseconds(hclk_period);
+
+    // H3 falls 1 to 5 ps before a clk edge
+    searched = 0;
+    offset = 0;
+    while ((offset < 1 || offset > 5) && searched < 1000) begin
+      @(posedge hclk);
+      now_ps = picoseconds($realtime);
+      last_edge_ps = now_ps + hclk_ps * 4;
+      offset = int'(clk_ps - (last_edge_ps - picoseconds(clk_rise_time)) % clk_ps);
+      searched++;
+    end
+    what = $sformatf("case %0d (INFO reads from H0, internal resets of %0d clk cycles, the first %0d ps after H3, ",
+                     short_cases, low_edges, offset);
+    what = {what, $sformatf("the second %0d clk cycles after the first ends)", gap)};
+    if (offset < 1 || offset > 5) begin
+      fail($sformatf("reset_short %s: no hclk edge lay 1 to 5 ps before a clk edge in 1000 cycles", what));
+      return;
+    end
+    reset_ps = last_edge_ps + longint'(offset);
+    second_ps = reset_ps + longint'(low_edges) * clk_ps + longint'(gap) * clk_ps;
+    address_ps = now_ps + hclk_ps;
+
+    first_edge = 0;
+    first_reset = 0;
+    second_reset = 0;
+    second_known = 0;
+    first_seen = -1;
+    seen_edge = -1;
+    seen_at_third = 0;
+    merged = 0;
+    checkable = 0;
+    transfers = 0;
+    tries = 0;
+    stalled = 0;
+
+    fork
+      // back-to-back reads
+      begin
+        @(negedge hclk);
+        first_edge = hclk_count + 1;
+        first_reset = first_edge + 3;
+        previous_ps = picoseconds(hclk_rise_time);
+        ahb_hsel = 1'b1;
+        ahb_htrans = TRANS_NONSEQ;
+        ahb_haddr = REG_INFO;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        offered = 1;
+        ready_before = (ahb_hreadyout === 1'b1);
+        active = 0;
+        decided = 0;
+        error = 0;
+        error_second = 0;
+        stopping = 0;
+        finished = 0;
+        while (!finished) begin
+          @(negedge hclk);
+          now_edge = hclk_count;
+          edge_ps = picoseconds(hclk_rise_time);
+          if (!second_known) begin
+            if (edge_ps <= second_ps) second_reset = now_edge;
+            else second_known = 1;
+          end
+
+          if (error_second) begin
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+              fail($sformatf("reset_short %s: ERROR response lost hresp before its second cycle", what));
+            error_second = 0;
+          end
+
+          // this edge ends the response in progress and takes the address offered
+          if (ready_before) begin
+            if (active) begin
+              active = 0;
+              if (stopping) finished = 1;
+            end
+            if (offered) begin
+              active = 1;
+              decided = 0;
+              start_edge = now_edge;
+              transfers++;
+              if (transfers == 1 && edge_ps != address_ps)
+                fail($sformatf("reset_short %s: address phase at %0d ps, planned at %0d ps", what, edge_ps,
+                               address_ps));
+              if (second_known && start_edge >= second_reset + 3) tries++;
+            end
+          end
+
+          // response
+          if (active && !decided) begin
+            if (ahb_hresp === 1'b1) begin
+              decided = 1;
+              error = 1;
+              decide_edge = now_edge;
+              if (ahb_hreadyout === 1'b1)
+                fail($sformatf("reset_short %s: one-cycle ERROR response", what));
+              else
+                error_second = 1;
+            end
+            else if (ahb_hreadyout === 1'b1) begin
+              decided = 1;
+              error = 0;
+              decide_edge = now_edge;
+              data = ahb_hrdata;
+            end
+            else if (now_edge - start_edge >= SHORT_WAIT_LIMIT) begin
+              stalled = 1;
+              finished = 1;
+            end
+
+            if (decided && error) begin
+              if (transfers == 1) begin
+                first_seen = decide_edge;
+                ack_ps = reset_ps + ((previous_ps - reset_ps + clk_ps - 1) / clk_ps + 1) * clk_ps;
+                merged = second_ps <= ack_ps;
+              end
+              if (second_known && decide_edge >= second_reset + 3 && seen_edge < 0) seen_edge = decide_edge;
+              if (second_known && decide_edge == second_reset + 3) seen_at_third = 1;
+              if (tries >= SHORT_TRIES) begin
+                fail($sformatf("reset_short %s: INFO still answered ERROR after %0d tries", what, tries));
+                stopping = 1;
+              end
+            end
+            else if (decided) begin
+              if (data !== info)
+                fail($sformatf("reset_short %s: INFO answered OKAY with %h, expected %h", what, data, info));
+              if (start_edge <= first_reset && decide_edge - first_reset > 3)
+                fail($sformatf("reset_short %s: answered OKAY %0d hclk edges after the first reset rose, not ERROR",
+                               what, decide_edge - first_reset));
+              if (second_known && start_edge <= second_reset && decide_edge - second_reset > 3)
+                fail($sformatf("reset_short %s: answered OKAY %0d hclk edges after the second reset rose, not ERROR",
+                               what, decide_edge - second_reset));
+              if (second_known && start_edge >= second_reset + 3) stopping = 1;
+            end
+          end
+
+          // The slave takes no address in the second cycle of an ERROR, so K2+2 gets none, to have the slave
+          // look at the report at K2+3.
+          if (second_known && now_edge == second_reset + 2)
+            checkable = !(ahb_hreadyout !== 1'b1 && ahb_hresp === 1'b1);
+          previous_ps = edge_ps;
+          ready_before = (ahb_hreadyout === 1'b1);
+          offered = !finished && !stopping && !(ready_before && second_known && now_edge + 1 == second_reset + 2);
+          ahb_hsel = offered;
+          ahb_htrans = offered ? TRANS_NONSEQ : TRANS_IDLE;
+        end
+        ahb_hsel = 1'b0;
+        ahb_htrans = TRANS_IDLE;
+      end
+
+      // two pulses, each pin low just after edge K and internal reset from edge K+3
+      begin
+        #((reset_ps - now_ps - 3 * clk_ps - clk_ps / 2) / 1000.0);
+        @(posedge clk);
+        if (picoseconds($realtime) != reset_ps - 3 * clk_ps)
+          fail($sformatf("reset_short %s: rst_n planned after the clk edge at %0d ps, not %0d ps", what,
+                         reset_ps - 3 * clk_ps, picoseconds($realtime)));
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        repeat (low_edges) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+        repeat (gap) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        if (picoseconds($realtime) != second_ps)
+          fail($sformatf("reset_short %s: second internal reset planned at %0d ps, not %0d ps", what, second_ps,
+                         picoseconds($realtime)));
+        repeat (low_edges - 3) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+
+      // H4 10 ps late
+      begin
+        #((last_edge_ps - now_ps) / 1000.0 + 0.1);
+        hclk_stretch = 0.010;
+      end
+    join
+    repeat (4) @(posedge clk);
+
+    // The second reset is seen in the fabric domain whichever report carries it. When it rises before the
+    // acknowledge of the first report can have come back (two clk edges after the hclk edge before the first
+    // ERROR), that report is held across it and the slave must see it at K2+3. Otherwise a report rises after it
+    // and is seen at two hclk edges in a row from K2+3 on.
+    if (stalled) begin
+      short_stalls++;
+      fail($sformatf("reset_short %s: ahb_hreadyout still low %0d hclk cycles after an address phase", what,
+                     SHORT_WAIT_LIMIT));
+      short_reset_free_bus();
+      tries = 0;
+      error = 1;
+      while (error && tries < SHORT_TRIES) begin
+        ahb_transfer(REG_INFO, 0, '0, 3'd2, TRANS_NONSEQ, data, error);
+        tries++;
+      end
+      if (error) fail($sformatf("reset_short %s: INFO still answered ERROR after %0d tries", what, tries));
+    end
+    else if (checkable) begin
+      if (seen_edge < 0)
+        fail($sformatf("reset_short %s: no ERROR from H%0d on, so the second reset was not seen", what,
+                       second_reset + 3 - first_edge));
+      else if (merged && !seen_at_third)
+        fail($sformatf("reset_short %s: H%0d not answered ERROR, so the report fell inside the second reset", what,
+                       second_reset + 3 - first_edge));
+    end
+    short_reset_after(what);
+    if (stalled) outcome = "stalled";
+    else if (!checkable) outcome = $sformatf("H%0d not looked at", second_reset + 3 - first_edge);
+    else outcome = $sformatf("seen at H%0d", seen_edge - first_edge);
+    if (merged) outcome = {"inside the first report, ", outcome};
+    $display("reset_short %s: first ERROR at H%0d, second reset after H%0d, %s, next access OKAY at try %0d", what,
+             first_seen - first_edge, second_reset - first_edge, outcome, tries);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset against a minimum compute reset
+  // ---------------------------------------------------------------------------
+
+  // hresetn is sampled low at hclk edges F1 to F4, so the fabric domain is in reset from F3 through F6 and serves
+  // the address phase sampled at F7. The internal compute reset acts 1 to 5 ps after F(lead).
+  task automatic fabric_overlap_case(input int lead, input int low_edges);
+    string       what;
+    longint      clk_ps;
+    longint      hclk_ps;
+    longint      now_ps;
+    longint      last_edge_ps;
+    longint      reset_ps;
+    longint      address_ps;
+    int          offset;
+    int          searched;
+    int          waits;
+    int          tries;
+    bit          stalled;
+    bit          error;
+    logic [31:0] data;
+    logic [31:0] info;
+    string       outcome;
+
+    short_cases++;
+    info = {16'h0, 8'(REVISION), 8'(lags)};
+    reg_write(REG_START_LEVEL, 32'(100 + short_cases));
+    rest_hclk(4);
+
+    // periods
+    @(posedge clk);
+    now_ps = picoseconds($realtime);
+    @(posedge clk);
+    clk_ps = picoseconds($realtime) - now_ps;
+    hclk_ps = picoseconds(hclk_period);
+
+    // F(lead) falls 1 to 5 ps before a clk edge, F0 being this edge
+    searched = 0;
+    offset = 0;
+    while ((offset < 1 || offset > 5) && searched < 1000) begin
+      @(posedge hclk);
+      now_ps = picoseconds($realtime);
+      last_edge_ps = now_ps + hclk_ps * lead;
+      offset = int'(clk_ps - (last_edge_ps - picoseconds(clk_rise_time)) % clk_ps);
+      searched++;
+    end
+    what = $sformatf("case %0d (hresetn low at F1 to F4, internal compute reset of %0d clk cycles from %0d ps ",
+                     short_cases, low_edges, offset);
+    what = {what, $sformatf("after F%0d, INFO read at F7)", lead)};
+    if (offset < 1 || offset > 5) begin
+      fail($sformatf("reset_short %s: no hclk edge lay 1 to 5 ps before a clk edge in 1000 cycles", what));
+      return;
+    end
+    reset_ps = last_edge_ps + longint'(offset);
+    address_ps = now_ps + 7 * hclk_ps;
+
+    fork
+      begin
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+
+      begin
+        #((reset_ps - now_ps - 3 * clk_ps - clk_ps / 2) / 1000.0);
+        @(posedge clk);
+        if (picoseconds($realtime) != reset_ps - 3 * clk_ps)
+          fail($sformatf("reset_short %s: rst_n planned after the clk edge at %0d ps, not %0d ps", what,
+                         reset_ps - 3 * clk_ps, picoseconds($realtime)));
+        #(clk_period * 0.3);
+        rst_n = 1'b0;
+        repeat (low_edges) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+
+      // first address phase served after the fabric reset
+      begin
+        repeat (6) @(posedge hclk);
+        ahb_transfer(REG_INFO, 0, '0, 3'd2, TRANS_NONSEQ, data, error);
+      end
+      begin
+        @(ahb_address_phase);
+        if (picoseconds($realtime) != address_ps)
+          fail($sformatf("reset_short %s: address phase at %0d ps, planned at %0d ps", what,
+                         picoseconds($realtime), address_ps));
+      end
+    join
+    waits = ahb_waits;
+    stalled = ahb_cut;
+    repeat (4) @(posedge clk);
+
+    if (stalled) begin
+      short_stalls++;
+      fail($sformatf("reset_short %s: ahb_hreadyout still low %0d hclk cycles after the address phase", what,
+                     SHORT_WAIT_LIMIT));
+      short_reset_free_bus();
+      error = 1;
+    end
+    else if (!error && data !== info) begin
+      fail($sformatf("reset_short %s: INFO answered OKAY with %h, expected %h", what, data, info));
+    end
+
+    // retries
+    tries = 1;
+    while (error && tries < SHORT_TRIES) begin
+      ahb_transfer(REG_INFO, 0, '0, 3'd2, TRANS_NONSEQ, data, error);
+      tries++;
+      if (error && ahb_waits != 1)
+        fail($sformatf("reset_short %s: ERROR on retry took %0d wait cycles, not one", what, ahb_waits));
+    end
+    if (error) fail($sformatf("reset_short %s: INFO still answered ERROR after %0d tries", what, tries));
+    else if (data !== info) fail($sformatf("reset_short %s: INFO read after the resets gave %h", what, data));
+    short_reset_after(what);
+    if (stalled) outcome = "stalled";
+    else if (tries > 1) outcome = "ERROR";
+    else outcome = "OKAY";
+    $display("reset_short %s: %s after %0d hclk cycles, OKAY at try %0d", what, outcome, waits, tries);
+  endtask
+
+  task automatic short_reset_cases();
     int limit;
+    int long_edges;
     limit = ahb_limit;
     ahb_limit = SHORT_WAIT_LIMIT;
 
@@ -4076,6 +4505,20 @@ module carillon_tb;
       short_reset_case(3, low_edges, 1, 1);
       short_reset_case(2, low_edges, 1, 1);
     end
+
+    // A second pulse from one clk cycle after the first ends to about eight hclk cycles later, so that it rises
+    // while the first report is up, while its acknowledge is still high, and after both have fallen.
+    for (int low_edges = 4; low_edges >= 3; low_edges--)
+      for (int gap = 1; gap <= PAIR_GAPS; gap++) short_pair_case(gap, low_edges);
+
+    // The compute reset acts after F1, before the fabric domain's reset acts, after F2 to F5, inside it, and after
+    // F6, so that it ends after it. Two longer ones act after F1 and end just before F7 and about two hclk cycles
+    // later.
+    for (int low_edges = 4; low_edges >= 3; low_edges--)
+      for (int lead = 1; lead <= 6; lead++) fabric_overlap_case(lead, low_edges);
+    long_edges = int'($floor(6.0 * hclk_period / clk_period));
+    fabric_overlap_case(1, long_edges);
+    fabric_overlap_case(1, long_edges + 8);
     $display("reset_short: %0d cases, %0d stalled the bus", short_cases, short_stalls);
     ahb_limit = limit;
   endtask
@@ -4109,7 +4552,7 @@ module carillon_tb;
     return longint'(upper) * 64'sh1_0000_0000 + ((partial < 0) ? margin - 1 : 64'sh1_0000_0000 - margin);
   endfunction
 
-  task automatic run_acc_capture();
+  task automatic acc_capture_cases();
     int          slot;
     int          capture_edge;
     int          upper;
@@ -4239,19 +4682,25 @@ module carillon_tb;
     read_lags();
     case (test_name)
       "workload":      run_workload();
-      "reset_compute": run_reset_compute();
+      "reset_compute": begin
+        run_reset_compute();
+        reset_between();
+        short_reset_cases();
+      end
       "reset_fabric":  run_reset_fabric();
       "hold":          run_hold();
       "ahb":           run_ahb();
       "limits":        run_limits();
       "delay":         run_delay();
       "saturation":    run_saturation();
-      "lag_search":    run_lag_search();
+      "lag_search": begin
+        run_lag_search();
+        reset_between();
+        acc_capture_cases();
+      end
       "clip_sources":  run_clip_sources();
       "clip_edges":    run_clip_edges();
       "clip_limit":    run_clip_limit();
-      "reset_short":   run_reset_short();
-      "acc_capture":   run_acc_capture();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     seen_check();
