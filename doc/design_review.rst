@@ -16,9 +16,10 @@ power plans, and the design's own hazards) and reported faults with a failing ca
 later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and records added LR-1 to LR-4, the change
 of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, the change of revision 3 in
 metal alone added NR-4 to NR-6, the 626 ps grade of release 2.0 added GR-1 to GR-7, and the small outline of release 3.0
-added AR-1 to AR-4, and the gated SRAM clocks of release 3.1 added CR-1 to CR-6. The table below gives each
-finding, its severity, the fix in the specification (or the reason for none) and the bench run or flow run that covers
-it. Bench runs are named by their plusargs (Carillon-ULP Verification, section 2).
+added AR-1 to AR-4, the gated SRAM clocks of release 3.1 added CR-1 to CR-6, and a reading of release 3.1's RTL and
+constraints added RR-1 to RR-3, which release 3.2 mends. The table below gives each finding, its severity, the fix in
+the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their
+plusargs (Carillon-ULP Verification, section 2).
 
 2 Findings
 ==========
@@ -36,9 +37,9 @@ DR-02   A registered layer_ready stayed high one edge     high      layer_ready 
         after a hold or reset, so a transfer entered a              and the hold and realignment registers; a     +test=reset_compute
         frozen input and one layer slipped a sample for             reset drops the port register one edge
         good.                                                       before the internal reset acts.
-DR-03   tx_hold high through a compute reset kept every   high      Hold registers are held clear during a        +test=reset_compute, make
-        clock gate shut, so gated registers missed their            compute reset.                                check-reset
-        reset.
+DR-03   tx_hold high through a compute reset kept every   high      Hold registers are cleared at the first edge  +test=reset_compute, make
+        clock gate shut, so gated registers missed their            of a compute reset, so every later edge of    check-reset
+        reset.                                                      the reset is unheld.
 DR-04   A read issued at the edge that registers a hold   high      Wrapper read register on the ungated clock,   +test=hold
         returned unknown data after the release.                    loaded in the cycle after a data-path read,
                                                                     with a second register for back-to-back
@@ -217,4 +218,14 @@ CR-5    A transmit hold that lands on an access cycle     high      The read reg
 CR-6    The saving rests on the Liberty view, whose       medium    The specification, README and integration     sign-off power, specification
         clock-pin energy is the same enabled or not; a              notes state the basis beside the figure.      section 5
         real macro's idle clock energy is lower.
+RR-1    A compute reset shorter than an hclk period, at   high      The compute domain holds a report of its      short-reset cases of
+        the minimum pulse at 626 ps or a late-resolving             reset until the fabric domain acknowledges    +test=reset_compute
+        pulse at 678 ps, is sampled by no hclk edge; a              it (specification 2.2), with a pending
+        waiting access then never ends.                             report for a reset during the acknowledge.
+RR-2    One high-word capture for all accumulators, so a  medium    Each accumulator keeps its own captured       capture cases of
+        low-word read of another one and a pass between             part and valid bit.                           +test=lag_search
+        the two reads split a 40-bit value.
+RR-3    Case analysis on scan_en in both modes voids its  medium    Shift mode leaves scan_en free; a chain of    sign-off slack, shift mode at
+        input delays, so its 3.0 ns shift budget and the            delay buffers behind the pin holds the clk    SS, TT and FF
+        tree's hold are never timed.                                registers against hclk's earlier arrival.
 ======  ================================================  ========  ============================================  ==============================

@@ -271,8 +271,8 @@ Hold during a compute reset                         The hold registers are clear
 The block is integrated as one hard macro, ``carillon``, from the views below. Figures marked as estimates rest on the
 SRAMs' typical-only timing views or on their stated power (section 5.9). Unless stated otherwise, figures come from
 sign-off run 22 on the layout of release 1.1 (runs/15_release11_paths.rst and runs/14_release11_power.rst). Release
-3.0 has an outline, pins and feed points of its own, which section 5.14 gives, and release 3.1 keeps them with gated
-SRAM clocks (section 5.15).
+3.0 has an outline, pins and feed points of its own, which section 5.14 gives, and releases 3.1 (section 5.15) and 3.2
+(section 5.16) keep them.
 
 5.1 Views
 ---------
@@ -388,9 +388,13 @@ Chains                                          Clock     Count   Length     Inv
 7                                               ``hclk``  1       101        yes
 ==============================================  ========  ======  =========  =============
 
-Shift runs at 100 MHz on both clocks (10 ns), with ``scan_en`` held at 1, and shift-mode setup passes with 402 ps of
-slack at SS. The scan ports and ``scan_en`` have a budget of 3.0 ns against either clock in shift mode, so
-``scan_en`` may change up to 3.0 ns after a clock edge, counted from the mean clock arrival at the registers. The clock
+Shift runs at 100 MHz on both clocks (10 ns), with ``scan_en`` at 1. The scan ports and ``scan_en`` have a budget of
+3.0 ns against either clock in shift mode, counted from the mean clock arrival at the registers, so ``scan_en`` may
+change from the mean arrival of either clock up to 3.0 ns after it. Shift-mode timing checks that budget through the
+``scan_en`` tree to every flip-flop's scan enable and every clock gate's test enable, the SRAM gates included. Because
+``scan_en`` may change at the mean ``hclk`` arrival, about 150 ps before the ``clk`` registers' clock, the tree starts
+behind a chain of delay buffers at the pin. On the layout of release 3.2 (run 74, the flow's final extraction) the
+paths from ``scan_en`` have 5,899.7 ps of setup slack at SS and 37.0 ps of hold slack at FF (108.3 ps at SS). The clock
 gates take ``scan_en`` as their test enable, so every gated register shifts. Functional timing holds ``scan_en`` at 0,
 so it must be static while the block runs at speed.
 
@@ -784,3 +788,32 @@ The ``clk`` tree reaches the registers at 212.9 ps on average at SS with 22.3 ps
 pin leads the registers within 20 um of it by 35.7 to 60.7 ps at SS and 22.0 to 38.5 ps at FF (``make
 sram-clock-report``). The worst static drop is 1.51% of 0.7 V (run 70, an estimate).
 
+
+5.16 Release 3.2 in a chip
+--------------------------
+
+Release 3.2 is release 3.1 with the compute reset reported to the fabric domain until acknowledged (specification,
+section 2.2), a captured high part for every accumulator (section 3.2) and ``scan_en`` timed in shift mode (section
+5.4). It keeps release 3.1's outline, pins and feed points, and sections 5.15 and 5.2 to 5.6 hold for it except where
+this section gives a figure. The following table gives what the chip takes anew and what it keeps.
+
+=======================  =====================================================================================
+Item                     Release 3.2 against release 3.1
+=======================  =====================================================================================
+Masks                    all new: the layout is built anew by the full flow
+Liberty at SS and FF     new, timed at 678 ps: views/carillon_ss.lib and views/carillon_ff.lib
+SDC                      new: views/carillon.sdc times ``scan_en`` in shift mode, with no case value on it
+Block power              new: 88.40 mW at the workload by sign-off (release 3.1: 87.33 mW), an estimate
+Scan patterns            new: same ports and 16 chains (15 of 950 or 951 on ``clk``, one of 101 on ``hclk``)
+Spare list               new: views/carillon_spares.csv, 2,556 spares in 142 groups, none used
+GDS, netlist, SPEF       new
+Outline, pin positions   kept: views/carillon.lef is unchanged (``make check-lef-pins``)
+Feed points              kept: 18 M7 straps a rail, 108 crossings
+Registers and firmware   kept: revision 3
+Clock plan               kept: ``clk`` 678 ps, ``hclk`` 2.5 ns, shift 10 ns
+=======================  =====================================================================================
+
+The ``clk`` tree reaches the registers at 230.9 ps on average at SS with 30.6 ps of skew (run 75), and each SRAM clock
+pin leads the registers within 20 um of it by 39.6 to 59.6 ps at SS and 23.8 to 38.7 ps at FF (``make
+sram-clock-report``). The worst static drop is 1.52% of 0.7 V (run 75, an estimate). The power split at the workload is
+clock 9.23 mW, sequential 20.55 mW, combinational 12.73 mW and SRAMs 45.89 mW (run 75).

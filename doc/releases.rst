@@ -621,9 +621,8 @@ Clock plan            kept: ``clk`` at 678 ps, ``hclk`` 2.5 ns, shift 10 ns
 8.5 Building
 ------------
 
-``make`` builds release 3.1 from its RTL to the ECO round's GDS in build/carillon, and ``make views`` writes the
-hand-off views. Release 3.0 builds from f728933, 2.0 from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795
-and 1.1 from 727cc5d, each by ``make`` in a fresh checkout of its commit.
+Release 3.1 builds from its release commit 2035477 by ``make`` in a fresh checkout, and ``make views`` there writes
+its hand-off views. Section 9.2 gives the other releases.
 
 8.6 Against release 3.0
 -----------------------
@@ -660,4 +659,59 @@ Run     Command                                                   Verdict
                                                                   passed; final DEF equal to the main build's
 72      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
 73      ``.ci/run`` in a fresh clone of 4194fd3                   31 of 31 steps passed, 1,638 s of steps
+======  ========================================================  ===============================================
+
+9 Release 3.2
+=============
+
+Release 3.2 is release 3.1 with three faults mended, laid out again by the full flow in release 3.1's outline with its
+pins. A compute reset reaches the fabric domain as a report held until the fabric domain acknowledges it, so a reset
+shorter than an ``hclk`` period still ends a waiting access with ERROR (specification, section 2.2). Every accumulator
+keeps its own captured high part (interface, section 3.2). Shift-mode timing checks ``scan_en`` against its 3.0 ns
+budget, and its tree starts behind a chain of delay buffers (interface, section 5.4). Function revision 3 and ``INFO``
+are unchanged. runs/31_release32.rst records the runs.
+
+9.1 What the chip takes anew and keeps
+--------------------------------------
+
+The following table gives what changes for the chip.
+
+====================  ================================================================================================
+Item                  Release 3.2 against release 3.1
+====================  ================================================================================================
+Masks                 all new: the layout is built anew by the full flow
+Liberty models        new at SS and FF, timed at 678 ps
+SDC view              new: shift mode times ``scan_en``, with no case value on it
+Power                 new: 88.40 mW at the workload (release 3.1: 87.33 mW)
+Scan patterns         new: same ports and 16 chains, 15 of 950 or 951 flip-flops on ``clk`` and one of 101 on ``hclk``
+Spare list            new: views/carillon_spares.csv, 2,556 spares in 142 groups, none used
+Netlist, SPEF, GDS    new
+Outline and pins      kept: views/carillon.lef is unchanged
+Feed points           kept (``make check-power-sources``)
+Registers, firmware   kept: revision 3; an accumulator's high-word read keeps its own capture, and an access cut by a
+                      short compute reset ends with ERROR instead of stalling the bus
+Clock plan            kept: ``clk`` at 678 ps, ``hclk`` 2.5 ns, shift 10 ns
+====================  ================================================================================================
+
+9.2 Building
+------------
+
+``make`` builds release 3.2 from its RTL to the ECO round's GDS in build/carillon. Release 3.1 builds from 2035477, 3.0
+from f728933, 2.0 from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from 727cc5d, each by
+``make`` in a fresh checkout of its commit. No script or patch of an earlier ECO or metal change is in the tree: release
+1.2's functional ECO builds from 2f68795 and release 1.4's metal change from 44dd718.
+
+9.3 Sign-off
+------------
+
+The release commit e94695b holds the flow and the views of run 74's build, which run 76 rebuilt in a fresh clone to the
+same final DEF. The following table gives the verdicts (runs/31_release32.rst).
+
+======  ========================================================  ===============================================
+Run     Command                                                   Verdict
+======  ========================================================  ===============================================
+76      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
+                                                                  passed; final DEF equal to the main build's
+77      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
+78      ``.ci/run`` in a fresh clone of e94695b                   31 of 31 steps passed, 2,083 s of steps
 ======  ========================================================  ===============================================

@@ -703,7 +703,9 @@ standard cells, and no kind reaches farther than 14.8 um (``make check-spares``,
 
 Release 3.1 places the field by release 3.0's rules in the same core. With fewer hold buffers it has 140 groups (108
 datapath and 32 control) and 2,520 spares, 204 of them flip-flops, 312.3 um2 or 2.24% of 13,957.5 um2 of standard
-cells, and no kind reaches farther than 15.0 um (``make check-spares``, run 70 of runs/30_release31.rst).
+cells, and no kind reaches farther than 15.0 um (``make check-spares``, run 70 of runs/30_release31.rst). Release 3.2
+has 142 groups and 2,556 spares, 210 of them flip-flops, 317.6 um2 or 2.24% of 14,168.9 um2 of standard cells, and no
+kind reaches farther than 14.6 um (run 75 of runs/31_release32.rst).
 
 ``make check-spares`` holds the final layout to views/carillon_spares.csv. It fails when a spare is missing, added,
 resized, flipped, moved at all against the list or more than 5 um since placement, when an input is off its tie net,

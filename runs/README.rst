@@ -126,6 +126,14 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 71     2035477     make signoff, PASS  +5.0       0          +8.2     0         0      23,746 (13,958)
 72     2035477     release bars, PASS  +5.0       0          +8.2     0         0      23,746 (13,958)
 73     4194fd3     CI, PASS            +5.0       0          +8.2     0         0      23,746 (13,958)
+74a    a105c9f     final, 3.1 rebuilt  +5.0       0          +8.2     0         0      23,746 (13,958)
+74b    3c3d206*    leakage, stopped    --         --         --       --        --     23,746 (--)
+74     966ba67     final, 3.2          +5.0       0          +8.0     0         0      23,746 (--)
+74t    966ba67     timing only, PASS   +5.1       0          +7.3     --        --     23,746 (--)
+75     966ba67*    make signoff, FAIL  +5.1       0          +7.3     0         0      23,746 (14,169)
+76     e94695b     make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,169)
+77     e94695b     release bars, PASS  +5.1       0          +7.3     0         0      23,746 (14,169)
+78     e94695b     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,169)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -285,3 +293,8 @@ failed a self-test of CI and was stopped at the flow step.
 Runs 66 to 73 (runs/30_release31.rst) are release 3.1, release 3.0 with gated SRAM clocks in the same outline. Runs
 67a and 67b are the tree Vt trial, each stopping at global route; their hold is at FF. Run 69 ran own checks on the RTL
 alone and has no row. Run 70 failed only the record, whose figures were release 3.0's.
+
+Runs 74a to 78 (runs/31_release32.rst) are release 3.2, release 3.1 with the compute reset report, a captured high
+part for every accumulator and ``scan_en`` timed in shift mode, in the same outline. Run 74a rebuilt release 3.1 and
+timed ``scan_en`` on it; run 74b was stopped at the leakage stage because the flow kept func's case value in shift. Run
+75 failed only the design check, on fourteen bench runs.
