@@ -72,7 +72,7 @@ Capture memory access during a capture or a pass           ERROR, after crossing
 ``CAL_CMD`` write while the sequencer is busy, or with     ERROR, after crossing, nothing starts
 both start bits set
 ``TA_STEP`` write while a step is pending                  ERROR, after crossing, the new step is dropped
-Accumulator write while a pass runs                        ERROR, after crossing
+Accumulator low-word write while a pass runs               ERROR, after crossing
 Other accesses                                             OKAY after crossing
 =========================================================  =================================================
 
@@ -151,8 +151,8 @@ which returns them sign-extended. Every accumulator, real and imaginary part of 
 own, so the two reads give one 40-bit value even when a pass merges or another accumulator is read between them. A
 high-word read with no low-word read of that accumulator since the compute reset returns bits 39:32 as they stand. Writing any high word stores bits 7:0 of the data as the staged upper part, one for
 all accumulators, which each later low-word write uses. Writing a low word is a command that sets the accumulator to
-``{staged, data}``, which is how firmware clears or presets it. A read of an accumulator whose write is pending returns
-the written value.
+``{staged, data}``, which is how firmware clears or presets it. A high-word write stages its bits also while a pass
+runs. A read of an accumulator whose write is pending returns the written value.
 
 3.3 Tables
 ----------
@@ -229,7 +229,8 @@ Fabric reset during a crossing access               The access is performed once
 Matrix switch and a hold                            The switch waits; its reads resume after the release.
 Timing-advance step and an underrun                 The step stays pending until the next Run boundary.
 Timing-advance step with transmission disabled      Discarded.
-Accumulator write and a pass                        ERROR for the write (section 2).
+Accumulator write and a pass                        ERROR for a low-word write (section 2); a high-word write stages
+                                                    its bits (3.2).
 Capture start and a running capture or pass         ERROR, nothing starts.
 Pass start before any capture                       The pass runs on the memory as it is.
 Hold during a capture                               ``STATUS.CAPTURE_HELD`` is set at the edge after the first
