@@ -698,8 +698,8 @@ Clock plan            kept: ``clk`` at 678 ps, ``hclk`` 2.5 ns, shift 10 ns
 
 ``make`` builds release 3.2 from its RTL to the ECO round's GDS in build/carillon. Release 3.1 builds from 2035477, 3.0
 from f728933, 2.0 from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from 727cc5d, each by
-``make`` in a fresh checkout of its commit. No script or patch of an earlier ECO or metal change is in the tree: release
-1.2's functional ECO builds from 2f68795 and release 1.4's metal change from 44dd718.
+``make`` in a fresh checkout of its commit. The scripts of release 1.2's functional ECO and release 1.4's metal change
+stand in eco/, outside the build and CI, and run at 2f68795 and 44dd718 (eco/README.rst).
 
 9.3 Sign-off
 ------------
