@@ -123,7 +123,15 @@ Run                         Checks
                             ``ACC_RE_LO[0]`` is read, then none, one or three other low words, and a pass without
                             clear carries into bit 32. Each high word must return its own accumulator's captured
                             part, one whose low word was not read must return the merged bits, and after a compute
-                            reset the high words return the live bits again.
+                            reset the high words return the live bits again. Last come the accept-edge cases, after
+                            another reset: with a pass start held, an ``ACC_IM_LO[4]`` write and, in a second sweep,
+                            a capture memory read are issued at one frame phase, and the release is stepped over 4
+                            edges for each of the 4 phases of the hold's first edge, so that the first unheld edge
+                            falls before, at and after the edge that takes the access. A third sweep holds a capture
+                            start in place of the pass. An OKAY write must be merged onto by the pass, an ERROR
+                            write must leave the pass's result alone, and every access must be answered within 16
+                            ``hclk`` cycles with ERROR or the stored word. Each sweep must show an ERROR one edge
+                            before an OKAY, or it fails as not having met the accepting edge.
 ``+test=clip_sources``      The ``clip_sources`` case: each chain's clip counters from the precoder alone, from
                             the interpolator alone and from both in one sample, with results saturated in both
                             parts, while 12 holds enter at every phase. The counters are read in a hold in the gap

@@ -4656,6 +4656,225 @@ module carillon_tb;
     expect_read(acc_address(0, 0), 32'h0, "acc_capture, ACC_RE_LO[0] after the compute reset");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Accesses at the edge that accepts a held start
+  // ---------------------------------------------------------------------------
+
+  // A start written during a hold is accepted at the first unheld edge, which realignment keeps at the frame phase
+  // of the hold's first edge. Each access is therefore issued with its address phase at one frame phase, the hold's
+  // first edge is put at each of the four, and the release is stepped one clk edge at a time after the address
+  // phase, so that the first unheld edge falls before, at and after the edge that takes the access.
+  localparam int ACCEPT_FIRST_STEP = 7;
+  localparam int ACCEPT_STEPS      = 4;
+  localparam int ACCEPT_WAITS      = 16;
+  localparam int ACCEPT_INDEX      = 9;
+  localparam int ACCEPT_SETTLE     = 1000;
+  localparam int ACCEPT_DISTANCE   = 32;
+
+  localparam int SWEEP_WRITE   = 0;
+  localparam int SWEEP_PASS    = 1;
+  localparam int SWEEP_CAPTURE = 2;
+
+  localparam int ANSWER_OKAY  = 0;
+  localparam int ANSWER_WRONG = 1;
+  localparam int ANSWER_ERROR = 2;
+  localparam int ANSWER_MOVED = 3;
+
+  int accept_answers  [3][4];
+  int accept_late     [3];
+  int accept_okay_at  [3][ACCEPT_DISTANCE];
+  int accept_error_at [3][ACCEPT_DISTANCE];
+
+  function automatic string accept_sweep_name(int sweep);
+    if (sweep == SWEEP_WRITE) return $sformatf("%s write with a pass start held", acc_name(ACCEPT_INDEX, 0));
+    if (sweep == SWEEP_PASS) return "CAPTURE read with a pass start held";
+    return "CAPTURE read with a capture start held";
+  endfunction
+
+  // tx_hold rises so that the hold's first held edge has the given frame phase
+  task automatic hold_from_phase(input int phase);
+    @(posedge clk);
+    #(clk_period * 0.25);
+    while ((edge_count + 2 - lock_edge) % 4 != phase) begin
+      @(posedge clk);
+      #(clk_period * 0.25);
+    end
+    hold_manual = 1;
+  endtask
+
+  // The next transfer has its address phase half a clk period after an edge at the first frame phase, because the
+  // hclk low phase before it is stretched. The bridge is left idle first, so that the edge that takes the access
+  // stands at a fixed distance from the address phase.
+  task automatic align_address_phase();
+    realtime address_time;
+    realtime target;
+    int      ahead;
+    rest_hclk(4);
+    @(posedge hclk);
+    #0.01;
+    address_time = hclk_rise_time + hclk_period;
+    ahead = 1;
+    target = clk_rise_time + (real'(ahead) + 0.5) * clk_period;
+    while (target < address_time || (edge_count + ahead - lock_edge) % 4 != 0) begin
+      ahead++;
+      target = clk_rise_time + (real'(ahead) + 0.5) * clk_period;
+    end
+    hclk_stretch = target - address_time;
+  endtask
+
+  task automatic release_after_address(input int step);
+    @(ahb_address_phase);
+    repeat (step) @(posedge clk);
+    #(clk_period * 0.25);
+    hold_manual = 0;
+  endtask
+
+  task automatic accept_round(input int sweep, input int phase, input int step, input int pair);
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          error;
+    int          waits;
+    int          address_edge;
+    int          unheld;
+    int          distance;
+    int          answer;
+    longint      preset;
+    longint      written;
+    longint      partial;
+    longint      expected;
+    longint      result;
+    string       what;
+    what = $sformatf("%s, hold from frame phase %0d, release step %0d", accept_sweep_name(sweep), phase, step);
+    if (edge_count + 4000 >= MAX_EDGES) begin
+      fail($sformatf("%s: the edge records are full", what));
+      return;
+    end
+    preset = -64'sd5_000_000 - 64'sd1_009 * longint'(4 * phase + step);
+    written = 64'sh1_0000_01AC;
+    partial = lag_value(ACCEPT_INDEX / 2, ACCEPT_INDEX % 2 == 1);
+    if (sweep == SWEEP_WRITE) begin
+      write_accumulator(ACCEPT_INDEX / 2, ACCEPT_INDEX % 2 == 1, preset);
+      clear_status(32'h8);
+    end
+    if (sweep == SWEEP_CAPTURE) reg_write(REG_CAL_SETTLE, 32'(ACCEPT_SETTLE));
+
+    // start pending during the hold
+    hold_from_phase(phase);
+    reg_write(REG_CAL_CMD, (sweep == SWEEP_CAPTURE) ? 32'h1 : 32'h2);
+    read_status();
+    if (!status_value[STATUS_CMD_PENDING] || status_value[STATUS_CAPTURE_BUSY] || status_value[STATUS_PASS_BUSY])
+      fail($sformatf("%s: STATUS reads %h with the start held", what, status_value));
+    if (sweep == SWEEP_WRITE) reg_write(acc_address(ACCEPT_INDEX, 1), 32'h1);
+
+    // access across the release
+    align_address_phase();
+    fork
+      if (sweep == SWEEP_WRITE)
+        ahb_transfer(acc_address(ACCEPT_INDEX, 0), 1, 32'h1AC, 3'd2, TRANS_NONSEQ, data, error);
+      else
+        ahb_transfer(REG_CAPTURE + 16'(4 * pair), 0, '0, 3'd2, TRANS_NONSEQ, data, error);
+      release_after_address(step);
+    join
+    waits = ahb_waits;
+    address_edge = ahb_start_edge;
+
+    // outcome
+    if (sweep == SWEEP_WRITE) begin
+      wait_status(STATUS_PASS_DONE, 400, {what, ", STATUS.PASS_DONE"});
+      reg_read(acc_address(ACCEPT_INDEX, 0), low);
+      reg_read(acc_address(ACCEPT_INDEX, 1), high);
+      result = sign40({high[7:0], low});
+      expected = saturate((error ? preset : written) + partial, 40);
+      if (error) answer = (result == expected) ? ANSWER_ERROR : ANSWER_MOVED;
+      else answer = (result == expected) ? ANSWER_OKAY : ANSWER_WRONG;
+      if (answer == ANSWER_WRONG)
+        fail($sformatf("%s: write answered OKAY, the pass left %0d, expected %0d (written %0d plus partial %0d)",
+                       what, result, expected, written, partial));
+      if (answer == ANSWER_MOVED)
+        fail($sformatf("%s: write answered ERROR, the pass left %0d, expected %0d (preset %0d plus partial %0d)",
+                       what, result, expected, preset, partial));
+    end else begin
+      if (error) answer = ANSWER_ERROR;
+      else answer = (data === capture_words[pair]) ? ANSWER_OKAY : ANSWER_WRONG;
+      if (answer == ANSWER_WRONG)
+        fail($sformatf("%s: pair %0d read %h, expected %h", what, pair, data, capture_words[pair]));
+    end
+    if (waits > ACCEPT_WAITS) begin
+      accept_late[sweep]++;
+      if (error) fail($sformatf("%s: answered ERROR after %0d wait cycles of hclk, more than %0d", what, waits,
+                                ACCEPT_WAITS));
+      else fail($sformatf("%s: answered OKAY after %0d wait cycles of hclk, more than %0d", what, waits, ACCEPT_WAITS));
+    end
+    accept_answers[sweep][answer]++;
+
+    // first unheld edge after the address phase
+    unheld = address_edge;
+    while (unheld < edge_count && held_edge[unheld]) unheld++;
+    distance = unheld - address_edge;
+    if (distance < 0 || distance >= ACCEPT_DISTANCE)
+      fail($sformatf("%s: first unheld edge %0d edges after the address phase", what, distance));
+    else if (error) accept_error_at[sweep][distance]++;
+    else accept_okay_at[sweep][distance]++;
+
+    // The capture or pass is ended by a reset, so that the next start is not refused. After a reset the correlator
+    // takes a pass start only once it is idle, so the next hold waits 32 frames.
+    if (sweep != SWEEP_WRITE) begin
+      reset_between();
+      wait_lock();
+      wait_frames(32);
+    end
+  endtask
+
+  task automatic accept_edge_cases();
+    int    round;
+    bit    edge_met;
+    string counts;
+    string distances;
+    wait_lock();
+    if (lag_value(ACCEPT_INDEX / 2, ACCEPT_INDEX % 2 == 1) == 0)
+      fail($sformatf("accept: the partial of %s is zero, so a lost merge cannot show", acc_name(ACCEPT_INDEX, 0)));
+    reg_write(REG_PASS_CFG, 32'h0);
+    round = 0;
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      accept_late[sweep] = 0;
+      for (int a = 0; a < 4; a++) accept_answers[sweep][a] = 0;
+      for (int d = 0; d < ACCEPT_DISTANCE; d++) begin
+        accept_okay_at[sweep][d] = 0;
+        accept_error_at[sweep][d] = 0;
+      end
+      for (int phase = 0; phase < 4; phase++)
+        for (int step = ACCEPT_FIRST_STEP; step < ACCEPT_FIRST_STEP + ACCEPT_STEPS; step++) begin
+          accept_round(sweep, phase, step, (97 * round + 13) % 512);
+          round++;
+        end
+
+      // An ERROR one edge before an OKAY shows that the release crossed the edge that takes the access.
+      edge_met = 0;
+      distances = "";
+      for (int d = 0; d < ACCEPT_DISTANCE; d++) begin
+        if (d > 0 && accept_error_at[sweep][d - 1] > 0 && accept_okay_at[sweep][d] > 0) edge_met = 1;
+        if (accept_okay_at[sweep][d] + accept_error_at[sweep][d] > 0)
+          distances = {distances, $sformatf(" %0d:%0d/%0d", d, accept_okay_at[sweep][d], accept_error_at[sweep][d])};
+      end
+      if (sweep == SWEEP_WRITE)
+        counts = {$sformatf("%0d OKAY and merged, %0d OKAY and not merged, ", accept_answers[sweep][ANSWER_OKAY],
+                            accept_answers[sweep][ANSWER_WRONG]),
+                  $sformatf("%0d ERROR with the result kept, %0d ERROR with the result changed",
+                            accept_answers[sweep][ANSWER_ERROR], accept_answers[sweep][ANSWER_MOVED])};
+      else
+        counts = $sformatf("%0d OKAY with the word, %0d OKAY with another word, %0d ERROR",
+                           accept_answers[sweep][ANSWER_OKAY], accept_answers[sweep][ANSWER_WRONG],
+                           accept_answers[sweep][ANSWER_ERROR]);
+      $display("accept: %s, %0d rounds: %s, %0d answered late", accept_sweep_name(sweep), 4 * ACCEPT_STEPS, counts,
+               accept_late[sweep]);
+      $display("accept: OKAY/ERROR rounds by first unheld edge after the address phase:%s", distances);
+      if (!edge_met)
+        fail($sformatf("accept: %s gave no ERROR one edge before an OKAY, so the accepting edge was not met",
+                       accept_sweep_name(sweep)));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     for (int l = 0; l < 4; l++) begin
@@ -4697,6 +4916,8 @@ module carillon_tb;
         run_lag_search();
         reset_between();
         acc_capture_cases();
+        reset_between();
+        accept_edge_cases();
       end
       "clip_sources":  run_clip_sources();
       "clip_edges":    run_clip_edges();
