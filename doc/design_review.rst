@@ -17,9 +17,10 @@ later added the cases SR-1 to SR-6, a reading of the signed-off layout, flow and
 of revision 2 added ER-1 to ER-3, the new base layers of release 1.3 added NR-1 to NR-3, the change of revision 3 in
 metal alone added NR-4 to NR-6, the 626 ps grade of release 2.0 added GR-1 to GR-7, and the small outline of release 3.0
 added AR-1 to AR-4, the gated SRAM clocks of release 3.1 added CR-1 to CR-6, and a reading of release 3.1's RTL and
-constraints added RR-1 to RR-3, which release 3.2 mends. The table below gives each finding, its severity, the fix in
-the specification (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their
-plusargs (Carillon-ULP Verification, section 2).
+constraints added RR-1 to RR-3, which release 3.2 mends, and a reading of release 3.2's RTL added RR-4, which release
+3.3 mends. The table below gives each finding, its severity, the fix in the specification (or the reason for none) and
+the bench run or flow run that covers it. Bench runs are named by their plusargs (Carillon-ULP Verification, section
+2).
 
 2 Findings
 ==========
@@ -228,4 +229,8 @@ RR-2    One high-word capture for all accumulators, so a  medium    Each accumul
 RR-3    Case analysis on scan_en in both modes voids its  medium    Shift mode leaves scan_en free; a chain of    sign-off slack, shift mode at
         input delays, so its 3.0 ns shift budget and the            delay buffers behind the pin holds the clk    SS, TT and FF
         tree's hold are never timed.                                registers against hclk's earlier arrival.
+RR-4    An access taken at the edge that accepts a held   high      A capture or a pass counts as running from    accept-edge cases of
+        pass or capture start was judged as before it: an           the edge that accepts its start, in every     +test=lag_search
+        OKAY low-word write was applied after the pass,             check that refuses an access or makes it
+        and a capture memory read waited behind it.                 wait.
 ======  ================================================  ========  ============================================  ==============================

@@ -76,7 +76,9 @@ Accumulator low-word write while a pass runs               ERROR, after crossing
 Other accesses                                             OKAY after crossing
 =========================================================  =================================================
 
-The bridge carries one access at a time, so accesses complete in bus order. During a transmit hold the slave, the
+A capture or a pass runs from the compute edge that accepts its start, so an access that the register block takes at
+that edge is answered as one during the capture or the pass. The bridge carries one access at a time, so accesses
+complete in bus order. During a transmit hold the slave, the
 bridge and the register block keep running, and every access completes as usual. Every access is answered within 16
 cycles of ``hclk``, except a second accumulator write during a hold, which waits until the first is applied after the
 release.

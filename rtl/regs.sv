@@ -176,6 +176,8 @@ module regs #(
   logic [6:0]   acc_tag;
   logic [1:0]   matrix_word;
   logic         sequencer_busy;
+  logic         pass_running;
+  logic         capture_running;
   logic         capture_locked;
   logic         acc_write_low;
   logic         acc_write_waits;
@@ -204,10 +206,15 @@ module regs #(
   assign acc_tag     = {acc_lag, acc_imag};
   assign matrix_word = access_addr[3:2];
 
+  // A capture or a pass runs from the edge that accepts its start, one edge
+  // before its busy flag, so an access taken at that edge is judged as running.
+  assign pass_running    = pass_busy | (pass_accept & run);
+  assign capture_running = capture_busy | (capture_accept & run);
+
   assign sequencer_busy  = capture_busy | pass_busy | capture_pending_q | pass_pending_q;
-  assign capture_locked  = capture_busy | pass_busy;
+  assign capture_locked  = capture_running | pass_running;
   assign acc_write_low   = in_acc & access_write & ~acc_high;
-  assign acc_write_waits = acc_write_low & acc_pending_q & ~pass_busy;
+  assign acc_write_waits = acc_write_low & acc_pending_q & ~pass_running;
   assign write_strobe    = start & in_base & access_write & ~register_error;
   assign clip_write      = start & in_clip & access_write;
 
@@ -284,7 +291,7 @@ module regs #(
             else if (in_acc) begin
               if (!acc_write_waits) begin
                 done_q  <= 1'b1;
-                error_q <= acc_write_low & pass_busy;
+                error_q <= acc_write_low & pass_running;
               end
             end
             else if (in_cal) begin
@@ -436,14 +443,14 @@ module regs #(
   always_ff @(posedge clk) begin
     if (rst)
       acc_pending_q <= 1'b0;
-    else if (start && acc_write_low && !acc_pending_q && !pass_busy)
+    else if (start && acc_write_low && !acc_pending_q && !pass_running)
       acc_pending_q <= 1'b1;
     else if (acc_wr_accept && run)
       acc_pending_q <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (start && acc_write_low && !acc_pending_q && !pass_busy) begin
+    if (start && acc_write_low && !acc_pending_q && !pass_running) begin
       acc_wr_lag_q  <= acc_lag;
       acc_wr_imag_q <= acc_imag;
       acc_wr_data_q <= {acc_staged_q, access_wdata};
