@@ -858,7 +858,7 @@ picture: $(STAMPS)/eco.done
 	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/layout_plain.png \
 	  openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	$(LAYOUT_LEGEND) draw $(BUILD)/final.def --image $(BUILD)/layout_plain.png --slot 217.89 145.26 \
-	  --title "Release 3.2: revision 3 at 1,474.56 MHz, gated SRAM clocks (make)" --png doc/layout.png
+	  --title "Release 3.3: revision 3 at 1,474.56 MHz, gated SRAM clocks (make)" --png doc/layout.png
 
 # The README's placement picture: cells coloured by unit, SRAMs and port groups.
 .PHONY: placement-picture
