@@ -230,7 +230,7 @@ RR-3    Case analysis on scan_en in both modes voids its  medium    Shift mode l
         input delays, so its 3.0 ns shift budget and the            delay buffers behind the pin holds the clk    SS, TT and FF
         tree's hold are never timed.                                registers against hclk's earlier arrival.
 RR-4    An access taken at the edge that accepts a held   high      A capture or a pass counts as running from    accept-edge cases of
-        pass or capture start was judged as before it: an           the edge that accepts its start, in every     +test=lag_search
-        OKAY low-word write was applied after the pass,             check that refuses an access or makes it
-        and a capture memory read waited behind it.                 wait.
+        pass or capture start was judged as one before              the edge that accepts its start, in every     +test=lag_search
+        it. An OKAY low-word write was applied after the            check that refuses an access or makes it
+        pass, and a capture memory read waited for it.              wait.
 ======  ================================================  ========  ============================================  ==============================

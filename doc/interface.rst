@@ -274,8 +274,8 @@ Hold during a compute reset                         The hold registers are clear
 The block is integrated as one hard macro, ``carillon``, from the views below. Figures marked as estimates rest on the
 SRAMs' typical-only timing views or on their stated power (section 5.9). Unless stated otherwise, figures come from
 sign-off run 22 on the layout of release 1.1 (runs/15_release11_paths.rst and runs/14_release11_power.rst). Release
-3.0 has an outline, pins and feed points of its own, which section 5.14 gives, and releases 3.1 (section 5.15) and 3.2
-(section 5.16) keep them.
+3.0 has an outline, pins and feed points of its own, which section 5.14 gives, and releases 3.1 (section 5.15), 3.2
+(section 5.16) and 3.3 (section 5.17) keep them.
 
 5.1 Views
 ---------
@@ -396,8 +396,8 @@ Shift runs at 100 MHz on both clocks (10 ns), with ``scan_en`` at 1. The scan po
 change from the mean arrival of either clock up to 3.0 ns after it. Shift-mode timing checks that budget through the
 ``scan_en`` tree to every flip-flop's scan enable and every clock gate's test enable, the SRAM gates included. Because
 ``scan_en`` may change at the mean ``hclk`` arrival, about 150 ps before the ``clk`` registers' clock, the tree starts
-behind a chain of delay buffers at the pin. On the layout of release 3.2 (run 74, the flow's final extraction) the
-paths from ``scan_en`` have 5,899.7 ps of setup slack at SS and 37.0 ps of hold slack at FF (108.3 ps at SS). The clock
+behind a chain of delay buffers at the pin. On the layout of release 3.3 (run 80, sign-off's parasitics) the paths from
+``scan_en`` have 5,761.6 ps of setup slack at SS and 23.6 ps of hold slack at FF (73.0 ps at SS). The clock
 gates take ``scan_en`` as their test enable, so every gated register shifts. Functional timing holds ``scan_en`` at 0,
 so it must be static while the block runs at speed.
 
@@ -820,3 +820,31 @@ The ``clk`` tree reaches the registers at 230.9 ps on average at SS with 30.6 ps
 pin leads the registers within 20 um of it by 39.6 to 59.6 ps at SS and 23.8 to 38.7 ps at FF (``make
 sram-clock-report``). The worst static drop is 1.52% of 0.7 V (run 75, an estimate). The power split at the workload is
 clock 9.23 mW, sequential 20.55 mW, combinational 12.73 mW and SRAMs 45.89 mW (run 75).
+
+5.17 Release 3.3 in a chip
+--------------------------
+
+Release 3.3 is release 3.2 with a capture or a pass counted as running from the edge that accepts its start (section
+2). It keeps release 3.2's outline, pins and feed points, and sections 5.15 and 5.2 to 5.6 hold for it except where
+this section gives a figure. The following table gives what the chip takes anew and what it keeps.
+
+=======================  =====================================================================================
+Item                     Release 3.3 against release 3.2
+=======================  =====================================================================================
+Masks                    all new: the layout is built anew by the full flow
+Liberty at SS and FF     new, timed at 678 ps: views/carillon_ss.lib and views/carillon_ff.lib
+SDC                      new, with the same constraints: views/carillon.sdc
+Block power              new: 88.54 mW at the workload by sign-off (release 3.2: 88.40 mW), an estimate
+Scan patterns            new: same ports and 16 chains (15 of 950 or 951 on ``clk``, one of 101 on ``hclk``)
+Spare list               new: views/carillon_spares.csv, 2,502 spares in 139 groups, none used
+GDS, netlist, SPEF       new
+Outline, pin positions   kept: views/carillon.lef is unchanged (``make check-lef-pins``)
+Feed points              kept: 18 M7 straps a rail, 108 crossings
+Registers and firmware   kept: revision 3
+Clock plan               kept: ``clk`` 678 ps, ``hclk`` 2.5 ns, shift 10 ns
+=======================  =====================================================================================
+
+The ``clk`` tree reaches the port registers at 213.8 ps on average at SS, and all its registers within a spread of 24.9
+ps (run 80). Each SRAM clock pin leads the registers within 20 um of it by 33.1 to 60.7 ps at SS and 22.0 to 39.7 ps at
+FF (``make sram-clock-report``). The worst static drop is 1.51% of 0.7 V (run 80, an estimate). The power split at the
+workload is clock 9.45 mW, sequential 20.34 mW, combinational 12.87 mW and SRAMs 45.88 mW (run 80).

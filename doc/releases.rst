@@ -696,10 +696,7 @@ Clock plan            kept: ``clk`` at 678 ps, ``hclk`` 2.5 ns, shift 10 ns
 9.2 Building
 ------------
 
-``make`` builds release 3.2 from its RTL to the ECO round's GDS in build/carillon. Release 3.1 builds from 2035477, 3.0
-from f728933, 2.0 from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from 727cc5d, each by
-``make`` in a fresh checkout of its commit. The scripts of release 1.2's functional ECO and release 1.4's metal change
-stand in eco/, outside the build and CI, and run at 2f68795 and 44dd718 (eco/README.rst).
+Release 3.2 builds from e94695b by ``make`` in a fresh checkout of that commit. Section 10.2 gives the other releases.
 
 9.3 Sign-off
 ------------
@@ -714,4 +711,58 @@ Run     Command                                                   Verdict
                                                                   passed; final DEF equal to the main build's
 77      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
 78      ``.ci/run`` in a fresh clone of e94695b                   31 of 31 steps passed, 2,083 s of steps
+======  ========================================================  ===============================================
+
+10 Release 3.3
+==============
+
+Release 3.3 is release 3.2 with one fault of the register block mended, laid out again by the full flow in release
+3.2's outline with its pins. A capture or a pass now counts as running from the ``clk`` edge that accepts its start, so
+an accumulator low-word write or a capture memory access taken at that edge is answered with ERROR (interface, section
+2). Function revision 3 and ``INFO`` are unchanged.
+runs/32_release33.rst records the runs.
+
+10.1 What the chip takes anew and keeps
+---------------------------------------
+
+The following table gives what changes for the chip.
+
+====================  ================================================================================================
+Item                  Release 3.3 against release 3.2
+====================  ================================================================================================
+Masks                 all new: the layout is built anew by the full flow
+Liberty models        new at SS and FF, timed at 678 ps
+SDC view              new, with the same constraints
+Power                 new: 88.54 mW at the workload (release 3.2: 88.40 mW)
+Scan patterns         new: same ports and 16 chains, 15 of 950 or 951 flip-flops on ``clk`` and one of 101 on ``hclk``
+Spare list            new: views/carillon_spares.csv, 2,502 spares in 139 groups, none used
+Netlist, SPEF, GDS    new
+Outline and pins      kept: views/carillon.lef is unchanged
+Feed points           kept (``make check-power-sources``)
+Registers, firmware   kept: revision 3; an access taken at the edge that accepts a pass or capture start is answered
+                      as one during the pass or capture
+Clock plan            kept: ``clk`` at 678 ps, ``hclk`` 2.5 ns, shift 10 ns
+====================  ================================================================================================
+
+10.2 Building
+-------------
+
+``make`` builds release 3.3 from its RTL to the ECO round's GDS in build/carillon. Release 3.2 builds from e94695b, 3.1
+from 2035477, 3.0 from f728933, 2.0 from dc121d7, 1.4 from 44dd718, 1.3 from 9006ee4, 1.2 from 2f68795 and 1.1 from
+727cc5d, each by ``make`` in a fresh checkout of its commit. The scripts of release 1.2's functional ECO and release
+1.4's metal change stand in eco/, outside the build and CI, and run at 2f68795 and 44dd718 (eco/README.rst).
+
+10.3 Sign-off
+-------------
+
+The release commit 01058bc holds the flow and the views of run 80's build, which run 81 rebuilt in a fresh clone. The
+following table gives the verdicts (runs/32_release33.rst).
+
+======  ========================================================  ===============================================
+Run     Command                                                   Verdict
+======  ========================================================  ===============================================
+81      ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone   SIGNOFF PASS, 31 checks passed; every own check
+                                                                  passed; final DEF equal to the main build's
+82      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
+83      ``.ci/run`` in a fresh clone of 01058bc                   31 of 31 steps passed, 1,959 s of steps
 ======  ========================================================  ===============================================

@@ -40,7 +40,9 @@ cases joined ``lag_search``, the twelve together took 16.5 seconds in the sign-o
 run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3). In a plain Verilator build, one run at a
 time, ``reset_compute`` now takes 1.4 to 1.8 seconds at 0.678 ns and 1.9 to 2.9 seconds at 0.626 ns, ``lag_search``
 2.2 to 3.0 seconds at either period, and all twelve 22.4 seconds at 0.678 ns and 26.9 seconds at 0.626 ns. On a
-netlist the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535
+The accept-edge cases later added 17 us of simulated time to ``lag_search``, which then took 2.3 to 3.2 seconds at
+0.678 ns in that build on a shared machine, and sign-off's simulation of all twelve runs went from 19.7 to 22.7 seconds
+(``signoff run --only design,bench``). On a netlist the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535
 saturated results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That
 netlist has no clip counters, so these runs failed there and gave their time alone.
 
@@ -438,7 +440,7 @@ The bench does not check the following.
 * That the bridge's held data is stable for two cycles before its request or acknowledge (specification section 9).
   This needs internal nets, which the bench does not reach.
 * The bound of four compute cycles on an AHB access that meets a matrix switch or a state change, and the bound of 16
-  ``hclk`` cycles on every access, where section 3.4 allows 2,000.
+  ``hclk`` cycles on every access but those of the accept-edge cases, where section 3.4 allows 2,000.
 * The exact frame limits of 16 (matrix switch) and 64 (state change) frames, which the bench sees only within the
   slack of table 3.2.
 * ``STATUS.RUNNING``, which no run reads.
@@ -454,6 +456,10 @@ The bench does not check the following.
 * In ``clip_limit``, the counts past the bench's records of 32,768 frames are checked against the bench's own count of
   frame boundaries, not against the frame model.
 * The limit of 65,535 is reached on all eight counters together, by one stream.
+* In the accept-edge cases, accesses other than one accumulator (``ACC_IM_LO[4]``) and the capture memory, base lags
+  other than 0, more than one arrival phase of the access, and ``STATUS`` after the write. A capture memory read while
+  a capture writes the memory is not among them, because the settling count keeps every round before the first
+  captured pair.
 
 8 Changes that cannot show at the ports
 =======================================

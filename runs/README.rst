@@ -134,6 +134,11 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 76     e94695b     make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,169)
 77     e94695b     release bars, PASS  +5.1       0          +7.3     0         0      23,746 (14,169)
 78     e94695b     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,169)
+79     34d9ba2*    sign-off, PASS      +5.1       0          +7.3     0         0      23,746 (14,261)
+80     1d62790*    make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
+81     01058bc     make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
+82     01058bc     release bars, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
+83     01058bc     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,261)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -177,6 +182,10 @@ Record                         Decision
                                to 65)
 30_release31.rst               release 3.1: access rates, gated SRAM clocks, tree Vt trial, enable mutants, against
                                release 3.0 (runs 66 to 73)
+31_release32.rst               release 3.2: compute reset report, a capture for each accumulator, scan_en timed in
+                               shift (runs 74a to 78)
+32_release33.rst               release 3.3: a capture or pass counts as running from the edge that accepts its start
+                               (runs 79 to 83)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -298,3 +307,7 @@ Runs 74a to 78 (runs/31_release32.rst) are release 3.2, release 3.1 with the com
 part for every accumulator and ``scan_en`` timed in shift mode, in the same outline. Run 74a rebuilt release 3.1 and
 timed ``scan_en`` on it; run 74b was stopped at the leakage stage because the flow kept func's case value in shift. Run
 75 failed only the design check, on fourteen bench runs.
+
+Runs 79 to 83 (runs/32_release33.rst) are release 3.3, release 3.2 with the register block counting a capture or a pass
+as running from the edge that accepts its start, in the same outline. Run 79 ran sign-off on the new layout with the
+bench of release 3.2.
