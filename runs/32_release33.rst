@@ -4,7 +4,7 @@
    ==========================================================================
 
 ##########################################################
-Runs 79 to 83: Release 3.3, Accesses at a Start's Edge
+Runs 79 to 85: Release 3.3, Accesses at a Start's Edge
 ##########################################################
 
 1 Runs
@@ -25,6 +25,8 @@ Run     Commit      Purpose and result
 81      01058bc     ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone, empty HOME and build folder
 82      01058bc     ``signoff run signoff/carillon.toml --release`` on the build of run 81
 83      01058bc     ``.ci/run`` in a fresh clone, empty HOME and build folder, beside run 81
+84      f7067eb     ``.ci/run`` in a fresh clone, empty HOME and build folder, on a replacement machine
+85      f7067eb     ``make`` and ``make signoff SIGNOFF_ARGS=--record`` in a new main build folder on that machine
 ======  ==========  =============================================================================================
 
 2 Accesses at the accepting edge
@@ -129,6 +131,11 @@ Run     Command                                                   Verdict
 82      ``signoff run signoff/carillon.toml --release``           SIGNOFF PASS, 32 checks passed, record included
 83      ``.ci/run`` in a fresh clone of 01058bc                   31 of 31 steps passed, 1,959 s of steps beside
                                                                   run 81 (32 min 39 s)
+84      ``.ci/run`` in a fresh clone of f7067eb                   31 of 31 steps passed, 2,248 s of steps beside
+                                                                  run 85's ``make`` (37 min 28 s)
+85      ``make signoff SIGNOFF_ARGS=--record`` in a new build     SIGNOFF PASS, 31 checks passed; every own check
+        folder of f7067eb                                         passed; final DEF equal to run 80's; the record
+                                                                  rewrote runs/signoff.csv byte for byte
 ======  ========================================================  ===============================================
 
 In run 80 the own checks passed: feed points, spares (2,502, reach 14.9 um), views-check, pin order, LEF pins,
@@ -136,3 +143,7 @@ SRAM clock report at SS and FF, SLVT 4.91%, clocks, scan (16 chains, 1,015 cycle
 synthesized netlist, gating on the RTL and the final netlist, the bench on the final netlist 12 of 12 at 0.678 and
 0.626 ns, floorplan, and ``make equiv`` EQUIVALENT. Antenna and levels were not applicable (the kit has no antenna
 rules, and no macro is a hardened block).
+
+Commit f7067eb differs from 01058bc in documents alone. Runs 84 and 85 ran on a replacement machine with the same tool
+versions (tools/README.rst). Run 85's own checks gave run 80's figures, among them views-check's propagated input hold
+in the small chip top of -38.8 ps, and its whole make signoff took 43 min 58 s.

@@ -139,6 +139,8 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 81     01058bc     make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
 82     01058bc     release bars, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
 83     01058bc     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,261)
+84     f7067eb     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,261)
+85     f7067eb     make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -308,6 +310,7 @@ part for every accumulator and ``scan_en`` timed in shift mode, in the same outl
 timed ``scan_en`` on it; run 74b was stopped at the leakage stage because the flow kept func's case value in shift. Run
 75 failed only the design check, on fourteen bench runs.
 
-Runs 79 to 83 (runs/32_release33.rst) are release 3.3, release 3.2 with the register block counting a capture or a pass
+Runs 79 to 85 (runs/32_release33.rst) are release 3.3, release 3.2 with the register block counting a capture or a pass
 as running from the edge that accepts its start, in the same outline. Run 79 ran sign-off on the new layout with the
-bench of release 3.2.
+bench of release 3.2. Runs 84 and 85 repeated CI and the main build's sign-off on a replacement machine and
+rebuilt run 80's final DEF.
