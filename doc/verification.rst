@@ -35,16 +35,15 @@ simulated time.
 2 Runs
 ======
 
-The twelve runs are listed below. Before the short-reset cases joined ``reset_compute`` and the accumulator-capture
-cases joined ``lag_search``, the twelve together took 16.5 seconds in the sign-off command's simulator build (sign-off
-run ``so-function``, ``--only design,bench,coverage,mutants`` on revision 3). In a plain Verilator build, one run at a
-time, ``reset_compute`` now takes 1.4 to 1.8 seconds at 0.678 ns and 1.9 to 2.9 seconds at 0.626 ns, ``lag_search``
-2.2 to 3.0 seconds at either period, and all twelve 22.4 seconds at 0.678 ns and 26.9 seconds at 0.626 ns. On a
-The accept-edge cases later added 17 us of simulated time to ``lag_search``, which then took 2.3 to 3.2 seconds at
-0.678 ns in that build on a shared machine, and sign-off's simulation of all twelve runs went from 19.7 to 22.7 seconds
-(``signoff run --only design,bench``). On a netlist the runs are about 50 times slower. ``clip_limit`` cannot be shortened, because a counter needs 65,535
-saturated results to reach its limit, and it took 213 s and ``clip_edges`` 42 s on the release 1.1 netlist. That
-netlist has no clip counters, so these runs failed there and gave their time alone.
+The twelve runs are listed below. Run 86 timed them on the bench and RTL of commit f96e051, in a plain Verilator
+build, one run at a time, in three passes on an otherwise idle machine: ``reset_compute`` takes 1.5 to 2.0 seconds at
+0.678 ns and 2.1 to 2.9 seconds at 0.626 ns, ``lag_search`` 3.0 to 3.6 seconds at 0.678 ns and 3.2 to 4.2 seconds at
+0.626 ns, and all twelve 22.8 to 29.7 seconds at 0.678 ns and 23.8 to 25.9 seconds at 0.626 ns. Sign-off's bench check,
+which builds its own simulator and runs the twelve side by side, took 87 seconds in that run
+(``signoff run --only design,bench -j 8``). On a netlist the runs are about 50 times slower. ``clip_limit`` cannot be
+shortened, because a counter needs 65,535 saturated results to reach its limit, and it took 213 s and ``clip_edges``
+42 s on the release 1.1 netlist. That netlist has no clip counters, so these runs failed there and gave their time
+alone.
 
 ==========================  ===================================================================================
 Run                         Checks

@@ -4,7 +4,7 @@
    ==========================================================================
 
 ##########################################################
-Runs 79 to 85: Release 3.3, Accesses at a Start's Edge
+Runs 79 to 86: Release 3.3, Accesses at a Start's Edge
 ##########################################################
 
 1 Runs
@@ -136,6 +136,9 @@ Run     Command                                                   Verdict
 85      ``make signoff SIGNOFF_ARGS=--record`` in a new build     SIGNOFF PASS, 31 checks passed; every own check
         folder of f7067eb                                         passed; final DEF equal to run 80's; the record
                                                                   rewrote runs/signoff.csv byte for byte
+86      The bench's twelve runs at 0.678 and 0.626 ns, one at     All twelve BENCH PASS in each pass; times in
+        a time, three passes, in a plain Verilator build of       the verification plan, section 2; sign-off
+        f96e051; ``signoff run --only design,bench -j 8``         PARTIAL, design and bench passed, bench 87 s
 ======  ========================================================  ===============================================
 
 In run 80 the own checks passed: feed points, spares (2,502, reach 14.9 um), views-check, pin order, LEF pins,
@@ -147,3 +150,10 @@ rules, and no macro is a hardened block).
 Commit f7067eb differs from 01058bc in documents alone. Runs 84 and 85 ran on a replacement machine with the same tool
 versions (tools/README.rst). Run 85's own checks gave run 80's figures, among them views-check's propagated input hold
 in the small chip top of -38.8 ps, and its whole make signoff took 43 min 58 s.
+
+Run 86 timed the bench on f96e051 (its bench and RTL are those of 01058bc) on the same machine with nothing else
+running. The plain build was ``verilator --binary --timing`` of the file list that scripts/bench_periods.py writes
+(Verilator 5.046, 297 s to build on 8 threads); each run's time is the wall time of its simulation alone. Against the
+times measured in a build of 674c308, before the accept-edge cases added 17 us of simulated time to ``lag_search``
+(2.2 to 3.0 seconds at either period, all twelve 22.4 seconds at 0.678 ns and 26.9 seconds at 0.626 ns),
+``lag_search`` takes 3.0 to 4.2 seconds, while the totals of all twelve vary between passes by more than they grew.

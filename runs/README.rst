@@ -141,6 +141,7 @@ Run    Commit      Stage reached       WNS        TNS        Hold     Overflow  
 83     01058bc     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,261)
 84     f7067eb     CI, PASS            +5.1       0          +7.3     0         0      23,746 (14,261)
 85     f7067eb     make signoff, PASS  +5.1       0          +7.3     0         0      23,746 (14,261)
+86     f96e051     bench timing        --         --         --       --        --     --
 =====  ==========  ==================  =========  =========  =======  ========  =====  =====================
 
 2 Records
@@ -187,7 +188,7 @@ Record                         Decision
 31_release32.rst               release 3.2: compute reset report, a capture for each accumulator, scan_en timed in
                                shift (runs 74a to 78)
 32_release33.rst               release 3.3: a capture or pass counts as running from the edge that accepts its start
-                               (runs 79 to 83)
+                               (runs 79 to 86)
 =============================  ==========================================================================
 
 Run 06 judged the layout of run 05 unchanged (the same final DEF) after the bridge's held-data assertions and the
@@ -310,7 +311,7 @@ part for every accumulator and ``scan_en`` timed in shift mode, in the same outl
 timed ``scan_en`` on it; run 74b was stopped at the leakage stage because the flow kept func's case value in shift. Run
 75 failed only the design check, on fourteen bench runs.
 
-Runs 79 to 85 (runs/32_release33.rst) are release 3.3, release 3.2 with the register block counting a capture or a pass
+Runs 79 to 86 (runs/32_release33.rst) are release 3.3, release 3.2 with the register block counting a capture or a pass
 as running from the edge that accepts its start, in the same outline. Run 79 ran sign-off on the new layout with the
 bench of release 3.2. Runs 84 and 85 repeated CI and the main build's sign-off on a replacement machine and
-rebuilt run 80's final DEF.
+rebuilt run 80's final DEF. Run 86 timed the bench's twelve runs for the verification plan.
